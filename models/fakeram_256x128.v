@@ -1,0 +1,101 @@
+// Simulation model of the kit's fakeram_256x128 single-port SRAM macro.
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  localparam W     = 128;
+  localparam A     = 8;
+  localparam DEPTH = 256;
+
+  reg [W-1:0] mem [0:DEPTH-1];
+
+  // STUCK BIT
+  // A plusarg sticks one read bit of one word in every instance whose path holds
+  // the given text. Netlist paths are escaped flat names, so a substring is matched.
+  reg [8*64-1:0]  stuck_text;
+  reg [8*256-1:0] stuck_path;
+  reg             stuck_on;
+  integer         stuck_addr;
+  integer         stuck_bit;
+  integer         stuck_val;
+  reg [W-1:0]     stuck_mask;
+  reg [A-1:0]     stuck_row;
+
+  function contains;
+    input [8*256-1:0] text;
+    input [8*64-1:0]  pattern;
+    integer text_len;
+    integer pattern_len;
+    integer i;
+    integer j;
+    reg     match;
+    begin
+      text_len = 0;
+      for (i = 0; i < 256; i = i + 1)
+        if (text[8*i +: 8] != 8'd0)
+          text_len = i + 1;
+      pattern_len = 0;
+      for (i = 0; i < 64; i = i + 1)
+        if (pattern[8*i +: 8] != 8'd0)
+          pattern_len = i + 1;
+      contains = 1'b0;
+      for (i = 0; pattern_len > 0 && i + pattern_len <= text_len; i = i + 1) begin
+        match = 1'b1;
+        for (j = 0; j < pattern_len; j = j + 1)
+          if (text[8*(i+j) +: 8] != pattern[8*j +: 8])
+            match = 1'b0;
+        if (match)
+          contains = 1'b1;
+      end
+    end
+  endfunction
+
+  initial begin
+    stuck_on   = 1'b0;
+    stuck_text = 0;
+    stuck_addr = 0;
+    stuck_bit  = 0;
+    stuck_val  = 0;
+    stuck_mask = 0;
+    stuck_row  = 0;
+    if ($value$plusargs("stuck_inst=%s", stuck_text)) begin
+      $sformat(stuck_path, "%m");
+      if (contains(stuck_path, stuck_text)) begin
+        if (!$value$plusargs("stuck_addr=%d", stuck_addr))
+          stuck_addr = 0;
+        if (!$value$plusargs("stuck_bit=%d", stuck_bit))
+          stuck_bit = 0;
+        if (!$value$plusargs("stuck_val=%d", stuck_val))
+          stuck_val = 0;
+        if (stuck_addr < 0 || stuck_addr >= DEPTH || stuck_bit < 0 || stuck_bit >= W)
+          $fatal(1, "%m: stuck bit %0d of word %0d is outside the macro", stuck_bit, stuck_addr);
+        stuck_on   = 1'b1;
+        stuck_row  = stuck_addr[A-1:0];
+        stuck_mask = {{(W-1){1'b0}}, 1'b1} << stuck_bit;
+        $display("%m: bit %0d of word %0d reads %0d", stuck_bit, stuck_addr, stuck_val);
+      end
+    end
+  end
+
+  // READ AND WRITE
+  wire [W-1:0] stored;
+  wire [W-1:0] stuck_word;
+  wire [W-1:0] read_word;
+
+  assign stored     = mem[addr_in];
+  assign stuck_word = (stuck_val != 0) ? (stored | stuck_mask) : (stored & ~stuck_mask);
+  assign read_word  = (stuck_on && addr_in == stuck_row) ? stuck_word : stored;
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= read_word;
+  end
+
+endmodule

@@ -1,0 +1,16 @@
+// Latch-based clock gate for rarely loaded register groups.
+module ifu_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
