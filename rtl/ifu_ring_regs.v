@@ -1,0 +1,165 @@
+// Core-domain ring registers and the core side of the ring access handshake.
+module ifu_ring_regs (
+  input              clk,
+  input              rst_n,
+  input              test_mode,
+
+  // RING NODE HANDSHAKE
+  input              req,
+  input              req_write,
+  input      [7:0]   req_addr,
+  input      [31:0]  req_data,
+  output             ack,
+  output reg         ack_error,
+  output reg [31:0]  ack_data,
+  output             core_down,
+
+  // REGISTER FIELDS
+  output     [3:0]   thread_en,
+  input      [119:0] thread_pc,
+  input      [1:0]   ev_issue,
+  input              ev_redirect,
+  input              ev_miss
+);
+
+  localparam [31:0] BLOCK_ID = 32'h4946_5531;
+
+  localparam [7:0] ADDR_ID        = 8'h00;
+  localparam [7:0] ADDR_THREAD_EN = 8'h01;
+  localparam [7:0] ADDR_ISSUED    = 8'h02;
+  localparam [7:0] ADDR_FLUSHES   = 8'h03;
+  localparam [7:0] ADDR_MISSES    = 8'h04;
+  localparam [7:0] ADDR_PC0       = 8'h10;
+  localparam [7:0] ADDR_PC1       = 8'h11;
+  localparam [7:0] ADDR_PC2       = 8'h12;
+  localparam [7:0] ADDR_PC3       = 8'h13;
+
+  // REQUEST SYNCHRONISER
+  wire req_sync;
+  wire req_seen;
+
+  ifu_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  assign req_seen = req_sync & ~test_mode;
+
+  // HANDSHAKE
+  // The synchroniser reads 0 for two cycles after reset whatever the node drives,
+  // so settle masks those samples. A request still high from before the reset
+  // keeps the core down until the node drops it, and the node answers it with an
+  // error.
+  reg [1:0] settle;
+  reg       down;
+  reg       ack_q;
+  wire      access;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      settle <= 2'b00;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign access = settle[1] & ~down & ~ack_q & req_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      down  <= 1'b1;
+      ack_q <= 1'b0;
+    end else if (settle[1]) begin
+      if (down) begin
+        if (!req_seen)
+          down <= 1'b0;
+      end else if (access) begin
+        ack_q <= 1'b1;
+      end else if (ack_q && !req_seen) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // Test modes hold the crossing back to ring_clk idle.
+  assign ack       = ack_q & ~test_mode;
+  assign core_down = down | test_mode;
+
+  // REGISTERS
+  wire write_access;
+
+  reg [3:0]  thread_en_q;
+  reg [31:0] issued;
+  reg [31:0] flushes;
+  reg [31:0] misses;
+
+  assign write_access = access & req_write;
+  assign thread_en    = thread_en_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      thread_en_q <= 4'hf;
+    else if (write_access && req_addr == ADDR_THREAD_EN)
+      thread_en_q <= req_data[3:0];
+  end
+
+  // A ring write wins over a same-cycle event, which is then lost.
+  always @(posedge clk) begin
+    if (!rst_n)
+      issued <= 32'd0;
+    else if (write_access && req_addr == ADDR_ISSUED)
+      issued <= req_data;
+    else
+      issued <= issued + {30'd0, ev_issue};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      flushes <= 32'd0;
+    else if (write_access && req_addr == ADDR_FLUSHES)
+      flushes <= req_data;
+    else
+      flushes <= flushes + {31'd0, ev_redirect};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      misses <= 32'd0;
+    else if (write_access && req_addr == ADDR_MISSES)
+      misses <= req_data;
+    else
+      misses <= misses + {31'd0, ev_miss};
+  end
+
+  // READ MUX
+  reg [31:0] read_data;
+  reg        read_error;
+
+  always @(*) begin
+    read_data  = 32'd0;
+    read_error = 1'b0;
+    case (req_addr)
+      ADDR_ID:        read_data = BLOCK_ID;
+      ADDR_THREAD_EN: read_data = {28'd0, thread_en_q};
+      ADDR_ISSUED:    read_data = issued;
+      ADDR_FLUSHES:   read_data = flushes;
+      ADDR_MISSES:    read_data = misses;
+      ADDR_PC0:       read_data = {thread_pc[29:0], 2'b00};
+      ADDR_PC1:       read_data = {thread_pc[59:30], 2'b00};
+      ADDR_PC2:       read_data = {thread_pc[89:60], 2'b00};
+      ADDR_PC3:       read_data = {thread_pc[119:90], 2'b00};
+      default:        read_error = 1'b1;
+    endcase
+  end
+
+  // Response fields are not reset, so that a core reset cannot change them while
+  // the node samples them.
+  always @(posedge clk) begin
+    if (access) begin
+      ack_data  <= read_data;
+      ack_error <= read_error;
+    end
+  end
+
+endmodule
