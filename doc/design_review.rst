@@ -1,0 +1,200 @@
+McCall-IFU design review
+========================
+
+The plan was reviewed twice before design work. Each review worked concrete
+cases through it and kept only the faults that a case could show. Every fault
+is listed below with its failing case, its severity, the fix now in
+*McCall-IFU specification* and *McCall-IFU interface* (or the reason for
+none), and the run that covers it. Bench runs are named by their plusargs and
+layout runs by their make target. Their results are kept with the runs.
+
+Severity is high for wrong results, a hang or a lost transfer in a case that
+the block must handle, medium for a missed target, a lost cycle on a common
+path or a gap that leaves the outcome open, and low for a corner that the
+design tolerates.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A wrong-path ``mul a0`` selected in the redirect cycle kept a0 busy
+       until it returned, so the corrected path's ``addi a0`` issued 10 to
+       12 cycles after the redirect, or 40 and more behind a divide or a
+       load miss.
+     - High
+     - Completion is in order within each thread. The cluster redirects with
+       or after the causing op's return and discards every younger op
+       without returning it. The flush clears the thread's busy bits and op
+       count.
+     - ``+test=redirect`` with wrong-path ops that write the corrected
+       path's sources and long-latency wrong-path ops
+   * - 2
+     - With a two-bit epoch, a load that missed for 100 cycles outlived four
+       unpredicted jumps and returned with an epoch equal to the current
+       one, writing a wrong-path value.
+     - High
+     - As in 1, no old op survives a redirect in the cluster. Old-epoch ops
+       reach the port at most three cycles after the redirect and new ones
+       no earlier than eight, so one epoch bit per thread is enough.
+     - ``+test=redirect`` with back-to-back redirects of one thread and a
+       cluster-model assertion that no old-epoch op returns
+   * - 3
+     - A miss on line X was taken by L2, ``rst_n`` fell, the reset PC missed
+       line Y in the same bank, and X's beats came back with the same id and
+       were installed as Y.
+     - High
+     - The response carries the line address. Beats that match no
+       outstanding miss of their bank are taken and dropped.
+     - ``+test=reset_core`` with a refill outstanding at the reset and a
+       miss to the same bank in the first cycle after it
+   * - 4
+     - With ``l2_req_ready`` registered, valid stayed high for a cycle after
+       the request was taken, so an L2 that accepts back to back took the
+       request twice and sent eight beats.
+     - High
+     - ``l2_req_ready`` acts on the request register's hold logic in the
+       cycle in which it arrives, within the 555 ps refill budget. It is the
+       one input not registered at the edge.
+     - ``+test=miss`` with ready high back to back, toggling and held low,
+       and an assertion on duplicate requests
+   * - 5
+     - The flush cycle emptied F0 and still used the old window count, so the
+       new PC reached F0 a cycle late. The latency was nine cycles, and
+       eleven with two closure registers.
+     - Medium
+     - In the flush cycle F0 takes the PC from the redirect register, with
+       the thread ranked first and counted as empty.
+     - ``+test=redirect``, which reports ``redirect_cycles`` against the
+       limit of ten
+   * - 6
+     - The BTB macro has no write mask and the old counter and target were on
+       no port, so training needed a read before the write or wrote a wrong
+       word.
+     - Medium
+     - The issue port carries the BTB hit, counter and predicted target, and
+       the redirect port returns them with the outcome. Training writes the
+       whole entry in one cycle.
+     - ``+test=random +seed=1``, ``+seed=2`` and ``+test=workload``, with
+       taken, not-taken and aliasing branches of two threads
+   * - 7
+     - The busy bit cleared a cycle after the write was already in the macro,
+       so no read ever matched the bypass, its mutants could not be caught,
+       and each dependence cost an extra cycle.
+     - Medium
+     - A register whose return is in the writeback port register counts as
+       free, the macros are written one edge later, and the bypass serves the
+       read sampled at the write's edge.
+     - ``+test=random`` with a directed case that hits the bypass on both
+       ports, and the bypass mutants in ``signoff``
+   * - 8
+     - Eight register file macros in one row take 66.9 um of the 78.75 um
+       notch edge, which leaves about 3 um per pin channel for 416 pins and
+       the wrappers' muxes.
+     - Medium
+     - Two rows of two pairs, 47 x 62 um, with 6.78 um pin channels and a
+       6 um row channel.
+     - ``floorplan``, and routing congestion over the register file in
+       ``place``
+   * - 9
+     - The IR budget used the block's average, but the south arm carries
+       20 mW of register file in 29% of the area, about 3.9 W/mm2 with its
+       logic, fed only from its own bumps and from the west.
+     - Medium
+     - The drop is budgeted per 50 um bump cell, each bump lands on a via
+       array, M8 and M9 are widened over the south arm, the register file is
+       spread over two rows, and the first grid is checked for static drop.
+     - ``pdn`` (static drop on the first grid) and the IR check of
+       ``signoff``
+   * - 10
+     - Done and the fail bits crossed to TCK separately, so a fail bit set at
+       the edge that raised done could be captured as a pass.
+     - Low
+     - Done rises at least 64 core cycles after the last fail bit update.
+     - ``+test=mbist_stuck`` with the stuck bit at the last address of the
+       deepest macro
+   * - 11
+     - One active thread with independent ops issues one op per cycle, not
+       two.
+     - Low
+     - None. The requirements describe issue as checking the four thread
+       heads and picking two, so one op per thread and cycle is the design.
+       The throughput figure is stated for four threads.
+     - ``+test=workload`` (four threads, ``issue_ipc``). No run is assigned
+       yet to the one-thread case.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A branch returns in cycle *w* and its redirect comes in *w* + 2. A
+       younger wrong-path op that returns in *w* + 1 writes its rd, and the
+       corrected path reads the wrong-path value.
+     - High
+     - From the return of a redirecting op up to and including the cycle of
+       its redirect, the cluster returns no younger op of that thread. The
+       bench's cluster model asserts it.
+     - ``+test=redirect``, ``+test=review``
+   * - 13
+     - A BTB entry's partial tag matches a non-branch op at an aliasing
+       address, fetch follows the stored target, and nothing corrects the
+       thread.
+     - High
+     - The cluster redirects any non-branch op issued with predicted taken to
+       the next word and trains it not taken.
+     - ``+test=review`` with aliasing addresses
+   * - 14
+     - With TCK stopped and ``trst_n`` low at power-up, the TAP flip-flops
+       start at random. A start bit that comes up high starts MBIST, and
+       after a core reset the synchroniser sees it rise again and restarts
+       the run.
+     - High
+     - ``trst_n`` stays synchronous, as the requirements ask. MBIST starts
+       only on a rising edge of the synchronised start bit after that bit has
+       been seen low since the last core reset, so a bit that powers up high
+       starts nothing. This is a stated difference from IEEE 1149.1, whose
+       TRST is asynchronous.
+     - ``+test=review`` with TCK stopped at power-up, and random start
+       states on the netlist
+   * - 15
+     - A miss is outstanding at a core reset and the same line misses again
+       after it. The old and new beats both match the new miss, and taken in
+       arrival order they fill the line's rows wrongly.
+     - High
+     - The response carries its beat number (``l2_rsp_beat``) and beats are
+       written by number. The L2 side also drops this port's requests on
+       ``rst_n``.
+     - ``+test=reset_core``, ``+test=review``
+   * - 16
+     - Fetch select did not check queue space, and flushed entries kept their
+       slots. Four threads flushed close together overflow the 16-entry fetch
+       queue.
+     - High
+     - Fetch select also requires room for all instructions in F1 and F2
+       plus the new fetches, counting invalidated entries as occupied.
+     - ``+test=review``, ``+test=random``
+   * - 17
+     - The plan did not say whether a core reset also resets the execution
+       cluster. An op issued before the reset and returned after it would
+       clear a busy bit or write a register of the restarted thread.
+     - Medium
+     - ``rst_n`` resets the cluster with the IFU (epochs and ops in flight),
+       and no op issued before a core reset returns after it.
+     - ``+test=reset_core``

@@ -1,0 +1,1207 @@
+McCall-IFU specification
+========================
+
+McCall-IFU is the fetch, decode and issue block of a four-thread, dual-issue,
+in-order RV32IM core. It holds the instruction cache, the branch target buffer
+(BTB), one fetch queue shared by the threads, two decoders, an in-order window
+per thread, the issue select with its scoreboards, and the register file with
+its live-value table. The block is cut at the issue ports. The execution
+cluster behind them executes the ops, returns them on two writeback ports and
+sends redirects. We build the block as one flat level, ``mccall_ifu``, in
+ASAP7 for 900 MHz at the slow corner, with 14 SRAM macros, scan and MBIST.
+
+What is seen at the ports and in the ring and TAP registers is specified in
+*McCall-IFU interface*. This note cites it by section and does not repeat its
+tables. Program counters are word addresses (bits 31:2 of the byte address).
+In a PC, bit 0 is the slot within an aligned pair of instructions, bits 3:2
+select the 16-byte row within a line, bit 4 is the cache bank and bits 9:5
+are the set.
+
+The fetch and issue priorities follow *Optimization of a SMT (Simultaneous
+Multi-Threading Architecture) with In-order Completion*, section IV. Two
+threads fetch in each cycle, the thread with the fewest instructions in the
+fetch queue and window is preferred for fetch, and the thread with the fewest
+ops in the execution units is preferred for issue. Completion is in order
+within each thread, so a mispredict or an exception flushes only the thread
+that caused it (section III of the same paper).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``mccall_ifu``
+     - Top level. Connects the units and reserves the scan pins, which are
+       stitched after placement
+   * - ``ifu_frontend``
+     - Thread PCs and state, fetch select, cache tags and data, BTB, miss and
+       refill logic, redirect port register and BTB training, fetch queue
+   * - ``ifu_backend``
+     - Decoders, windows, scoreboards, op counts and epochs, issue select,
+       register file, live-value table, bypass, writeback and issue port
+       registers
+   * - ``ifu_ring``
+     - Ring node on ``ring_clk`` and the ring registers on ``clk``, joined by
+       a request and acknowledge handshake
+   * - ``ifu_tap``
+     - TAP controller, instruction register and the IDCODE, MBIST control and
+       MBIST status registers
+   * - ``ifu_mbist``
+     - March C- controller with the sticky fail bits and the done delay
+
+Every macro, clock gate and synchroniser is reached through one of the shared
+wrappers below, and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Holds
+   * - ``ifu_sram_256x128``, ``ifu_sram_32x46``, ``ifu_sram_256x32``
+     - The cache data, cache tag and BTB macro (``u_macro``), its MBIST input
+       mux and its fail compare
+   * - ``ifu_regfile_64x64``
+     - One register file copy (``u_macro``) with its MBIST input mux and fail
+       compare
+   * - ``ifu_sync``
+     - Two-flop synchroniser, output reset to 0 by the receiving domain's
+       reset
+   * - ``ifu_clock_gate``
+     - An ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+
+A wrapper's read data is valid in the cycle after the read and is not used in
+any later cycle. A write returns no data. When a register file copy reads and
+writes one row at the same edge, the read returns the old data.
+
+The RTL is plain Verilog-2005, one module per file named after the module, with
+synchronous active-low resets and rising-edge flip-flops only. Two parameters
+size the storage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``WINDOW_DEPTH``
+     - 8 (6 to 12)
+     - Entries per thread window. Fixed at RTL freeze from the first
+       synthesis, together with the outline
+   * - ``FQ_DEPTH``
+     - 16
+     - Fetch queue entries
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``dec0_*``, ``dec1_*``
+     - frontend, backend
+     - The two oldest fetch queue entries (thread, PC, instruction, BTB hit,
+       counter, predicted taken and target, fault). ``dec0`` is the older
+   * - ``flush_valid``, ``flush_thread``
+     - frontend, backend
+     - High in the flush cycle, with the flushed thread
+   * - ``win_count[15:0]``
+     - backend, frontend
+     - Registered window occupancy, thread *t* in bits 4t+3:4t
+   * - ``thread_en[3:0]``
+     - ring, frontend
+     - The ``THREAD_EN`` register
+   * - ``thread_pc[119:0]``
+     - frontend, ring
+     - Next fetch PC of each thread, thread *t* in bits 30t+29:30t
+   * - ``ev_issue[1:0]``, ``ev_redirect``, ``ev_miss``
+     - backend and frontend, ring
+     - Ops selected in the cycle (0 to 2), a flush taken, a line request
+       taken by L2
+   * - ``mbist_start_tck``
+     - tap, mbist
+     - The MBIST start bit, in the TCK domain
+   * - ``mbist_done``, ``mbist_result[13:0]``
+     - mbist, tap
+     - Status in the core domain
+   * - ``mbist_active``
+     - mbist, frontend and backend
+     - Stops fetch select and issue select
+   * - ``mbist_en``, ``mbist_ce``, ``mbist_we``, ``mbist_addr[7:0]``,
+       ``mbist_data``, ``mbist_expect``
+     - mbist, all wrappers
+     - The march operation
+   * - ``mbist_fail[13:0]``
+     - wrappers, mbist
+     - Fail pulse of each macro, in the order of the fail bits in *McCall-IFU
+       interface*, section "TAP"
+
+Pipeline
+--------
+
+Each instruction carries its thread (2 bits) from fetch to the issue port, and
+each stage takes one core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - Fetch select picks up to two threads in different banks and drives
+       their tag and BTB addresses
+   * - F1
+     - Tag compare of both ways, BTB hit and prediction, next PC, data macro
+       address, miss detection
+   * - F2
+     - Data macro output, one or two instructions per fetch written into the
+       fetch queue
+   * - D
+     - The two oldest queue entries are decoded and written into their
+       windows
+   * - I
+     - Issue select picks up to two ready window heads, sets their rd busy
+       and pops the windows
+   * - R1
+     - The selected ops are registered and drive the register file read
+       addresses, which the macros sample at the end of the cycle
+   * - R2
+     - Macro data, live-value select and bypass. The issue output registers
+       load at the end of the cycle
+
+An op selected in cycle *s* is on its issue port in cycle *s* + 3.
+
+Fetch
+-----
+
+Each thread keeps the state below. All of it is cleared or set to its reset
+value by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Set by
+     - Cleared or changed by
+   * - PC (30 bits)
+     - Reset PC, next PC at the end of F1, redirect PC in the flush cycle
+     - ..
+   * - Waiting on a miss, with its bank
+     - A miss in F1
+     - The end of that bank's refill, a flush
+   * - Halted
+     - A fetch that hits a line with the error mark
+     - The thread's next flush
+   * - Fetch in flight
+     - Selection in F0
+     - The end of F2, a flush
+
+Whether the thread is enabled comes from ``THREAD_EN``. A disabled thread
+fetches nothing more, and what it has already fetched goes on to issue.
+
+Fetch select
+~~~~~~~~~~~~
+
+In F0 a thread *t* is eligible when all of these hold:
+
+* It is enabled, not waiting on a miss and not halted.
+* MBIST is not active.
+* It was not selected in the previous cycle. Its next PC is written only at
+  the end of F1, so a thread fetches at most every other cycle.
+* Its window has room for all it has in flight plus a new pair::
+
+    WINDOW_DEPTH - win_count[t] >= (instructions of t in F1 and F2)
+                                  + (live fetch queue entries of t) + 2
+
+The eligible threads are ranked by their live fetch queue entries plus their
+``win_count``, lowest first, and a rotating pointer breaks ties. The first pick
+is the lowest. The second pick is the lowest eligible thread whose PC is in
+the other bank (PC bit 4). When no eligible thread is in the other bank, one
+thread fetches.
+
+The fetch queue must also have room for the picks. With *k* threads selected,
+the selection stands only if::
+
+    2k + (instructions of all threads in F1 and F2)
+       <= FQ_DEPTH - (occupied fetch queue entries, invalidated ones included)
+
+When two picks fail this rule and one passes, only the first pick fetches.
+Because the queue loses its two oldest entries in each cycle, the rule
+cannot hold a thread back for good.
+
+In the flush cycle the flushed thread takes the redirect PC straight from the
+redirect register, is ranked first and counts as empty for the window rule. It
+may be selected in that cycle even when it was selected in the previous one.
+
+F0 drives the tag macro of the thread's bank with the set (PC bits 9:5) and
+the BTB macro of that bank with the pair index (PC bits 9:5 and 3:1). The two
+picks are in different banks, so each bank serves one lookup per cycle.
+
+Fetch group, F1 and F2
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fetch group runs from the PC to the end of its aligned pair, so it holds
+two instructions when PC bit 0 is 0 and one otherwise. A pair always lies
+within one 16-byte row.
+
+In F1 a way hits when its valid bit is set and its tag equals PC bits 29:10,
+and on a hit the LRU bit of the set is updated. The BTB entry read in F0 is
+checked (see "Branch target buffer"). When it predicts taken, the group ends
+at the entry's slot and the next PC is ``{PC[29:15], stored target}``.
+Otherwise the next PC is the pair base plus 2. The next PC is written at the
+end of F1. On a hit, F1 drives the data macro address
+``{set, hit way, PC[3:2]}``.
+
+In F2 the data macro returns the row, and the one or two instructions of the
+group are written into the fetch queue with the thread, their PCs and the
+fault flag. The BTB hit, counter, predicted taken and target go only with the
+instruction at the entry's slot, and are zero on the other one.
+
+``thread_pc`` carries each thread's next fetch PC to the ring registers.
+``ev_redirect`` pulses for each flush and ``ev_miss`` for each line request
+taken by L2.
+
+Instruction cache and refill
+----------------------------
+
+The cache holds 8 KB in two ways, with 64-byte lines split between two banks
+on PC bit 4. Each bank has 32 sets (PC bits 9:5), one 256x128 data macro and
+one 32x46 tag macro. A data row is 16 bytes, at ``{set, way, PC[3:2]}``, so a
+line takes four rows. The tag is PC bits 29:10 (20 bits). A tag row holds both
+ways of its set, each with its tag and error mark, and the bits left over are
+written as zero.
+
+Valid bits (128) and LRU bits (64) are flip-flops, cleared by ``rst_n``. No
+macro content can therefore reach a control output before it was written.
+
+Misses
+~~~~~~
+
+A miss in F1 sets the thread waiting on its bank. Each bank has one miss
+register. If it is free, the miss takes it with:
+
+* the line address (PC bits 29:4),
+* the LRU way as the victim,
+* the other way's tag and error mark from the tag row just read, since the
+  tag macro returns its row only in the cycle after the read,
+* a mask of the beats written so far, cleared.
+
+At the same edge the victim's valid bit is cleared. Its rows are overwritten
+beat by beat, and a fetch that still hit the old line would read a mix of old
+and new rows. A thread that misses while its bank's miss register is busy
+waits for that refill to end and then fetches again. It may miss again.
+
+A single request register serves both banks. It holds ``l2_req_valid``,
+``l2_req_addr`` and ``l2_req_id`` until the edge at which ``l2_req_ready`` is
+high, and bank 0 goes first when both banks wait to request.
+``l2_req_ready`` acts directly on the register's hold logic. It is the one
+functional input that is not registered at the edge, because a registered
+ready would present a taken request for a second cycle.
+
+Refill
+~~~~~~
+
+``l2_rsp_ready`` comes from a flip-flop that is 0 in core reset and 1
+otherwise. A response beat is registered at the port. In the next cycle it is
+compared with the outstanding miss of its bank (``l2_rsp_id``) by line
+address. A beat that matches is written into row
+``{set, victim way, l2_rsp_beat}`` and its bit is set in the beat mask. A beat
+that matches nothing is dropped. Beats may arrive in any order and interleaved between the
+banks.
+
+The beat write takes the bank's data macro for the cycle. An F1 of that bank
+in the same cycle is cancelled. It writes nothing into the queue, and its
+thread keeps its PC and fetches the group again.
+
+In the cycle after the beat mask becomes full, the line is installed:
+
+* The tag row is written with the new tag in the victim way, the error mark
+  if any beat carried ``l2_rsp_error``, and the other way's tag and mark
+  from the miss register.
+* The victim's valid bit is set, and the victim becomes the most recently
+  used way of its set.
+* All threads waiting on the bank are released, and the miss register is
+  freed.
+
+The tag write takes the tag macro for the cycle, so an F0 of that bank in the
+same cycle is cancelled and its thread fetches again. An F1 of that bank in
+the install cycle compares tags read before the install. If it misses, its
+thread is not set waiting and fetches the group again, because the release in
+that cycle would not see it and nothing would release it later.
+
+Marking the new line most recently used matters when two threads miss in one
+set. Without it, the next miss in the set could take the new line as its victim
+before the thread that missed on it had fetched it, and two threads could evict
+each other's line indefinitely.
+
+A refill completes into the cache whatever happens to the threads that wait
+on it, a flush included.
+
+Error lines
+~~~~~~~~~~~
+
+A fetch that hits a line with the error mark writes one queue entry, with the
+fault flag set, for the first instruction of the group. It clears the line's
+valid bit and halts the thread until its next flush. The entry decodes to a
+``FETCH_FAULT`` op, and the cluster's redirect for it clears the halt. A
+fetch after the handler misses and asks L2 again.
+
+Branch target buffer
+--------------------
+
+Each bank has one 256x32 BTB macro with one entry per aligned pair, indexed by
+PC bits 9:5 and 3:1. The 512 valid bits are flip-flops, cleared by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - Thread
+   * - 29:28
+     - Counter
+   * - 27
+     - Slot of the branch within the pair
+   * - 26:15
+     - Tag, PC bits 21:10
+   * - 14:0
+     - Target, bits 14:0 of the target word address
+
+A lookup hits when the entry is valid, its thread and tag are equal to the
+fetch's, and its slot is not below PC bit 0. A hit predicts taken when the
+counter is 2 or more.
+
+Training is written from the redirect register in the cycle after it takes a
+message with ``redir_train``, which is the flush cycle when the message also
+flushes. The entry of ``redir_branch_pc`` is written whole, with no read, by
+the rules in *McCall-IFU interface*, section "Redirect and BTB training", and
+its valid bit is set. The write takes the BTB macro of its bank for the cycle,
+so a lookup of that bank in that cycle gives no prediction.
+
+Fetch queue and decode
+----------------------
+
+The fetch queue is a circular buffer of 16 entries. An entry holds a live bit,
+the thread, PC, instruction, BTB hit, counter, predicted taken and target,
+and the fault flag, about 100 bits. F2 writes up to four entries per cycle,
+two per fetch, with each thread's instructions in PC order. The order between
+two threads written in one cycle is free.
+
+The two oldest entries leave in each cycle, live or dead, and decode does not
+stall, since the window rule of fetch select has already reserved their
+slots. ``dec0`` is the older. An entry reaches its window only when
+``decN_valid`` is high, which is when the entry is present and live and is not
+of the thread being flushed in that cycle. A flush invalidates the thread's
+entries in place. They keep their slots until they reach the head.
+
+Each entry's storage is clocked through one ``ifu_clock_gate``, enabled in
+the cycle in which the entry is written. The live bits, which a flush clears,
+are not behind the gates.
+
+Two combinational decoders turn ``dec0`` and ``dec1`` into window entries:
+class, funct, rd, rs1, rs2, immediate, PC and the BTB fields, encoded as in
+*McCall-IFU interface*, section "Issue ports". A source that the op does not
+read is given as x0, and rd is 0 when the op writes no register. An entry with
+the fault flag decodes to ``FETCH_FAULT``. Both entries may belong to one
+thread, and ``dec0`` is then written first.
+
+Windows and issue
+-----------------
+
+Each thread has an in-order window of ``WINDOW_DEPTH`` entries, written up to
+twice per cycle and popped at most once. An entry holds 119 bits: class (4),
+funct (4), rd, rs1 and rs2 (5 each), immediate (32), PC (30), BTB hit (1),
+counter (2), predicted taken (1) and predicted target (30). Each entry is
+clocked through one ``ifu_clock_gate``, enabled when the entry is
+written. ``win_count`` is registered, 4 bits per thread. The flush cycle
+empties the flushed thread's window.
+
+Scoreboards, op counts and epochs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each thread has 31 busy bits (x0 is never busy), a count of its ops in the
+execution units (0 to 8) and a one-bit epoch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Busy bits
+     - Op count
+     - Epoch
+   * - Select in I
+     - rd set when not x0
+     - Plus one
+     - Carried by the op
+   * - Return in the writeback port register (cycle *w* + 1)
+     - rd cleared
+     - Minus one per return, ignored at zero
+     - ..
+   * - Flush cycle
+     - All cleared
+     - Zero
+     - Flipped
+   * - Core reset
+     - All cleared
+     - Zero
+     - Zero
+
+A set wins over a clear of the same register in the same cycle, and the flush
+wins over both.
+
+Issue select
+~~~~~~~~~~~~
+
+A window head is ready when:
+
+* rs1, rs2 and rd are each either not busy or have their return in the
+  writeback port register,
+* its thread has fewer than 8 ops in the execution units,
+* its thread is not the one being flushed in this cycle,
+* MBIST is not active.
+
+Of the ready heads, the two whose threads have the lowest op counts are
+picked, with ties broken by a rotating pointer. At most one op per thread is
+picked, and the first pick goes to port 0. The picked rds become busy and the
+windows pop at the same edge, so the next op of a thread can be selected in
+the following cycle. Because one thread issues at most one op per cycle, two
+ops per cycle need two threads with ready heads. ``ev_issue`` counts the ops
+selected in each cycle.
+
+Blocking on rd keeps at most one write outstanding per register, so the two
+writeback ports cannot write one register of one thread in one cycle.
+
+Register file and operands
+--------------------------
+
+The register file is eight 64x64 macros. Each holds all 128 registers of the
+four threads, two per row at row ``{thread, reg[4:1]}``, with the even
+register in bits 31:0 and the odd one in bits 63:32. The macros form two write
+banks of four read copies.
+
+* Read port *k* (slot 0 rs1, slot 0 rs2, slot 1 rs1, slot 1 rs2) reads copy
+  *k* of bank A and copy *k* of bank B.
+* Writeback port 0 writes all four copies of bank A and port 1 all four of
+  bank B, with ``wmask`` selecting the half. A write is done only for a
+  return with valid and ``we`` set and rd not x0.
+* The live-value table has one flip-flop per thread and register (128). It
+  records which bank was written last, at the same edge as the write.
+
+Returns reach the macros two cycles after the port, which lines up with the
+read of a consumer selected in the first cycle that its producer allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Producer's return
+     - Consumer
+   * - *w*
+     - At the writeback port
+     - ..
+   * - *w* + 1
+     - In the writeback port register: rd no longer busy, op count lowered
+     - Selected in I, since rd counts as free
+   * - *w* + 2
+     - Registered again, drives the write pins. Macros and live-value table
+       are written at the end of the cycle
+     - R1: the read address is sampled at the same edge, so the macro
+       returns the old value
+   * - *w* + 3
+     - ..
+     - R2: the bypass supplies the new value
+
+In R2 each read compares its thread and register with the writes of both
+ports that landed at the edge at which the read was sampled. A match takes the
+written value over the live-value select. A consumer selected in *w* + 2 or
+later reads the macros and the table after the write. x0 and operands that the
+op does not read are 0. A register that has not been written since the last
+core reset reads an undefined value.
+
+Completion contract
+-------------------
+
+The IFU relies on the cluster for the rules in *McCall-IFU interface*,
+sections "Writeback ports" and "Redirect and BTB training". In short:
+
+* Ops of one thread return in issue order, each once, unless discarded.
+* From the return of an op that redirects up to and including the cycle of
+  its redirect, no younger op of that thread returns.
+* With a flush the cluster discards every op of the thread that it holds and
+  every later arrival with the old epoch.
+* A non-branch op issued with predicted taken is redirected to the next word
+  and trained not taken. Entries carry partial tags, so such false hits can
+  occur, and nothing else would correct them.
+* ``rst_n`` resets the cluster with the IFU, and no op issued before a core
+  reset returns after it.
+
+Flush and redirect
+------------------
+
+A redirect message is registered at the port. The next cycle is the flush
+cycle when the message has ``redir_flush`` set. In that cycle:
+
+* ``flush_valid`` and ``flush_thread`` go to the backend,
+* the thread's PC takes ``redir_pc`` and F0 may select it at once,
+* its F1 and F2 contents are dropped,
+* its fetch queue entries are invalidated in place,
+* its window is emptied, its busy bits and op count are cleared and its
+  epoch flips,
+* its miss wait and halt are cleared,
+* a training in the message writes the BTB.
+
+Some work of the thread goes on through the flush. Ops of the thread
+selected before the flush cycle go on to the issue ports with the old epoch, at
+most three cycles after the redirect cycle, and the cluster discards them. A
+return registered in the flush cycle still writes the register file, since by
+the contract it belongs to the redirecting op or an older one. A refill for the
+thread completes into the cache.
+
+Redirect latency is counted from the cycle in which the redirect is at the
+port to the cycle in which the first instruction from ``redir_pc`` is on an
+issue port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - First corrected-path instruction
+   * - 0
+     - Redirect at the port, registered at the end of the cycle
+   * - 1
+     - Flush cycle, F0 with the redirect PC
+   * - 2
+     - F1
+   * - 3
+     - F2, written into the fetch queue
+   * - 4
+     - D, written into the window
+   * - 5
+     - I
+   * - 6
+     - R1
+   * - 7
+     - R2
+   * - 8
+     - On the issue port
+
+The count is eight cycles without contention, against a limit of ten.
+Contention here means older live queue entries of other threads that fill both
+decode slots, a refill write that cancels the thread's F0 or F1, a fetch queue
+too full for the queue rule, or other threads picked ahead at issue. The two
+spare cycles are kept for closure, for a register that timing may need in front
+of a macro. The old epoch's ops reach the port by cycle 3 and the new epoch's
+not before cycle 8, so one epoch bit cannot alias.
+
+Memories
+--------
+
+All 14 macros are the kit's. Each wrapper holds the macro and its MBIST input
+mux, and a march access at an address beyond the macro's depth is suppressed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Row
+     - Accesses per cycle
+     - Power (mW)
+   * - Cache data
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.00
+     - ``{set, way, PC[3:2]}``
+     - One F1 read or one beat write
+     - 5.0
+   * - Cache tags
+     - ``fakeram_32x46``
+     - 2
+     - 6.08 x 11.20
+     - Set
+     - One F0 read or the install write
+     - 1.0
+   * - BTB
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - ``{PC[9:5], PC[3:1]}``
+     - One F0 read or one training write
+     - 2.0
+   * - Register file
+     - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.00
+     - ``{thread, reg[4:1]}``
+     - One R1 read and one write
+     - 2.5
+
+The macros take 5,520 um2 together and 36 mW at the power per macro given in
+the requirements. Each macro has its signal pins on one long edge, on M4, and
+obstructs M1 to M4 over its whole area, so that signals can cross it on M5 to
+M7. The kit's timing view of these macros is typical only, so the figures
+below that depend on macro timing are estimates.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reset
+     - func, capture, mbist
+     - shift
+   * - ``clk``
+     - ``rst_n``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_rst_n``
+     - 10 ns
+     - 10 ns
+   * - ``tck``
+     - ``trst_n``
+     - 20 ns
+     - 10 ns
+
+Uncertainty is 30 ps for setup and 8 ps for hold on all three clocks. The three
+clocks are asynchronous to each other in the functional, capture and MBIST
+modes. In shift they come from one tester clock and are timed together. No
+clock is divided or generated inside the block.
+
+The core clock enters on the south edge under the inner corner of the L, and
+its tree is rooted near the inner corner, where the windows and the fetch
+queue hold most of the flip-flops. Clock gates stand beside the entries that
+they gate. The macro clock pins are ordinary sinks of the tree. The ring clock
+and TCK trees are small and local to the ring node and the TAP, next to their
+pins. Insertion delay and skew are reported with the timing model, and port
+budgets count from the mean clock arrival at the port registers.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between domains passes through ``ifu_sync``. The
+words that cross are held stable while the far side may sample them, the
+ring's address, data and read data by the handshake and the MBIST fail bits by
+the done delay. Each crossing path is bounded to one core period, so that a
+word has settled well before it is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Rule
+   * - Ring request and acknowledge
+     - ``ring_clk`` to ``clk`` and back
+     - Four-phase handshake. Each side returns its half to idle when either
+       domain is reset
+   * - MBIST start
+     - ``tck`` to ``clk``
+     - A run starts on a rising edge of the synchronised start bit, and only
+       after that bit has been seen low since the last core reset
+   * - MBIST status
+     - ``clk`` to ``tck``
+     - Done and the 14 fail bits are synchronised separately. Done rises at
+       least 64 core cycles, more than three TCK periods, after the last fail
+       bit update, so the fail bits captured with a set done are final
+
+In the capture and shift modes ``test_mode`` holds the crossings idle in both
+directions, so that capture depends on one clock only.
+
+Reset of each domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is synchronous, active low and sampled on the clock of its domain,
+and each domain can be reset while the others run. The minimum pulse and the
+reset PCs are in *McCall-IFU interface*, section "Clocks and resets". No port
+accepts a transfer while the logic behind it is in reset. The bench resets each
+domain alone in mid-traffic and makes an access in the first cycle after the
+reset ends (``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_tap``).
+
+**Core reset** (``rst_n``). At the first edge at which ``rst_n`` is sampled
+low, every core flip-flop takes its reset value: thread state, cache and BTB
+valid bits, LRU bits, fetch queue, windows, scoreboards, op counts, epochs,
+the live-value table, the port registers, the ring registers and the MBIST
+controller. The macros keep their contents. The cleared valid bits hide the
+cache and BTB contents, and since the live-value table is cleared too, all
+registers read undefined values until they are written again.
+
+* From the first edge at which ``rst_n`` is sampled low to the first at which
+  it is sampled high, ``l2_req_valid``, ``l2_rsp_ready`` and both
+  ``issN_valid`` are low, and writeback and redirect inputs are not taken. A
+  beat offered at the edge that starts the reset is dropped with the rest of
+  the state, and the L2 side, which is reset by the same signal, abandons it
+  too.
+* The execution cluster and the L2 side of the refill port are reset with
+  ``rst_n``, so no op issued and no line requested before the reset returns
+  after it.
+* A running MBIST stops, and done and the fail bits clear. The start bit in
+  the TAP is untouched, and a new run needs it to be seen low first.
+* The ring node, which runs on ``ring_clk``, answers a request for this node
+  with the error bit while the core is in reset or when the reset overtakes the
+  access. The core side of the handshake is idle when the reset ends.
+* After the reset each thread starts at its reset PC, enabled, and its first
+  fetch misses. ``l2_rsp_ready`` rises at the first edge at which ``rst_n``
+  is sampled high. A redirect in the first cycle after the reset is taken
+  like any other.
+
+**Ring reset** (``ring_rst_n``). The ring node is cleared. Messages that arrive
+while the reset is low are dropped and ``ring_out_valid`` is low. A register
+access that was waiting for the core is abandoned. The core side sees the
+handshake return to idle and finishes or drops the access. The ring registers
+keep their values, and fetch, issue and the TAP carry on. A message in the
+first ring cycle after the reset is handled normally.
+
+**TAP reset** (``trst_n``). The TAP enters Test-Logic-Reset with IDCODE
+selected and clears the MBIST start bit. A running MBIST is not stopped, and
+the status synchronisers on the TCK side restart from zero, so done reads 0
+until it has been synchronised again. The core and the ring carry on.
+``trst_n`` is synchronous, so it acts only while TCK runs (see "TAP").
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - What is timed
+   * - func
+     - 0
+     - 0
+     - All paths at speed
+   * - shift
+     - 1
+     - 1
+     - The chains, all three clocks at 100 MHz from one source
+   * - capture
+     - 0
+     - 1
+     - Launch and capture at the functional periods, crossings held idle
+   * - mbist
+     - 0
+     - 0
+     - The march paths at core speed, through the wrappers' input muxes
+
+Constraints are written per mode. Setup and hold must close in all modes at
+the slow and fast corners. We plan no multicycle or false path inside a clock.
+
+Scan
+----
+
+Every flip-flop is a mux-D scan flop in one of 16 chains from ``scan_in[15:0]``
+to ``scan_out[15:0]`` on the south edge. The flip-flops are swapped to their
+scan versions after the floorplan, and the chains are stitched in placement
+order after the first global placement. The longest chain may be at most 5%
+longer than the shortest. With about 8,800 flip-flops (plan estimate, see
+"Budgets") a chain is about 550 long, and a load takes about 5.5 us at
+100 MHz.
+
+Ring-clock and TCK flip-flops sit at the ends of chains that run near the
+south edge. Wherever a chain passes from one domain to another, a lockup latch
+follows the last flip-flop of the first domain. ``scan_en`` drives all scan
+flops and the test enables of all clock gates through a buffer tree.
+``test_mode`` holds the crossings idle. The scan description with the chains,
+their order and lengths is built with the netlist, and a shift simulation runs
+a pattern through each chain.
+
+MBIST
+-----
+
+One controller in the core domain runs March C- on all 14 macros in parallel,
+with the sequence and the fail bit order given in *McCall-IFU interface*,
+section "TAP". It walks one address counter from 0 to 255 and back, and each
+wrapper suppresses addresses at or beyond its depth, so each macro is marched
+over its depth in the right order. All bits of the data word equal
+``mbist_data``. Each wrapper compares its read data with ``mbist_expect`` and
+returns a registered fail pulse one cycle after the data. The controller keeps
+a sticky fail bit per macro.
+
+A run starts as described under "Crossings". It raises ``mbist_active``,
+which stops fetch select and issue select, and drives ``mbist_en`` so that the
+wrappers take the march in place of the functional inputs. Ops selected before
+``mbist_active`` rose still leave R2 and reach the issue ports within two
+cycles, and their operands are undefined if the march has already taken the
+macros. A rising edge of the start bit while a run is in progress is ignored.
+At one operation per cycle a run takes about 10 x 256 cycles plus the done
+delay, near 3 us (plan estimate).
+
+MBIST overwrites the caches, the BTB and the register file, and refill beats
+that arrive during a run are lost. The core is therefore reset before
+functional use.
+
+The ``+test=mbist`` bench run expects a clean pass on all 14 macros. The
+``+test=mbist_stuck`` run places one stuck bit in one macro model, at the last
+address of the deepest macro, and expects that macro's fail bit alone.
+
+TAP
+---
+
+The TAP follows the IEEE 1149.1 state diagram with a four-bit instruction
+register. Its instructions and data registers are in *McCall-IFU interface*,
+section "TAP". It differs from IEEE 1149.1 in three ways:
+
+* ``trst_n`` is synchronous, like the other resets of the block. With TCK
+  stopped it does nothing, and the TAP flip-flops may power up in any state.
+  The MBIST start rule keeps such a state from starting a run.
+* ``tdo`` is launched on the rising edge of ``tck``. A device that samples it
+  on the next rising edge still sees the bits in standard order.
+* There is no boundary-scan register, since the block has no pads, and so no
+  EXTEST or SAMPLE/PRELOAD.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L in a bounding box of width *W* and height *H*. The
+execution cluster's notch takes the northeast corner, 0.45 *W* wide and 0.5 *H*
+tall, so the L covers 1 - 0.225 = 0.775 of the box. The utilization is 53% of
+the L, counting standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Macro area
+     - 5,520 um2
+     - 2 x 1,404.5 + 2 x 68.1 + 2 x 351.1 + 8 x 234.1, from the macros'
+       sizes
+   * - Cell area
+     - about 7,000 um2
+     - Plan estimate (see "Budgets"), measured at the first synthesis
+   * - L area
+     - about 23,600 um2
+     - (7,000 + 5,520) / 0.53
+   * - Bounding box
+     - 175 x 175 um
+     - 23,600 / 0.775 = 30,500 um2, rounded up to a square of 175 um
+   * - Notch
+     - 78.75 x 87.5 um
+     - 0.45 x 175 by 0.5 x 175
+   * - West arm
+     - 96.25 x 175 um
+     - The full height, west of the notch
+   * - South arm under the notch
+     - 78.75 x 87.5 um, 6,890 um2
+     - 29% of the L's 23,730 um2
+
+The outline is fixed at RTL freeze from the synthesized cell area, and these
+figures move with it. The die is the bounding box, and the notch is covered by
+hard placement and routing blockages on all layers unless the tools take a
+polygonal die. The abstract shows the L. The sign-off command reports
+utilization over the bounding box, where 53% of the L reads as 41%, so the
+project's script reports the figure over the L.
+
+Placement by data flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow runs from the west edge, where the refill enters, to the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Place (plan)
+   * - Cache data, banks 0 and 1
+     - MY, pins facing east
+     - West arm, side by side, about 10 um in from the west edge and 30 um
+       above the south edge. A channel of about 10 um between them takes bank
+       0's pins. The strip along the west edge holds the refill port registers
+   * - Cache tags, banks 0 and 1
+     - MY, pins facing east
+     - Beside the pin edge of bank 1's data macro, at mid-height
+   * - BTB, banks 0 and 1
+     - MY, pins facing east
+     - Northwest, side by side above the data macros, beside the fetch logic
+   * - Register file, eight copies
+     - Bank A copies MY, bank B copies R0
+     - South arm, two rows of two pairs under the notch's south edge
+
+Fetch logic and the fetch queue lie in the northwest and toward the inner
+corner of the L. Decoders, windows and issue select lie around the inner
+corner, between the fetch queue and the register file. The ring node and the
+TAP sit by their pins on the south edge under the west arm. The
+MBIST controller stands near the inner corner, from where its bus reaches all
+14 macros within about 150 um. Macros are not rotated.
+
+The west arm column holds the data macros (84 um) and the BTB macros (42 um)
+with their halos in about 135 um of its 175 um height. With the refill strip,
+the two data macros, bank 0's channel and the tags beside bank 1, the data row
+reaches about 64 um from the west edge, which leaves about 32 um of the arm's
+width beside it for the fetch stages.
+
+Register file block
+~~~~~~~~~~~~~~~~~~~
+
+Copy *k* of bank A and copy *k* of bank B stand side by side with their pin
+edges facing one channel. The live-value mux for read port *k* then lies in
+that channel, between the two macros that it selects from, and each operand bus
+runs straight up to the issue pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Pair width
+     - 23.5 um
+     - 2 x 8.36 um + a 6.78 um pin channel
+   * - Row width
+     - 47.0 um
+     - Two pairs back to back
+   * - Block height
+     - 62.0 um
+     - 2 x 28 um + a 6 um row channel
+   * - Side margin under the notch edge
+     - 15.9 um each side
+     - (78.75 - 47.0) / 2
+   * - Cells per pin channel
+     - about 450, about 45 um2 in 190 um2
+     - Wrapper input muxes of two macros and the read muxes of one copy
+       (estimate)
+
+The upper row stands about 17 um below the notch edge, which leaves room for
+the R2 muxes and the issue output registers, and about 8 um remain to the south
+edge. One row of eight macros would take 66.9 um of the 78.75 um edge and leave
+about 3 um per pin channel for 416 pins, which is why we use two rows. The
+rows in the channels are short and lie between macros. The floorplan places
+their tap cells explicitly, since each cell must still be within the tap
+distance of the sign-off rules.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length
+     - Ports
+     - Pins
+     - Mean spacing
+   * - Notch south edge
+     - 78.75 um
+     - ``iss0_``, ``iss1_``, ``wb0_``, ``wb1_``
+     - 436
+     - 0.18 um
+   * - Notch west edge
+     - 87.5 um
+     - ``redir_``
+     - 99
+     - 0.88 um
+   * - West edge
+     - 175 um
+     - ``l2_``
+     - 189
+     - 0.93 um
+   * - South edge, under the west arm
+     - 96.25 um
+     - ``clk``, ``rst_n``, ``ring_``, TAP, ``scan_``, ``test_mode``
+     - 139
+     - 0.69 um
+
+The writeback pins sit in the middle of the notch's south edge, above the
+register file, and the two issue ports take the rest of that edge, port 0 on
+the west side. The redirect pins lie on the notch's west edge beside the fetch
+logic. ``clk`` and ``rst_n`` sit under the inner corner, with the ring, TAP and
+scan pins west of them.
+
+The notch's south edge is the crowded one. With pins on one M5 track in four
+(0.192 um) and one M7 track in four (0.256 um), it has 410 + 307 = 717 slots
+for 436 pins, 61% of them used. Pins on the notch edges lie inside the
+bounding box, so they are placed at computed coordinates rather than spread
+along the die boundary.
+
+Power grid
+~~~~~~~~~~
+
+Power comes from bumps at a 50 um pitch for each rail over the whole L, about
+9.5 bump sites per rail. VDD and VSS bumps are offset by half a pitch in each
+direction. M9 and M8 straps pass under each bump, and each bump lands on a
+via array the size of its pad. From M8 and M9 the current goes down through
+M7 to M5 straps and into the M1 and M2 rails that follow the rows. Straps on
+M5 cross each macro and join its M4 power pins. Signals route no higher than
+M7.
+
+The south arm is the hot spot. It carries the 20 mW of the register file macros
+and about 7 mW of logic in its 6,890 um2, about 3.9 W/mm2 against the L's
+average of about 2.5 W/mm2 (plan estimates). It is fed only from the 2.8 bump
+sites per rail above it and from the west. M8 and M9 are widened over it, and
+the register file is spread over two rows to share the load between bump sites.
+
+IR budget
+~~~~~~~~~
+
+The requirement is a static drop within 3% per rail at 1.25 times the larger
+of two loads, the four-thread workload and MBIST with all macros running. Both
+loads give each macro its full power, and MBIST leaves fetch and issue idle,
+so we expect the workload to be the larger. Static drop is linear in current,
+so the limit becomes 2.4% at 1.0 times the load, which is 16.8 mV at the
+typical corner's 0.7 V.
+
+The drops of the levels of a hierarchy add. Here the bumps land on this block's
+M9, and no chip grid lies between a bump and the block, so the chip keeps no
+share of the on-die static drop over the L and the whole 2.4% is the block's. A
+chip that routes a grid of its own level over the block would have to take its
+share from this figure, which would change the specification's limit.
+
+In a south arm bump cell (50 x 50 um) at 3.9 W/mm2, each rail carries about
+9.8 mW, or 14 mA, so the path from a bump to the farthest rail in its cell may
+have at most about 1.2 ohm. The first grid is checked for static drop before
+routing (the ``pdn`` run), and the final one by the sign-off command's IR
+check at the workload's power. A project script checks the MBIST load.
+
+Budgets
+-------
+
+Each figure marked as a plan estimate is replaced by the run named beside
+it, and the run records keep the measured values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+     - Status
+   * - Period
+     - 1,111 ps
+     - 900 MHz at SS, 0.63 V, 100 C
+     - Requirement
+   * - Macro clock to output
+     - 240 ps
+     - 218 ps in the typical-only view plus a 10% derate
+     - Estimate
+   * - Macro input setup
+     - 55 ps
+     - 50 ps in the typical-only view plus a 10% derate
+     - Estimate
+   * - Logic after a macro (F1, F2, R2)
+     - about 800 ps
+     - 1,111 - 240 - 30 uncertainty - about 35 setup
+     - Estimate, slow corner before the 5% OCV
+   * - Logic in front of a macro (F0, F1, R1, write)
+     - about 935 ps
+     - 1,111 - about 90 clock to output - 55 - 30
+     - Estimate, as above
+   * - Writeback input, 610 ps
+     - about 435 ps inside
+     - 1,111 - 610 - 30 - about 35 setup
+     - Requirement, inside share estimated
+   * - Redirect input, 500 ps
+     - about 545 ps inside
+     - As above
+     - As above
+   * - Refill input, 555 ps
+     - about 490 ps inside
+     - As above, ``l2_req_ready`` to the request hold logic included
+     - As above
+   * - Issue output, 450 ps
+     - about 540 ps inside
+     - 1,111 - 450 - 30 - about 90 clock to output
+     - As above
+   * - Refill output, 500 ps
+     - about 490 ps inside
+     - As above
+     - As above
+   * - Ring ports
+     - 4.5 ns each way
+     - Of a 10 ns period
+     - Requirement
+   * - Other ports
+     - 40% of their clock
+     - ``rst_n``, TAP, scan and ``test_mode``
+     - Requirement
+   * - Redirect latency
+     - 8 cycles
+     - See "Flush and redirect", limit 10, ``+test=redirect``
+     - Design
+   * - Issue rate
+     - 2 ops per cycle
+     - Four threads, at least 1.95 measured by ``+test=workload`` over at
+       least 2,000 cycles
+     - Design, with its limit
+   * - Flip-flops
+     - about 8,800
+     - Table below
+     - Plan estimate, first synthesis
+   * - Standard cells
+     - about 50,000
+     - About 8,800 flip-flops and 41,000 other cells
+     - Plan estimate, first synthesis
+   * - Cell area
+     - about 7,000 um2
+     - About 3,200 um2 of scan flops (0.36 um2 each) and 3,800 um2 of other
+       cells
+     - Plan estimate, first synthesis and ``place``
+   * - SLVT cells
+     - at most 28%
+     - Of all cells
+     - Requirement
+   * - Notch pins
+     - 535
+     - 436 on the south edge and 99 on the west edge
+     - From the port list
+   * - Power
+     - about 60 mW
+     - 36 mW of macros and about 24 mW of logic and clock
+     - Plan estimate, ``signoff``
+   * - South arm power density
+     - about 3.9 W/mm2
+     - 27 mW in 6,890 um2
+     - Plan estimate, ``pdn`` and ``signoff``
+   * - Static IR drop
+     - 2.4% per rail at 1.0 times the load
+     - 3% at 1.25 times, see "IR budget"
+     - Limit
+
+The port budgets assume an RVT scan flop at the slow corner, with about 90 ps
+from clock to output and about 35 ps of setup.
+
+.. list-table:: Flip-flop estimate at ``WINDOW_DEPTH`` = 8
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops
+   * - Windows, 4 x 8 entries of 119 bits, pointers and counts
+     - 3,850
+   * - Fetch queue, 16 entries of about 100 bits, pointers
+     - 1,630
+   * - Thread state, fetch stages, miss, request, response and redirect
+       registers
+     - 750
+   * - Cache valid and LRU bits, BTB valid bits
+     - 700
+   * - Scoreboards, op counts, epochs, live-value table
+     - 270
+   * - R1, R2 and issue output registers
+     - 850
+   * - Writeback registers, three stages of two ports
+     - 250
+   * - Ring node and ring registers
+     - 340
+   * - TAP, MBIST controller and the wrappers' fail flops
+     - 160
+   * - Total
+     - about 8,800
+
+Each entry of ``WINDOW_DEPTH`` adds 476 flip-flops over the four threads,
+about 250 um2 of cells with their muxes, or about 470 um2 of L area at 53%.
