@@ -1,0 +1,190 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage_input
+set block [ord::get_db_block]
+set outline [l_outline]
+dict with outline {}
+
+connect_supplies
+set_voltage_domain -power $power_net -ground $ground_net
+
+# BUMP SITES
+# One bump per rail in every 50 um cell, power and ground alternating every
+# 25 um along rows 50 um apart, each on a 16 um pad that must lie wholly
+# over the L. On this L the alternating rows give the ground rail more pads
+# than a checkerboard does.
+set bump_pitch 50.0
+set pad_size 16.0
+set half_pad [expr {$pad_size / 2}]
+
+proc over_l {x y half} {
+  global die_width die_height notch_x notch_y
+  if {$x - $half < 0 || $y - $half < 0 || $x + $half > $die_width || $y + $half > $die_height} {
+    return 0
+  }
+  return [expr {$x + $half <= $notch_x || $y + $half <= $notch_y}]
+}
+
+proc bump_array {first_x first_y} {
+  global power_net ground_net bump_pitch half_pad die_width die_height
+  set sites {}
+  foreach {net shift} [list $power_net 0.0 $ground_net [expr {$bump_pitch / 2}]] {
+    dict set sites $net {}
+    for {set x [expr {$first_x + $shift}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+      for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        if {[over_l $x $y $half_pad]} {
+          dict lappend sites $net [list $x $y]
+        }
+      }
+    }
+  }
+  return $sites
+}
+
+# The array's origin is searched in 0.5 um steps across and 2 um steps up
+# for the most pads of the rail that gets fewer, then the most in all. The
+# M8 and M9 straps take their phase from it, so that every bump lands on a
+# strap of its own net.
+set best_score -1
+for {set first_x $half_pad} {$first_x < $half_pad + $bump_pitch} {set first_x [expr {$first_x + 0.5}]} {
+  for {set first_y $half_pad} {$first_y < $half_pad + $bump_pitch} {set first_y [expr {$first_y + 2.0}]} {
+    set sites [bump_array $first_x $first_y]
+    set power_count [llength [dict get $sites $power_net]]
+    set ground_count [llength [dict get $sites $ground_net]]
+    set score [expr {1000 * min($power_count, $ground_count) + $power_count + $ground_count}]
+    if {$score > $best_score} {
+      set best_score $score
+      set bump_sites $sites
+      set bump_origin_x $first_x
+    }
+  }
+}
+
+# CORE GRID
+# M8 and M9 carry seven straps of each net in every 50 um, ground halfway
+# between power, so that every power bump and every ground bump 25 um from
+# it lands on a strap of its own net. A 10 um pitch left clearly more drop.
+# The M9 straps are the block's supply pins, where the bumps land.
+set top_pitch [expr {50.0 / 7}]
+set top_width 1.6
+set top_offset [expr {fmod($bump_origin_x - $core_left, $top_pitch)}]
+define_pdn_grid -name core -starts_with POWER -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 every 2.16 um puts two straps of each net into every register file
+# channel. With one, the buffers crowded into those short rows were the
+# worst node of the drop analysis.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
+
+# Cuts between M6 and M7 and between M8 and M9 are spread apart, because
+# the default arrays break the via spacing rules of those layers.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# Each macro's supply pins are M4 bars across its full width. Its own M5
+# straps every 1.08 um meet every bar and carry the macro's current up to
+# the core M6 straps.
+define_pdn_grid -name macros -macro -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# SOUTH ARM
+# The register file puts 20 mW into the south arm, which is fed only from
+# its own bumps and from the west. Its M8 straps, and the M9 straps east of
+# the notch's inner corner, which run in this arm alone, are widened to the
+# layers' 2 um limit after the grid is built. The vias stay inside them.
+set arm_width 2.0
+set dbu [$block getDbUnitsPerMicron]
+set arm_top [expr {round(($notch_y - $margin) * $dbu)}]
+set arm_west [expr {round($notch_x * $dbu)}]
+set grow [expr {round(($arm_width - $top_width) * $dbu / 2)}]
+set widened 0
+foreach net [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq "M8" && [$box yMax] <= $arm_top} {
+        odb::dbSBox_create $swire $layer [$box xMin] [expr {[$box yMin] - $grow}] \
+          [$box xMax] [expr {[$box yMax] + $grow}] STRIPE
+      } elseif {[$layer getName] eq "M9" && [$box xMin] >= $arm_west} {
+        odb::dbSBox_create $swire $layer [expr {[$box xMin] - $grow}] [$box yMin] \
+          [expr {[$box xMax] + $grow}] [$box yMax] STRIPE
+      } else {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr widened
+    }
+  }
+}
+puts "SOUTH ARM $widened straps widened to $arm_width um"
+
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -floorplanning
+}
+
+# Each bump is written as points along the M9 strap under its pad, so that
+# the pad's width counts in the drop analysis. Points off the strap, where
+# the pad overhangs the core, are left out.
+proc on_strap {net x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" &&
+          $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set pad_points 9
+set toml [open [file join $flow_dir bumps.toml] w]
+set tcl [open [file join $flow_dir bumps.tcl] w]
+puts $toml "# Written by flow/pdn.tcl: up to $pad_points points on the M9 strap under each [expr {int($pad_size)}] um bump pad."
+puts $tcl "# Written by flow/pdn.tcl: bump pad centres on M9."
+puts $tcl "set bump_pad_size $pad_size"
+dict for {net centres} $bump_sites {
+  set points {}
+  foreach centre $centres {
+    lassign $centre x y
+    set landed 0
+    for {set point 0} {$point < $pad_points} {incr point} {
+      set along [expr {$y - $half_pad + $point * $pad_size / ($pad_points - 1)}]
+      if {[on_strap $net $x $along]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $along]
+        incr landed
+      }
+    }
+    if {$landed == 0} {
+      error "pdn: the $net bump at $centre meets no M9 strap of its net"
+    }
+  }
+  puts $toml "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+  puts $tcl "set bump_sites($net) {[join [lmap centre $centres {format {{%.3f %.3f}} {*}$centre}] { }]}"
+  puts "BUMPS $net [llength $centres] sites"
+}
+close $toml
+close $tcl
+
+write_stage_output
