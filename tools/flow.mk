@@ -1,0 +1,59 @@
+# VERSIONS
+SYNTH_VERSION := $(shell gatesyn --version)
+PNR_VERSION := $(shell laypnr --version)
+
+# SYNTHESIS
+synth_command = DESIGN_TOP=$(DESIGN_TOP) WINDOW_DEPTH=$(WINDOW_DEPTH) RTL_FILES='$(RTL_FILES)' \
+	SDC_FILE=$(abspath $(SDC_FILE)) SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v SYNTH_SDC=$(FLOW_DIR)/1_synth.sdc \
+	SYNTH_STAGES=$(FLOW_DIR)/1_synth_stages SYNTH_REPORTS=$(REPORT_DIR)/synth \
+	gatesyn tools/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -n 30 $(LOG_DIR)/1_synth.log; exit 1; }
+
+# LAYOUT STAGES
+# stage_command SCRIPT,INPUT,OUTPUT
+stage_command = FLOW_IN=$(abspath $(2)) FLOW_OUT=$(abspath $(3)) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	laypnr -exit -no_splash -threads $(THREADS) $(1) > $(LOG_DIR)/$(basename $(notdir $(3))).log 2>&1 \
+	|| { tail -n 30 $(LOG_DIR)/$(basename $(notdir $(3))).log; exit 1; }
+
+# One session for each mode, so that a name which matches nothing shows in the mode that holds it.
+# gate_command MODE
+gate_command = GATE_DB=$(abspath $(FLOW_DIR)/5_place.odb) GATE_SDC=$(abspath constraints/$(1).sdc) \
+	GATE_MODE=$(1) GATE_REPORT=$(abspath $(REPORT_DIR)/gate_$(1).txt) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/flow_gate.tcl > $(LOG_DIR)/gate_$(1).log 2>&1 \
+	|| { tail -n 30 $(LOG_DIR)/gate_$(1).log; exit 1; }
+
+# The floorplan and scan targets are held by a script of the layout owners.
+FLOORPLAN_CHECK = scripts/check_floorplan.tcl
+floorplan_check_command = FLOW_IN=$(abspath $(FLOW_DIR)/5_place.odb) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(LOG_DIR)/check_floorplan.log 2>&1 \
+	|| { tail -n 30 $(LOG_DIR)/check_floorplan.log; exit 1; }
+
+# EQUIVALENCE
+# The reference drops scan_out, which the netlist drives from the chains while the RTL ties it low.
+reference_command = gatesyn ref --threads $(THREADS) --top $(DESIGN_TOP) $(if $(WINDOW_DEPTH),-G WINDOW_DEPTH=$(WINDOW_DEPTH)) \
+	$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	--findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+	> $(LOG_DIR)/eqcheck_reference.log 2>&1 || { tail -n 30 $(LOG_DIR)/eqcheck_reference.log; exit 1; }
+
+# eqcheck refuses inputs in its working folder and paths through links, so it runs in the
+# real folder with everything copied one folder below.
+# equivalence_command NETLIST
+equivalence_command = tclsh tools/eqcheck_job.tcl $(1) $(FLOW_DIR)/1_synth_stages $(EQUIVALENCE_DIR) \
+	$(DESIGN_TOP) $(THREADS) '$(CELL_LIBS) $(MACRO_LIBS)' \
+	&& (cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
+	status=$$?; tail -n 20 $(EQUIVALENCE_DIR)/eqcheck.out; exit $$status
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def
+bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench
+signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# TOOLS ON THE PATH
+TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; for command in $(TOOL_COMMANDS); do \
+		command -v $$command >/dev/null 2>&1 || { echo "missing tool: $$command"; missing=1; }; \
+	done; exit $$missing
