@@ -154,6 +154,20 @@ place_macro -macro_name [lindex $btb_macros 0] -orientation R0 \
 place_macro -macro_name [lindex $btb_macros 1] -orientation MY \
   -location [list [expr {$btb_x + $btb_width + $back_gap}] [expr {$core_top - $btb_height}]]
 
+# Placement snaps a macro to the track grid, which can lift one that stands
+# flush with the north edge up to a grid step past the core. Such a macro is
+# placed again, lowered by the overshoot.
+foreach name [concat $data_macros $tag_macros $btb_macros] {
+  set inst [[ord::get_db_block] findInst $name]
+  set box [$inst getBBox]
+  set over [expr {[um [$box yMax]] - $core_top}]
+  if {$over > 0} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -orientation [$inst getOrient] \
+      -location [list [um [$box xMin]] [expr {[um [$box yMin]] - $over - 0.1}]]
+  }
+}
+
 # Register file block under the notch, flush with the south core edge. Copy k
 # of bank A (pins east) faces copy k of bank B (pins west) across a channel
 # that holds their live-value mux. Copies 0 and 1 feed issue slot 0 and form

@@ -1,6 +1,6 @@
 // Fetch, decode and issue block of a four-thread dual-issue RV32IM core.
 module mccall_ifu #(
-  parameter WINDOW_DEPTH = 8
+  parameter WINDOW_DEPTH = 12
 ) (
   // CORE CLOCK AND RESET
   input          clk,
@@ -152,7 +152,9 @@ module mccall_ifu #(
   wire         mbist_data;
   wire         mbist_expect;
 
-  ifu_frontend u_frontend (
+  ifu_frontend #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_frontend (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

@@ -1,0 +1,206 @@
+DESIGN_TOP = mccall_ifu
+THREADS ?= 8
+
+# Empty builds the RTL's own window depth, which sign-off also reads. Set it only for trials.
+WINDOW_DEPTH ?=
+
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+SDC_FILE = constraints/func.sdc
+MODES = func shift capture mbist
+BENCH_CHECKS = lock,design,bench
+
+SHELL = /bin/bash
+
+FLOW_DIR = build/flow
+LOG_DIR = $(FLOW_DIR)/logs
+REPORT_DIR = $(FLOW_DIR)/reports
+EQUIVALENCE_DIR = build/equivalence
+
+# PLATFORM
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+THRESHOLDS = LVT RVT SLVT
+
+# cell_libs CORNER
+cell_libs = $(foreach vt,$(THRESHOLDS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_LIBS = $(strip $(call cell_libs,SS))
+CELL_LIBS_FAST = $(strip $(call cell_libs,FF))
+
+MACROS = fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_256x32
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach tag,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# Scan swapping needs a scan twin for every flip-flop (DFFHQN to SDFH), so flops without one
+# are barred, as are the scan flops and clock gates themselves. The weak xp and x1p sizes
+# stay barred as on the stock platform.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+export PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS THREADS
+
+include tools/flow.mk
+
+.PHONY: ci synth floorplan pdn scan_swap place scan_stitch cts route eco final ci-flow $(addprefix gate-,$(MODES)) check-floorplan equivalence equivalence-synth \
+	early bench signoff clean FORCE
+.DELETE_ON_ERROR:
+
+# Shared layout scripts count as inputs of every layout stage.
+STAGE_SCRIPTS = flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/place.tcl flow/scan_stitch.tcl \
+	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
+SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+
+# STAGE STAMPS
+# A stamp is rewritten only when the digest of its inputs and settings changes, so a stage
+# is redone on new content and never on a new date alone.
+# stamp FILES,SETTINGS
+define stamp
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+	@set -o pipefail; { printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(CELL_LIBS) $(MACRO_LIBS), \
+		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc &: $(FLOW_DIR)/1_synth.sha
+	$(synth_command)
+
+# FLOORPLAN
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.sha: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(SHARED_SCRIPTS),$(PNR_VERSION))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha
+	$(call stage_command,flow/floorplan.tcl,$(FLOW_DIR)/1_synth.v,$@)
+
+# POWER GRID
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SHARED_SCRIPTS),$(PNR_VERSION))
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sha
+	$(call stage_command,flow/pdn.tcl,$(FLOW_DIR)/2_floorplan.odb,$@)
+
+# SCAN FLOPS
+scan_swap: $(FLOW_DIR)/4_scan.odb
+
+$(FLOW_DIR)/4_scan.sha: $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_pdn.odb flow/scan_swap.tcl $(SHARED_SCRIPTS),$(PNR_VERSION))
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha
+	$(call stage_command,flow/scan_swap.tcl,$(FLOW_DIR)/3_pdn.odb,$@)
+
+# PLACEMENT
+place: $(FLOW_DIR)/5_place.odb
+
+$(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+
+$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_DIR)/5_place.sha
+	$(call stage_command,flow/place.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_place.odb)
+	@test -s $(FLOW_DIR)/5_place.def && test -s $(FLOW_DIR)/5_place.v
+
+# SCAN CHAINS
+scan_stitch: $(FLOW_DIR)/6_stitch.odb
+
+$(FLOW_DIR)/6_stitch.sha: $(FLOW_DIR)/5_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+
+$(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/6_stitch.def $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/scan_chains.json &: $(FLOW_DIR)/6_stitch.sha
+	$(call stage_command,flow/scan_stitch.tcl,$(FLOW_DIR)/5_place.odb,$(FLOW_DIR)/6_stitch.odb)
+
+# CLOCK TREE
+cts: $(FLOW_DIR)/7_cts.odb
+
+$(FLOW_DIR)/7_cts.sha: $(FLOW_DIR)/6_stitch.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+
+$(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.def &: $(FLOW_DIR)/7_cts.sha
+	$(call stage_command,flow/cts.tcl,$(FLOW_DIR)/6_stitch.odb,$(FLOW_DIR)/7_cts.odb)
+
+# ROUTING
+route: $(FLOW_DIR)/8_route.odb
+
+$(FLOW_DIR)/8_route.sha: $(FLOW_DIR)/7_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/7_cts.odb flow/route.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+
+$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def &: $(FLOW_DIR)/8_route.sha
+	$(call stage_command,flow/route.tcl,$(FLOW_DIR)/7_cts.odb,$(FLOW_DIR)/8_route.odb)
+
+# ECO
+eco: $(FLOW_DIR)/9_eco.odb
+
+$(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/8_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+
+$(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def &: $(FLOW_DIR)/9_eco.sha
+	$(call stage_command,flow/eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb)
+
+# FINAL FILES
+FINAL_FILES = $(addprefix $(FLOW_DIR)/final.,odb def v gds png)
+final: $(FINAL_FILES)
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/9_eco.odb flow/final.tcl flow/stream_gds.py $(SHARED_SCRIPTS),$(PNR_VERSION))
+
+$(FINAL_FILES) &: $(FLOW_DIR)/final.sha
+	$(call stage_command,flow/final.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/final.odb)
+	@for file in $(FINAL_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
+
+# CI
+ci:
+	scripts/ci.sh
+
+# CI FLOW
+# The placed design must have every endpoint constrained, every SDC name matched in every
+# mode, legal macros and every supply pin connected.
+ci-flow: $(addprefix gate-,$(MODES))
+
+$(addprefix gate-,$(MODES)): gate-%: $(FLOW_DIR)/5_place.odb
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(call gate_command,$*)
+
+check-floorplan: $(FLOW_DIR)/5_place.odb
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(floorplan_check_command)
+
+# EQUIVALENCE
+equivalence: $(FLOW_DIR)/5_place.v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in $(LOG_DIR)
+	$(reference_command)
+	$(call equivalence_command,$(FLOW_DIR)/5_place.v)
+
+equivalence-synth: $(FLOW_DIR)/1_synth.v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in $(LOG_DIR)
+	$(reference_command)
+	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
+
+# SIGN-OFF
+early: $(FLOW_DIR)/5_place.def
+	$(early_command)
+
+bench:
+	$(bench_command)
+
+signoff: $(FINAL_FILES)
+	$(signoff_command)
+
+clean:
+	rm -rf $(FLOW_DIR) $(EQUIVALENCE_DIR) build/signoff_bench
+
+FORCE:

@@ -1,0 +1,36 @@
+#!/bin/bash
+# Runs the landing checks in order and prints one closing count.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+step "sign-off: lock, design, bench, mutants" make bench
+step "flow through global placement" make ci-flow
+step "equivalence of the placed netlist" make equivalence
+step "early sign-off of the placed design" make early
+step "floorplan and scan plan" make check-floorplan
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+((failed == 0))
