@@ -45,7 +45,7 @@ equivalence_command = tclsh tools/eqcheck_job.tcl $(1) $(FLOW_DIR)/1_synth_stage
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
-early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def
+early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_early --early $(FLOW_DIR)/5_place.def
 bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench
 signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
