@@ -328,8 +328,9 @@ returns, also those with no destination (stores, branches, fences), so that
 the IFU's count of the thread's ops in the execution units stays exact. Both
 ports may return ops in one cycle, of one thread or of two; when they carry
 ops of one thread, port 0 carries the older. A return clears the busy bit of
-its ``rd`` and lowers the thread's count by one. A return that finds its
-thread's count at zero is ignored.
+its ``rd`` and lowers the thread's count by one. The count never goes below
+zero: a return that finds it at zero leaves it there, and still clears the
+busy bit and writes the register.
 
 Redirect and BTB training (``redir_``)
 --------------------------------------
@@ -489,7 +490,7 @@ set and read data 0.
      - ``ISSUED``
      - RW
      - 0
-     - Ops issued on both ports, wrapping
+     - Ops issued on both ports, counted one cycle after select, wrapping
    * - 0x03
      - ``FLUSHES``
      - RW

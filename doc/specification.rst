@@ -87,9 +87,10 @@ size the storage:
      - Value
      - Note
    * - ``WINDOW_DEPTH``
-     - 8 (6 to 12)
-     - Entries per thread window. Fixed at RTL freeze from the first
-       synthesis, together with the outline
+     - 12 (6 to 12)
+     - Entries per thread window, set from the first synthesis: depth 12
+       gives the cell count nearest the planned 50,000 (see the runs
+       record of the window depth)
    * - ``FQ_DEPTH``
      - 16
      - Fetch queue entries
@@ -729,10 +730,13 @@ domain alone in mid-traffic and makes an access in the first cycle after the
 reset ends (``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_tap``).
 
 **Core reset** (``rst_n``). At the first edge at which ``rst_n`` is sampled
-low, every core flip-flop takes its reset value: thread state, cache and BTB
-valid bits, LRU bits, fetch queue, windows, scoreboards, op counts, epochs,
-the live-value table, the port registers, the ring registers and the MBIST
-controller. The macros keep their contents. The cleared valid bits hide the
+low, every core control flip-flop takes its reset value: thread state, cache
+and BTB valid bits, LRU bits, the fetch queue and window valid bits and
+pointers, scoreboards, op counts, epochs, the live-value table, the port
+valid bits, the ring registers and the MBIST controller. Data flip-flops
+(window and queue entries, pipeline operands, the held request fields) keep
+their values, because every use of them is qualified by a valid bit that the
+reset clears. The macros keep their contents. The cleared valid bits hide the
 cache and BTB contents, and since the live-value table is cleared too, all
 registers read undefined values until they are written again.
 
