@@ -9,5 +9,9 @@ foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5
   read_lef [file join $lef_dir $name.lef]
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
