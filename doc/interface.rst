@@ -599,7 +599,8 @@ Scan and test pins
      - Chain inputs
    * - ``scan_out[15:0]``
      - out
-     - Chain outputs
+     - Chain outputs: the last flip-flop of each chain, so in functional use
+       they carry data and are undefined until that flip-flop is written
 
 In functional use ``scan_en`` and ``test_mode`` are 0. The chains, their
 order and their lengths are in the scan description built with the
