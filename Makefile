@@ -46,6 +46,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx
 export PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS THREADS
 
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: ci synth floorplan pdn scan_swap place scan_stitch cts route eco final ci-flow $(addprefix gate-,$(MODES)) check-floorplan equivalence equivalence-synth \
 	early bench signoff clean FORCE
