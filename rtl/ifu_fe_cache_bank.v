@@ -56,7 +56,7 @@ module ifu_fe_cache_bank #(
   reg [4:0]  lookup_set;                  // copy of the F1 set for the valid and LRU bits
 
   // verilator lint_off UNUSEDSIGNAL
-  // Each way is {2'b00, error, tag[19:0]}; the two top bits are written as zero and never read.
+  // Each way is {2'b00, error, tag[19:0]}, and the two top bits are written as zero and never read.
   wire [45:0] tag_row;
   // verilator lint_on UNUSEDSIGNAL
 

@@ -147,11 +147,11 @@ module ifu_fe_fetch_queue (
   assign second = {head[14:0], head[15]};
 
   genvar r;
+  genvar c;
   generate
     for (r = 0; r < WORD; r = r + 1) begin : read_bit
       wire [15:0] column;
 
-      genvar c;
       for (c = 0; c < 16; c = c + 1) begin : column_bit
         assign column[c] = entry_word[WORD*c + r];
       end

@@ -65,13 +65,11 @@ module ifu_fe_fetch_select #(
   assign f1_size1 = f1_valid[1] ? (f1_pc[30] ? 2'd1 : 2'd2) : 2'd0;
   assign f1_count = {1'b0, f1_size0} + {1'b0, f1_size1};
 
-  // ELIGIBILITY
+  // PER THREAD
   // The flushed thread takes flush_pc, ranks first and counts as empty in the flush cycle.
   wire [115:0] effective_bits;            // PCs without the bank bit
   wire [3:0]   thread_bank;
   wire [3:0]   eligible;
-
-  // NEXT STATE
   wire [119:0] thread_pc_next;
   wire [3:0]   waiting_next;
   wire [3:0]   halted_next;
@@ -94,13 +92,13 @@ module ifu_fe_fetch_select #(
       wire [1:0]  size1;
       wire [4:0]  room_left;
 
-      assign pc_now      = flush_hit[t] ? flush_pc : thread_pc[30*t +: 30];
-      assign credit      = credit_open[t] & (win_count[4*t +: 4] <= credit_limit[4*t +: 4]);
+      assign pc_now = flush_hit[t] ? flush_pc : thread_pc[30*t +: 30];
+      assign credit = credit_open[t] & (win_count[4*t +: 4] <= credit_limit[4*t +: 4]);
 
       assign effective_bits[29*t +: 29] = {pc_now[29:5], pc_now[3:0]};
-      assign thread_bank[t]           = pc_now[4];
-      assign in_f1[t]                 = (f1_valid[0] & (f1_thread[1:0] == THREAD)) | (f1_valid[1] & (f1_thread[3:2] == THREAD));
-      assign eligible[t]              = thread_en[t] & !mbist_active & (flush_hit[t] | (!waiting[t] & !halted[t] & !in_f1[t] & credit));
+      assign thread_bank[t]             = pc_now[4];
+      assign in_f1[t]                   = (f1_valid[0] & (f1_thread[1:0] == THREAD)) | (f1_valid[1] & (f1_thread[3:2] == THREAD));
+      assign eligible[t]                = thread_en[t] & !mbist_active & (flush_hit[t] | (!waiting[t] & !halted[t] & !in_f1[t] & credit));
 
       // PC, WAIT AND HALT
       assign from_bank0 = pc_write[0] & (f1_thread[1:0] == THREAD);
@@ -189,10 +187,10 @@ module ifu_fe_fetch_select #(
   endgenerate
 
   // QUEUE RULE
-  // Only the second group is ever refused. Room minus the F1 groups starts at 16 and
-  // drops by at most the new groups while two entries leave in every cycle, so it never
-  // falls below two and one group always fits. With room for one, the better ranked of
-  // the two bank winners fetches.
+  // Only the second group is ever refused. Room less the F1 groups gains the two entries
+  // that leave each cycle (fewer only when the queue is almost empty) and loses two per
+  // new group, and a second group needs four, so it never falls below two and one group
+  // always fits. With room for one, the better ranked of the two bank winners fetches.
   wire       allow_two;
   wire       any0;
   wire       any1;
