@@ -134,3 +134,90 @@ proc l_outline {} {
     core_left [expr {[$core xMin] / $dbu}] core_bottom [expr {[$core yMin] / $dbu}] \
     core_right [expr {[$core xMax] / $dbu}] core_top [expr {[$core yMax] / $dbu}]]
 }
+
+# TIMING SUMMARY
+# Worst slack and total negative slack of each corner, setup and hold, then
+# latency and skew of each clock.
+proc corner_slacks {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr failing
+  }
+  return [list $worst $total $failing]
+}
+
+proc write_timing_summary {report} {
+  set stream [open $report w]
+  puts $stream [format "%-8s %-6s %10s %12s %8s" corner check wns_ps tns_ps failing]
+  foreach corner {slow fast} {
+    foreach {delay check} {max setup min hold} {
+      lassign [corner_slacks $corner $delay] worst total failing
+      puts $stream [format "%-8s %-6s %10.1f %12.1f %8d" $corner $check $worst $total $failing]
+      puts [format "TIMING %s %s worst %.1f ps, total %.1f ps, %d failing ends" $corner $check $worst $total $failing]
+    }
+  }
+  close $stream
+  tee -append -file $report {report_clock_latency -digits 1}
+  tee -append -file $report {report_clock_skew -digits 1}
+  tee -append -file $report {report_clock_skew -hold -digits 1}
+  tee -append -file $report {report_design_area}
+}
+
+# CLOCK TREES
+# The macros' clock pins come off clk before the tree is built, or the tree
+# builder gives the 14 macros a tree of their own that arrives well before
+# the flops. The caller hangs them on the register tree afterwards.
+proc detach_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] eq "clk"} {
+        lappend pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+  return $pins
+}
+
+# The platform estimates clock wires at about 51 ohm/um. The tree is routed
+# on M5 and above, where M5 has about 19. The skew bound follows the port
+# registers' limit of 30 ps about the mean.
+proc build_clock_trees {} {
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_skew 30 -max_slew 50
+}
+
+# FLOW CONSTRAINTS
+# The functional constraints hold scan_en at 0, which leaves the shift paths
+# out of hold repair, so the flow frees it. Its own paths are timed only at
+# the shift period, where they have several nanoseconds, so their setup at
+# the core period is not repaired.
+proc read_flow_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+
+  # In shift all three clocks come from one tester clock, so hold between
+  # them counts there. It is checked here on the edges at 0, as in shift,
+  # so that hold repair covers the paths between the domains.
+  foreach {from to} {clk ring_clk ring_clk clk clk tck tck clk} {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}

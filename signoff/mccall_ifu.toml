@@ -45,7 +45,12 @@ model = ["models/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains are stitched by placement after the first global placement"
+reason = "the chains are stitched in placement order after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage_input
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules [file join $platform_dir rcx_patterns.rules]
+
+# Sign-off extracts afresh and may read somewhat worse than the router's
+# extraction, so every round aims past zero by these margins.
+set setup_margin 25
+set hold_margin 15
+set rounds 3
+set drc_report [file join $flow_dir 9_eco_drc.rpt]
+file delete $drc_report
+
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                [sta::max_fanout_violation_count]}]
+}
+
+proc eco_state {} {
+  global setup_margin hold_margin
+  lassign [corner_slacks slow max] setup
+  lassign [corner_slacks fast min] hold
+  set limits [limit_violations]
+  puts [format "ECO setup %.1f ps at slow, hold %.1f ps at fast, %d limit violations" $setup $hold $limits]
+  return [expr {$setup < $setup_margin || $hold < $hold_margin || $limits > 0}]
+}
+
+# ROUNDS
+# Each round takes the fillers out, repairs on extracted wires inside an
+# incremental global route, routes the touched nets again and fills anew.
+extract_parasitics -for_timing -ext_model_file $rules
+for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
+  puts "ECO round $round"
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  connect_supplies
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+check_placement
+
+# REPORTS
+set report [file join $flow_dir 9_eco_timing.rpt]
+write_timing_summary $report
+report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report
+set stream [open $report a]
+if {[file exists $drc_report]} {
+  set drc [open $drc_report]
+  puts $stream "router violations [regexp -all {violation type} [read $drc]]"
+  close $drc
+} else {
+  puts $stream "router violations: not routed again in this stage"
+}
+puts $stream "max slew violations [sta::max_slew_violation_count]"
+puts $stream "max capacitance violations [sta::max_capacitance_violation_count]"
+puts $stream "max fanout violations [sta::max_fanout_violation_count]"
+close $stream
+
+write_stage_output
