@@ -161,6 +161,46 @@ $(FINAL_FILES) &: $(FLOW_DIR)/final.sha
 	$(call stage_command,flow/final.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/final.odb)
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
 
+# HAND-OFF VIEWS
+# The view scripts are no input of the layout stages.
+VIEW_DIR = build/views
+VIEW_CORNERS = slow fast
+VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl
+STAGE_SCRIPTS += $(VIEW_SCRIPTS)
+.PHONY: views
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
+views: $(VIEW_FILES)
+	$(abstract_check_command)
+	$(timing_view_check_command)
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl flow/common.tcl
+	$(call view_command,flow/abstract.tcl,abstract)
+
+$(VIEW_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing views read a copy of the constraints without set_driving_cell.
+$(VIEW_DIR)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	! grep -l set_driving_cell $(@D)/*.sdc
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib $(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/final.odb $(VIEW_DIR)/model_sdc/func.sdc \
+		flow/timing_view.tcl flow/common.tcl
+	$(call view_command,flow/timing_view.tcl,timing_$*,VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_DIR)/model_sdc/func.sdc))
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) flow/hand_off_sdc.tcl flow/common.tcl \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)
+	$(call view_command,flow/hand_off_sdc.tcl,sdc_$*,VIEW_MODE=$* VIEW_SDC=$(abspath $<))
+
 # CI
 ci:
 	scripts/ci.sh
