@@ -43,6 +43,30 @@ equivalence_command = tclsh tools/eqcheck_job.tcl $(1) $(FLOW_DIR)/1_synth_stage
 	&& (cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
 	status=$$?; tail -n 20 $(EQUIVALENCE_DIR)/eqcheck.out; exit $$status
 
+# HAND-OFF VIEWS
+# One session for each view file, so that a timing view sees exactly one corner.
+# view_command SCRIPT,LOG,SETTINGS
+view_command = @mkdir -p $(VIEW_DIR)/logs; $(3) FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) \
+	FLOW_DIR=$(abspath $(VIEW_DIR)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	laypnr -exit -no_splash -threads $(THREADS) $(1) > $(VIEW_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -n 30 $(VIEW_DIR)/logs/$(2).log; exit 1; }
+
+abstract_check_command = @VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FLOW_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -no_splash -exit scripts/check_abstract.tcl > $(VIEW_DIR)/logs/check_abstract.log 2>&1; \
+	status=$$?; grep '^ABSTRACT' $(VIEW_DIR)/logs/check_abstract.log; \
+	grep -q '^ABSTRACT PASS' $(VIEW_DIR)/logs/check_abstract.log && exit $$status; \
+	tail -n 5 $(VIEW_DIR)/logs/check_abstract.log; exit 1
+
+timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
+	if [ $$corner = slow ]; then libraries='$(CELL_LIBS) $(MACRO_LIBS)'; else libraries='$(CELL_LIBS_FAST) $(MACRO_LIBS)'; fi; \
+	log=$(VIEW_DIR)/logs/check_timing_$$corner.log; \
+	VIEW_CORNER=$$corner VIEW_CELL_LIBS="$$libraries" VIEW_NETLIST=$(VIEW_DIR)/$(DESIGN_TOP).v \
+		VIEW_LIB=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.lib VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+		sta -no_init -exit scripts/check_timing_views.tcl > $$log 2>&1; \
+	status=$$?; grep '^TIMING VIEWS' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^TIMING VIEWS PASS $$corner" $$log; then tail -n 5 $$log; failed=1; fi; \
+	done; exit $$failed
+
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_early --early $(FLOW_DIR)/5_place.def
