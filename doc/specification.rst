@@ -848,7 +848,10 @@ functional use.
 
 The ``+test=mbist`` bench run expects a clean pass on all 14 macros. The
 ``+test=mbist_stuck`` run places one stuck bit in one macro model, at the last
-address of the deepest macro, and expects that macro's fail bit alone.
+address of the deepest macro, and expects that macro's fail bit alone. A second
+``+test=mbist_stuck`` run places one stuck bit in each of the 14 macro models at
+once and expects all 14 fail bits, so that a wrapper whose compare or address
+check is broken shows in its own bit.
 
 TAP
 ---

@@ -18,11 +18,21 @@ module fakeregfile_64x64 (
   reg [W-1:0] mem [0:DEPTH-1];
 
   // STUCK BIT
-  // A plusarg sticks one read bit of one word in every instance whose path holds
-  // the given text. Netlist paths are escaped flat names, so a substring is matched.
-  reg [8*64-1:0]  stuck_text;
+  // +stuck_inst is a list of path texts, each with an optional word and bit that
+  // take the place of +stuck_addr and +stuck_bit (u_rf_b3, or u_data:129:64,u_rf_:40:0).
+  // The first text found in the instance path sticks one read bit of one word at
+  // +stuck_val. Netlist paths are escaped flat names, so a substring is matched.
+  reg [8*128-1:0] stuck_list;
   reg [8*256-1:0] stuck_path;
+  reg [8*64-1:0]  item_text;
+  reg [7:0]       character;
   reg             stuck_on;
+  integer         default_addr;
+  integer         default_bit;
+  integer         item_addr;
+  integer         item_bit;
+  integer         item_field;
+  integer         position;
   integer         stuck_addr;
   integer         stuck_bit;
   integer         stuck_val;
@@ -60,27 +70,63 @@ module fakeregfile_64x64 (
 
   initial begin
     stuck_on   = 1'b0;
-    stuck_text = 0;
+    stuck_list = 0;
     stuck_addr = 0;
     stuck_bit  = 0;
     stuck_val  = 0;
     stuck_mask = 0;
     stuck_row  = 0;
-    if ($value$plusargs("stuck_inst=%s", stuck_text)) begin
+    if (!$value$plusargs("stuck_addr=%d", default_addr))
+      default_addr = 0;
+    if (!$value$plusargs("stuck_bit=%d", default_bit))
+      default_bit = 0;
+    if (!$value$plusargs("stuck_val=%d", stuck_val))
+      stuck_val = 0;
+    if ($value$plusargs("stuck_inst=%s", stuck_list)) begin
       $sformat(stuck_path, "%m");
-      if (contains(stuck_path, stuck_text)) begin
-        if (!$value$plusargs("stuck_addr=%d", stuck_addr))
-          stuck_addr = 0;
-        if (!$value$plusargs("stuck_bit=%d", stuck_bit))
-          stuck_bit = 0;
-        if (!$value$plusargs("stuck_val=%d", stuck_val))
-          stuck_val = 0;
-        if (stuck_addr < 0 || stuck_addr >= DEPTH || stuck_bit < 0 || stuck_bit >= W)
-          $fatal(1, "%m: stuck bit %0d of word %0d is outside the macro", stuck_bit, stuck_addr);
-        stuck_on   = 1'b1;
-        stuck_row  = stuck_addr[A-1:0];
-        stuck_mask = {{(W-1){1'b0}}, 1'b1} << stuck_bit;
-        $display("%m: bit %0d of word %0d reads %0d", stuck_bit, stuck_addr, stuck_val);
+      item_text  = 0;
+      item_addr  = default_addr;
+      item_bit   = default_bit;
+      item_field = 0;
+
+      // The text is stored with its first character in the highest nonzero byte. The
+      // walk goes one step past the last byte, which ends the last item like a comma.
+      for (position = 127; position >= -1; position = position - 1) begin
+        character = (position >= 0) ? stuck_list[8*position +: 8] : ",";
+        if (character == ",") begin
+          if (!stuck_on && contains(stuck_path, item_text)) begin
+            if (item_addr < 0 || item_addr >= DEPTH || item_bit < 0 || item_bit >= W)
+              $fatal(1, "%m: stuck bit %0d of word %0d is outside the macro", item_bit, item_addr);
+            stuck_on   = 1'b1;
+            stuck_addr = item_addr;
+            stuck_bit  = item_bit;
+            stuck_row  = item_addr[A-1:0];
+            stuck_mask = {{(W-1){1'b0}}, 1'b1} << item_bit;
+            $display("%m: bit %0d of word %0d reads %0d", stuck_bit, stuck_addr, stuck_val);
+          end
+          item_text  = 0;
+          item_addr  = default_addr;
+          item_bit   = default_bit;
+          item_field = 0;
+        end else if (character == ":") begin
+          item_field = item_field + 1;
+          if (item_field == 1)
+            item_addr = 0;
+          else if (item_field == 2)
+            item_bit = 0;
+          else
+            $fatal(1, "%m: +stuck_inst item with more than a word and a bit");
+        end else if (character != 8'd0) begin
+          if (item_field == 0) begin
+            item_text = {item_text[8*63-1:0], character};
+          end else if (character < "0" || character > "9") begin
+            $fatal(1, "%m: +stuck_inst holds a word or bit that is not a decimal number");
+          end else if (item_field == 1) begin
+            item_addr = item_addr * 10 + (character - "0");
+          end else begin
+            item_bit = item_bit * 10 + (character - "0");
+          end
+        end
       end
     end
   end
