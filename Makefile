@@ -7,7 +7,7 @@ WINDOW_DEPTH ?=
 RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 SDC_FILE = constraints/func.sdc
 MODES = func shift capture mbist
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 SHELL = /bin/bash
 

@@ -38,3 +38,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - ..
      - 52.7% of the L
      - `place_depth12.rst <place_depth12.rst>`_
+   * - First routed layout
+     - ``64d1068``
+     - Routed, filled, GDS
+     - +64.5 (FF +275.7)
+     - 0
+     - +34.0 (FF +15.1)
+     - 0
+     - 0 router violations
+     - 53.8% of the L
+     - `route_first.rst <route_first.rst>`_

@@ -54,3 +54,39 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["redir_branch_pc[22]", "redir_branch_pc[23]", "redir_branch_pc[24]", "redir_branch_pc[25]", "redir_branch_pc[26]", "redir_branch_pc[27]", "redir_branch_pc[28]", "redir_branch_pc[29]", "redir_target[15]", "redir_target[16]", "redir_target[17]", "redir_target[18]", "redir_target[19]", "redir_target[20]", "redir_target[21]", "redir_target[22]", "redir_target[23]", "redir_target[24]", "redir_target[25]", "redir_target[26]", "redir_target[27]", "redir_target[28]", "redir_target[29]"]
+reason = "the BTB keeps a partial tag (word address bits 21:10) and a partial target (bits 14:0), while the redirect port carries whole addresses as the cluster resolves them"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q", "u_ring.u_node.req", "u_ring.u_regs.ack_q", "u_ring.u_regs.down", "u_tap.mbist_start"]
+reason = "MBIST done into TCK, the ring request into the core, the core's acknowledge and reset state into the ring, and the MBIST start into the core, each through ifu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result"]
+to = ["u_tap.dr", "u_tap.tdo"]
+reason = "the fail bits are captured in TCK only while the synchronised done is high, and done rises at least 64 core cycles after their last update"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.req_data", "u_ring.u_node.req_write", "u_ring.u_node.req_addr"]
+to = ["u_ring.u_regs.flushes", "u_ring.u_regs.issued", "u_ring.u_regs.misses", "u_ring.u_regs.thread_en_q", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
+reason = "the request fields are held in the ring domain from before the request is raised until the acknowledge returns, and the core reads them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
+to = ["u_ring.u_node.req_data", "u_ring.u_node.resp_error"]
+reason = "the response fields are held in the core domain from before the acknowledge is raised until the request falls, and the ring reads them only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_tap.dr"]
+to = ["scan_out"]
+reason = "chain 3 ends in the TCK domain, and in capture the tester does not sample the scan outputs; in shift all clocks come from one tester clock and the path is timed"
