@@ -48,3 +48,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 router violations
      - 53.8% of the L
      - `route_first.rst <route_first.rst>`_
+   * - First whole sign-off
+     - ``37bd837``
+     - Sign-off on the routed layout
+     - +307.8 (FF +583.6)
+     - 0
+     - +26.6 (FF +7.7)
+     - 0
+     - 54 (M4.S.2)
+     - ..
+     - `signoff_first.rst <signoff_first.rst>`_

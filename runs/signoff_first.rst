@@ -1,0 +1,84 @@
+First whole sign-off run
+========================
+
+``make signoff`` on commit ``37bd837``, on the routed layout of commit
+``64d1068`` (record ``route_first.rst``), eight cores. The checks that the
+pending list covered and that now pass only failed for their stale pending
+row, so the rows were removed; the list now holds the real misses.
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  gatesim      24 of 25 items passed   (only the stale pending row)
+   FAIL  equiv        6 of 7 items passed     (only the stale pending row)
+   FAIL  lvs          7 of 8 items passed     (only the stale pending row)
+   FAIL  ir           2 of 3 items passed     (only the stale pending row)
+   FAIL  mutants      2 of 3 items passed     (only the stale pending row)
+   OPEN  structure    6 of 7 items passed
+   OPEN  crossings    3 of 6 items passed
+   OPEN  rtl          4 of 6 items passed
+   OPEN  drc          3 of 4 items passed
+
+.. list-table:: Worst slack from the sign-off timing, extracted, ns
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func
+     - 0.3078
+     - 0.0266
+     - 0.5836
+     - 0.0077
+   * - shift
+     - 4.8348
+     - 0.0266
+     - 4.9055
+     - 0.0077
+   * - capture
+     - 0.4903
+     - 0.0266
+     - 0.5836
+     - 0.0077
+   * - mbist
+     - 0.3078
+     - 0.0266
+     - 0.5836
+     - 0.0077
+
+Static drop on the workload at the typical corner: VDD 1.33% and VSS 1.24%,
+against 2.4%. The macros' power is the specification's figure, since their
+views carry none, so the drop is an estimate.
+
+The misses and their causes:
+
+* ``structure``: 23 unread inputs, ``redir_branch_pc[29:22]`` and
+  ``redir_target[29:15]``. The BTB keeps a 12-bit partial tag and a 15-bit
+  partial target, while the redirect port carries whole addresses. They are
+  now listed under ``[[allow]]`` with that reason.
+* ``crossings``: 1318 crossings with no entry in func and mbist, and 83 in
+  capture. All go through the ring handshake or the MBIST status path. The
+  entries are now written: synchronisers for the request, acknowledge, core
+  reset state, MBIST start and done, and qualified data for the held request
+  and response fields and the fail bits.
+* ``rtl``: 673 of 10867 registers differ. The run read a working copy of the
+  fetch RTL that had been edited after the layout was built (a data reset
+  removed from the miss register), not the committed RTL. That edit was not
+  kept, so the committed RTL is the layout's, and the check is to be run
+  again.
+* ``drc``: 54 markers of M4.S.2 (40 nm M4 spacing) beside the pins of the
+  bank 1 tag macro, near (35.7, 77.3) um. The router's own checker reports 0
+  there, so the deck and the router disagree on the macro's pin shapes as
+  streamed. Not yet diagnosed further.
+
+Clocks, sdc, constrained and exceptions had not reported when this record
+was written; their rows stay open until a run shows them.
