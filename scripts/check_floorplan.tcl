@@ -442,7 +442,7 @@ proc chain_successors {net depth} {
       lappend found [list flop $inst]
     } elseif {[is_latch $master_name] && $pin eq "D"} {
       lappend found [list latch $inst]
-    } elseif {$depth < 4 && ([is_buffer $master_name] || [is_inverter $master_name])} {
+    } elseif {$depth < 16 && ([is_buffer $master_name] || [is_inverter $master_name])} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[chain_successors $out [expr {$depth + 1}]]
