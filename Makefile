@@ -48,7 +48,7 @@ export PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST MACRO_LIBS MACRO_LEFS TECH_LEF CELL
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: ci synth floorplan pdn scan_swap place scan_stitch cts route eco final ci-flow $(addprefix gate-,$(MODES)) check-floorplan equivalence equivalence-synth \
+.PHONY: check-floorplan-final ci synth floorplan pdn scan_swap place scan_stitch cts route eco final ci-flow $(addprefix gate-,$(MODES)) check-floorplan equivalence equivalence-synth \
 	early bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -238,8 +238,15 @@ early: $(FLOW_DIR)/5_place.def
 bench:
 	$(bench_command)
 
+# The sign-off command first, then the project's own checks on the same files. A failing
+# step stops the rest, so every miss is seen before the next run.
 signoff: $(FINAL_FILES)
 	$(signoff_command)
+	$(MAKE) --no-print-directory reset-sim scan-sim check-slvt check-ir-mbist check-clocks check-floorplan-final views
+
+check-floorplan-final: $(FINAL_FILES)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(final_floorplan_check_command)
 
 clean:
 	rm -rf $(FLOW_DIR) $(EQUIVALENCE_DIR) build/signoff_bench
