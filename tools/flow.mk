@@ -27,6 +27,9 @@ FLOORPLAN_CHECK = scripts/check_floorplan.tcl
 floorplan_check_command = FLOW_IN=$(abspath $(FLOW_DIR)/5_place.odb) FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(LOG_DIR)/check_floorplan.log 2>&1 \
 	|| { tail -n 30 $(LOG_DIR)/check_floorplan.log; exit 1; }
+final_floorplan_check_command = FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) FLOW_DIR=$(abspath $(FLOW_DIR)) SCAN_CHAINS=required \
+	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(LOG_DIR)/check_floorplan_final.log 2>&1 \
+	|| { tail -n 30 $(LOG_DIR)/check_floorplan_final.log; exit 1; }
 
 # EQUIVALENCE
 # The reference drops scan_out, which the netlist drives from the chains while the RTL ties it low.
