@@ -239,6 +239,13 @@ In the flush cycle the flushed thread takes the redirect PC straight from the
 redirect register, is ranked first and counts as empty for the window rule. It
 may be selected in that cycle even when it was selected in the previous one.
 
+To keep F0 short, the rank keys are the previous cycle's counts, and the tie
+pointer advances by one every cycle. Both rules count every group in F1 and F2
+at its full size (two instructions when PC bit 0 is 0, else one), even when a
+prediction, a miss or a beat write cuts it, so a thread can be held one cycle
+longer than strictly needed. A group of a flushed thread that is in F2 in the
+flush cycle is written into the queue as a dead entry.
+
 F0 drives the tag macro of the thread's bank with the set (PC bits 9:5) and
 the BTB macro of that bank with the pair index (PC bits 9:5 and 3:1). The two
 picks are in different banks, so each bank serves one lookup per cycle.
@@ -468,12 +475,13 @@ A window head is ready when:
 * MBIST is not active.
 
 Of the ready heads, the two whose threads have the lowest op counts are
-picked, with ties broken by a rotating pointer. At most one op per thread is
+picked, with ties broken by a pointer that moves to the thread after the port 0
+pick. At most one op per thread is
 picked, and the first pick goes to port 0. The picked rds become busy and the
 windows pop at the same edge, so the next op of a thread can be selected in
 the following cycle. Because one thread issues at most one op per cycle, two
 ops per cycle need two threads with ready heads. ``ev_issue`` counts the ops
-selected in each cycle.
+as they enter R1, one cycle after select.
 
 Blocking on rd keeps at most one write outstanding per register, so the two
 writeback ports cannot write one register of one thread in one cycle.
@@ -733,10 +741,12 @@ reset ends (``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_tap``).
 low, every core control flip-flop takes its reset value: thread state, cache
 and BTB valid bits, LRU bits, the fetch queue and window valid bits and
 pointers, scoreboards, op counts, epochs, the live-value table, the port
-valid bits, the ring registers and the MBIST controller. Data flip-flops
-(window and queue entries, pipeline operands, the held request fields) keep
-their values, because every use of them is qualified by a valid bit that the
-reset clears. The macros keep their contents. The cleared valid bits hide the
+valid bits, the ring registers and the MBIST controller. Most data flip-flops
+(window and queue entries, pipeline operands) keep their values, because every
+use of them is qualified by a valid bit that the reset clears. A few data
+fields of the fetch side (the request address, the flush thread, the F1
+thread and the miss beat mask) are reset as well, which changes nothing at the
+ports. The macros keep their contents. The cleared valid bits hide the
 cache and BTB contents, and since the live-value table is cleared too, all
 registers read undefined values until they are written again.
 

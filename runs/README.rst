@@ -51,7 +51,7 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
    * - First whole sign-off
      - ``37bd837``
      - Sign-off on the routed layout
-     - +307.8 (FF +583.6)
+     - +68.6 (FF +280.4)
      - 0
      - +26.6 (FF +7.7)
      - 0

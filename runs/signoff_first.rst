@@ -21,12 +21,14 @@ row, so the rows were removed; the list now holds the real misses.
    FAIL  lvs          7 of 8 items passed     (only the stale pending row)
    FAIL  ir           2 of 3 items passed     (only the stale pending row)
    FAIL  mutants      2 of 3 items passed     (only the stale pending row)
+   FAIL  clocks       44 of 45 items passed   (only the stale pending row)
+   FAIL  sdc          40 of 41 items passed   (only the stale pending row)
    OPEN  structure    6 of 7 items passed
    OPEN  crossings    3 of 6 items passed
    OPEN  rtl          4 of 6 items passed
    OPEN  drc          3 of 4 items passed
 
-.. list-table:: Worst slack from the sign-off timing, extracted, ns
+.. list-table:: Worst slack from the sign-off timing, extracted, ns (report figures)
    :header-rows: 1
 
    * - Mode
@@ -35,25 +37,28 @@ row, so the rows were removed; the list now holds the real misses.
      - Setup FF
      - Hold FF
    * - func
-     - 0.3078
+     - 0.0686
      - 0.0266
-     - 0.5836
+     - 0.2804
      - 0.0077
    * - shift
-     - 4.8348
+     - 4.8057
      - 0.0266
-     - 4.9055
+     - 4.8989
      - 0.0077
    * - capture
-     - 0.4903
+     - 0.0686
      - 0.0266
-     - 0.5836
+     - 0.2804
      - 0.0077
    * - mbist
-     - 0.3078
+     - 0.0686
      - 0.0266
-     - 0.5836
+     - 0.2804
      - 0.0077
+
+Clock figures: mean latency 303 ps, skew 36 ps, port register skew 17 ps,
+clock pin slew 34 ps at the typical corner (limit 60 ps).
 
 Static drop on the workload at the typical corner: VDD 1.33% and VSS 1.24%,
 against 2.4%. The macros' power is the specification's figure, since their
@@ -80,5 +85,6 @@ The misses and their causes:
   there, so the deck and the router disagree on the macro's pin shapes as
   streamed. Not yet diagnosed further.
 
-Clocks, sdc, constrained and exceptions had not reported when this record
-was written; their rows stay open until a run shows them.
+Clocks, sdc, constrained, exceptions and goals passed too, failing only for
+their stale pending rows. Workload power is 104.1 mW (the plan estimated 60),
+and the run's figures are not yet recorded in ``runs/signoff.csv``.
