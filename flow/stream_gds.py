@@ -28,7 +28,13 @@ missing = []
 replaced = 0
 for cell in layout.each_cell():
     # Vias that the DEF defines become cells of their own, named VIA_*.
-    if cell.cell_index() == top_cell.cell_index() or cell.name in macro_names or cell.name.startswith("VIA_"):
+    # The kit's memories have no layout. Their cells stay empty, as black boxes,
+    # because their LEF pins drawn in the GDS stand within spacing of the wires
+    # that reach them.
+    if cell.name in macro_names:
+        cell.clear()
+        continue
+    if cell.cell_index() == top_cell.cell_index() or cell.name.startswith("VIA_"):
         continue
     if not library.has_cell(cell.name):
         missing.append(cell.name)
@@ -50,4 +56,4 @@ for layer_index in list(layout.layer_indexes()):
     top_cell.shapes(metal).insert(top_cell.shapes(layer_index))
 
 layout.write(gds_out)
-print(f"stream: {replaced} cells from their layouts, {len(macro_names)} macros as abstracts, wrote {gds_out}")
+print(f"stream: {replaced} cells from their layouts, {len(macro_names)} macros as empty cells, wrote {gds_out}")

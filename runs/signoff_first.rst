@@ -80,10 +80,32 @@ The misses and their causes:
   removed from the miss register), not the committed RTL. That edit was not
   kept, so the committed RTL is the layout's, and the check is to be run
   again.
-* ``drc``: 54 markers of M4.S.2 (40 nm M4 spacing) beside the pins of the
-  bank 1 tag macro, near (35.7, 77.3) um. The router's own checker reports 0
-  there, so the deck and the router disagree on the macro's pin shapes as
-  streamed. Not yet diagnosed further.
+* ``drc``: 54 markers of M4.S.2 (40 nm M4 spacing) at the pin edges of the
+  tag and BTB macros, such as near (35.7, 77.3) um. The GDS merge drew each
+  memory as its LEF abstract, and those pin shapes stood within spacing of
+  the wires that reach them, while the router's own checker saw none. The
+  kit's memories have no layout, so the merge now leaves their cells empty,
+  as black boxes. A run of ``drc`` and ``lvs`` alone on that GDS (same
+  layout) passed both:
+
+  .. code-block:: text
+
+     PASS  lvs          7 of 7 items passed
+     FAIL  drc          3 of 4 items passed
+             fail pending/*: nothing fails under the pending row mccall_ifu:drc: remove the row
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Check
+       - Macros drawn as abstracts
+       - Macros left empty
+     * - drc, M4.S.2 markers
+       - 54
+       - 0
+     * - lvs
+       - pass
+       - pass
 
 Clocks, sdc, constrained, exceptions and goals passed too, failing only for
 their stale pending rows. Workload power is 104.1 mW (the plan estimated 60),
