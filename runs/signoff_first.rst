@@ -110,3 +110,25 @@ The misses and their causes:
 Clocks, sdc, constrained, exceptions and goals passed too, failing only for
 their stale pending rows. Workload power is 104.1 mW (the plan estimated 60),
 and the run's figures are not yet recorded in ``runs/signoff.csv``.
+
+Follow-up runs
+--------------
+
+Runs of single checks on the same layout after the fixes above, with the GDS
+re-streamed with empty memory cells:
+
+.. code-block:: text
+
+   FAIL  structure    7 of 8 items passed     (only the stale pending row)
+           note: unread inputs that are listed: 23
+   FAIL  rtl          6 of 7 items passed     (only the stale pending row)
+           note: compared only with scan_en = 0
+   FAIL  crossings    12 of 13 items passed   (only the stale pending row)
+
+The rtl check, run on the committed RTL, now agrees with the layout. The
+crossing entries needed two more cases: in capture, test_mode holds each
+handshake's synchronised qualifier idle, so the held fields are listed as
+never taken in that mode, and chain 3's last flip-flop (TCK domain) drives
+``scan_out[3]``, which only shift reads. With those, every crossing in func,
+capture and mbist matches an entry. The pending list now holds only the
+record of a whole run.

@@ -61,6 +61,14 @@ names = ["redir_branch_pc[22]", "redir_branch_pc[23]", "redir_branch_pc[24]", "r
 reason = "the BTB keeps a partial tag (word address bits 21:10) and a partial target (bits 14:0), while the redirect port carries whole addresses as the cluster resolves them"
 
 # CROSSINGS
+# In capture, test_mode holds each handshake's synchronised qualifier idle, so
+# the held fields are never taken and capture does not depend on another clock.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_mbist.result", "u_ring.u_node.req_data", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
+reason = "test_mode holds the synchronised request, acknowledge and done idle in capture, so these held fields are never taken in that mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done_q", "u_ring.u_node.req", "u_ring.u_regs.ack_q", "u_ring.u_regs.down", "u_tap.mbist_start"]
@@ -86,7 +94,6 @@ reason = "the response fields are held in the core domain from before the acknow
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
 from = ["u_tap.dr"]
 to = ["scan_out"]
-reason = "chain 3 ends in the TCK domain, and in capture the tester does not sample the scan outputs; in shift all clocks come from one tester clock and the path is timed"
+reason = "chain 3 ends in the TCK domain; the scan outputs carry data only in shift, where all clocks come from one tester clock and the path is timed, and they are not read in the other modes"
