@@ -174,7 +174,14 @@ VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds) \
 
 views: $(VIEW_FILES)
 	$(abstract_check_command)
+	$(call pin_access_check_command,$(VIEW_DIR)/$(DESIGN_TOP).lef)
 	$(timing_view_check_command)
+
+# A top routes a wire from outside the L to every pin of an abstract (VIEW_LEF).
+.PHONY: check-pin-access
+check-pin-access:
+	@mkdir -p $(VIEW_DIR)/logs
+	$(call pin_access_check_command,$(or $(VIEW_LEF),$(VIEW_DIR)/$(DESIGN_TOP).lef))
 
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl flow/common.tcl
 	$(call view_command,flow/abstract.tcl,abstract)

@@ -20,9 +20,12 @@ write_abstract_lef -bloat_occupied_layers $raw
 
 # PIN SLOTS
 # A pin under its own layer's obstruction has no access point at the top, so
-# each signal pin gets a slot one pitch wider than itself, running out to the
-# edge it stands on. The notch pins stand 0.1 um inside the L, and their slot
-# crosses that strip.
+# each signal pin gets a slot running out to the edge it stands on. The notch
+# pins stand 0.1 um inside the L, and their slot crosses that strip. The
+# obstruction counts as wide metal, which needs 0.072 um to a wire on M2 to
+# M7, so the slot clears the pin by the least whole number of pitches that
+# keeps that spacing. One pitch (0.048 or 0.064 um) was too little.
+set wide_spacing [expr {round(0.072 * $dbu)}]
 set slots {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
@@ -32,14 +35,15 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
       set pitch [$layer getPitch]
+      set clearance [expr {$pitch * int(ceil($wide_spacing / double($pitch)))}]
       set x0 [$box xMin]
       set y0 [$box yMin]
       set x1 [$box xMax]
       set y1 [$box yMax]
-      set left [expr {$x0 - $pitch}]
-      set bottom [expr {$y0 - $pitch}]
-      set right [expr {$x1 + $pitch}]
-      set top [expr {$y1 + $pitch}]
+      set left [expr {$x0 - $clearance}]
+      set bottom [expr {$y0 - $clearance}]
+      set right [expr {$x1 + $clearance}]
+      set top [expr {$y1 + $clearance}]
       if {$x0 <= $edge_reach} {
         set left 0
       }
