@@ -60,6 +60,14 @@ abstract_check_command = @VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FLOW
 	grep -q '^ABSTRACT PASS' $(VIEW_DIR)/logs/check_abstract.log && exit $$status; \
 	tail -n 5 $(VIEW_DIR)/logs/check_abstract.log; exit 1
 
+# The abstract is placed in a top, and a wire is routed from outside the L to every pin.
+pin_access_check_command = @mkdir -p $(VIEW_DIR)/pin_access; VIEW_LEF=$(abspath $(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ACCESS_DIR=$(abspath $(VIEW_DIR)/pin_access) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/check_pin_access.tcl > $(VIEW_DIR)/logs/check_pin_access.log 2>&1; \
+	status=$$?; grep '^PIN ACCESS' $(VIEW_DIR)/logs/check_pin_access.log | head -n 20; \
+	grep -q '^PIN ACCESS PASS' $(VIEW_DIR)/logs/check_pin_access.log && exit $$status; \
+	tail -n 5 $(VIEW_DIR)/logs/check_pin_access.log | cut -c 1-300; exit 1
+
 timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
 	if [ $$corner = slow ]; then libraries='$(CELL_LIBS) $(MACRO_LIBS)'; else libraries='$(CELL_LIBS_FAST) $(MACRO_LIBS)'; fi; \
 	log=$(VIEW_DIR)/logs/check_timing_$$corner.log; \
