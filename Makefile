@@ -165,10 +165,10 @@ $(FINAL_FILES) &: $(FLOW_DIR)/final.sha
 # The view scripts are no input of the layout stages.
 VIEW_DIR = build/views
 VIEW_CORNERS = slow fast
-VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl
+VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl flow/scan_description.tcl
 STAGE_SCRIPTS += $(VIEW_SCRIPTS)
 .PHONY: views
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds) \
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -193,6 +193,11 @@ $(VIEW_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final.v
 $(VIEW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The chains are traced in the final database. Shift and capture settings come from their constraints.
+$(VIEW_DIR)/$(DESIGN_TOP)_scan.json: $(FLOW_DIR)/final.odb flow/scan_description.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+	$(call view_command,flow/scan_description.tcl,scan_description, \
+		SCAN_SHIFT_SDC=$(abspath constraints/shift.sdc) SCAN_CAPTURE_SDC=$(abspath constraints/capture.sdc))
 
 # The timing views read a copy of the constraints without set_driving_cell.
 $(VIEW_DIR)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
