@@ -4,10 +4,11 @@
 module scan_sim_tb;
 
   // TESTER CLOCK
-  // All three clock ports take one 10 ns clock in shift.
-  logic tester_clock = 1'b0;
-
-  initial forever #5 tester_clock = ~tester_clock;
+  // The clock ports that the scan description lists for shift take one tester
+  // clock at its shift period, and the others stay low.
+  logic       tester_clock = 1'b0;
+  logic [2:0] shift_clocks = '0;               // clk, ring_clk, tck
+  int         period_ps = 0;
 
   // PORTS
   logic          rst_n = 1'b1;
@@ -95,21 +96,23 @@ module scan_sim_tb;
   logic          tdi = 1'b0;
   wire           tdo;
 
-  logic          scan_en = 1'b1;
-  logic          test_mode = 1'b1;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
   logic [15:0]   scan_in = '0;
   wire  [15:0]   scan_out;
 
   mccall_ifu dut (
-    .clk      (tester_clock),
-    .ring_clk (tester_clock),
-    .tck      (tester_clock),
+    .clk      (tester_clock & shift_clocks[0]),
+    .ring_clk (tester_clock & shift_clocks[1]),
+    .tck      (tester_clock & shift_clocks[2]),
     .*
   );
 
   // SCAN DESCRIPTION
-  // Each chain's flop count and inversion come as plusargs (+length3=680 +inverted3=0), written
-  // from the scan description by the make rule.
+  // The make rule turns the scan description into plusargs: the shift settings
+  // (+shift_period_ps=10000 +shift_scan_en=1 +shift_test_mode=1 +shift_clocks=7) and each
+  // chain's flop count and inversion (+length3=680 +inverted3=0). It also writes
+  // scan_cells.svh, a check_cell call for the scan input of every cell of every chain.
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 2000;
   localparam int WINDOW = 256;
@@ -119,6 +122,9 @@ module scan_sim_tb;
   int inverted [CHAINS];
   int longest = 0;
   int cycles;
+  int cells_checked [CHAINS];
+  int cells_wrong [CHAINS];
+  string first_wrong_cell [CHAINS];
 
   // PATTERN
   // Each chain gets its own xorshift sequence, so that no two chains carry the same bits.
@@ -150,6 +156,27 @@ module scan_sim_tb;
     end
   endtask
 
+  // CELLS
+  // The cells are read in the low phase after one more rising edge, with every lockup
+  // latch open. The scan input of a cell behind f flops then carries the bit put in
+  // f - 1 cycles before the last one, and that of the first cell the last one itself.
+  // The inversions of the input path and of the cells ahead are in parity.
+  function automatic void check_cell(int chain, int position, int flops_before, int parity,
+                                     logic value, string cell_name);
+    bit expected = in_bits[chain][cycles - (flops_before > 0 ? flops_before : 1)] ^ parity[0];
+    cells_checked[chain]++;
+    if (value !== expected) begin
+      cells_wrong[chain]++;
+      if (first_wrong_cell[chain] == "")
+        first_wrong_cell[chain] = $sformatf("cell %0d (%0s) has %b, expected %b", position, cell_name,
+                                            value, expected);
+    end
+  endfunction
+
+  task automatic check_cells();
+`include "scan_cells.svh"
+  endtask
+
   // The delay and polarity at which the last WINDOW cycles of a chain match its input, or -1.
   function automatic int measured_delay(int chain, output int polarity);
     for (int delay = 1; delay <= cycles - WINDOW; delay++) begin
@@ -176,6 +203,19 @@ module scan_sim_tb;
     int delay;
     int polarity;
 
+    if (!$value$plusargs("shift_period_ps=%d", period_ps) || !$value$plusargs("shift_clocks=%d", shift_clocks) ||
+        !$value$plusargs("shift_scan_en=%d", scan_en) || !$value$plusargs("shift_test_mode=%d", test_mode)) begin
+      $display("SCAN SIM FAIL: no shift period, clocks, scan_en or test_mode in the plusargs");
+      $fatal(1);
+    end
+    if (period_ps < 2) begin
+      $display("SCAN SIM FAIL: a shift period of %0d ps", period_ps);
+      $fatal(1);
+    end
+    fork
+      forever #(period_ps / 2000.0) tester_clock = ~tester_clock;
+    join_none
+
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
           !$value$plusargs($sformatf("inverted%0d=%%d", chain), inverted[chain])) begin
@@ -193,6 +233,9 @@ module scan_sim_tb;
 
     repeat (4) @(negedge tester_clock);
     shift();
+    @(negedge tester_clock);
+    #(period_ps / 4000.0);
+    check_cells();
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       unknown = 0;
@@ -203,11 +246,14 @@ module scan_sim_tb;
         else if (out_bits[chain][cycle] != (in_bits[chain][cycle - length[chain]] ^ inverted[chain][0]))
           wrong++;
       end
-      if (unknown == 0 && wrong == 0) begin
-        $display("CHAIN %0d PASS: %0d flops, %s, %0d bits compared", chain, length[chain],
-                 inverted[chain] ? "inverted" : "not inverted", cycles - length[chain]);
-      end else begin
-        failures++;
+      if (unknown == 0 && wrong == 0 && cells_wrong[chain] == 0 && cells_checked[chain] >= length[chain]) begin
+        $display("CHAIN %0d PASS: %0d flops, %s, %0d bits compared, %0d cells in order", chain, length[chain],
+                 inverted[chain] ? "inverted" : "not inverted", cycles - length[chain], cells_checked[chain]);
+        continue;
+      end
+
+      failures++;
+      if (unknown > 0 || wrong > 0) begin
         delay = measured_delay(chain, polarity);
         $display("CHAIN %0d FAIL: described as %0d flops, %s; %0d bits wrong and %0d unknown of %0d; measured %0s",
                  chain, length[chain], inverted[chain] ? "inverted" : "not inverted", wrong, unknown,
@@ -215,14 +261,19 @@ module scan_sim_tb;
                  delay < 0 ? "no delay that matches" :
                    $sformatf("%0d flops, %s", delay, polarity ? "inverted" : "not inverted"));
       end
+      if (cells_wrong[chain] > 0)
+        $display("CHAIN %0d FAIL: %0d of %0d cells differ from the description; the first, %0s",
+                 chain, cells_wrong[chain], cells_checked[chain], first_wrong_cell[chain]);
+      else if (cells_checked[chain] < length[chain])
+        $display("CHAIN %0d FAIL: %0d cells checked for %0d flops", chain, cells_checked[chain], length[chain]);
     end
 
     if (failures > 0) begin
       $display("SCAN SIM FAIL: %0d of %0d chains differ from the scan description", failures, CHAINS);
       $fatal(1);
     end
-    $display("SCAN SIM PASS: %0d chains of up to %0d flops shifted %0d cycles at 10 ns, lengths and inversions as described",
-             CHAINS, longest, cycles);
+    $display("SCAN SIM PASS: %0d chains of up to %0d flops shifted %0d cycles at %0d ps, lengths, inversions and cells as described",
+             CHAINS, longest, cycles, period_ps);
     $finish;
   end
 
