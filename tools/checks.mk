@@ -59,7 +59,8 @@ reset-sim-netlist: cell-models
 
 # SCAN SHIFT SIMULATION
 SCAN_NETLIST ?= $(call first_file,$(FLOW_DIR)/final.v $(FLOW_DIR)/6_stitch.v)
-SCAN_DESCRIPTION ?= $(FLOW_DIR)/scan_chains.json
+# The scan description is a hand-off view, which make views writes from the final database.
+SCAN_DESCRIPTION ?= $(VIEW_DIR)/$(DESIGN_TOP)_scan.json
 
 scan-sim: cell-models
 	@mkdir -p $(CHECKS_DIR)/scan_sim
