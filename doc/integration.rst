@@ -1,0 +1,633 @@
+McCall-IFU integration notes
+============================
+
+``mccall_ifu`` is handed to the chip as one hard block on an L-shaped outline.
+The execution cluster fills the notch in the north-east corner, and the issue,
+writeback and redirect ports face it across the two notch edges. Refill
+enters on the west edge, and the ring, TAP, scan, clock and reset pins are on
+the south edge. Power comes from bumps that land on the block's own M9 straps
+over the whole L.
+
+The figures below come from the layout built by ``make final`` on commit
+``25f9bcc``, whose stage scripts and RTL are those of the first routed layout
+(run record *First routed layout and the shift-mode hold fix*) with the GDS
+merge of ``7cf4716``. Each table names the file or run that it was read from.
+Figures taken from an earlier run name that run.
+
+Placing the block
+-----------------
+
+.. list-table:: Outline, from ``build/flow/final.def``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding box (LEF ``SIZE``)
+     - 187.056 x 187.920 um
+   * - Notch
+     - 84.240 x 95.040 um, from (102.816, 92.880) um to the north-east corner
+   * - L area
+     - 27,145 um2
+   * - Core margin inside every edge, the notch's included
+     - 2.16 um
+   * - Orientation
+     - R0 only
+
+Coordinates in these notes are in the block's frame, with the origin at the
+south-west corner of the bounding box. The notch holds no rows and no
+obstruction of the block on any layer, so the cluster and its wiring can use
+all of it.
+
+The LEF has no polygonal outline, and the kit's technology has no OVERLAP
+layer, so the abstract's size is the bounding box and the L is given by its
+obstructions. A top placement check that compares macro sizes will report the
+cluster as overlapping the block. That overlap is expected.
+
+Track grid
+~~~~~~~~~~
+
+The block makes its tracks from its origin with the phases of the technology
+LEF. The pitches are 0.036 um on M1 to M3, 0.048 um on M4 and M5, 0.064 um on
+M6 and M7 and 0.080 um on M8 and M9, and their least common multiple is
+2.88 um. The block's origin must therefore sit on a multiple of 2.88 um in x
+and in y of a top whose tracks are made the same way, so that every track of
+M1 and M3 to M9 falls on one of the top's.
+
+M2 follows the 0.27 um cell rows with seven tracks per row, so its tracks
+come back into phase with the 2.88 um grid only every 8.64 um. M2 is
+obstructed over the whole L and carries no pin, so the 2.88 um grid is enough
+for routing. A top that also wants its
+rows in phase with the block's puts the origin on a multiple of 8.64 um in y.
+
+Only R0 keeps the notch in the north-east corner. The block's width is not a
+whole number of M7 and M9 pitches, nor its height of M6 pitches, so a
+mirrored block would also leave those tracks off the top's grid.
+
+Pin slots and access
+~~~~~~~~~~~~~~~~~~~~
+
+Pins on the outer edges touch the die edge. Pins on the notch edges stand
+0.1 um inside the L, because the router counts the notch as an obstruction
+and a pin on the edge breaks its spacing there. Pins are 0.2 um deep.
+
+The abstract blocks every layer that the block uses over the whole L and cuts
+a slot through that obstruction for each signal pin, from the pin out to its
+edge. The obstruction counts as wide metal, which needs 0.072 um to a wire on
+M2 to M7, so each slot clears its pin by two pitches of its layer (0.096 um on
+M4 and M5, 0.128 um on M6 and M7). A top reaches every pin only on the pin's
+own layer and only from outside the L.
+
+``make views`` checks this in two steps:
+
+* ``scripts/check_abstract.tcl`` compares the abstract with ``final.def``:
+  same outline and notch, same pins, every obstruction layer covering the L,
+  and no notch pin covered.
+* ``make check-pin-access`` places the abstract 5.76 um (two grid steps) inside
+  a top with an empty notch and routes a straight wire from the top's edge to
+  every signal pin on the pin's layer, with global and detailed routing on M2
+  to M7. It passes when every pin is reached on its own layer with no router
+  violation.
+
+On an abstract written by ``flow/abstract.tcl`` from ``build/flow/final.odb``
+of this layout both passed:
+
+.. code-block:: text
+
+   ABSTRACT obstructions: 20 layers, each at least 99.9 % of the L (27145.4 um2)
+   ABSTRACT pins: 865 in the abstract, 865 in the layout, 535 shapes on the notch edges, 0 covered
+   ABSTRACT PASS
+   PIN ACCESS top 198.576 x 199.44 um, 863 pins, by edge west 189 south 139 north 436 east 99
+   PIN ACCESS PASS 863 pins reached from outside the L on their own layers, 0 router violations
+
+The check routes into an empty notch, so it does not show how the cluster's
+own pins line up with the block's. The cluster's pins on the notch edges are
+planned against the table below.
+
+Pins
+----
+
+The table is the output of ``tclsh scripts/pin_table.tcl build/flow/final.def``
+on this layout. ``build/flow/2_floorplan.def`` gives the same signal rows,
+since the pins are fixed at the floorplan. Spans are pin centres, in x along
+the south edges and in y along the west edges. The ports of each interface are
+specified in *McCall-IFU interface*.
+
+.. list-table:: Signal pins, from final.def
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Layers
+     - Pins
+     - Span along the edge (um)
+     - Pitch per layer, mean (um)
+     - Inset (um)
+   * - West edge
+     - Refill
+     - ``l2_req_*``, ``l2_rsp_*``
+     - M6
+     - 189
+     - 2.624 to 185.280
+     - M6 0.972 (min 0.960)
+     - 0.000
+   * - South edge
+     - Ring
+     - ``ring_*``
+     - M5, M7
+     - 98
+     - 2.496 to 71.232
+     - M5 1.418 (min 1.392), M7 1.417 (min 1.408)
+     - 0.000
+   * - South edge
+     - TAP
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - M5, M7
+     - 5
+     - 71.952 to 74.784
+     - M5 1.416 (min 1.392), M7 1.472 (min 1.472)
+     - 0.000
+   * - South edge
+     - Scan and test
+     - ``scan_in*``, ``scan_en``, ``test_mode``
+     - M5, M7
+     - 18
+     - 75.520 to 87.552
+     - M5 1.416 (min 1.392), M7 1.416 (min 1.408)
+     - 0.000
+   * - South edge
+     - Clock and reset
+     - ``rst_n``, ``clk``
+     - M5, M7
+     - 2
+     - 88.256 to 88.944
+     - M5 .., M7 ..
+     - 0.000
+   * - South edge
+     - Scan and test
+     - ``scan_out*``
+     - M5, M7
+     - 16
+     - 89.664 to 100.320
+     - M5 1.419 (min 1.392), M7 1.417 (min 1.408)
+     - 0.000
+   * - Notch west edge
+     - Redirect
+     - ``redir_*``
+     - M4, M6
+     - 99
+     - 95.475 to 185.283
+     - M4 1.833 (min 1.824), M6 1.833 (min 1.792)
+     - 0.100
+   * - Notch south edge
+     - Issue 0
+     - ``iss0_*``
+     - M5, M7
+     - 177
+     - 105.072 to 137.328
+     - M5 0.367 (min 0.336), M7 0.366 (min 0.320)
+     - 0.100
+   * - Notch south edge
+     - Writeback 0
+     - ``wb0_*``
+     - M5, M7
+     - 41
+     - 137.536 to 144.832
+     - M5 0.366 (min 0.336), M7 0.365 (min 0.320)
+     - 0.100
+   * - Notch south edge
+     - Writeback 1
+     - ``wb1_*``
+     - M5, M7
+     - 41
+     - 145.008 to 152.352
+     - M5 0.367 (min 0.336), M7 0.367 (min 0.320)
+     - 0.100
+   * - Notch south edge
+     - Issue 1
+     - ``iss1_*``
+     - M5, M7
+     - 177
+     - 152.512 to 184.832
+     - M5 0.366 (min 0.336), M7 0.367 (min 0.320)
+     - 0.100
+
+There are 863 signal pins. On the edges with two layers the pins alternate
+between them, so neighbours are half the listed pitch apart (about 0.18 um on
+the notch's south edge). Each issue port has its two operands (``rs1_data``,
+``rs2_data``) at the end next to the writeback pins. ``ring_clk`` is the
+westmost pin of the ring group, and ``clk`` sits at 88.944 um, under the inner
+corner of the L.
+
+Power
+-----
+
+The block's supply pins are its M9 straps. The grid under them runs down
+through M8, M7, M6 and M5 straps to the M1 and M2 rails, and each macro has its
+own M5 straps onto its M4 supply bars. Signals stay on M7 and below. The
+same output of ``scripts/pin_table.tcl`` lists the supply pins.
+
+.. list-table:: Supply pins, from final.def
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Shapes
+     - Widths (um)
+     - Lengths (um)
+     - Centres, first to last (um)
+   * - VDD
+     - M9
+     - 25
+     - 1.600
+     - 89.729, 183.618
+     - 8.000 to 179.432
+   * - VSS
+     - M9
+     - 25
+     - 1.600
+     - 89.729, 183.618
+     - 11.571 to 183.003
+
+The abstract written from the same database has the same 25 M9 rectangles per
+net. The straps west of the notch run the full height (183.618 um) and those
+east of it cover the south arm only (89.729 um). Straps of one net repeat
+every 7.143 um (50 um / 7), with the other net halfway between. M8 carries
+straps of the same width and pitch across the L. The register file puts about
+20 mW into the south arm, so the M8 straps below the notch and the M9 straps
+east of the notch's corner, which run through that arm, are widened to 2.0 um
+after the grid is built. The pin shapes keep the 1.6 um of the grid.
+
+Note that the abstract also blocks M8, M9 and the Pad layer over the whole L,
+with the supply pins inside that obstruction. The top's bump connection lands
+on the pins there.
+
+Bump sites
+~~~~~~~~~~
+
+The bumps have a 16 um pad at a 50 um pitch per rail, in rows 50 um apart, with
+VDD and VSS alternating every 25 um along a row. Every pad lies wholly over
+the L, and every site lies on an M9 strap of its own net. The sites below are
+written by the power grid stage (``flow/pdn.tcl``) into
+``build/flow/bumps.tcl``, and ``build/flow/bumps.toml`` gives the points along
+each strap that the drop analysis uses.
+
+.. list-table:: Bump pad centres, from ``build/flow/bumps.tcl``
+   :header-rows: 1
+
+   * - Rail
+     - Sites
+     - Centres (um)
+   * - VDD
+     - 12
+     - (8, 8), (8, 58), (8, 108), (8, 158), (58, 8), (58, 58), (58, 108),
+       (58, 158), (108, 8), (108, 58), (158, 8), (158, 58)
+   * - VSS
+     - 10
+     - (33, 8), (33, 58), (33, 108), (33, 158), (83, 8), (83, 58),
+       (83, 108), (83, 158), (133, 8), (133, 58)
+
+IR share
+~~~~~~~~
+
+The limit is a static drop of 3% per rail at 1.25 times the larger of the
+four-thread workload and MBIST with all macros running, 2.4% at 1.0 times.
+The drops of the block and the top add. By *McCall-IFU specification*,
+section "IR budget", the bumps land on the block's own M9, so the block takes
+the whole 3% and the chip keeps no share of the on-die static drop over the L.
+The top gets only what the block leaves, and a top that puts any resistance
+of its own between a bump and these pins changes the block's limit.
+
+.. list-table:: Static drop of the block, worst node per rail
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VSS
+     - Run
+   * - Workload, 1.0 times
+     - 1.33%
+     - 1.24%
+     - Sign-off ``ir``, typical corner, first whole sign-off run (commit
+       ``37bd837``, layout of ``64d1068``, same stage scripts)
+   * - Workload, scaled to 1.25 times
+     - 1.66%
+     - 1.55%
+     - The row above times 1.25, since static drop is linear in current
+   * - MBIST, all 14 macros, 1.25 times
+     - 1.07%
+     - 1.87%
+     - ``make check-ir-mbist`` on ``build/flow/final.odb`` of this layout,
+       slow corner (0.63 V), 61.3 mW
+   * - Left to the top, of 3% at 1.25 times
+     - 1.34%
+     - 1.13%
+     - 3% less the larger block figure
+
+All of these rest on the specification's power per macro, since the kit's
+memory views carry no power, so they are estimates. The workload power in the
+same sign-off run was 104.1 mW.
+
+Clocks
+------
+
+Each clock enters on the south edge (``clk`` at 88.944 um, ``tck`` at
+71.952 um, ``ring_clk`` at 2.496 um) and has a tree of its own. The ring and
+TAP roots are delayed to the mean core arrival, because shift times all three
+clocks together. The port budgets count from the mean arrival at the block's
+registers, so the top balances each clock to the mean insertion delay below.
+
+.. list-table:: Clock insertion delay and skew, ``make check-clocks`` on ``build/flow/final.odb`` of this layout
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers
+     - Insertion at port registers (ps)
+     - Skew at port registers (ps)
+   * - ``clk``
+     - SS
+     - 10,690
+     - 309.2 to 344.9
+     - 324.3
+     - 35.7
+     - 703
+     - 314.7 to 340.6
+     - 25.9
+   * - ``clk``
+     - FF
+     - 10,690
+     - 157.1 to 188.3
+     - 168.7
+     - 31.2
+     - 703
+     - 162.7 to 183.0
+     - 20.3
+   * - ``ring_clk``
+     - SS
+     - 148
+     - 316.2 to 334.5
+     - 331.3
+     - 18.3
+     - 96
+     - 328.8 to 334.5
+     - 5.7
+   * - ``ring_clk``
+     - FF
+     - 148
+     - 162.6 to 172.6
+     - 170.9
+     - 10.0
+     - 96
+     - 169.7 to 172.6
+     - 2.9
+   * - ``tck``
+     - SS
+     - 48
+     - 301.0 to 302.0
+     - 301.7
+     - 1.0
+     - 9
+     - 301.4 to 301.9
+     - 0.5
+   * - ``tck``
+     - FF
+     - 48
+     - 155.1 to 158.2
+     - 155.6
+     - 3.1
+     - 9
+     - 155.2 to 155.7
+     - 0.5
+
+The check reads each corner in a session of its own with the functional
+constraints. It takes the late rising arrival at every register clock pin,
+with the constraints' 5% derate and wires estimated from placement, not from
+the extracted parasitics. Port registers are those that take a functional
+input or drive a functional output. The timing models carry each clock's
+tree delay as its minimum and maximum clock tree path.
+
+Modes and constraints
+---------------------
+
+There is one SDC per mode in ``constraints/``. Each sets its periods, sources
+the clocks, the port budgets and, outside shift, the crossings, and holds the
+test pins by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``, ``ring_clk``, ``tck`` (ns)
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 1.111, 10, 20
+     - Asynchronous. Each crossing is bounded to 1,111 ps with the clock
+       latency ignored, and hold between clocks is not checked
+   * - shift
+     - 1
+     - 1
+     - 10, 10, 10
+     - One tester source. Every path between the clocks is timed, setup and
+       hold
+   * - capture
+     - 0
+     - 1
+     - 1.111, 10, 20
+     - As func. ``test_mode`` holds the crossings idle
+   * - mbist
+     - 0
+     - 0
+     - 1.111, 10, 20
+     - As func. The march paths through the wrappers' input muxes are timed
+       at core speed
+
+Every mode has 30 ps of setup and 8 ps of hold uncertainty on all clocks, a
+derate of 0.95 early and 1.05 late on cells and wires (0.90 and 1.10 on the
+memories, whose views are typical only), inputs driven by a
+``BUFx4_ASAP7_75t_R`` and 10 fF on every output. Minimum delays are 0 ps at
+every port. In functional use the top ties ``scan_en`` and ``test_mode``
+to 0.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are the time outside the block, counted from the mean clock arrival
+at the block's registers, as given in *McCall-IFU interface*, section "Timing
+at the ports".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, func, capture, mbist (ps)
+     - Output delay, func, capture, mbist (ps)
+     - Input and output delay, shift (ps)
+   * - ``wb0_*``, ``wb1_*``
+     - clk
+     - 610
+     - ..
+     - 4,000
+   * - ``redir_*``
+     - clk
+     - 500
+     - ..
+     - 4,000
+   * - ``l2_*``
+     - clk
+     - 555
+     - 500
+     - 4,000
+   * - ``iss0_*``, ``iss1_*``
+     - clk
+     - ..
+     - 450
+     - 4,000
+   * - ``rst_n``
+     - clk
+     - 444.4
+     - ..
+     - 4,000
+   * - ``scan_*``, ``test_mode``
+     - clk
+     - 444.4
+     - 444.4
+     - 4,000
+   * - ``ring_*``
+     - ring_clk
+     - 4,500
+     - 4,500
+     - 4,500
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - tck
+     - 8,000
+     - 8,000
+     - 4,000
+
+The 40% budgets follow the period of each mode. ``l2_req_ready`` is the one
+functional input that is not registered at the edge, since it acts on the
+request register's hold logic in the cycle in which it arrives.
+
+The hand-off SDCs are these constraints written out flat by the timing tool
+after the extracted parasitics are read. The mean arrival is written as a
+``-reference_pin`` on a register clock pin inside the block, so these files
+are read with the netlist and its parasitics. The Liberty model has no such
+pin. ``set_driving_cell`` names no library, so that each corner finds its own
+buffer.
+
+Resets at the ports
+-------------------
+
+The three resets are synchronous and active low, each sampled on its own
+clock, and each must be held low for at least four cycles of that clock while
+the clock runs. Each domain can be reset alone while the others run. The full
+rules are in *McCall-IFU interface*, section "Clocks and resets", and
+*McCall-IFU specification*, section "Reset of each domain alone". At the
+ports they come to these:
+
+* No port takes a transfer while the logic behind it is in reset. From the
+  first edge at which ``rst_n`` is sampled low to the first at which it is
+  sampled high, ``l2_req_valid``, ``l2_rsp_ready`` and both ``issN_valid``
+  are low, and writeback and redirect inputs are not taken.
+* The L2 side of the refill port is reset by ``rst_n``. It drops every
+  request of this port that it holds when the reset is asserted and sends no
+  beat of such a request after ``rst_n`` rises.
+* The execution cluster is reset with the block by ``rst_n``, so no op issued
+  before a core reset returns after it, and its epoch copies restart at 0.
+* ``ring_rst_n`` clears the ring node alone. Messages that arrive while it is
+  low are dropped and ``ring_out_valid`` is low. A request for this node
+  while ``rst_n`` is low is answered with the error bit set.
+* ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears
+  the MBIST start bit. A running MBIST is not stopped.
+* After each reset the first cycle is an ordinary one. ``l2_rsp_ready``
+  rises at the first edge at which ``rst_n`` is sampled high, and a redirect
+  or ring message in the first cycle after its reset is taken.
+
+Known differences
+-----------------
+
+* ``trst_n`` is synchronous, against the asynchronous TRST of IEEE 1149.1,
+  because every reset of the block is synchronous. With TCK stopped it does
+  nothing, so the tester must run TCK while it holds ``trst_n`` low. The
+  MBIST start rule keeps a TAP that powered up in any state from starting a
+  run. ``tdo`` is also launched on the rising edge of ``tck``, and there is no
+  boundary-scan register, since the block has no pads.
+* The memories are empty cells in the GDS. The kit has no layout for its
+  memories, and their LEF pins drawn into the GDS stood within spacing of the
+  wires that reach them. The chip's merge must fill these cells when a
+  memory layout exists. DRC and LVS of the block passed with them empty, in
+  a run of those two checks alone on the layout of ``64d1068`` (run record
+  *First whole sign-off run*).
+* The kit's memory views are typical only. Timing through the memories
+  carries a 10% derate in place of corner views, and the drop and power
+  figures use the specification's power per macro, so timing, IR and power
+  that depend on the memories are estimates.
+* Both SPEF corners are extracted with the kit's one set of RC rules, so the
+  fast file carries the same resistances and capacitances as the slow one.
+
+Hand-off views
+--------------
+
+``make views`` builds the views in ``build/views`` from the final database
+and checks them. ``make signoff`` runs the sign-off command, the project's own
+checks and then ``make views``, and a failing step stops the rest, so a
+sign-off run whose checks pass ends with a full set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``mccall_ifu.gds``
+     - ``build/flow/final.gds``: the kit's cell layouts as instances, the
+       memories as empty cells, pin shapes on their metal and pin layers
+   * - Abstract
+     - ``mccall_ifu.lef``
+     - The L as obstructions on all 20 used layers, signal pins with their
+       slots, ``VDD`` and ``VSS`` on M9. Checked by the abstract and pin
+       access checks
+   * - Netlist
+     - ``mccall_ifu.v``
+     - ``build/flow/final.v``, without tap and filler cells
+   * - Timing models
+     - ``mccall_ifu_slow.lib``, ``mccall_ifu_fast.lib``
+     - One cell per corner (SS 0.63 V 100 C, FF 0.77 V 0 C), from the func
+       constraints with ``scan_en`` and ``test_mode`` left free so that the
+       test ports get arcs. Clock tree paths, setup and hold, clock to output
+   * - Parasitics
+     - ``mccall_ifu_slow.spef``, ``mccall_ifu_fast.spef``
+     - Extracted from the final database, one file per corner
+   * - Constraints
+     - ``mccall_ifu_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_mbist.sdc``
+     - Each mode's constraints, written flat as described under "Modes and
+       constraints"
+
+``make views`` ends with three checks: the abstract against the layout, the
+pin access check, and a check per corner that the parasitics annotate every
+driver of the netlist that has loads and that the model has every port of
+the netlist with its arcs.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+``make views`` writes the scan description into ``build/views`` beside the
+netlist whose chains it describes.
+
+MBIST description
+~~~~~~~~~~~~~~~~~
+
+``make views`` writes the MBIST description into ``build/views``, for the run
+that is started and read through the TAP (*McCall-IFU interface*, section
+"TAP").
