@@ -622,8 +622,9 @@ the netlist with its arcs.
 Scan description
 ~~~~~~~~~~~~~~~~
 
-``make views`` writes the scan description into ``build/views`` beside the
-netlist whose chains it describes.
+``make views`` writes the scan description from the final database into
+``build/views/mccall_ifu_scan.json``, beside the netlist whose chains it
+describes.
 
 MBIST description
 ~~~~~~~~~~~~~~~~~
