@@ -1,154 +1,31 @@
 // Simulation model of the kit's fakeregfile_64x64 1R1W register file macro.
 module fakeregfile_64x64 (
-  input             rclk,
-  input             wclk,
-  input             ren_in,
-  input      [5:0]  raddr_in,
-  output reg [63:0] rdata_out,
-  input             wen_in,
-  input      [5:0]  waddr_in,
-  input      [63:0] wdata_in,
-  input      [63:0] wmask_in
+  input         rclk,
+  input         wclk,
+  input         ren_in,
+  input  [5:0]  raddr_in,
+  output [63:0] rdata_out,
+  input         wen_in,
+  input  [5:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
 );
 
-  localparam W     = 64;
-  localparam A     = 6;
-  localparam DEPTH = 64;
-
-  reg [W-1:0] mem [0:DEPTH-1];
-
-  // STUCK BIT
-  // +stuck_inst is a list of path texts, each with an optional word and bit that
-  // take the place of +stuck_addr and +stuck_bit (u_rf_b3, or u_data:129:64,u_rf_:40:0).
-  // The first text found in the instance path sticks one read bit of one word at
-  // +stuck_val. Netlist paths are escaped flat names, so a substring is matched.
-  reg [8*128-1:0] stuck_list;
-  reg [8*256-1:0] stuck_path;
-  reg [8*64-1:0]  item_text;
-  reg [7:0]       character;
-  reg             stuck_on;
-  integer         default_addr;
-  integer         default_bit;
-  integer         item_addr;
-  integer         item_bit;
-  integer         item_field;
-  integer         position;
-  integer         stuck_addr;
-  integer         stuck_bit;
-  integer         stuck_val;
-  reg [W-1:0]     stuck_mask;
-  reg [A-1:0]     stuck_row;
-
-  function contains;
-    input [8*256-1:0] text;
-    input [8*64-1:0]  pattern;
-    integer text_len;
-    integer pattern_len;
-    integer i;
-    integer j;
-    reg     match;
-    begin
-      text_len = 0;
-      for (i = 0; i < 256; i = i + 1)
-        if (text[8*i +: 8] != 8'd0)
-          text_len = i + 1;
-      pattern_len = 0;
-      for (i = 0; i < 64; i = i + 1)
-        if (pattern[8*i +: 8] != 8'd0)
-          pattern_len = i + 1;
-      contains = 1'b0;
-      for (i = 0; pattern_len > 0 && i + pattern_len <= text_len; i = i + 1) begin
-        match = 1'b1;
-        for (j = 0; j < pattern_len; j = j + 1)
-          if (text[8*(i+j) +: 8] != pattern[8*j +: 8])
-            match = 1'b0;
-        if (match)
-          contains = 1'b1;
-      end
-    end
-  endfunction
-
-  initial begin
-    stuck_on   = 1'b0;
-    stuck_list = 0;
-    stuck_addr = 0;
-    stuck_bit  = 0;
-    stuck_val  = 0;
-    stuck_mask = 0;
-    stuck_row  = 0;
-    if (!$value$plusargs("stuck_addr=%d", default_addr))
-      default_addr = 0;
-    if (!$value$plusargs("stuck_bit=%d", default_bit))
-      default_bit = 0;
-    if (!$value$plusargs("stuck_val=%d", stuck_val))
-      stuck_val = 0;
-    if ($value$plusargs("stuck_inst=%s", stuck_list)) begin
-      $sformat(stuck_path, "%m");
-      item_text  = 0;
-      item_addr  = default_addr;
-      item_bit   = default_bit;
-      item_field = 0;
-
-      // The text is stored with its first character in the highest nonzero byte. The
-      // walk goes one step past the last byte, which ends the last item like a comma.
-      for (position = 127; position >= -1; position = position - 1) begin
-        character = (position >= 0) ? stuck_list[8*position +: 8] : ",";
-        if (character == ",") begin
-          if (!stuck_on && contains(stuck_path, item_text)) begin
-            if (item_addr < 0 || item_addr >= DEPTH || item_bit < 0 || item_bit >= W)
-              $fatal(1, "%m: stuck bit %0d of word %0d is outside the macro", item_bit, item_addr);
-            stuck_on   = 1'b1;
-            stuck_addr = item_addr;
-            stuck_bit  = item_bit;
-            stuck_row  = item_addr[A-1:0];
-            stuck_mask = {{(W-1){1'b0}}, 1'b1} << item_bit;
-            $display("%m: bit %0d of word %0d reads %0d", stuck_bit, stuck_addr, stuck_val);
-          end
-          item_text  = 0;
-          item_addr  = default_addr;
-          item_bit   = default_bit;
-          item_field = 0;
-        end else if (character == ":") begin
-          item_field = item_field + 1;
-          if (item_field == 1)
-            item_addr = 0;
-          else if (item_field == 2)
-            item_bit = 0;
-          else
-            $fatal(1, "%m: +stuck_inst item with more than a word and a bit");
-        end else if (character != 8'd0) begin
-          if (item_field == 0) begin
-            item_text = {item_text[8*63-1:0], character};
-          end else if (character < "0" || character > "9") begin
-            $fatal(1, "%m: +stuck_inst holds a word or bit that is not a decimal number");
-          end else if (item_field == 1) begin
-            item_addr = item_addr * 10 + (character - "0");
-          end else begin
-            item_bit = item_bit * 10 + (character - "0");
-          end
-        end
-      end
-    end
-  end
-
-  // READ PORT
-  // A read and a write of one row at one edge return the old word, because the
-  // write lands in the nonblocking update.
-  wire [W-1:0] stored;
-  wire [W-1:0] stuck_word;
-  wire [W-1:0] read_word;
-
-  assign stored     = mem[raddr_in];
-  assign stuck_word = (stuck_val != 0) ? (stored | stuck_mask) : (stored & ~stuck_mask);
-  assign read_word  = (stuck_on && raddr_in == stuck_row) ? stuck_word : stored;
-
-  always @(posedge rclk)
-    if (ren_in)
-      rdata_out <= read_word;
-
-  // WRITE PORT
-  always @(posedge wclk)
-    if (wen_in)
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  macro_memory #(
+    .WIDTH        (64),
+    .DEPTH        (64),
+    .ADDRESS_BITS (6),
+    .WRITE_MASK   (1)
+  ) u_memory (
+    .read_clk      (rclk),
+    .read_enable   (ren_in),
+    .read_address  (raddr_in),
+    .read_data     (rdata_out),
+    .write_clk     (wclk),
+    .write_enable  (wen_in),
+    .write_address (waddr_in),
+    .write_data    (wdata_in),
+    .write_mask    (wmask_in)
+  );
 
 endmodule

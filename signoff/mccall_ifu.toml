@@ -26,19 +26,19 @@ sdc = ["constraints/mbist.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["models/macro_memory.v", "models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_32x46"
-model = ["models/fakeram_32x46.v"]
+model = ["models/macro_memory.v", "models/fakeram_32x46.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
+model = ["models/macro_memory.v", "models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
+model = ["models/macro_memory.v", "models/fakeregfile_64x64.v"]
 
 # SCAN
 [[inserted]]
