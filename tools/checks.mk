@@ -10,7 +10,7 @@ PNR_CHECK = laypnr -exit -no_splash -threads $(CHECK_THREADS)
 # renamed copies, made at run time outside the repository.
 CELL_MODEL_SOURCE = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_DIR ?= /tmp/mccall_ifu_cell_models
-MACRO_MODELS = $(foreach macro,$(MACROS),models/$(macro).v)
+MACRO_MODELS = models/macro_memory.v $(foreach macro,$(MACROS),models/$(macro).v)
 
 # first_file FILES: the first of FILES that exists
 first_file = $(firstword $(wildcard $(1)))
