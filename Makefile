@@ -250,11 +250,15 @@ early: $(FLOW_DIR)/5_place.def
 bench:
 	$(bench_command)
 
-# The sign-off command first, then the project's own checks on the same files. A failing
-# step stops the rest, so every miss is seen before the next run.
+# The sign-off command first, then the hand-off views, which the scan shift simulation
+# reads, and the project's own checks on the same files. A failing step stops the rest,
+# so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_FILES)
 	$(signoff_command)
-	$(MAKE) --no-print-directory reset-sim scan-sim check-slvt check-ir-mbist check-clocks check-floorplan-final views
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory reset-sim scan-sim check-slvt check-ir-mbist check-clocks check-floorplan-final
 
 check-floorplan-final: $(FINAL_FILES)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -81,6 +81,11 @@ while {[gets $source line] >= 0} {
   } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
     set section ""
   } elseif {$section eq "obs" && [regexp {^(\s*)LAYER\s+(\S+)} $line -> indent layer_name]} {
+    # The block draws nothing above M9, and the chip's bumps over the L
+    # land on the pad layer, so that layer stays free.
+    if {$layer_name eq "Pad"} {
+      continue
+    }
     puts $sink $line
     set shape $l_shape
     if {[dict exists $slots $layer_name]} {
