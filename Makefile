@@ -213,6 +213,11 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
 		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)
 	$(call view_command,flow/hand_off_sdc.tcl,sdc_$*,VIEW_MODE=$* VIEW_SDC=$(abspath $<))
 
+# WORST PATHS OF THE SIGN-OFF RUN
+.PHONY: paths
+paths: $(FLOW_DIR)/final.odb
+	$(paths_command)
+
 # CI
 ci:
 	scripts/ci.sh

@@ -1,0 +1,131 @@
+# Worst path of each path group in one mode at one corner, on the final database with extracted parasitics.
+set repo [file dirname [file dirname [file normalize [info script]]]]
+
+proc fail {message} {
+  puts "PATHS FAIL: $message"
+  exit 1
+}
+
+foreach name {PATHS_DB PATHS_SPEF PATHS_MODE PATHS_CORNER PATHS_DIR} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set mode $::env(PATHS_MODE)
+set path_corner $::env(PATHS_CORNER)
+if {$path_corner ni {slow fast}} {
+  fail "no corner named '$path_corner'"
+}
+foreach file [list $::env(PATHS_DB) $::env(PATHS_SPEF) [file join $repo constraints $mode.sdc]] {
+  if {![file exists $file]} {
+    fail "$file does not exist"
+  }
+}
+
+# DESIGN
+set corners [list $path_corner]
+set ::env(FLOW_DIR) $::env(PATHS_DIR)
+source [file join $repo flow common.tcl]
+read_db $::env(PATHS_DB)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc [file join $repo constraints $mode.sdc]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+
+# PATH GROUPS
+# Macros are the memories, found by their masters; registers are every other
+# sequential cell.
+set macro_clock_pins {}
+set macro_inputs {}
+foreach inst [get_cells -hierarchical *] {
+  if {![string match fake* [get_property $inst ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[string match clk* $pin_name] || $pin_name in {rclk wclk}} {
+      lappend macro_clock_pins $pin
+    } else {
+      lappend macro_inputs $pin
+    }
+  }
+}
+set register_clock_pins [all_registers -clock_pins]
+set register_data_pins [all_registers -data_pins]
+set clock_ports {clk ring_clk tck}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+
+set groups [list \
+  input_to_register [list -from $data_inputs -to $register_data_pins] \
+  register_to_register [list -from $register_clock_pins -to $register_data_pins] \
+  register_to_output [list -from $register_clock_pins -to [all_outputs]] \
+  macro_to_register [list -from $macro_clock_pins -to $register_data_pins] \
+  register_to_macro [list -from $register_clock_pins -to $macro_inputs]]
+
+if {$path_corner eq "slow"} {
+  set check setup
+  set delay_type max
+} else {
+  set check hold
+  set delay_type min
+}
+
+# REPORT
+# One summary line a group, then the full path. The dominant stages are the
+# three largest increments of the data path.
+set detail [file join $::env(PATHS_DIR) paths_${mode}_${path_corner}.rpt]
+set stream [open $detail w]
+foreach {group arguments} $groups {
+  set ends [find_timing_paths -path_delay $delay_type -group_path_count 1 {*}$arguments]
+  if {![llength $ends]} {
+    puts "PATHS $mode $path_corner $check $group: no path"
+    puts $stream "$group: no path\n"
+    continue
+  }
+  set end [lindex $ends 0]
+  foreach candidate $ends {
+    if {[$candidate slack] < [$end slack]} {
+      set end $candidate
+    }
+  }
+  set slack [expr {[$end slack] * 1e12}]
+
+  set start_pin [get_property $end startpoint]
+  set end_pin [get_property $end endpoint]
+  sta::redirect_string_begin
+  report_checks -path_delay $delay_type -from $start_pin -to $end_pin -format full -fields {fanout cap slew} -digits 1
+  set text [sta::redirect_string_end]
+  puts $stream "$group\n$text"
+  regexp {Startpoint: (\S+)} $text -> start_point
+  regexp {Endpoint: (\S+)} $text -> end_point
+
+  # Increments of the data path: with the launch clock's tree folded into
+  # one line, every cell line before the arrival time is a data stage.
+  set stages {}
+  foreach line [split $text "\n"] {
+    if {[regexp {data arrival time} $line]} {
+      break
+    }
+    if {[regexp {^\s*[\d.-]+\s+[\d.-]+\s+[\d.-]+\s+([\d.-]+)\s+[\d.-]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> increment pin cell]} {
+      lappend stages [list $increment $pin $cell]
+    }
+  }
+  set dominant [lrange [lsort -real -decreasing -index 0 $stages] 0 2]
+  puts [format "PATHS %s %s %s %s: slack %+.1f ps, from %s to %s, largest stages %s" $mode $path_corner $check \
+    $group $slack $start_point $end_point [join [lmap stage $dominant {format "%s %s (%s ps)" [lindex $stage 2] [lindex $stage 1] [lindex $stage 0]}] ", "]]
+}
+close $stream
+puts "PATHS DONE $mode $path_corner, details in $detail"
