@@ -92,3 +92,18 @@ tools-check:
 	@missing=0; for command in $(TOOL_COMMANDS); do \
 		command -v $$command >/dev/null 2>&1 || { echo "missing tool: $$command"; missing=1; }; \
 	done; exit $$missing
+
+# WORST PATHS
+# The worst path of each group, setup at the slow corner and hold at the fast one, in every
+# mode, on the final database with the sign-off run's parasitics (PATHS_SIGNOFF).
+PATHS_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+PATHS_DIR = build/paths
+paths_command = @mkdir -p $(PATHS_DIR); failed=0; for mode in $(MODES); do for corner in slow fast; do \
+	if [ $$corner = slow ]; then spef=SS.spef; else spef=FF.spef; fi; \
+	log=$(PATHS_DIR)/$${mode}_$$corner.log; \
+	PATHS_DB=$(abspath $(FLOW_DIR)/final.odb) PATHS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/$$spef) \
+		PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR=$(abspath $(PATHS_DIR)) \
+		laypnr -exit -no_splash -threads $(THREADS) scripts/report_paths.tcl > $$log 2>&1 || failed=1; \
+	grep '^PATHS' $$log | grep -v '^PATHS DONE' || failed=1; \
+	grep -q '^PATHS DONE' $$log || { tail -n 5 $$log; failed=1; }; \
+	done; done; exit $$failed
