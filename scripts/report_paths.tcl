@@ -58,8 +58,19 @@ foreach inst [get_cells -hierarchical *] {
     }
   }
 }
-set register_clock_pins [all_registers -clock_pins]
-set register_data_pins [all_registers -data_pins]
+set macro_names [lsort -unique [lmap pin [concat $macro_clock_pins $macro_inputs] {get_full_name [get_cells -of_objects $pin]}]]
+proc off_macros {pins} {
+  global macro_names
+  set kept {}
+  foreach pin $pins {
+    if {[lsearch -exact -sorted $macro_names [get_full_name [get_cells -of_objects $pin]]] < 0} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+set register_clock_pins [off_macros [all_registers -clock_pins]]
+set register_data_pins [off_macros [all_registers -data_pins]]
 set clock_ports {clk ring_clk tck}
 set data_inputs {}
 foreach port [all_inputs] {
