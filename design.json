@@ -72,7 +72,9 @@
       "tb/ifu_cluster_model.sv",
       "tb/mccall_ifu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
