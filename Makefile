@@ -168,7 +168,7 @@ VIEW_CORNERS = slow fast
 VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl flow/scan_description.tcl
 STAGE_SCRIPTS += $(VIEW_SCRIPTS)
 .PHONY: views
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json) \
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json _mbist.json) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -198,6 +198,17 @@ $(VIEW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
 $(VIEW_DIR)/$(DESIGN_TOP)_scan.json: $(FLOW_DIR)/final.odb flow/scan_description.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 	$(call view_command,flow/scan_description.tcl,scan_description, \
 		SCAN_SHIFT_SDC=$(abspath constraints/shift.sdc) SCAN_CAPTURE_SDC=$(abspath constraints/capture.sdc))
+
+# The MBIST description comes from its source in dft/, after the source is checked against
+# the interface document, the testbench's codes and the final netlist's macro instances.
+$(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: dft/mbist.json scripts/mbist_description.tcl tb/ifu_mbist_codes.svh \
+		doc/interface.rst design.json $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	tclsh scripts/mbist_description.tcl -view $@ -netlist $(FLOW_DIR)/final.v
+
+.PHONY: check-mbist-description
+check-mbist-description:
+	tclsh scripts/mbist_description.tcl
 
 # The timing views read a copy of the constraints without set_driving_cell.
 $(VIEW_DIR)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
@@ -263,7 +274,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_FILES)
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory reset-sim scan-sim check-slvt check-ir-mbist check-clocks check-floorplan-final
+	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-slvt check-ir-mbist check-clocks \
+		check-floorplan-final
 
 check-floorplan-final: $(FINAL_FILES)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -24,6 +24,7 @@ step() {
 }
 
 step "sign-off: lock, design, bench, mutants" make bench
+step "MBIST description against the interface and testbench" make check-mbist-description
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
