@@ -93,7 +93,7 @@ of this layout both passed:
 
 .. code-block:: text
 
-   ABSTRACT obstructions: 20 layers, each at least 99.9 % of the L (27145.4 um2)
+   ABSTRACT obstructions: 19 layers, each at least 99.9 % of the L (27145.4 um2)
    ABSTRACT pins: 865 in the abstract, 865 in the layout, 535 shapes on the notch edges, 0 covered
    ABSTRACT PASS
    PIN ACCESS top 198.576 x 199.44 um, 863 pins, by edge west 189 south 139 north 436 east 99
@@ -258,9 +258,10 @@ straps of the same width and pitch across the L. The register file puts about
 east of the notch's corner, which run through that arm, are widened to 2.0 um
 after the grid is built. The pin shapes keep the 1.6 um of the grid.
 
-Note that the abstract also blocks M8, M9 and the Pad layer over the whole L,
-with the supply pins inside that obstruction. The top's bump connection lands
-on the pins there.
+Note that the abstract also blocks M8 and M9 over the whole L, with the
+supply pins inside that obstruction, as a stock abstract does. The pad layer
+above M9 is left free, so the top's bump pads and their vias land on the
+pins at the sites below.
 
 Bump sites
 ~~~~~~~~~~
@@ -578,9 +579,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views in ``build/views`` from the final database
-and checks them. ``make signoff`` runs the sign-off command, the project's own
-checks and then ``make views``, and a failing step stops the rest, so a
-sign-off run whose checks pass ends with a full set.
+and checks them. ``make signoff`` runs the sign-off command, then
+``make views``, then the project's own checks, some of which read the views,
+and a failing step stops the rest, so a sign-off run whose checks pass ends
+with a full set.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +596,7 @@ sign-off run whose checks pass ends with a full set.
        memories as empty cells, pin shapes on their metal and pin layers
    * - Abstract
      - ``mccall_ifu.lef``
-     - The L as obstructions on all 20 used layers, signal pins with their
+     - The L as obstructions on the 19 used layers up to M9, signal pins with their
        slots, ``VDD`` and ``VSS`` on M9. Checked by the abstract and pin
        access checks
    * - Netlist
@@ -623,12 +625,149 @@ Scan description
 ~~~~~~~~~~~~~~~~
 
 ``make views`` writes the scan description from the final database into
-``build/views/mccall_ifu_scan.json``, beside the netlist whose chains it
-describes.
+``build/views/mccall_ifu_scan.json``. Each chain is traced in the database
+from its ``scan_in`` port through buffers, scan inputs and lockup latches to
+its ``scan_out`` port, so the file describes the layout as built and not the
+stitching stage's plan. The file is one JSON object.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Contents
+   * - ``design``, ``database``, ``generator``
+     - Block name, database file, writing script
+   * - ``shift``
+     - ``scan_en`` and ``test_mode`` (0 or 1), ``clock_ports`` (the ports
+       pulsed in shift) and ``period_ns`` (one tester clock for all of them)
+   * - ``capture``
+     - ``scan_en`` and ``test_mode``
+   * - ``chains``
+     - One object per chain, as below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain key
+     - Contents
+   * - ``chain``, ``scan_in``, ``scan_out``
+     - Index 0 to 15 and its ports
+   * - ``length``
+     - Scan flip-flops in the chain, lockup latches not counted
+   * - ``inverted``
+     - True when ``scan_out`` carries the complement of the bit loaded at
+       ``scan_in``
+   * - ``input_inverts``
+     - True when the path from ``scan_in`` to the first cell inverts
+   * - ``domains``
+     - Runs of flip-flops by clock in shift order (``clock``, ``flops``)
+   * - ``lockups``
+     - ``instance``, ``clock``, ``position`` (index in ``cells``) and
+       ``flops_before``
+   * - ``cells``
+     - In shift order from ``scan_in``: ``instance`` (netlist name),
+       ``kind`` (``flop`` or ``lockup``), ``clock`` (the port that reaches its
+       clock pin) and ``inverts`` (true when the bit reaching the next scan
+       input or ``scan_out`` is the complement of the bit that the cell holds)
+
+The kit's scan flip-flop has only an inverting output, so ``inverts`` is
+true for every flip-flop of this layout and false for the two lockup
+latches. A chain inverts when ``input_inverts`` and the ``inverts`` of its
+cells hold an odd number of true values. A lockup latch is transparent while
+its clock is low and adds no shift cycle. In shift, ``scan_en`` and
+``test_mode`` are 1 and all three clocks run from one 10 ns tester clock. In
+capture ``scan_en`` is 0 and ``test_mode`` is 1.
+
+.. list-table:: Chains of the final layout, from ``build/views/mccall_ifu_scan.json``
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Lockup latches
+     - Whole chain
+   * - 0 to 2, 4, 5
+     - 680
+     - none
+     - not inverted
+   * - 3
+     - 680 (485 on ``clk``, 147 on ``ring_clk``, 48 on ``tck``)
+     - one after the last ``clk`` flop, one after the last ``ring_clk`` flop
+     - not inverted
+   * - 6 to 15
+     - 679
+     - none
+     - inverted
+
+``make scan-sim`` reads this file. It loads every chain with a pattern
+through ``scan_in``, checks the pattern at ``scan_out`` against each chain's
+length and inversion, and then reads the scan input of every listed cell, so
+a wrong length, order, clock or inversion in the description fails it.
 
 MBIST description
 ~~~~~~~~~~~~~~~~~
 
-``make views`` writes the MBIST description into ``build/views``, for the run
-that is started and read through the TAP (*McCall-IFU interface*, section
-"TAP").
+The block tests its 14 memories with March C- at core speed, started and
+read through the TAP. The source of the description is ``dft/mbist.json``:
+the instructions and their codes, the data registers and their fields, the
+fail bit of each memory, the start, wait and status sequences as TMS, TDI and
+expected TDO for every TCK, the run length and the expected status words.
+``make views`` checks it against *McCall-IFU interface*, section "TAP", the
+testbench's include and the final netlist's memory instances, and writes it
+with the whole pattern into ``build/views/mccall_ifu_mbist.json``. The
+testbench takes its TAP codes and lengths from the same source, so a
+description that disagrees with the RTL fails the MBIST runs.
+
+Run the start sequence with ``rst_n`` released and ``clk`` running. It
+begins with five TCK with TMS high, so it works from any TAP state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - TCK
+     - What it does
+   * - Start
+     - 22
+     - Test-Logic-Reset, then IR ``MBIST_CTRL`` (0010), then a 1-bit DR
+       scan of 1
+   * - Wait
+     - 150
+     - Run-Test/Idle
+   * - Status
+     - 30
+     - IR ``MBIST_STATUS`` (0011), then a 15-bit DR scan, bit 0 first
+
+A run takes 2,695 core cycles from the Update-DR of the start to done
+(2.99 us at 900 MHz), counted from the controller's steps. The testbench's
+``+test=mbist`` run bounds it to 2,684 to 2,700 cycles, within one TCK
+period. With a 50 MHz TCK the status scan samples done 161 TCK (3.22 us)
+after the start, which leaves a margin of 7.5%. A slower core clock needs a
+longer wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Status
+   * - Pass
+     - 0x4000
+   * - Bit 5 of word 63 stuck at 1 in ``u_rf_b3`` (testbench
+       ``+test=mbist_stuck``)
+     - 0x6000 (fail bit 13)
+   * - One bit stuck in every memory (testbench ``+test=mbist_stuck``)
+     - 0x7FFF
+   * - Run in progress, or stopped by a core reset
+     - 0x0000
+
+Bit 14 is done and bits 13 to 0 are the fail bits, which read 0 until done
+is set. The fail bit of each memory is listed in ``dft/mbist.json`` and in
+*McCall-IFU interface*, section "TAP". MBIST overwrites the caches, the BTB
+and the register file, so the core is reset before functional use.
+
+Memory simulation models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four memory models in ``models/`` are thin modules under the kit's
+memory names over one behavioural memory (``models/macro_memory.v``), which
+is compiled with them. They take the stuck-bit plusargs that the MBIST runs
+use.
