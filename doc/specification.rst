@@ -1047,6 +1047,63 @@ for 436 pins, 61% of them used. Pins on the notch edges lie inside the
 bounding box, so they are placed at computed coordinates rather than spread
 along the die boundary.
 
+Power
+~~~~~
+
+The block's power is that of the sign-off command's power check on the final
+layout: the testbench's workload run (four threads, two ops issued per cycle)
+at 900 MHz, at the typical corner, with the parasitics extracted from the
+layout. The figures below are those of the sign-off run on commit
+``7cef257``, broken down by ``make power-breakdown``. They replace the plan's
+estimate of about 60 mW, which was 36 mW of macros and about 24 mW of logic
+and clock.
+
+.. list-table:: Power on the workload, sign-off run on commit ``7cef257``
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Plan estimate (mW)
+   * - Clock network: tree buffers and inverters, 80 clock gates
+     - 2.67
+     - about 24 together
+   * - Sequential: 10,870 flip-flops and 2 lockup latches
+     - 4.77
+     - ..
+   * - Combinational
+     - 5.42
+     - ..
+   * - Macros at the requirement's power per macro
+     - 36.00
+     - 36
+   * - Macros by the kit's memory views
+     - 55.24
+     - ..
+   * - Total
+     - 104.09
+     - about 60
+
+Leakage is included above. It is 1.83 mW, of which 1.80 mW is in the
+macros' views and 0.02 mW in the standard cells.
+
+The sign-off configuration adds the requirement's power to every macro
+instance, on top of what the kit's memory views give. The views give each
+macro clock pin 1.345 pJ per edge, whatever the memory's size and whether it
+is accessed, which is 2.42 mW per clock pin at 900 MHz, and each register
+file macro has two clock pins. Every macro is therefore counted twice. With
+the requirement's figures alone the block would take 48.9 mW. The standard
+cells take 12.85 mW, about half of the plan's estimate.
+
+Of the 10,870 flip-flops, 7,568 (70%) are behind the clock gates of the
+window entries, the fetch queue entries and the BTB valid groups, which are
+open in 3.8%, 11.3% and 0.3% of the cycles of the workload. The other 3,302
+are clocked in every cycle and take 4.7 mW at their clock pins and leaf
+buffers. The check averages over the whole workload run, reset and the 1,500
+warm-up cycles (cache fill and BTB training) included. The macro views are
+typical only, so every macro figure is an estimate. The run record *Workload
+power against the plan* gives the breakdown by unit and the logic that idle
+port fields reach.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1069,10 +1126,9 @@ IR budget
 
 The requirement is a static drop within 3% per rail at 1.25 times the larger
 of two loads, the four-thread workload and MBIST with all macros running. Both
-loads give each macro its full power, and MBIST leaves fetch and issue idle,
-so we expect the workload to be the larger. Static drop is linear in current,
-so the limit becomes 2.4% at 1.0 times the load, which is 16.8 mV at the
-typical corner's 0.7 V.
+loads give each macro its full power, and MBIST leaves fetch and issue idle.
+Static drop is linear in current, so the limit becomes 2.4% at 1.0 times the
+load, which is 16.8 mV at the typical corner's 0.7 V.
 
 The drops of the levels of a hierarchy add. Here the bumps land on this block's
 M9, and no chip grid lies between a bump and the block, so the chip keeps no
@@ -1085,6 +1141,35 @@ In a south arm bump cell (50 x 50 um) at 3.9 W/mm2, each rail carries about
 have at most about 1.2 ohm. The first grid is checked for static drop before
 routing (the ``pdn`` run), and the final one by the sign-off command's IR
 check at the workload's power. A project script checks the MBIST load.
+
+.. list-table:: Static drop of the final layout, worst node per rail
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VSS
+     - Run
+   * - Workload, 1.0 times (104.1 mW)
+     - 1.33%
+     - 1.24%
+     - Sign-off IR check, typical corner, sign-off run on commit ``7cef257``
+   * - Workload, scaled to 1.25 times
+     - 1.66%
+     - 1.55%
+     - The row above times 1.25
+   * - MBIST, all 14 macros, 1.25 times
+     - 1.07%
+     - 1.87%
+     - ``make check-ir-mbist`` on the final database, slow corner, as
+       recorded in *McCall-IFU integration notes*, section "IR share"
+
+Both rails are within the limit under both loads. On VSS the MBIST load gives
+the larger drop. These figures rest on the power in "Power" and on macro
+views that are typical only, so they are estimates. The workload's 104.1 mW
+counts every macro twice, so its drop overstates what the requirement's
+macro power alone would give. The sign-off run fed each rail over the whole
+length of the block's M9 pins rather than at the bump sites, which
+understates the drop.
 
 Budgets
 -------
@@ -1178,9 +1263,10 @@ it, and the run records keep the measured values.
      - 436 on the south edge and 99 on the west edge
      - From the port list
    * - Power
-     - about 60 mW
-     - 36 mW of macros and about 24 mW of logic and clock
-     - Plan estimate, ``signoff``
+     - 104.1 mW
+     - 12.9 mW of standard cells, 36.0 mW of macros at the requirement's
+       figures and 55.2 mW from the kit's memory views, see "Power"
+     - Measured, sign-off run on commit ``7cef257``
    * - South arm power density
      - about 3.9 W/mm2
      - 27 mW in 6,890 um2
