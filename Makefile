@@ -224,6 +224,15 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
 		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)
 	$(call view_command,flow/hand_off_sdc.tcl,sdc_$*,VIEW_MODE=$* VIEW_SDC=$(abspath $<))
 
+# WORKLOAD POWER
+# The breakdown reads the power and activity files of a sign-off run that ran the power check.
+POWER_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+POWER_DB ?= $(FLOW_DIR)/final.odb
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(power_breakdown_command)
+
 # WORST PATHS OF THE SIGN-OFF RUN
 .PHONY: paths
 paths: $(FLOW_DIR)/final.odb
@@ -259,11 +268,22 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 	$(reference_command)
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
 
+# MEMORY VIEWS FOR SIGN-OFF
+# The sign-off configuration reads copies of the kit's memory views without their power
+# groups, since it adds the specification's power of each memory per instance.
+MACRO_VIEW_DIR = build/macro_views
+MACRO_VIEWS = $(foreach macro,$(MACROS),$(MACRO_VIEW_DIR)/$(macro).lib)
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEW_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.tcl
+	tclsh scripts/macro_views.tcl $< $@
+
 # SIGN-OFF
-early: $(FLOW_DIR)/5_place.def
+early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS)
 	$(early_command)
 
-bench:
+bench: $(MACRO_VIEWS)
 	$(bench_command)
 
 # The sign-off command first, then the hand-off views, which the scan shift simulation
@@ -271,11 +291,16 @@ bench:
 # so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_FILES)
+signoff: $(FINAL_FILES) $(MACRO_VIEWS)
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-slvt check-ir-mbist check-clocks \
-		check-floorplan-final
+	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
+		check-ir-mbist check-clocks check-floorplan-final
+
+# The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
+.PHONY: check-bump-sources
+check-bump-sources: $(FLOW_DIR)/3_pdn.odb
+	tclsh scripts/check_bump_sources.tcl $(SIGNOFF_CONFIG) $(FLOW_DIR)/bumps.toml
 
 check-floorplan-final: $(FINAL_FILES)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -9,10 +9,10 @@ connect_supplies
 set_voltage_domain -power $power_net -ground $ground_net
 
 # BUMP SITES
-# One bump per rail in every 50 um cell, power and ground alternating every
-# 25 um along rows 50 um apart, each on a 16 um pad that must lie wholly
-# over the L. On this L the alternating rows give the ground rail more pads
-# than a checkerboard does.
+# One bump per rail in every 50 um cell, each on a 16 um pad that must lie
+# wholly over the L. Power and ground alternate every 25 um along rows 50 um
+# apart, and swap places from one row to the next, so that every column of
+# sites brings both rails within 50 um of each other.
 set bump_pitch 50.0
 set pad_size 16.0
 set half_pad [expr {$pad_size / 2}]
@@ -27,43 +27,90 @@ proc over_l {x y half} {
 
 proc bump_array {first_x first_y} {
   global power_net ground_net bump_pitch half_pad die_width die_height
-  set sites {}
-  foreach {net shift} [list $power_net 0.0 $ground_net [expr {$bump_pitch / 2}]] {
-    dict set sites $net {}
-    for {set x [expr {$first_x + $shift}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-      for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  set sites [dict create $power_net {} $ground_net {}]
+  set row 0
+  for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    foreach {net shift} [list $power_net 0.0 $ground_net [expr {$bump_pitch / 2}]] {
+      if {$row % 2} {
+        set shift [expr {$bump_pitch / 2 - $shift}]
+      }
+      for {set x [expr {$first_x + $shift}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
         if {[over_l $x $y $half_pad]} {
           dict lappend sites $net [list $x $y]
         }
       }
     }
+    incr row
   }
   return $sites
 }
 
-# The array's origin is searched in 0.5 um steps across and 2 um steps up
-# for the most pads of the rail that gets fewer, then the most in all. The
-# M8 and M9 straps take their phase from it, so that every bump lands on a
-# strap of its own net.
-set best_score -1
+# reach SITES: the largest distance from a macro's centre to the nearest
+# bump of either rail, in um
+proc reach {sites} {
+  global macro_centres
+  set worst 0.0
+  foreach centre $macro_centres {
+    lassign $centre cx cy
+    dict for {net points} $sites {
+      set nearest 1e9
+      foreach point $points {
+        lassign $point x y
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+      }
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  return $worst
+}
+
+# The macros draw a third of the power at a few points, and the register
+# file's 20 mW sit in the south arm, so the array's origin is chosen to
+# bring bumps of both rails nearest to every macro, then for the most pads
+# of the rail that gets fewer, then the most in all. It is searched in
+# 0.5 um steps across and 2 um steps up. The M8 and M9 straps take their
+# phase from it, so that every bump lands on a strap of its own net.
+set macro_centres {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+# score_less A B: whether score A is better than B, item by item, lower first
+proc score_less {a b} {
+  foreach left $a right $b {
+    if {$left != $right} {
+      return [expr {$left < $right}]
+    }
+  }
+  return 0
+}
+
+set best_score {}
 for {set first_x $half_pad} {$first_x < $half_pad + $bump_pitch} {set first_x [expr {$first_x + 0.5}]} {
   for {set first_y $half_pad} {$first_y < $half_pad + $bump_pitch} {set first_y [expr {$first_y + 2.0}]} {
     set sites [bump_array $first_x $first_y]
     set power_count [llength [dict get $sites $power_net]]
     set ground_count [llength [dict get $sites $ground_net]]
-    set score [expr {1000 * min($power_count, $ground_count) + $power_count + $ground_count}]
-    if {$score > $best_score} {
+    set score [list [expr {round([reach $sites])}] [expr {-min($power_count, $ground_count)}] \
+      [expr {-($power_count + $ground_count)}]]
+    if {$best_score eq "" || [score_less $score $best_score]} {
       set best_score $score
       set bump_sites $sites
       set bump_origin_x $first_x
     }
   }
 }
+puts "BUMPS origin x $bump_origin_x, reach [lindex $best_score 0] um"
 
 # CORE GRID
 # M8 and M9 carry seven straps of each net in every 50 um, ground halfway
-# between power, so that every power bump and every ground bump 25 um from
-# it lands on a strap of its own net. A 10 um pitch left clearly more drop.
+# between power, with a power strap under the array's origin. Every pad then
+# covers two or three straps of its own net, whichever row it stands in. A
+# 10 um pitch left clearly more drop.
 # The M9 straps are the block's supply pins, where the bumps land.
 set top_pitch [expr {50.0 / 7}]
 set top_width 1.6
@@ -139,29 +186,36 @@ foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -floorplanning
 }
 
-# Each bump is written as points along the M9 strap under its pad, so that
-# the pad's width counts in the drop analysis. Points off the strap, where
-# the pad overhangs the core, are left out.
-proc on_strap {net x y} {
+# Each bump is written as points along every M9 strap of its net under its
+# pad, since the pad's via array lands on all of them, so that the pad's
+# width counts in the drop analysis. Points off a strap, where the pad
+# overhangs the core, are left out.
+proc straps_under {net x y} {
+  global half_pad
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
+  set left [expr {round(($x - $half_pad) * $dbu)}]
+  set right [expr {round(($x + $half_pad) * $dbu)}]
+  set bottom [expr {round(($y - $half_pad) * $dbu)}]
+  set top [expr {round(($y + $half_pad) * $dbu)}]
+  set found {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" &&
-          $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return 1
+          [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend found [list [expr {min(max($centre, $left), $right) / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
-  return 0
+  return [lsort -unique $found]
 }
 
 set pad_points 9
 set toml [open [file join $flow_dir bumps.toml] w]
 set tcl [open [file join $flow_dir bumps.tcl] w]
-puts $toml "# Written by flow/pdn.tcl: up to $pad_points points on the M9 strap under each [expr {int($pad_size)}] um bump pad."
+puts $toml "# Written by flow/pdn.tcl: up to $pad_points points on each M9 strap of its net under each [expr {int($pad_size)}] um bump pad."
 puts $tcl "# Written by flow/pdn.tcl: bump pad centres on M9."
 puts $tcl "set bump_pad_size $pad_size"
 dict for {net centres} $bump_sites {
@@ -169,20 +223,24 @@ dict for {net centres} $bump_sites {
   foreach centre $centres {
     lassign $centre x y
     set landed 0
-    for {set point 0} {$point < $pad_points} {incr point} {
-      set along [expr {$y - $half_pad + $point * $pad_size / ($pad_points - 1)}]
-      if {[on_strap $net $x $along]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $along]
-        incr landed
+    foreach strap [straps_under $net $x $y] {
+      lassign $strap strap_x strap_bottom strap_top
+      for {set point 0} {$point < $pad_points} {incr point} {
+        set along [expr {$y - $half_pad + $point * $pad_size / ($pad_points - 1)}]
+        if {$along >= $strap_bottom && $along <= $strap_top} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $along]
+          incr landed
+        }
       }
     }
     if {$landed == 0} {
       error "pdn: the $net bump at $centre meets no M9 strap of its net"
     }
   }
+  set points [lsort -unique $points]
   puts $toml "sources.$net = \[\n  [join $points ",\n  "]\n\]"
   puts $tcl "set bump_sites($net) {[join [lmap centre $centres {format {{%.3f %.3f}} {*}$centre}] { }]}"
-  puts "BUMPS $net [llength $centres] sites"
+  puts "BUMPS $net [llength $centres] sites, [llength $points] feed points"
 }
 close $toml
 close $tcl

@@ -29,6 +29,7 @@ step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
 step "floorplan and scan plan" make check-floorplan
+step "drop sources at the bumps" make check-bump-sources
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
