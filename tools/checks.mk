@@ -107,3 +107,11 @@ check-clocks:
 		grep -q '^CLOCKS PASS' $(CHECKS_DIR)/clocks/$$corner.log || { tail -n 5 $(CHECKS_DIR)/clocks/$$corner.log; exit 1; }; \
 		[ $$status -eq 0 ] || exit $$status; \
 	done
+
+# WORKLOAD POWER BREAKDOWN
+power_breakdown_command = @mkdir -p $(CHECKS_DIR)/power; \
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_DB=$(POWER_DB) POWER_REPORT=$(CHECKS_DIR)/power/breakdown.txt \
+	timeout $(SIM_TIMEOUT) $(PNR_CHECK) scripts/power_breakdown.tcl > $(CHECKS_DIR)/power/breakdown.log 2>&1; \
+	status=$$?; grep '^POWER BREAKDOWN' $(CHECKS_DIR)/power/breakdown.log || tail -n 5 $(CHECKS_DIR)/power/breakdown.log; \
+	grep -q '^POWER BREAKDOWN [0-9]' $(CHECKS_DIR)/power/breakdown.log || exit 1; \
+	exit $$status
