@@ -233,6 +233,11 @@ POWER_DB ?= $(FLOW_DIR)/final.odb
 power-breakdown:
 	$(power_breakdown_command)
 
+# ROUTED TRACK USE
+.PHONY: congestion
+congestion: $(FLOW_DIR)/final.odb
+	$(congestion_command)
+
 # WORST PATHS OF THE SIGN-OFF RUN
 .PHONY: paths
 paths: $(FLOW_DIR)/final.odb
