@@ -107,3 +107,10 @@ paths_command = @mkdir -p $(PATHS_DIR); failed=0; for mode in $(MODES); do for c
 	grep '^PATHS' $$log | grep -v '^PATHS DONE' || failed=1; \
 	grep -q '^PATHS DONE' $$log || { tail -n 5 $$log; failed=1; }; \
 	done; done; exit $$failed
+
+# ROUTED TRACK USE
+congestion_command = @mkdir -p $(REPORT_DIR)/congestion; CONGESTION_DB=$(abspath $(FLOW_DIR)/final.odb) \
+	CONGESTION_DIR=$(abspath $(REPORT_DIR)/congestion) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/report_congestion.tcl > $(REPORT_DIR)/congestion/log 2>&1; \
+	status=$$?; grep -q '^CONGESTION DONE' $(REPORT_DIR)/congestion/log || { tail -n 5 $(REPORT_DIR)/congestion/log; exit 1; }; \
+	cat $(REPORT_DIR)/congestion/congestion.txt; exit $$status
