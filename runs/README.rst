@@ -58,3 +58,43 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 54 (M4.S.2)
      - ..
      - `signoff_first.rst <signoff_first.rst>`_
+   * - Notch pins from a top
+     - ``eeee30a``
+     - Abstract in a trial top, routed
+     - ..
+     - ..
+     - ..
+     - ..
+     - 1,726 router markers before, 0 after
+     - ..
+     - `pin_access.rst <pin_access.rst>`_
+   * - Workload power breakdown
+     - ``7cef257``
+     - Sign-off power check
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 104.1 mW, macros counted twice
+     - `power.rst <power.rst>`_
+   * - Drop fed at the bumps
+     - ``7cef257``
+     - Sign-off power and IR checks, four runs
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - VSS 5.04% before, 0.90% after
+     - `ir_bumps.rst <ir_bumps.rst>`_
+   * - Whole sign-off from an empty build
+     - ``df761f2``
+     - Rebuilt to GDS, every check, record written
+     - +61.8 (FF +274.8)
+     - 0
+     - +34.1 (FF +13.2)
+     - 0
+     - 0 (73 of 361 windows)
+     - 54.2% of the L
+     - `closure.rst <closure.rst>`_
