@@ -1052,74 +1052,77 @@ Power
 
 The block's power is that of the sign-off command's power check on the final
 layout: the testbench's workload run (four threads, two ops issued per cycle)
-at 900 MHz, at the typical corner, with the parasitics extracted from the
-layout. The figures below are those of the sign-off run on commit
-``7cef257``, broken down by ``make power-breakdown``. They replace the plan's
-estimate of about 60 mW, which was 36 mW of macros and about 24 mW of logic
-and clock.
+at 900 MHz and the typical corner, with the parasitics extracted from the
+layout, averaged over the measured window of the run (from 1,681 to 4,459
+ns, after reset and warm-up). Each memory takes the power that the
+requirements give it (5 mW for a 256x128, 2.5 mW for a 64x64, 2 mW for a
+256x32 and 1 mW for a 32x46), which the sign-off configuration adds per
+instance. The checks read copies of the kit's memory views without their
+power groups, because those views give every memory clock pin the same
+placeholder energy of 1.345 pJ per edge, on both edges and for every size,
+which counted each memory a second time (104.1 mW in all, record *Workload
+power against the plan*). The figures below are those of the whole
+sign-off run on commit ``df761f2``, broken down by ``make power-breakdown``.
 
-.. list-table:: Power on the workload, sign-off run on commit ``7cef257``
+.. list-table:: Power on the workload, whole sign-off run on commit ``df761f2``
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Plan estimate (mW)
    * - Clock network: tree buffers and inverters, 80 clock gates
-     - 2.67
+     - 2.83
      - about 24 together
    * - Sequential: 10,870 flip-flops and 2 lockup latches
-     - 4.77
+     - 4.95
      - ..
-   * - Combinational
-     - 5.42
+   * - Combinational, the nets that the memories drive included
+     - 6.27
      - ..
-   * - Macros at the requirement's power per macro
+   * - Memories, at the requirements' figures
      - 36.00
      - 36
-   * - Macros by the kit's memory views
-     - 55.24
-     - ..
    * - Total
-     - 104.09
+     - 50.06
      - about 60
 
-Leakage is included above. It is 1.83 mW, of which 1.80 mW is in the
-macros' views and 0.02 mW in the standard cells.
+Leakage is 0.02 mW at the typical corner and is counted above. The register
+file takes 21.8 mW, the cache banks 12.5 mW and the BTB 4.1 mW, almost all
+of it the memories' own figures. The four windows take 3.3 mW and no other
+unit more than 2.5 mW.
 
-The sign-off configuration adds the requirement's power to every macro
-instance, on top of what the kit's memory views give. The views give each
-macro clock pin 1.345 pJ per edge, whatever the memory's size and whether it
-is accessed, which is 2.42 mW per clock pin at 900 MHz, and each register
-file macro has two clock pins. Every macro is therefore counted twice. With
-the requirement's figures alone the block would take 48.9 mW. The standard
-cells take 12.85 mW, about half of the plan's estimate.
-
-Of the 10,870 flip-flops, 7,568 (70%) are behind the clock gates of the
+Of the 10,870 flip-flops, 7,568 (70%) sit behind the clock gates of the
 window entries, the fetch queue entries and the BTB valid groups, which are
-open in 3.8%, 11.3% and 0.3% of the cycles of the workload. The other 3,302
-are clocked in every cycle and take 4.7 mW at their clock pins and leaf
-buffers. The check averages over the whole workload run, reset and the 1,500
-warm-up cycles (cache fill and BTB training) included. The macro views are
-typical only, so every macro figure is an estimate. The run record *Workload
-power against the plan* gives the breakdown by unit and the logic that idle
-port fields reach.
+open in 4.2%, 12.5% and under 0.1% of the workload's cycles. The other 3,302
+are clocked in every cycle and take 4.7 mW with their share of the leaf
+buffers. Of these, 1,882 belong to registers with an enable that synthesis
+built as a data mux, such as the refill beats, the thread PCs, the issue
+payloads and the windows' head masks. They take 2.8 mW and change in about
+11% of the cycles, so clock gates for them are the first proposal for a later
+power job. The memory figures rest on the requirements, not on a memory
+view, so they are estimates.
 
 Power grid
 ~~~~~~~~~~
 
-Power comes from bumps at a 50 um pitch for each rail over the whole L, about
-9.5 bump sites per rail. VDD and VSS bumps are offset by half a pitch in each
-direction. M9 and M8 straps pass under each bump, and each bump lands on a
-via array the size of its pad. From M8 and M9 the current goes down through
-M7 to M5 straps and into the M1 and M2 rails that follow the rows. Straps on
-M5 cross each macro and join its M4 power pins. Signals route no higher than
-M7.
+Power comes from bumps at a 50 um pitch for each rail over the whole L, each
+on a 16 um pad that lies wholly over the L. Along a row VDD and VSS
+alternate every 25 um, rows are 50 um apart, and the two rails swap places
+from one row to the next, so that every column of sites brings both rails.
+The origin of the array is chosen for the shortest distance from any
+memory's centre to a bump of either rail (28 um), then for the most pads.
+This gives 11 sites per rail. M9 and M8 straps of each rail repeat every
+7.14 um in phase with the array, so each pad covers two or three straps of
+its own net and lands on all of them with a via array the size of the pad.
+From M8 and M9 the current goes down through M7 to M5 straps and into the
+M1 and M2 rails that follow the rows. Straps on M5 cross each macro and join
+its M4 power pins. Signals route no higher than M7.
 
-The south arm is the hot spot. It carries the 20 mW of the register file macros
-and about 7 mW of logic in its 6,890 um2, about 3.9 W/mm2 against the L's
-average of about 2.5 W/mm2 (plan estimates). It is fed only from the 2.8 bump
-sites per rail above it and from the west. M8 and M9 are widened over it, and
-the register file is spread over two rows to share the load between bump sites.
+The south arm is the hot spot. It carries the 20 mW of the register file
+macros and about 7 mW of logic in its 6,890 um2, about 3.9 W/mm2 against the
+L's average of about 2.5 W/mm2 (plan estimates). M8 and M9 are widened to
+2 um over it, and the register file is spread over two rows to share the
+load between bump sites.
 
 IR budget
 ~~~~~~~~~
@@ -1136,11 +1139,10 @@ share of the on-die static drop over the L and the whole 2.4% is the block's. A
 chip that routes a grid of its own level over the block would have to take its
 share from this figure, which would change the specification's limit.
 
-In a south arm bump cell (50 x 50 um) at 3.9 W/mm2, each rail carries about
-9.8 mW, or 14 mA, so the path from a bump to the farthest rail in its cell may
-have at most about 1.2 ohm. The first grid is checked for static drop before
-routing (the ``pdn`` run), and the final one by the sign-off command's IR
-check at the workload's power. A project script checks the MBIST load.
+The sign-off command's IR check feeds each rail at the bump points that the
+power grid stage writes, every strap under every pad, and loads the grid with
+the workload's power above. A project script checks the MBIST load at the
+slow corner, fed at the same pads.
 
 .. list-table:: Static drop of the final layout, worst node per rail
    :header-rows: 1
@@ -1149,27 +1151,19 @@ check at the workload's power. A project script checks the MBIST load.
      - VDD
      - VSS
      - Run
-   * - Workload, 1.0 times (104.1 mW)
+   * - Workload, 1.0 times (50.1 mW)
+     - 0.81%
+     - 0.91%
+     - Sign-off IR check, typical corner, whole run on commit ``df761f2``
+   * - MBIST, all 14 macros, 1.25 times (61.6 mW)
+     - 1.18%
      - 1.33%
-     - 1.24%
-     - Sign-off IR check, typical corner, sign-off run on commit ``7cef257``
-   * - Workload, scaled to 1.25 times
-     - 1.66%
-     - 1.55%
-     - The row above times 1.25
-   * - MBIST, all 14 macros, 1.25 times
-     - 1.07%
-     - 1.87%
-     - ``make check-ir-mbist`` on the final database, slow corner, as
-       recorded in *McCall-IFU integration notes*, section "IR share"
+     - ``make check-ir-mbist``, slow corner, same run
 
-Both rails are within the limit under both loads. On VSS the MBIST load gives
-the larger drop. These figures rest on the power in "Power" and on macro
-views that are typical only, so they are estimates. The workload's 104.1 mW
-counts every macro twice, so its drop overstates what the requirement's
-macro power alone would give. The sign-off run fed each rail over the whole
-length of the block's M9 pins rather than at the bump sites, which
-understates the drop.
+Both rails are within the limit under both loads. The figures rest on the
+requirements' memory power and on memory views that are typical only, so
+they are estimates. Record *Static drop fed at the bumps* gives the runs that
+led to this grid and feed.
 
 Budgets
 -------
@@ -1263,10 +1257,10 @@ it, and the run records keep the measured values.
      - 436 on the south edge and 99 on the west edge
      - From the port list
    * - Power
-     - 104.1 mW
-     - 12.9 mW of standard cells, 36.0 mW of macros at the requirement's
-       figures and 55.2 mW from the kit's memory views, see "Power"
-     - Measured, sign-off run on commit ``7cef257``
+     - 50.1 mW
+     - 14.1 mW of standard cells and 36.0 mW of memories at the
+       requirements' figures, see "Power"
+     - Measured, whole sign-off run on commit ``df761f2``
    * - South arm power density
      - about 3.9 W/mm2
      - 27 mW in 6,890 um2

@@ -404,3 +404,52 @@ Not checked
   per-instance table and is not counted.
 * The macro views are typical only, and their power is the kit's figure
   above, so every macro figure here is an estimate.
+
+Follow-up
+---------
+
+Two of the proposals above were taken, since neither touches the design.
+The sign-off checks now read copies of the kit's memory views without their
+power groups (``make macro-views``), so each memory counts once, at the
+requirements' figure. The ``[power]`` window now runs from
+``workload_start_ns`` to ``workload_end_ns`` (1,681 to 4,459 ns). The whole
+sign-off run on commit ``df761f2`` (record ``closure.rst``) then gives, by
+``make power-breakdown`` on that run's folder:
+
+.. code-block:: text
+
+   POWER BREAKDOWN 50.06 mW as the check counts it (14.06 mW of cells and macros,
+   36.00 mW added for macros)
+
+.. list-table:: Before and after (mW)
+   :header-rows: 1
+
+   * - Group
+     - Commit ``7cef257``, whole run window
+     - Commit ``df761f2``, workload window
+   * - Clock network
+     - 2.67
+     - 2.83
+   * - Sequential
+     - 4.77
+     - 4.95
+   * - Combinational
+     - 5.42
+     - 6.15
+   * - Memories, kit's views
+     - 55.24
+     - 0.12 (switching of the nets they drive)
+   * - Memories, requirements' figures
+     - 36.00
+     - 36.00
+   * - Total
+     - 104.09
+     - 50.06
+
+The logic takes a little more in the workload window than over the whole
+run, since reset and warm-up are left out. The clock gates are open in 4.2%
+(window entries), 12.5% (fetch queue entries) and under 0.1% (BTB valid
+groups) of the window's cycles, 5.4% weighted by flops. The 1,882 ungated
+enable flops on ``clk`` take 2.80 mW, so inferred clock gates remain the
+proposal for a later power job. The layout of ``df761f2`` has a new bump
+array (record ``ir_bumps.rst``), which does not change the logic.

@@ -132,3 +132,13 @@ never taken in that mode, and chain 3's last flip-flop (TCK domain) drives
 ``scan_out[3]``, which only shift reads. With those, every crossing in func,
 capture and mbist matches an entry. The pending list now holds only the
 record of a whole run.
+
+Correction
+----------
+
+The drop figures above fed each rail over the whole length of its M9 straps,
+since the configuration named no bump points, and the power counted every
+memory twice: the kit's memory views carry a placeholder clock-pin energy,
+which this record wrongly took for none, and the configuration added the
+specification's memory power on top. Record ``ir_bumps.rst`` gives the
+figures fed at the bumps and the fix.
