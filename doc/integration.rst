@@ -8,11 +8,10 @@ enters on the west edge, and the ring, TAP, scan, clock and reset pins are on
 the south edge. Power comes from bumps that land on the block's own M9 straps
 over the whole L.
 
-The figures below come from the layout built by ``make final`` on commit
-``25f9bcc``, whose stage scripts and RTL are those of the first routed layout
-(run record *First routed layout and the shift-mode hold fix*) with the GDS
-merge of ``7cf4716``. Each table names the file or run that it was read from.
-Figures taken from an earlier run name that run.
+The figures below come from the whole sign-off run on commit ``df761f2``
+(run record *Whole sign-off run from an empty build folder*), which rebuilt
+the layout from an empty build folder. Each table names the file or run that
+it was read from.
 
 Placing the block
 -----------------
@@ -238,19 +237,18 @@ same output of ``scripts/pin_table.tcl`` lists the supply pins.
      - Centres, first to last (um)
    * - VDD
      - M9
-     - 25
+     - 26
      - 1.600
      - 89.729, 183.618
-     - 8.000 to 179.432
+     - 4.857 to 183.432
    * - VSS
      - M9
      - 25
      - 1.600
      - 89.729, 183.618
-     - 11.571 to 183.003
+     - 8.428 to 179.860
 
-The abstract written from the same database has the same 25 M9 rectangles per
-net. The straps west of the notch run the full height (183.618 um) and those
+The abstract written from the same database has the same M9 rectangles. The straps west of the notch run the full height (183.618 um) and those
 east of it cover the south arm only (89.729 um). Straps of one net repeat
 every 7.143 um (50 um / 7), with the other net halfway between. M8 carries
 straps of the same width and pitch across the L. The register file puts about
@@ -266,27 +264,31 @@ pins at the sites below.
 Bump sites
 ~~~~~~~~~~
 
-The bumps have a 16 um pad at a 50 um pitch per rail, in rows 50 um apart, with
-VDD and VSS alternating every 25 um along a row. Every pad lies wholly over
-the L, and every site lies on an M9 strap of its own net. The sites below are
-written by the power grid stage (``flow/pdn.tcl``) into
-``build/flow/bumps.tcl``, and ``build/flow/bumps.toml`` gives the points along
-each strap that the drop analysis uses.
+The bumps have a 16 um pad at a 50 um pitch per rail, in rows 50 um apart.
+VDD and VSS alternate every 25 um along a row and swap places from one row
+to the next, so every column of sites holds both rails. Every pad lies
+wholly over the L and covers two or three M9 straps of its own net, which
+its via array lands on. The sites below are written by the power grid stage
+(``flow/pdn.tcl``) into ``build/flow/bumps.tcl``, and
+``build/flow/bumps.toml`` gives the 495 points on those straps that the drop
+analysis feeds. The array's origin is chosen for the shortest distance from
+each memory to a bump of either rail, so a top must put its bumps on these
+sites, or repeat the drop analysis with its own.
 
-.. list-table:: Bump pad centres, from ``build/flow/bumps.tcl``
+.. list-table:: Bump pad centres, from ``build/flow/bumps.tcl`` of the whole run
    :header-rows: 1
 
    * - Rail
      - Sites
      - Centres (um)
    * - VDD
-     - 12
-     - (8, 8), (8, 58), (8, 108), (8, 158), (58, 8), (58, 58), (58, 108),
-       (58, 158), (108, 8), (108, 58), (158, 8), (158, 58)
+     - 11
+     - (12, 22), (62, 22), (112, 22), (162, 22), (37, 72), (87, 72),
+       (137, 72), (12, 122), (62, 122), (37, 172), (87, 172)
    * - VSS
-     - 10
-     - (33, 8), (33, 58), (33, 108), (33, 158), (83, 8), (83, 58),
-       (83, 108), (83, 158), (133, 8), (133, 58)
+     - 11
+     - (37, 22), (87, 22), (137, 22), (12, 72), (62, 72), (112, 72),
+       (162, 72), (37, 122), (87, 122), (12, 172), (62, 172)
 
 IR share
 ~~~~~~~~
@@ -306,28 +308,30 @@ of its own between a bump and these pins changes the block's limit.
      - VDD
      - VSS
      - Run
-   * - Workload, 1.0 times
-     - 1.33%
-     - 1.24%
-     - Sign-off ``ir``, typical corner, first whole sign-off run (commit
-       ``37bd837``, layout of ``64d1068``, same stage scripts)
+   * - Workload, 1.0 times (50.1 mW)
+     - 0.81%
+     - 0.91%
+     - Sign-off ``ir``, typical corner, fed at the bump points, whole run
+       on commit ``df761f2``
    * - Workload, scaled to 1.25 times
-     - 1.66%
-     - 1.55%
+     - 1.01%
+     - 1.14%
      - The row above times 1.25, since static drop is linear in current
-   * - MBIST, all 14 macros, 1.25 times
-     - 1.07%
-     - 1.87%
-     - ``make check-ir-mbist`` on ``build/flow/final.odb`` of this layout,
-       slow corner (0.63 V), 61.3 mW
+   * - MBIST, all 14 macros, 1.25 times (61.6 mW)
+     - 1.18%
+     - 1.33%
+     - ``make check-ir-mbist`` on the same final database, slow corner
+       (0.63 V)
    * - Left to the top, of 3% at 1.25 times
-     - 1.34%
-     - 1.13%
+     - 1.82%
+     - 1.67%
      - 3% less the larger block figure
 
-All of these rest on the specification's power per macro, since the kit's
-memory views carry no power, so they are estimates. The workload power in the
-same sign-off run was 104.1 mW.
+All of these rest on the requirements' power per memory, so they are
+estimates. The kit's memory views give each memory clock pin a placeholder
+energy per edge, which the sign-off checks leave out by reading copies of
+those views without power groups (``make macro-views``), so that each memory
+counts once, at the requirements' figure.
 
 Clocks
 ------
@@ -338,7 +342,7 @@ TAP roots are delayed to the mean core arrival, because shift times all three
 clocks together. The port budgets count from the mean arrival at the block's
 registers, so the top balances each clock to the mean insertion delay below.
 
-.. list-table:: Clock insertion delay and skew, ``make check-clocks`` on ``build/flow/final.odb`` of this layout
+.. list-table:: Clock insertion delay and skew, ``make check-clocks`` on the final database of the whole run
    :header-rows: 1
 
    * - Clock
@@ -353,57 +357,62 @@ registers, so the top balances each clock to the mean insertion delay below.
    * - ``clk``
      - SS
      - 10,690
-     - 309.2 to 344.9
-     - 324.3
-     - 35.7
+     - 337.1 to 365.1
+     - 351.5
+     - 28.0
      - 703
-     - 314.7 to 340.6
-     - 25.9
+     - 343.2 to 359.2
+     - 16.0
    * - ``clk``
      - FF
      - 10,690
-     - 157.1 to 188.3
-     - 168.7
-     - 31.2
+     - 172.3 to 194.7
+     - 181.6
+     - 22.4
      - 703
-     - 162.7 to 183.0
-     - 20.3
+     - 178.3 to 192.7
+     - 14.4
    * - ``ring_clk``
      - SS
      - 148
-     - 316.2 to 334.5
-     - 331.3
-     - 18.3
+     - 328.8 to 341.4
+     - 340.7
+     - 12.7
      - 96
-     - 328.8 to 334.5
-     - 5.7
+     - 340.1 to 341.3
+     - 1.2
    * - ``ring_clk``
      - FF
      - 148
-     - 162.6 to 172.6
-     - 170.9
-     - 10.0
+     - 169.5 to 177.0
+     - 176.2
+     - 7.4
      - 96
-     - 169.7 to 172.6
-     - 2.9
+     - 175.3 to 176.6
+     - 1.4
    * - ``tck``
      - SS
      - 48
-     - 301.0 to 302.0
-     - 301.7
-     - 1.0
+     - 331.8 to 332.5
+     - 332.1
+     - 0.6
      - 9
-     - 301.4 to 301.9
-     - 0.5
+     - 331.8 to 332.3
+     - 0.4
    * - ``tck``
      - FF
      - 48
-     - 155.1 to 158.2
-     - 155.6
-     - 3.1
+     - 170.7 to 174.7
+     - 171.1
+     - 4.0
      - 9
-     - 155.2 to 155.7
+     - 170.7 to 171.2
      - 0.5
+
+The sign-off command's clock check on the extracted parasitics gives mean
+arrivals of 325.7 ps (clk), 313.1 ps (ring_clk) and 307.6 ps (tck) at SS and
+168.5, 162.7 and 159.1 ps at FF, skew of 40.3 ps at most, 14.5 ps at the
+port registers and a clock pin slew of 32.8 ps at the typical corner.
 
 The check reads each corner in a session of its own with the functional
 constraints. It takes the late rising arrival at every register clock pin,
@@ -565,9 +574,9 @@ Known differences
 * The memories are empty cells in the GDS. The kit has no layout for its
   memories, and their LEF pins drawn into the GDS stood within spacing of the
   wires that reach them. The chip's merge must fill these cells when a
-  memory layout exists. DRC and LVS of the block passed with them empty, in
-  a run of those two checks alone on the layout of ``64d1068`` (run record
-  *First whole sign-off run*).
+  memory layout exists. DRC and LVS of the block passed with them empty in
+  the whole sign-off run. The DRC check runs the flow's deck on a sample of
+  73 of the die's 361 windows of 10 um.
 * The kit's memory views are typical only. Timing through the memories
   carries a 10% derate in place of corner views, and the drop and power
   figures use the specification's power per macro, so timing, IR and power
