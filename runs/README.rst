@@ -98,3 +98,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 54.2% of the L
      - `closure.rst <closure.rst>`_
+   * - Release 1.0
+     - ``9501330`` (``v1.0``)
+     - Rebuilt from empty, ``--release``, SIGNOFF PASS
+     - +61.8 (FF +274.8)
+     - 0
+     - +34.1 (FF +13.2)
+     - 0
+     - 0 (73 of 361 windows, three more draws clean)
+     - 54.2% of the L
+     - `release.rst <release.rst>`_

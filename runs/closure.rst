@@ -291,9 +291,9 @@ the notch's west edge.
 Not covered
 -----------
 
-* DRC is sampled: the deck ran on 73 of the 361 windows of the die. Other
-  draws (``--only drc --seed N``) were started on this layout after the run,
-  and the release record gives what they found.
+* DRC is sampled: the deck ran on 73 of the 361 windows of the die. Three
+  other draws (``--only drc --seed 2`` to ``4``) on this layout passed too
+  (record ``release.rst``).
 * The mutant that survived (``rtl/ifu_be_window.v`` line 121, ``~any_write``
   stuck at 0) changes only what the window's head register copy loads while
   the head is empty. Every reader of that copy, the scoreboard's operand
