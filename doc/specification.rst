@@ -689,11 +689,147 @@ clock is divided or generated inside the block.
 
 The core clock enters on the south edge under the inner corner of the L, and
 its tree is rooted near the inner corner, where the windows and the fetch
-queue hold most of the flip-flops. Clock gates stand beside the entries that
-they gate. The macro clock pins are ordinary sinks of the tree. The ring clock
+queue hold most of the flip-flops. Each clock gate is placed at the centre
+of the flip-flops that it clocks, so that the tree below it stays short. The
+macro clock pins are ordinary sinks of the tree. The ring clock
 and TCK trees are small and local to the ring node and the TAP, next to their
 pins. Insertion delay and skew are reported with the timing model, and port
 budgets count from the mean clock arrival at the port registers.
+
+Clock gates
+~~~~~~~~~~~
+
+A register group that holds its value in most cycles is clocked through an
+``ifu_clock_gate``. Release 1.0 had 80 gates, on the window entries, the
+fetch queue entries and the BTB valid groups. The workload's power breakdown
+(record *Workload power against the plan*) showed about 1,900 flip-flops of
+other registers with an enable that synthesis had built as a data mux in
+front of the scan flop, so that their clock pins toggled in every cycle.
+Release 1.1 puts gates on those groups, and on a few data registers that
+loaded in every cycle although they are read only under a valid bit.
+
+We gate a group when the gate saves more than it costs on the workload. A
+flip-flop clocked in every cycle takes 1.09 uW at its clock pin and about
+0.39 uW more as its share of the leaf buffers, 1.48 uW in all. A gate takes
+0.31 uW when it stays closed (the BTB valid gates, open in 0.3% of the
+cycles, in the sign-off run on commit ``7cef257``), and its output net costs
+what the leaf buffers of its flops would have cost, but only in the cycles
+in which it is open. A group of N flops open in a share p of the cycles
+therefore saves about 1.48 N (1 - p) - 0.31 uW. We gate every group of at
+least four flops that is open in less than 90% of the workload's cycles,
+which saves at least 0.28 uW a group. Groups that load in nearly every cycle
+of the workload pay nothing there and stay as they are.
+
+The rules for every gate:
+
+* One gate serves every register of a unit instance that loads under the
+  same enable. A replicated unit (bank, thread) has a gate in each copy.
+* The enable is the register's load condition, or an earlier signal that is
+  a superset of it where the load condition itself comes late in the cycle.
+  The register then keeps its hold mux behind the gate.
+* A register with a synchronous reset keeps it, and its gate's enable
+  includes the reset, so that the reset edge reaches the flops.
+* The enable is formed in the cycle before the edge that it lets through and
+  is captured by the gate's latch while the clock is low. Its setup check at
+  the gate's clock pin is timed like any flip-flop input, at SS with 30 ps of
+  setup uncertainty and the same derates, against a clock that reaches the
+  gate earlier than the flops by the buffers below the gate. Hold is timed
+  at FF with 8 ps.
+* The test enable is ``scan_en``, as on the first 80 gates. In shift every
+  gate is open, so every chain shifts in every cycle. In capture
+  (``scan_en`` low) each gate follows its functional enable, so a capture
+  edge loads exactly the flops that the function would load, and the
+  enable logic is tested through the flops that it gates.
+* MBIST holds fetch and issue idle, so their gates stay closed during a run,
+  and the controller's own registers are gated by the run.
+
+.. list-table:: Gated register groups added in release 1.1
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+   * - Refill
+     - Response beat: bank, line, beat number, data and error
+     - 158
+     - 1
+     - ``l2_rsp_valid``
+   * - Refill
+     - Request address
+     - 26
+     - 1
+     - Reset, or a request loaded
+   * - Redirect
+     - Redirect PC and the training fields
+     - 71
+     - 1
+     - ``redir_valid``
+   * - Cache bank (2)
+     - Miss line, victim way and the kept tag
+     - 47 each
+     - 2
+     - A miss allocated
+   * - Cache bank (2)
+     - Valid bits of both ways
+     - 64 each
+     - 2
+     - Reset, a fill or a clear
+   * - Fetch select
+     - Thread PC
+     - 30 each
+     - 4
+     - Reset, a flush of the thread, or the thread fetching in F1 or F2,
+       all from flip-flops
+   * - Fetch select
+     - F1 PC bits of each bank
+     - 29 each
+     - 2
+     - A fetch candidate in the bank
+   * - Align (2)
+     - F2 registers
+     - about 55 each
+     - 2
+     - The bank's F1 group live
+   * - Window (4)
+     - Head copy: register fields and masks
+     - 108 each
+     - 4
+     - A pop, or a write while the head is empty
+   * - Window (4)
+     - Write pointer, read pointer
+     - 12 each
+     - 8
+     - Reset or flush, with a write or a pop
+   * - Register file
+     - Live-value table, by thread and register quarter
+     - 7 or 8
+     - 16
+     - Reset, or a write to the group
+   * - Ring registers
+     - Flush count, miss count
+     - 32 each
+     - 2
+     - Reset, a ring write to it, or its event
+   * - Ring registers
+     - Access response: read data and error
+     - 33
+     - 1
+     - A ring access
+   * - MBIST
+     - Controller state that changes only in a run
+     - ..
+     - ..
+     - Reset, the start, or a run active
+
+The issue slots' R1, R2 and issue registers (about 1,000 flops), the register
+file's write and landed data, the writeback return registers, the scoreboards,
+the op counts, the LRU bits and the issued-op count stay clocked in every
+cycle. At two ops a cycle they load in nearly every cycle of the workload,
+and the writebacks are valid in about 90% of them. The return data's
+enable is also the block's tightest input path, and the scoreboards are set
+at the issue select's own edge.
 
 Crossings
 ~~~~~~~~~
@@ -1098,9 +1234,16 @@ are clocked in every cycle and take 4.7 mW with their share of the leaf
 buffers. Of these, 1,882 belong to registers with an enable that synthesis
 built as a data mux, such as the refill beats, the thread PCs, the issue
 payloads and the windows' head masks. They take 2.8 mW and change in about
-11% of the cycles, so clock gates for them are the first proposal for a later
-power job. The memory figures rest on the requirements, not on a memory
-view, so they are estimates.
+11% of the cycles. The memory figures rest on the requirements, not on a
+memory view, so they are estimates.
+
+Release 1.1 gates those registers (see "Clock gates"), with a goal of at most
+48.0 mW on the workload, 2 mW below release 1.0. The goal stands on
+``power_mw`` in the sign-off configuration. The gated groups hold about
+1,700 flip-flops, which take about 2.5 mW with their leaf share while
+clocked in every cycle. The gates are expected to be open in a quarter to a
+half of the cycles on average, so we expect 1.5 to 2 mW of the 2 mW, and
+the data muxes that the gates replace save a little more.
 
 Power grid
 ~~~~~~~~~~

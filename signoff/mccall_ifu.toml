@@ -606,3 +606,9 @@ scheme = "other"
 from = ["u_tap.dr"]
 to = ["scan_out"]
 reason = "chain 3 ends in the TCK domain; the scan outputs carry data only in shift, where all clocks come from one tester clock and the path is timed, and they are not read in the other modes"
+
+# POWER GOAL
+# Release 1.1 gates the enable registers: 2 mW below release 1.0's 50.06 mW on the workload.
+[[goal]]
+figure = "power_mw"
+max = 48.0
