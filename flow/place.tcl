@@ -10,6 +10,39 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
 
+# CLOCK GATES AT THEIR FLOPS
+# The placer pulls a gate towards its enable logic, because the gated net's
+# many pins each weigh little, and left the first gates 35 um from their
+# flops on average. Each gate is moved to the centre of the flops that it
+# clocks, so that the tree below it stays short. Its enable wire grows
+# instead, and is timed and repaired with the rest.
+set block [ord::get_db_block]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    error "place: clock gate [$inst getName] clocks nothing"
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+  incr moved_gates
+}
+puts "PLACE $moved_gates clock gates moved to the centre of their flops"
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -79,7 +79,27 @@ foreach port [all_inputs] {
   }
 }
 
+# The enables of the clock gates form a group of their own, from any start.
+set gate_enable_pins {}
+foreach inst [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    lappend gate_enable_pins {*}[get_pins -of_objects $inst -filter "lib_pin_name == ENA"]
+  }
+}
+if {![llength $gate_enable_pins]} {
+  fail "no clock gate enable found"
+}
+set gate_enable_names [lsort [lmap pin $gate_enable_pins {get_full_name $pin}]]
+set kept {}
+foreach pin $register_data_pins {
+  if {[lsearch -exact -sorted $gate_enable_names [get_full_name $pin]] < 0} {
+    lappend kept $pin
+  }
+}
+set register_data_pins $kept
+
 set groups [list \
+  to_clock_gate_enable [list -to $gate_enable_pins] \
   input_to_register [list -from $data_inputs -to $register_data_pins] \
   register_to_register [list -from $register_clock_pins -to $register_data_pins] \
   register_to_output [list -from $register_clock_pins -to [all_outputs]] \
