@@ -1,7 +1,8 @@
 McCall-IFU design review
 ========================
 
-The plan was reviewed twice before design work. Each review worked concrete
+The plan was reviewed twice before design work, and the clock-gate plan of
+release 1.1 once before its RTL. Each review worked concrete
 cases through it and kept only the faults that a case could show. Every fault
 is listed below with its failing case, its severity, the fix now in
 *McCall-IFU specification* and *McCall-IFU interface* (or the reason for
@@ -198,3 +199,88 @@ Second review of the plan
      - ``rst_n`` resets the cluster with the IFU (epochs and ops in flight),
        and no op issued before a core reset returns after it.
      - ``+test=reset_core``
+
+Review of the clock-gate plan (release 1.1)
+-------------------------------------------
+
+The review got the requirements, the specification with its new section
+"Clock gates" and the interface, and worked enable timing at SS, hold at FF,
+scan shift and capture, MBIST, reset, a flush in the cycle in which a gate
+closes, and the power figures through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The F1 PC bits were to be gated by "a fetch candidate in the bank",
+       which misses the fetch that a flush starts. With one thread enabled
+       and a flush into the other bank one cycle after its last fetch, no
+       candidate opens the gate, F1 compares the new set's tags against the
+       stale PC, hits, and fetches the stale instructions as new-epoch ops.
+     - High
+     - The F1 PC bits stay clocked in every cycle. No register that loaded
+       in every cycle is gated under a valid bit, so that every register
+       takes the same value in every cycle as in release 1.0.
+     - ``make equivalence-1.0``: the synthesized 1.1 netlist proved equal to
+       the release 1.0 RTL register by register; ``+test=redirect``
+   * - 19
+     - The 48.0 mW goal does not follow from the plan's own figures. About
+       1,500 flops at 1.48 uW, with the pop and fetch groups open in at
+       least half of the cycles at two ops a cycle, save about 1.5 mW and at
+       best 1.9 mW, against the 2.06 mW needed.
+     - Medium
+     - The plan gives the estimate and says that the goal may be missed by a
+       few tenths of a milliwatt. The LRU bits are gated too (see 23).
+     - Sign-off power check with ``make power-breakdown``, and
+       ``make gate-activity`` for each gate's open rate
+   * - 20
+     - The issue select's pop enables eight gates (head copy, read pointer)
+       with no budget. At the gate it must arrive 70 to 140 ps earlier than
+       at the hold muxes of release 1.0, on the path that the requirements
+       name as the block's risk.
+     - Medium
+     - The plan states the budget, the enable paths are a group of their
+       own in the path report, and a gate whose enable misses is taken off
+       rather than constrained more loosely.
+     - ``make paths`` (group ``to_clock_gate_enable``), sign-off ``slack``
+   * - 21
+     - The MBIST gate was unspecified. If "run active" ended with the last
+       march read, the last two fail pulses and the 64-cycle done delay
+       would be lost, and done would never rise.
+     - Medium
+     - The controller's gate is open from the start until done is set.
+     - ``+test=mbist`` and ``+test=mbist_stuck`` on the RTL and, in sign-off
+       ``gatesim``, on the final netlist
+   * - 22
+     - Enables from ports shorten the inside budgets: about 300 to 350 ps
+       for ``l2_rsp_valid`` and 390 to 440 ps for ``redir_valid``, and the
+       interface's statement that every input but ``l2_req_ready`` is
+       registered at the edge no longer held.
+     - Low
+     - The interface and the integration notes say that these valid bits
+       end at gate enables, and the plan gives their budgets.
+     - ``make paths``, the timing views' input checks
+   * - 23
+     - The cost rule left out the gate's own leaf share (0.39 uW), so a
+       group of four flops open in 90% of the cycles loses power. The LRU
+       bits, excluded as loading in nearly every cycle, change in about half
+       of them.
+     - Low
+     - The rule charges the gate 0.70 uW and asks for five flops. The LRU
+       bits are gated per bank by a lookup or a fill, both from flip-flops.
+     - ``make power-breakdown`` (per-gate power), ``make gate-activity``
+   * - 24
+     - The ring access response gate can never open in capture, since
+       ``test_mode`` holds the ring crossing idle, so the ring read mux
+       cannot be observed in capture.
+     - Low
+     - That gate also opens on ``test_mode``. No ATPG is run in this
+       project, so the gain in observability is not measured.
+     - Sign-off ``equivalence`` and ``rtl`` (the enable logic is proved);
+       ``make scan-sim``

@@ -526,6 +526,8 @@ at the ports".
 The 40% budgets follow the period of each mode. ``l2_req_ready`` is the one
 functional input that is not registered at the edge, since it acts on the
 request register's hold logic in the cycle in which it arrives.
+``l2_rsp_valid`` and ``redir_valid`` end at the enables of clock gates, whose
+setup the timing models include.
 
 The hand-off SDCs are these constraints written out flat by the timing tool
 after the extracted parasitics are read. The mean arrival is written as a

@@ -654,4 +654,8 @@ are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
 
 Every functional input is registered at the block edge and every functional
 output comes from a flip-flop, except ``l2_req_ready``, which acts on the
-request register's hold logic in the cycle in which it arrives.
+request register's hold logic in the cycle in which it arrives. From release
+1.1, ``l2_rsp_valid`` and ``redir_valid`` also reach the enables of the clock
+gates in front of the registers that capture their fields, and are captured
+there at the same edge, so that the gate's setup, not a flip-flop's, sets
+their timing inside the block.

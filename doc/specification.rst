@@ -711,14 +711,14 @@ loaded in every cycle although they are read only under a valid bit.
 We gate a group when the gate saves more than it costs on the workload. A
 flip-flop clocked in every cycle takes 1.09 uW at its clock pin and about
 0.39 uW more as its share of the leaf buffers, 1.48 uW in all. A gate takes
-0.31 uW when it stays closed (the BTB valid gates, open in 0.3% of the
-cycles, in the sign-off run on commit ``7cef257``), and its output net costs
-what the leaf buffers of its flops would have cost, but only in the cycles
-in which it is open. A group of N flops open in a share p of the cycles
-therefore saves about 1.48 N (1 - p) - 0.31 uW. We gate every group of at
-least four flops that is open in less than 90% of the workload's cycles,
-which saves at least 0.28 uW a group. Groups that load in nearly every cycle
-of the workload pay nothing there and stay as they are.
+0.31 uW at its own clock pin when it stays closed (the BTB valid gates in the
+sign-off run on commit ``7cef257``), and is itself a leaf sink, with its own
+share of 0.39 uW. Its output net costs what the leaf buffers of its flops
+would have cost, but only in the cycles in which it is open. A group of N
+flops open in a share p of the cycles therefore saves about
+1.48 N (1 - p) - 0.70 uW. We gate every group of at least five flops that is
+open in less than 90% of the workload's cycles. Groups that load in nearly
+every cycle of the workload pay nothing there and stay as they are.
 
 The rules for every gate:
 
@@ -726,7 +726,11 @@ The rules for every gate:
   same enable. A replicated unit (bank, thread) has a gate in each copy.
 * The enable is the register's load condition, or an earlier signal that is
   a superset of it where the load condition itself comes late in the cycle.
-  The register then keeps its hold mux behind the gate.
+  The register then keeps its hold mux behind the gate. In every cycle in
+  which release 1.0 loaded a register, its gate is open, so every register
+  takes the same value in every cycle as in release 1.0. No register that
+  loaded in every cycle is gated under a valid bit, because that would give
+  it other contents in invalid cycles and leave that proof.
 * A register with a synchronous reset keeps it, and its gate's enable
   includes the reset, so that the reset edge reaches the flops.
 * The enable is formed in the cycle before the edge that it lets through and
@@ -734,14 +738,27 @@ The rules for every gate:
   the gate's clock pin is timed like any flip-flop input, at SS with 30 ps of
   setup uncertainty and the same derates, against a clock that reaches the
   gate earlier than the flops by the buffers below the gate. Hold is timed
-  at FF with 8 ps.
+  at FF with 8 ps. Three kinds of enable come late: the issue select's pop
+  (window head copy and read pointer), the tag compare (cache valid bits and
+  miss registers) and the port valid bits (``l2_rsp_valid`` after 555 ps,
+  ``redir_valid`` after 500 ps). With a gate's setup of about 40 ps and
+  80 to 180 ps of tree below it, the pop must reach the gate about 70 to
+  140 ps earlier than it reached the hold muxes of release 1.0, and a port
+  valid has 300 to 440 ps inside the block. These paths are reported as a
+  group of their own (``make paths``), and a gate whose enable misses is
+  taken off rather than given a looser constraint.
 * The test enable is ``scan_en``, as on the first 80 gates. In shift every
   gate is open, so every chain shifts in every cycle. In capture
   (``scan_en`` low) each gate follows its functional enable, so a capture
   edge loads exactly the flops that the function would load, and the
   enable logic is tested through the flops that it gates.
 * MBIST holds fetch and issue idle, so their gates stay closed during a run,
-  and the controller's own registers are gated by the run.
+  and the controller's own registers are gated by the run, which lasts from
+  the start until done is set, so that the last fail pulses and the done
+  delay are counted.
+* A gate whose flops are read only in a test path that ``test_mode`` holds
+  idle in capture (the ring access response) also opens on ``test_mode``,
+  so that capture can observe the logic in front of it.
 
 .. list-table:: Gated register groups added in release 1.1
    :header-rows: 1
@@ -776,17 +793,17 @@ The rules for every gate:
      - 64 each
      - 2
      - Reset, a fill or a clear
+   * - Cache bank (2)
+     - LRU bits
+     - 32 each
+     - 2
+     - Reset, a lookup or a fill, all from flip-flops
    * - Fetch select
      - Thread PC
      - 30 each
      - 4
      - Reset, a flush of the thread, or the thread fetching in F1 or F2,
        all from flip-flops
-   * - Fetch select
-     - F1 PC bits of each bank
-     - 29 each
-     - 2
-     - A fetch candidate in the bank
    * - Align (2)
      - F2 registers
      - about 55 each
@@ -816,17 +833,17 @@ The rules for every gate:
      - Access response: read data and error
      - 33
      - 1
-     - A ring access
+     - A ring access, or ``test_mode``
    * - MBIST
      - Controller state that changes only in a run
      - ..
      - ..
-     - Reset, the start, or a run active
+     - Reset, the start, or a run until done is set
 
-The issue slots' R1, R2 and issue registers (about 1,000 flops), the register
-file's write and landed data, the writeback return registers, the scoreboards,
-the op counts, the LRU bits and the issued-op count stay clocked in every
-cycle. At two ops a cycle they load in nearly every cycle of the workload,
+The issue slots' R1, R2 and issue registers (about 1,000 flops), the F1 PC
+bits, the register file's write and landed data, the writeback return
+registers, the scoreboards, the op counts and the issued-op count stay
+clocked in every cycle. At two ops a cycle they load in nearly every cycle of the workload,
 and the writebacks are valid in about 90% of them. The return data's
 enable is also the block's tightest input path, and the scoreboards are set
 at the issue select's own edge.
@@ -1238,12 +1255,14 @@ payloads and the windows' head masks. They take 2.8 mW and change in about
 memory view, so they are estimates.
 
 Release 1.1 gates those registers (see "Clock gates"), with a goal of at most
-48.0 mW on the workload, 2 mW below release 1.0. The goal stands on
+48.0 mW on the workload, about 2 mW below release 1.0. The goal stands on
 ``power_mw`` in the sign-off configuration. The gated groups hold about
-1,700 flip-flops, which take about 2.5 mW with their leaf share while
-clocked in every cycle. The gates are expected to be open in a quarter to a
-half of the cycles on average, so we expect 1.5 to 2 mW of the 2 mW, and
-the data muxes that the gates replace save a little more.
+1,500 flip-flops, which take about 2.2 mW with their leaf share while
+clocked in every cycle. At two ops a cycle the head copies, read pointers,
+thread PCs and F2 registers (about 710 flops) are open in at least half of
+the cycles, and the rest mostly in few, so we expect about 1.5 mW, and at
+best 1.9 mW, of the 2.06 mW that the goal needs. The goal may therefore be
+missed by a few tenths of a milliwatt, and the record says by how much.
 
 Power grid
 ~~~~~~~~~~
