@@ -33,18 +33,20 @@ final_floorplan_check_command = FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) FLOW_DI
 
 # EQUIVALENCE
 # The reference drops scan_out, which the netlist drives from the chains while the RTL ties it low.
+# reference_command [RTL_FILES],[FOLDER]: the project's RTL in EQUIVALENCE_DIR unless given
 reference_command = gatesyn ref --threads $(THREADS) --top $(DESIGN_TOP) $(if $(WINDOW_DEPTH),-G WINDOW_DEPTH=$(WINDOW_DEPTH)) \
 	$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	--findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
-	> $(LOG_DIR)/eqcheck_reference.log 2>&1 || { tail -n 30 $(LOG_DIR)/eqcheck_reference.log; exit 1; }
+	--findings $(or $(2),$(EQUIVALENCE_DIR))/in/findings.txt -o $(or $(2),$(EQUIVALENCE_DIR))/in/ref.v $(or $(1),$(RTL_FILES)) \
+	> $(LOG_DIR)/$(notdir $(or $(2),$(EQUIVALENCE_DIR)))_reference.log 2>&1 \
+	|| { tail -n 30 $(LOG_DIR)/$(notdir $(or $(2),$(EQUIVALENCE_DIR)))_reference.log; exit 1; }
 
 # eqcheck refuses inputs in its working folder and paths through links, so it runs in the
 # real folder with everything copied one folder below.
-# equivalence_command NETLIST
-equivalence_command = tclsh tools/eqcheck_job.tcl $(1) $(FLOW_DIR)/1_synth_stages $(EQUIVALENCE_DIR) \
+# equivalence_command NETLIST,[FOLDER]
+equivalence_command = tclsh tools/eqcheck_job.tcl $(1) $(FLOW_DIR)/1_synth_stages $(or $(2),$(EQUIVALENCE_DIR)) \
 	$(DESIGN_TOP) $(THREADS) '$(CELL_LIBS) $(MACRO_LIBS)' \
-	&& (cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
-	status=$$?; tail -n 20 $(EQUIVALENCE_DIR)/eqcheck.out; exit $$status
+	&& (cd $(or $(2),$(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
+	status=$$?; tail -n 20 $(or $(2),$(EQUIVALENCE_DIR))/eqcheck.out; exit $$status
 
 # HAND-OFF VIEWS
 # One session for each view file, so that a timing view sees exactly one corner.
