@@ -273,6 +273,22 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 	$(reference_command)
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
 
+# RELEASE 1.0 AS THE REFERENCE
+# The clock gates of release 1.1 must leave every register's next value as it
+# was, so the synthesized netlist is also proved equal to the RTL of release
+# 1.0, taken from its commit, register by register.
+RELEASE_1_0 = 9501330
+RELEASE_1_0_DIR = build/equivalence_1.0
+release_1_0_rtl = $(addprefix $(RELEASE_1_0_DIR)/,$(shell git ls-tree --name-only $(RELEASE_1_0) rtl/))
+
+.PHONY: equivalence-1.0
+equivalence-1.0: $(FLOW_DIR)/1_synth.v
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)/in $(LOG_DIR)
+	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_1_0_DIR)
+	$(call reference_command,$(release_1_0_rtl),$(RELEASE_1_0_DIR))
+	$(call equivalence_command,$(FLOW_DIR)/1_synth.v,$(RELEASE_1_0_DIR))
+
 # MEMORY VIEWS FOR SIGN-OFF
 # The sign-off configuration reads copies of the kit's memory views without their power
 # groups, since it adds the specification's power of each memory per instance.
