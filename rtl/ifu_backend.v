@@ -272,6 +272,7 @@ module ifu_backend #(
   ifu_be_register_file u_register_file (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .return0_valid  (return0_valid_q),
     .return0_thread (return0_thread_q),
     .return0_rd     (return0_rd_q),

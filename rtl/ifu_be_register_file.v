@@ -2,6 +2,7 @@
 module ifu_be_register_file (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   // RETURNS FROM THE PORT REGISTERS
   input          return0_valid,
@@ -112,17 +113,34 @@ module ifu_be_register_file (
   // x0 is never written, so its entry is a constant 0 and has no flop.
   wire [127:0] live_bank;   // index {thread, register}
 
+  // Each thread's entries are clocked in quarters of eight registers (1 to 7 in
+  // the first), opened by a write of that thread into the quarter.
   genvar t;
+  genvar q;
   genvar r;
   generate
     for (t = 0; t < 4; t = t + 1) begin : gen_live_thread
+      wire [3:0] live_clock;
+
+      for (q = 0; q < 4; q = q + 1) begin : gen_live_group
+        wire write0_hit = write0_enable_q & (write0_thread_q == t) & (write0_rd_q[4:3] == q);
+        wire write1_hit = write1_enable_q & (write1_thread_q == t) & (write1_rd_q[4:3] == q);
+
+        ifu_clock_gate u_live_gate (
+          .clk         (clk),
+          .enable      (~rst_n | write0_hit | write1_hit),
+          .test_enable (scan_en),
+          .gclk        (live_clock[q])
+        );
+      end
+
       assign live_bank[32*t] = 1'b0;
       for (r = 1; r < 32; r = r + 1) begin : gen_live_register
         reg bank_q;
         wire hit0 = write0_enable_q & (write0_thread_q == t) & (write0_rd_q == r);
         wire hit1 = write1_enable_q & (write1_thread_q == t) & (write1_rd_q == r);
 
-        always @(posedge clk) begin
+        always @(posedge live_clock[r/8]) begin
           if (!rst_n)
             bank_q <= 1'b0;
           else if (hit1)

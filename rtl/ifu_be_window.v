@@ -39,22 +39,44 @@ module ifu_be_window #(
   wire [3:0]       count_kept   = count_q + {2'b00, writes};
   wire [3:0]       count_popped = count_kept - 4'd1;
 
-  always @(posedge clk) begin
-    if (!rst_n || flush) begin
+  wire write_pointer_clock;
+  wire read_pointer_clock;
+
+  ifu_clock_gate u_write_pointer_gate (
+    .clk         (clk),
+    .enable      (~rst_n | flush | write0 | write1),
+    .test_enable (scan_en),
+    .gclk        (write_pointer_clock)
+  );
+
+  ifu_clock_gate u_read_pointer_gate (
+    .clk         (clk),
+    .enable      (~rst_n | flush | pop),
+    .test_enable (scan_en),
+    .gclk        (read_pointer_clock)
+  );
+
+  always @(posedge write_pointer_clock) begin
+    if (!rst_n || flush)
       write_pointer_q <= {{(DEPTH-1){1'b0}}, 1'b1};
-      read_pointer_q  <= {{(DEPTH-1){1'b0}}, 1'b1};
-      count_q         <= 4'd0;
-    end else begin
-      if (writes == 2'd2)
-        write_pointer_q <= write_pointer_next2;
-      else if (writes == 2'd1)
-        write_pointer_q <= write_pointer_next1;
+    else if (writes == 2'd2)
+      write_pointer_q <= write_pointer_next2;
+    else
+      write_pointer_q <= write_pointer_next1;
+  end
 
-      if (pop)
-        read_pointer_q <= read_pointer_next1;
+  always @(posedge read_pointer_clock) begin
+    if (!rst_n || flush)
+      read_pointer_q <= {{(DEPTH-1){1'b0}}, 1'b1};
+    else
+      read_pointer_q <= read_pointer_next1;
+  end
 
+  always @(posedge clk) begin
+    if (!rst_n || flush)
+      count_q <= 4'd0;
+    else
       count_q <= pop ? count_popped : count_kept;
-    end
   end
 
   assign count = count_q;
@@ -118,10 +140,7 @@ module ifu_be_window #(
   wire [92:0] first_masks     = write0 ? masks0 : masks1;
   wire        more_than_one   = (count_q[3:1] != 3'd0);
 
-  wire        keep             = head_valid_q | ~any_write;
-  wire        refill_valid     = head_valid_q | any_write;
-  wire [14:0] refill_registers = keep ? head_registers_q : first_registers;
-  wire [92:0] refill_masks     = keep ? head_masks_q : first_masks;
+  wire        refill_valid      = head_valid_q | any_write;
 
   wire        advance_valid     = more_than_one | any_write;
   wire [14:0] advance_registers = more_than_one ? next_registers : first_registers;
@@ -134,9 +153,21 @@ module ifu_be_window #(
       head_valid_q <= pop ? advance_valid : refill_valid;
   end
 
-  always @(posedge clk) begin
-    head_registers_q <= pop ? advance_registers : refill_registers;
-    head_masks_q     <= pop ? advance_masks : refill_masks;
+  // Without a pop the copy loads only when a write fills an empty head, so the
+  // gate does the holding. The pop comes late from the issue select and is timed
+  // into the gate's enable.
+  wire head_clock;
+
+  ifu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop | (~head_valid_q & any_write)),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  always @(posedge head_clock) begin
+    head_registers_q <= pop ? advance_registers : first_registers;
+    head_masks_q     <= pop ? advance_masks : first_masks;
   end
 
   assign head_valid     = head_valid_q;

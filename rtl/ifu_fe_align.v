@@ -4,6 +4,7 @@ module ifu_fe_align #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // F1 GROUP
   input              f1_live,
@@ -70,19 +71,26 @@ module ifu_fe_align #(
     end
   end
 
+  wire f2_clock;
+
+  ifu_clock_gate u_f2_gate (
+    .clk         (clk),
+    .enable      (f1_live),
+    .test_enable (scan_en),
+    .gclk        (f2_clock)
+  );
+
   // A line with the error mark yields a single fault entry without prediction.
-  always @(posedge clk) begin
-    if (f1_live) begin
-      f2_thread  <= f1_thread;
-      f2_pc_bits <= {f1_pc[29:5], f1_pc[3:0]};
-      f2_pair    <= pair & !error;
-      f2_fault   <= error;
-      f2_btb_hit <= btb_hit & !error;
-      f2_counter <= btb_counter & {2{btb_hit}};
-      f2_taken   <= taken & !error;
-      f2_slot    <= btb_slot;
-      f2_target  <= btb_target;
-    end
+  always @(posedge f2_clock) begin
+    f2_thread  <= f1_thread;
+    f2_pc_bits <= {f1_pc[29:5], f1_pc[3:0]};
+    f2_pair    <= pair & !error;
+    f2_fault   <= error;
+    f2_btb_hit <= btb_hit & !error;
+    f2_counter <= btb_counter & {2{btb_hit}};
+    f2_taken   <= taken & !error;
+    f2_slot    <= btb_slot;
+    f2_target  <= btb_target;
   end
 
   // F2 EXTRACTION

@@ -4,6 +4,7 @@ module ifu_fe_cache_bank #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // F0 TAG READ
   input              f0_read,
@@ -133,12 +134,19 @@ module ifu_fe_cache_bank #(
     end
   end
 
-  always @(posedge clk) begin
-    if (allocate) begin
-      miss_line_bits <= f1_line;
-      miss_victim    <= lru[set];
-      miss_keep      <= lru[set] ? way0_entry : way1_entry;
-    end
+  wire miss_clock;
+
+  ifu_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (allocate),
+    .test_enable (scan_en),
+    .gclk        (miss_clock)
+  );
+
+  always @(posedge miss_clock) begin
+    miss_line_bits <= f1_line;
+    miss_victim    <= lru[set];
+    miss_keep      <= lru[set] ? way0_entry : way1_entry;
   end
 
   // VALID AND LRU BITS
@@ -164,19 +172,44 @@ module ifu_fe_cache_bank #(
   // A line invalidated for an error becomes the next victim.
   assign lru_value = error ? hit_way1 : !hit_way1;
 
-  always @(posedge clk) begin
+  // Every clear is an allocate or an invalidate, and every fill is a tag write.
+  wire valid_clock;
+
+  ifu_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!rst_n | allocate | invalidate | tag_write),
+    .test_enable (scan_en),
+    .gclk        (valid_clock)
+  );
+
+  always @(posedge valid_clock) begin
     if (!rst_n) begin
       valid_way0 <= 32'd0;
       valid_way1 <= 32'd0;
-      lru        <= 32'd0;
     end else begin
       valid_way0 <= (valid_way0 & ~({32{clear_way0}} & set_bit)) | ({32{fill_way0}} & miss_set_bit);
       valid_way1 <= (valid_way1 & ~({32{clear_way1}} & set_bit)) | ({32{fill_way1}} & miss_set_bit);
-      if (lookup & hit) begin
-        lru <= (lru_filled & ~set_bit) | ({32{lru_value}} & set_bit);
-      end else begin
-        lru <= lru_filled;
-      end
+    end
+  end
+
+  // The LRU bits change only on a lookup or a fill, and the enable leaves out
+  // the hit, which comes from the tag compare late in the cycle.
+  wire lru_clock;
+
+  ifu_clock_gate u_lru_gate (
+    .clk         (clk),
+    .enable      (!rst_n | lookup | tag_write),
+    .test_enable (scan_en),
+    .gclk        (lru_clock)
+  );
+
+  always @(posedge lru_clock) begin
+    if (!rst_n) begin
+      lru <= 32'd0;
+    end else if (lookup & hit) begin
+      lru <= (lru_filled & ~set_bit) | ({32{lru_value}} & set_bit);
+    end else begin
+      lru <= lru_filled;
     end
   end
 

@@ -4,6 +4,7 @@ module ifu_fe_fetch_select #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // THREAD CONTROL
   input      [3:0]   thread_en,
@@ -34,7 +35,10 @@ module ifu_fe_fetch_select #(
   input      [1:0]   halt_set,
   input      [59:0]  next_pc,
 
+  // verilator lint_off MULTIDRIVEN
+  // Each thread's PC is loaded through a clock gate of its own.
   output reg [119:0] thread_pc
+  // verilator lint_on MULTIDRIVEN
 );
 
   localparam [5:0]   WINDOW_LIMIT = WINDOW_DEPTH;
@@ -125,6 +129,25 @@ module ifu_fe_fetch_select #(
 
       // RANK KEY FOR THE NEXT CYCLE
       assign rank_key[6*t +: 6] = flush_hit[t] ? 6'd0 : ({1'b0, live_count[5*t +: 5]} + {2'b00, win_count[4*t +: 4]});
+
+      // PC REGISTER
+      wire pc_clock;
+
+      // Early superset of the PC load from flops only, since the next PC follows the tag compare.
+      ifu_clock_gate u_pc_gate (
+        .clk         (clk),
+        .enable      (!rst_n | flush_hit[t] | in_f1[t]),
+        .test_enable (scan_en),
+        .gclk        (pc_clock)
+      );
+
+      always @(posedge pc_clock) begin
+        if (!rst_n) begin
+          thread_pc[30*t +: 30] <= RESET_PC[30*t +: 30];
+        end else begin
+          thread_pc[30*t +: 30] <= thread_pc_next[30*t +: 30];
+        end
+      end
     end
   endgenerate
 
@@ -235,7 +258,6 @@ module ifu_fe_fetch_select #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      thread_pc     <= RESET_PC;
       waiting       <= 4'd0;
       halted        <= 4'd0;
       f1_valid      <= 2'd0;
@@ -246,7 +268,6 @@ module ifu_fe_fetch_select #(
       ahead         <= 6'b111111;
       pointer       <= 2'd0;
     end else begin
-      thread_pc     <= thread_pc_next;
       waiting       <= waiting_next;
       halted        <= halted_next;
       f1_valid      <= f0_valid;

@@ -2,6 +2,7 @@
 module ifu_fe_redirect (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   // REDIRECT PORT
   input             redir_valid,
@@ -54,15 +55,22 @@ module ifu_fe_redirect (
     end
   end
 
-  always @(posedge clk) begin
-    if (redir_valid) begin
-      flush_pc       <= redir_pc;
-      branch_pc      <= redir_branch_pc[21:0];
-      branch_hit     <= redir_btb_hit;
-      branch_counter <= redir_btb_counter;
-      branch_taken   <= redir_taken;
-      branch_target  <= redir_target[14:0];
-    end
+  wire redirect_clock;
+
+  ifu_clock_gate u_redirect_gate (
+    .clk         (clk),
+    .enable      (redir_valid),
+    .test_enable (scan_en),
+    .gclk        (redirect_clock)
+  );
+
+  always @(posedge redirect_clock) begin
+    flush_pc       <= redir_pc;
+    branch_pc      <= redir_branch_pc[21:0];
+    branch_hit     <= redir_btb_hit;
+    branch_counter <= redir_btb_counter;
+    branch_taken   <= redir_taken;
+    branch_target  <= redir_target[14:0];
   end
 
   // COUNTER UPDATE

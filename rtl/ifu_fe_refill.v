@@ -2,6 +2,7 @@
 module ifu_fe_refill (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // L2 PORT
   output reg         l2_req_valid,
@@ -45,7 +46,6 @@ module ifu_fe_refill (
   always @(posedge clk) begin
     if (!rst_n) begin
       l2_req_valid <= 1'b0;
-      l2_req_addr  <= 26'd0;
       ev_miss      <= 1'b0;
     end else begin
       ev_miss <= l2_req_valid & l2_req_ready;
@@ -54,11 +54,25 @@ module ifu_fe_refill (
       end else begin
         l2_req_valid <= |request_pending;
       end
-      if (request_load[0]) begin
-        l2_req_addr <= miss_line[25:0];
-      end else if (request_load[1]) begin
-        l2_req_addr <= miss_line[51:26];
-      end
+    end
+  end
+
+  wire request_clock;
+
+  ifu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n | request_load[0] | request_load[1]),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always @(posedge request_clock) begin
+    if (!rst_n) begin
+      l2_req_addr <= 26'd0;
+    end else if (request_load[0]) begin
+      l2_req_addr <= miss_line[25:0];
+    end else if (request_load[1]) begin
+      l2_req_addr <= miss_line[51:26];
     end
   end
 
@@ -73,14 +87,21 @@ module ifu_fe_refill (
     end
   end
 
-  always @(posedge clk) begin
-    if (l2_rsp_valid) begin
-      beat_bank   <= l2_rsp_id;
-      beat_line   <= l2_rsp_addr;
-      beat_number <= l2_rsp_beat;
-      beat_data   <= l2_rsp_data;
-      beat_error  <= l2_rsp_error;
-    end
+  wire beat_clock;
+
+  ifu_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (l2_rsp_valid),
+    .test_enable (scan_en),
+    .gclk        (beat_clock)
+  );
+
+  always @(posedge beat_clock) begin
+    beat_bank   <= l2_rsp_id;
+    beat_line   <= l2_rsp_addr;
+    beat_number <= l2_rsp_beat;
+    beat_data   <= l2_rsp_data;
+    beat_error  <= l2_rsp_error;
   end
 
 endmodule

@@ -84,6 +84,7 @@ module ifu_frontend #(
   ifu_fe_redirect u_redirect (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .redir_valid       (redir_valid),
     .redir_thread      (redir_thread),
     .redir_flush       (redir_flush),
@@ -121,6 +122,7 @@ module ifu_frontend #(
   ifu_fe_refill u_refill (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .l2_req_valid    (l2_req_valid),
     .l2_req_ready    (l2_req_ready),
     .l2_req_addr     (l2_req_addr),
@@ -166,6 +168,7 @@ module ifu_frontend #(
   ) u_select (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .thread_en       (thread_en),
     .win_count       (win_count),
     .mbist_active    (mbist_active),
@@ -220,6 +223,7 @@ module ifu_frontend #(
       ) u_cache (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .f0_read         (f0_read[b]),
         .f0_set          (f0_index[8*b + 3 +: 5]),
         .f1_live         (f1_live[b]),
@@ -281,6 +285,7 @@ module ifu_frontend #(
       ) u_align (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .f1_live           (f1_live[b]),
         .f1_thread         (f1_thread[2*b +: 2]),
         .f1_pc             (pc),

@@ -3,6 +3,7 @@ module ifu_mbist (
   input             clk,
   input             rst_n,
   input             test_mode,
+  input             scan_en,
   input             start_tck,
   output reg        active,
   output            done,
@@ -77,16 +78,28 @@ module ifu_mbist (
   assign last_op         = mbist_we | (element == READ_ONLY_ELEMENT);
   assign last_addr       = descending ? (mbist_addr == 8'd0) : (mbist_addr == 8'd255);
 
+  // RUN CLOCK
+  // The sequencer and the result change only in reset, at launch and while a run
+  // is active. drain is nonzero only while active, and it is in the enable so that
+  // the gate covers every state, not only those reachable from reset.
+  reg       done_q;
+  reg [2:0] drain;
+  wire      run_clock;
+
+  ifu_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (~rst_n | launch | active | (drain != 3'd0)),
+    .test_enable (scan_en),
+    .gclk        (run_clock)
+  );
+
   // SEQUENCER
   // A read op carries its expected value on mbist_data, which the macro ignores
   // without a write. The tail runs 128 cycles so that done follows the last fail
   // update by more than 64 cycles.
   // Fetch and issue stop when active rises, and the macros stay with them for
   // four more cycles so that reads already in flight complete with good data.
-  reg       done_q;
-  reg [2:0] drain;
-
-  always @(posedge clk) begin
+  always @(posedge run_clock) begin
     if (!rst_n) begin
       active     <= 1'b0;
       done_q     <= 1'b0;
@@ -149,7 +162,7 @@ module ifu_mbist (
 
   assign clear_result = active & (element == 3'd0) & last_addr;
 
-  always @(posedge clk) begin
+  always @(posedge run_clock) begin
     if (!rst_n)
       result <= 14'd0;
     else if (clear_result)

@@ -3,6 +3,7 @@ module ifu_ring (
   input          clk,
   input          rst_n,
   input          test_mode,
+  input          scan_en,
 
   // REGISTER RING
   input          ring_clk,
@@ -71,6 +72,7 @@ module ifu_ring (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .req         (req),
     .req_write   (req_write),
     .req_addr    (req_addr),

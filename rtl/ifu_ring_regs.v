@@ -3,6 +3,7 @@ module ifu_ring_regs (
   input              clk,
   input              rst_n,
   input              test_mode,
+  input              scan_en,
 
   // RING NODE HANDSHAKE
   input              req,
@@ -114,7 +115,26 @@ module ifu_ring_regs (
       issued <= issued + {30'd0, ev_issue};
   end
 
-  always @(posedge clk) begin
+  // The counter gates open on any access rather than on a write to their own
+  // address, so that no field held in the ring domain reaches a gate's latch.
+  wire flushes_clock;
+  wire misses_clock;
+
+  ifu_clock_gate u_flushes_gate (
+    .clk         (clk),
+    .enable      (~rst_n | access | ev_redirect),
+    .test_enable (scan_en),
+    .gclk        (flushes_clock)
+  );
+
+  ifu_clock_gate u_misses_gate (
+    .clk         (clk),
+    .enable      (~rst_n | access | ev_miss),
+    .test_enable (scan_en),
+    .gclk        (misses_clock)
+  );
+
+  always @(posedge flushes_clock) begin
     if (!rst_n)
       flushes <= 32'd0;
     else if (write_access && req_addr == ADDR_FLUSHES)
@@ -123,7 +143,7 @@ module ifu_ring_regs (
       flushes <= flushes + {31'd0, ev_redirect};
   end
 
-  always @(posedge clk) begin
+  always @(posedge misses_clock) begin
     if (!rst_n)
       misses <= 32'd0;
     else if (write_access && req_addr == ADDR_MISSES)
@@ -155,11 +175,18 @@ module ifu_ring_regs (
 
   // Response fields are not reset, so that a core reset cannot change them while
   // the node samples them.
-  always @(posedge clk) begin
-    if (access) begin
-      ack_data  <= read_data;
-      ack_error <= read_error;
-    end
+  wire ack_clock;
+
+  ifu_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gclk        (ack_clock)
+  );
+
+  always @(posedge ack_clock) begin
+    ack_data  <= read_data;
+    ack_error <= read_error;
   end
 
 endmodule
