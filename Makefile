@@ -274,9 +274,9 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
 
 # RELEASE 1.0 AS THE REFERENCE
-# The clock gates of release 1.1 must leave every register's next value as it
-# was, so the synthesized netlist is also proved equal to the RTL of release
-# 1.0, taken from its commit, register by register.
+# The clock gates of release 1.1 must change nothing that release 1.0 did, so
+# the synthesized netlist is also proved equal to the RTL of release 1.0, taken
+# from its commit, at every output and memory pin.
 RELEASE_1_0 = 9501330
 RELEASE_1_0_DIR = build/equivalence_1.0
 release_1_0_rtl = $(addprefix $(RELEASE_1_0_DIR)/,$(shell git ls-tree --name-only $(RELEASE_1_0) rtl/))

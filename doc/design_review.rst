@@ -228,7 +228,9 @@ closes, and the power figures through the plan.
        in every cycle is gated under a valid bit, so that every register
        takes the same value in every cycle as in release 1.0.
      - ``make equivalence-1.0``: the synthesized 1.1 netlist proved equal to
-       the release 1.0 RTL register by register; ``+test=redirect``
+       the release 1.0 RTL at every output and memory pin (seen to fail on
+       a thread PC gate without its flush term);
+       ``+test=redirect``
    * - 19
      - The 48.0 mW goal does not follow from the plan's own figures. About
        1,500 flops at 1.48 uW, with the pop and fetch groups open in at
@@ -280,7 +282,10 @@ closes, and the power figures through the plan.
        ``test_mode`` holds the ring crossing idle, so the ring read mux
        cannot be observed in capture.
      - Low
-     - That gate also opens on ``test_mode``. No ATPG is run in this
-       project, so the gain in observability is not measured.
-     - Sign-off ``equivalence`` and ``rtl`` (the enable logic is proved);
-       ``make scan-sim``
+     - No change. In release 1.0 the response registers also loaded only on
+       an access and held in capture, so the read mux was no more
+       observable then. Opening the gate on ``test_mode`` would make capture
+       differ from release 1.0 and leave the proof of 18. No
+       ATPG is run in this project, so the read mux's coverage in capture
+       is not measured.
+     - ``make equivalence-1.0``

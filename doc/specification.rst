@@ -728,9 +728,10 @@ The rules for every gate:
   a superset of it where the load condition itself comes late in the cycle.
   The register then keeps its hold mux behind the gate. In every cycle in
   which release 1.0 loaded a register, its gate is open, so every register
-  takes the same value in every cycle as in release 1.0. No register that
-  loaded in every cycle is gated under a valid bit, because that would give
-  it other contents in invalid cycles and leave that proof.
+  takes the same value in every cycle as in release 1.0, and the netlist is
+  proved equal to the release 1.0 RTL (``make equivalence-1.0``). No
+  register that loaded in every cycle is gated under a valid bit, because
+  that would give it other contents in invalid cycles and leave that proof.
 * A register with a synchronous reset keeps it, and its gate's enable
   includes the reset, so that the reset edge reaches the flops.
 * The enable is formed in the cycle before the edge that it lets through and
@@ -756,9 +757,6 @@ The rules for every gate:
   and the controller's own registers are gated by the run, which lasts from
   the start until done is set, so that the last fail pulses and the done
   delay are counted.
-* A gate whose flops are read only in a test path that ``test_mode`` holds
-  idle in capture (the ring access response) also opens on ``test_mode``,
-  so that capture can observe the logic in front of it.
 
 .. list-table:: Gated register groups added in release 1.1
    :header-rows: 1
@@ -833,7 +831,7 @@ The rules for every gate:
      - Access response: read data and error
      - 33
      - 1
-     - A ring access, or ``test_mode``
+     - A ring access
    * - MBIST
      - Controller state that changes only in a run
      - ..
