@@ -223,6 +223,7 @@ module ifu_backend #(
   ifu_be_scoreboard u_scoreboard (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .flush          (flush),
     .head_registers (head_registers),
     .head_masks     (head_masks),
