@@ -42,29 +42,28 @@ set l_area [expr {($planned_cells + $macro_area) / ($utilization - $tap_share)}]
 
 # OUTLINE
 # The L is the bounding box less the execution cluster's notch, 0.45 W by
-# 0.5 H in the north-east corner, with W = H = s. The core keeps a margin m
-# inside every edge of the die, the notch's too, so the core's L area is
-# (s - 2m)^2 - 0.225 s^2, and s is the root of that area equal to the plan.
-# The die is then rounded to 8 sites (0.432 um) across and 8 rows (2.16 um)
-# up, which keeps every edge on the site, row and lower track grids.
+# 0.5 H in the north-east corner. The bounding box was fixed at RTL freeze,
+# where the area budget above gave 187.056 x 187.920 um for 53% of the L,
+# and later netlists keep it, so that the outline, pins and bump array stay
+# as integration has them. The core keeps a margin inside every edge of the
+# die, the notch's too. The notch, 0.45 W by 0.5 H rounded up to 195 sites
+# (0.432 um) across and 44 rows (2.16 um) up, keeps every edge on the site,
+# row and lower track grids.
 set margin 2.16
-set x_grid 0.432
-set y_grid 2.16
-set a 0.775
-set b [expr {-4 * $margin}]
-set c [expr {4 * $margin * $margin - $l_area}]
-set side [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set die_width [expr {$x_grid * round($side / $x_grid)}]
-set die_height [expr {$y_grid * round($side / $y_grid)}]
-set notch_width [expr {$x_grid * round(0.45 * $die_width / $x_grid)}]
-set notch_height [expr {$y_grid * round(0.5 * $die_height / $y_grid)}]
+set die_width 187.056
+set die_height 187.920
+set notch_width 84.240
+set notch_height 95.040
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 set core_l_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $notch_width * $notch_height}]
+if {$l_area > $core_l_area} {
+  error [format "floorplan: the netlist plans %.1f um2 of L for 53%%, more than the frozen %.1f um2" $l_area $core_l_area]
+}
 
 puts [format "AREA cells %.1f um2, scan growth %.1f, repair allowance %.1f, macros %.1f" \
   $cell_area $scan_growth [expr {$cell_area * $repair_share}] $macro_area]
-puts [format "OUTLINE L area %.1f um2 planned, %.1f um2 after rounding, die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
+puts [format "OUTLINE L area %.1f um2 planned, %.1f um2 frozen, die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
   $l_area $core_l_area $die_width $die_height $notch_width $notch_height $notch_x $notch_y]
 
 # The die is the L polygon itself, so the notch holds no rows and no
