@@ -822,6 +822,11 @@ The rules for every gate:
      - 7 or 8
      - 16
      - Reset, or a write to the group
+   * - Scoreboard
+     - Busy bits, by thread and register quarter
+     - 7 or 8
+     - 16
+     - Reset, a flush, an issue or a return into the group
    * - Ring registers
      - Flush count, miss count
      - 32 each
@@ -840,11 +845,16 @@ The rules for every gate:
 
 The issue slots' R1, R2 and issue registers (about 1,000 flops), the F1 PC
 bits, the register file's write and landed data, the writeback return
-registers, the scoreboards, the op counts and the issued-op count stay
-clocked in every cycle. At two ops a cycle they load in nearly every cycle of the workload,
-and the writebacks are valid in about 90% of them. The return data's
-enable is also the block's tightest input path, and the scoreboards are set
-at the issue select's own edge.
+registers, the op counts and the issued-op count stay clocked in every
+cycle. At two ops a cycle they load in nearly every cycle of the workload,
+and the writebacks are valid in about 90% of them. The return data's enable
+is also the block's tightest input path. The scoreboards are set at the
+issue select's own edge, like the window's head copy, and were first left
+out for that reason. They were gated once the first layout missed the power
+goal by 0.19 mW and showed 86 ps of setup slack. Each group's set term comes
+from the head's register mask rather than its register number, so that the
+enable stays a superset of the load in every state, not only in the states
+that the block reaches.
 
 Crossings
 ~~~~~~~~~
@@ -1069,8 +1079,11 @@ the L, counting standard cells, taps and macros.
      - 78.75 x 87.5 um, 6,890 um2
      - 29% of the L's 23,730 um2
 
-The outline is fixed at RTL freeze from the synthesized cell area, and these
-figures move with it. The die is the bounding box, and the notch is covered by
+The outline was fixed at RTL freeze from the synthesized cell area of that
+netlist, at 187.056 x 187.920 um with a notch of 84.240 x 95.040 um, and the
+floorplan script holds these figures since, so that a later netlist, such as
+the gated one of release 1.1, keeps the outline, the pins and the bump array.
+The script stops if a netlist would need more than the frozen L at 53%. The die is the bounding box, and the notch is covered by
 hard placement and routing blockages on all layers unless the tools take a
 polygonal die. The abstract shows the L. The sign-off command reports
 utilization over the bounding box, where 53% of the L reads as 41%, so the
