@@ -60,6 +60,22 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 } else {
   set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* SDF* ICG*}
 }
+
+# HOLD REPAIR
+# The delay cells (HB1xp67 to HB4xp67) are barred with the other weak xp
+# sizes, so hold repair built its delay from chains of three or four BUFx4.
+# Since release 1.1 the port registers of the refill and redirect ports sit
+# behind clock gates, whose branches reach them up to 30 ps after the mean
+# arrival that the port budgets count from, so those chains stand on about
+# 1,000 port bits that the workload toggles in every cycle. The delay cells
+# are freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $::hold_cells
+}
+
 set tap_master TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 

@@ -129,7 +129,7 @@ repair_clock_tree -max_skew 30
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -hold_missed_only
+repair_hold 15
 detailed_placement
 connect_supplies
 check_placement

@@ -39,7 +39,7 @@ for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1

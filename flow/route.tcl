@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 stop_on_overflow $congestion
