@@ -84,7 +84,9 @@ timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_early --early $(FLOW_DIR)/5_place.def
 bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench
-signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+# The sign-off checks may run on more cores than the flow, whose results depend on its thread count.
+SIGNOFF_THREADS ?= $(THREADS)
+signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # TOOLS ON THE PATH
 TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator
