@@ -174,19 +174,23 @@ module ifu_ring_regs (
   end
 
   // Response fields are not reset, so that a core reset cannot change them while
-  // the node samples them.
+  // the node samples them. test_mode holds access low in capture, so the gate
+  // also opens on test_mode and the fields hold through their own mux, which
+  // keeps them clocked and timed in that mode as before the gate.
   wire ack_clock;
 
   ifu_clock_gate u_ack_gate (
     .clk         (clk),
-    .enable      (access),
+    .enable      (access | test_mode),
     .test_enable (scan_en),
     .gclk        (ack_clock)
   );
 
   always @(posedge ack_clock) begin
-    ack_data  <= read_data;
-    ack_error <= read_error;
+    if (access) begin
+      ack_data  <= read_data;
+      ack_error <= read_error;
+    end
   end
 
 endmodule

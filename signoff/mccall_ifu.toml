@@ -575,7 +575,7 @@ reason = "the BTB keeps a partial tag (word address bits 21:10) and a partial ta
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
-from = ["u_mbist.result", "u_ring.u_node.req_data", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
+from = ["u_mbist.result", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
 reason = "test_mode holds the synchronised request, acknowledge and done idle in capture, so these held fields are never taken in that mode"
 
 [[crossing]]
