@@ -282,10 +282,13 @@ closes, and the power figures through the plan.
        ``test_mode`` holds the ring crossing idle, so the ring read mux
        cannot be observed in capture.
      - Low
-     - No change. In release 1.0 the response registers also loaded only on
-       an access and held in capture, so the read mux was no more
-       observable then. Opening the gate on ``test_mode`` would make capture
-       differ from release 1.0 and leave the proof of 18. No
-       ATPG is run in this project, so the read mux's coverage in capture
-       is not measured.
-     - ``make equivalence-1.0``
+     - The gate also opens on ``test_mode``, and the fields keep the hold
+       mux of release 1.0, so that they stay clocked and timed in capture
+       (without it the placement gate found 66 unconstrained endpoints
+       there). Capture then loads them with their own value, as release 1.0
+       did, so the read mux is no more observable than before. Loading the
+       read data in capture would add a crossing from the ring's address
+       register, which capture must not depend on. No ATPG is run in this
+       project, so the read mux's coverage is not measured.
+     - ``make ci-flow`` (the capture mode's gate), sign-off ``constrained``
+       and ``crossings``, ``make equivalence-1.0``

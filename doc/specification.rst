@@ -753,6 +753,10 @@ The rules for every gate:
   (``scan_en`` low) each gate follows its functional enable, so a capture
   edge loads exactly the flops that the function would load, and the
   enable logic is tested through the flops that it gates.
+* A gate whose enable ``test_mode`` would hold low in capture (the ring
+  access response) also opens on ``test_mode``, and its fields keep their
+  hold mux, so that they stay clocked and timed in capture and hold there
+  as in release 1.0.
 * MBIST holds fetch and issue idle, so their gates stay closed during a run,
   and the controller's own registers are gated by the run, which lasts from
   the start until done is set, so that the last fail pulses and the done
@@ -836,7 +840,7 @@ The rules for every gate:
      - Access response: read data and error
      - 33
      - 1
-     - A ring access
+     - A ring access, or ``test_mode`` (the fields then hold)
    * - MBIST
      - Controller state that changes only in a run
      - ..

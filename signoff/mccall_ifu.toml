@@ -578,6 +578,14 @@ modes = ["capture"]
 from = ["u_mbist.result", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
 reason = "test_mode holds the synchronised request, acknowledge and done idle in capture, so these held fields are never taken in that mode"
 
+# The chain that holds the TAP ends on its last TCK flop, which the stitch
+# order picks by placement, so this entry follows the scan description.
+[[crossing]]
+scheme = "other"
+from = ["u_tap.mbist_start"]
+to = ["scan_out"]
+reason = "chain 2 ends in the TCK domain; the scan outputs carry data only in shift, where all clocks come from one tester clock and the path is timed, and they are not read in the other modes"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done_q", "u_ring.u_node.req", "u_ring.u_regs.ack_q", "u_ring.u_regs.down", "u_tap.mbist_start"]
@@ -601,11 +609,6 @@ from = ["u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
 to = ["u_ring.u_node.req_data", "u_ring.u_node.resp_error"]
 reason = "the response fields are held in the core domain from before the acknowledge is raised until the request falls, and the ring reads them only on the synchronised acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["u_tap.dr"]
-to = ["scan_out"]
-reason = "chain 3 ends in the TCK domain; the scan outputs carry data only in shift, where all clocks come from one tester clock and the path is timed, and they are not read in the other modes"
 
 # POWER GOAL
 # Release 1.1 gates the enable registers: 2 mW below release 1.0's 50.06 mW on the workload.
