@@ -238,7 +238,9 @@ closes, and the power figures through the plan.
        best 1.9 mW, against the 2.06 mW needed.
      - Medium
      - The plan gives the estimate and says that the goal may be missed by a
-       few tenths of a milliwatt. The LRU bits are gated too (see 23).
+       few tenths of a milliwatt. The LRU bits are gated too (see 23). The
+       first layout read 48.19 mW. Gates on the scoreboard and delay cells
+       for hold repair followed, and the whole run read 47.95 mW.
      - Sign-off power check with ``make power-breakdown``, and
        ``make gate-activity`` for each gate's open rate
    * - 20
@@ -249,7 +251,8 @@ closes, and the power figures through the plan.
      - Medium
      - The plan states the budget, the enable paths are a group of their
        own in the path report, and a gate whose enable misses is taken off
-       rather than constrained more loosely.
+       rather than constrained more loosely. In the whole run no pop-driven
+       enable is the group's worst path, which is +125.8 ps at SS.
      - ``make paths`` (group ``to_clock_gate_enable``), sign-off ``slack``
    * - 21
      - The MBIST gate was unspecified. If "run active" ended with the last

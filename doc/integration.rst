@@ -308,16 +308,16 @@ of its own between a bump and these pins changes the block's limit.
      - VDD
      - VSS
      - Run
-   * - Workload, 1.0 times (50.1 mW)
-     - 0.81%
+   * - Workload, 1.0 times (47.95 mW)
+     - 0.80%
      - 0.91%
      - Sign-off ``ir``, typical corner, fed at the bump points, whole run
-       on commit ``df761f2``
+       of release 1.1 on commit ``2046a41``
    * - Workload, scaled to 1.25 times
-     - 1.01%
+     - 1.00%
      - 1.14%
      - The row above times 1.25, since static drop is linear in current
-   * - MBIST, all 14 macros, 1.25 times (61.6 mW)
+   * - MBIST, all 14 macros, 1.25 times (61.7 mW)
      - 1.18%
      - 1.33%
      - ``make check-ir-mbist`` on the same final database, slow corner
@@ -342,7 +342,7 @@ TAP roots are delayed to the mean core arrival, because shift times all three
 clocks together. The port budgets count from the mean arrival at the block's
 registers, so the top balances each clock to the mean insertion delay below.
 
-.. list-table:: Clock insertion delay and skew, ``make check-clocks`` on the final database of the whole run
+.. list-table:: Clock insertion delay and skew, ``make check-clocks`` on the final database of the release 1.1 whole run
    :header-rows: 1
 
    * - Clock
@@ -357,62 +357,65 @@ registers, so the top balances each clock to the mean insertion delay below.
    * - ``clk``
      - SS
      - 10,690
-     - 337.1 to 365.1
-     - 351.5
-     - 28.0
+     - 370.8 to 401.3
+     - 384.6
+     - 30.4
      - 703
-     - 343.2 to 359.2
-     - 16.0
+     - 372.1 to 395.9
+     - 23.9
    * - ``clk``
      - FF
      - 10,690
-     - 172.3 to 194.7
-     - 181.6
-     - 22.4
+     - 188.6 to 214.7
+     - 198.5
+     - 26.1
      - 703
-     - 178.3 to 192.7
-     - 14.4
+     - 194.0 to 207.2
+     - 13.2
    * - ``ring_clk``
      - SS
      - 148
-     - 328.8 to 341.4
-     - 340.7
-     - 12.7
+     - 344.0 to 366.4
+     - 365.4
+     - 22.3
      - 96
-     - 340.1 to 341.3
-     - 1.2
+     - 365.1 to 366.4
+     - 1.3
    * - ``ring_clk``
      - FF
      - 148
-     - 169.5 to 177.0
-     - 176.2
-     - 7.4
+     - 178.0 to 190.0
+     - 188.7
+     - 12.0
      - 96
-     - 175.3 to 176.6
-     - 1.4
+     - 188.2 to 189.7
+     - 1.5
    * - ``tck``
      - SS
      - 48
-     - 331.8 to 332.5
-     - 332.1
+     - 386.1 to 386.7
+     - 386.4
      - 0.6
      - 9
-     - 331.8 to 332.3
-     - 0.4
+     - 386.2 to 386.5
+     - 0.3
    * - ``tck``
      - FF
      - 48
-     - 170.7 to 174.7
-     - 171.1
-     - 4.0
+     - 200.1 to 200.9
+     - 200.5
+     - 0.8
      - 9
-     - 170.7 to 171.2
-     - 0.5
+     - 200.1 to 200.6
+     - 0.6
 
 The sign-off command's clock check on the extracted parasitics gives mean
-arrivals of 325.7 ps (clk), 313.1 ps (ring_clk) and 307.6 ps (tck) at SS and
-168.5, 162.7 and 159.1 ps at FF, skew of 40.3 ps at most, 14.5 ps at the
-port registers and a clock pin slew of 32.8 ps at the typical corner.
+arrivals of 354.9 ps (clk), 334.6 ps (ring_clk) and 359.4 ps (tck) at SS and
+182.5, 173.9 and 187.3 ps at FF, skew of 36.0 ps at most, 19.0 ps at the
+port registers and a clock pin slew of 34.3 ps at the typical corner. These
+are the figures of release 1.1 (whole run on commit ``2046a41``). Its 143
+clock gates put the core tree about 33 ps later than release 1.0's, whose
+figures are kept in the record *Clock gates on the enable registers*.
 
 The check reads each corner in a session of its own with the functional
 constraints. It takes the late rising arrival at every register clock pin,

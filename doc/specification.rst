@@ -1230,54 +1230,61 @@ power groups, because those views give every memory clock pin the same
 placeholder energy of 1.345 pJ per edge, on both edges and for every size,
 which counted each memory a second time (104.1 mW in all, record *Workload
 power against the plan*). The figures below are those of the whole
-sign-off run on commit ``df761f2``, broken down by ``make power-breakdown``.
+sign-off runs of release 1.0 (commit ``df761f2``) and release 1.1 (commit
+``2046a41``), broken down by ``make power-breakdown``.
 
-.. list-table:: Power on the workload, whole sign-off run on commit ``df761f2``
+.. list-table:: Power on the workload (mW)
    :header-rows: 1
 
    * - Group
-     - Power (mW)
-     - Plan estimate (mW)
-   * - Clock network: tree buffers and inverters, 80 clock gates
+     - Release 1.0
+     - Release 1.1
+     - Plan estimate
+   * - Clock network: tree buffers and inverters, clock gates (80, then 143)
      - 2.83
+     - 2.36
      - about 24 together
    * - Sequential: 10,870 flip-flops and 2 lockup latches
      - 4.95
+     - 3.68
      - ..
    * - Combinational, the nets that the memories drive included
      - 6.27
+     - 5.92
      - ..
    * - Memories, at the requirements' figures
+     - 36.00
      - 36.00
      - 36
    * - Total
      - 50.06
+     - 47.95
      - about 60
 
-Leakage is 0.02 mW at the typical corner and is counted above. The register
-file takes 21.8 mW, the cache banks 12.5 mW and the BTB 4.1 mW, almost all
-of it the memories' own figures. The four windows take 3.3 mW and no other
-unit more than 2.5 mW.
+Leakage is 0.03 mW at the typical corner and is counted above. In release
+1.1 the register file takes 21.7 mW, the cache banks 12.3 mW and the BTB
+4.1 mW, almost all of it the memories' own figures. The four windows take
+2.8 mW and no other unit more than 2.3 mW. The memory figures rest on the
+requirements, not on a memory view, so they are estimates.
 
-Of the 10,870 flip-flops, 7,568 (70%) sit behind the clock gates of the
-window entries, the fetch queue entries and the BTB valid groups, which are
-open in 4.2%, 12.5% and under 0.1% of the workload's cycles. The other 3,302
-are clocked in every cycle and take 4.7 mW with their share of the leaf
-buffers. Of these, 1,882 belong to registers with an enable that synthesis
-built as a data mux, such as the refill beats, the thread PCs, the issue
-payloads and the windows' head masks. They take 2.8 mW and change in about
-11% of the cycles. The memory figures rest on the requirements, not on a
-memory view, so they are estimates.
+In release 1.0, 7,568 of the 10,870 flip-flops (70%) sat behind the clock
+gates of the window entries, the fetch queue entries and the BTB valid
+groups, and 1,882 more belonged to registers with an enable that synthesis
+built as a data mux, clocked in every cycle at 2.8 mW. Release 1.1 gates
+those registers (see "Clock gates"), with a goal of at most 48.0 mW on the
+workload, about 2 mW below release 1.0, which stands on ``power_mw`` in the
+sign-off configuration. 9,241 flip-flops (85%) now sit behind 143 gates,
+which are open in 9.1% of the cycles weighted by their flops. The 1,434
+flip-flops on ``clk`` that are still clocked in every cycle take 2.2 mW with
+their leaf share, most of them in the issue slots, which load in every cycle
+at two ops a cycle.
 
-Release 1.1 gates those registers (see "Clock gates"), with a goal of at most
-48.0 mW on the workload, about 2 mW below release 1.0. The goal stands on
-``power_mw`` in the sign-off configuration. The gated groups hold about
-1,500 flip-flops, which take about 2.2 mW with their leaf share while
-clocked in every cycle. At two ops a cycle the head copies, read pointers,
-thread PCs and F2 registers (about 710 flops) are open in at least half of
-the cycles, and the rest mostly in few, so we expect about 1.5 mW, and at
-best 1.9 mW, of the 2.06 mW that the goal needs. The goal may therefore be
-missed by a few tenths of a milliwatt, and the record says by how much.
+We had estimated 1.5 to 1.9 mW of saving from the planned gates. The first
+layout with them saved 1.9 mW, and two more steps took the rest: gates on
+the scoreboard, and delay cells for hold repair, which replaced the buffer
+chains that the port registers behind the new gates had drawn (record
+*Clock gates on the enable registers*). The whole run measured 47.95 mW,
+2.11 mW below release 1.0.
 
 Power grid
 ~~~~~~~~~~
@@ -1328,14 +1335,18 @@ slow corner, fed at the same pads.
      - VDD
      - VSS
      - Run
-   * - Workload, 1.0 times (50.1 mW)
-     - 0.81%
+   * - Workload, 1.0 times (47.95 mW)
+     - 0.80%
      - 0.91%
-     - Sign-off IR check, typical corner, whole run on commit ``df761f2``
-   * - MBIST, all 14 macros, 1.25 times (61.6 mW)
+     - Sign-off IR check, typical corner, whole run on commit ``2046a41``
+   * - MBIST, all 14 macros, 1.25 times (61.7 mW)
      - 1.18%
      - 1.33%
      - ``make check-ir-mbist``, slow corner, same run
+
+Release 1.0 read the same figures within 0.01 point (0.81% and 0.91% at
+50.06 mW), since the memories, whose power the requirements fix, set the
+drop.
 
 Both rails are within the limit under both loads. The figures rest on the
 requirements' memory power and on memory views that are typical only, so

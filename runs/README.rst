@@ -108,3 +108,33 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows, three more draws clean)
      - 54.2% of the L
      - `release.rst <release.rst>`_
+   * - Gates on the enable registers, trial 1
+     - ``3f9a7cf``
+     - Routed, power and IR checks
+     - +86.1 (FF +282.8)
+     - 0
+     - +32.3 (FF +15.0)
+     - 0
+     - 0 router violations
+     - 48.19 mW, die shrunk by the netlist
+     - `power_gating.rst <power_gating.rst>`_
+   * - Scoreboard gates, outline held, trial 2
+     - ``7e1763b`` and the frozen outline
+     - Routed, power check
+     - +87.9 (FF +282.7)
+     - 0
+     - +30.0 (FF +15.1)
+     - 0
+     - 0 router violations
+     - 48.24 mW
+     - `power_gating.rst <power_gating.rst>`_
+   * - Delay cells for hold, trial 3
+     - ``50b6376``
+     - Routed, power check
+     - +38.4 (FF +268.7)
+     - 0
+     - +33.2 (FF +15.1)
+     - 0
+     - 0 router violations
+     - 48.08 mW, 1,649 hold cells
+     - `power_gating.rst <power_gating.rst>`_
