@@ -138,3 +138,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 router violations
      - 48.08 mW, 1,649 hold cells
      - `power_gating.rst <power_gating.rst>`_
+   * - Release 1.1, whole sign-off from an empty build
+     - ``2046a41``
+     - Rebuilt to GDS, every check, record written
+     - +89.5 (FF +280.4)
+     - 0
+     - +30.5 (FF +12.9)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.3% of the L, 47.95 mW
+     - `power_gating.rst <power_gating.rst>`_

@@ -288,64 +288,57 @@ groups stay closed in the measured window because the workload runs warm,
 with every loop branch trained; they open on misses and redirects, which the
 other bench runs make.
 
-The per-unit split of release 1.0 was made on the sign-off run of commit
-``7cef257`` over the whole run (record ``power.rst``), so it is not repeated
-here beside a workload-window figure. Release 1.1 by unit, logic only
-(clock, sequential, combinational and leakage):
+For the split by unit, release 1.0 was rebuilt from its commit ``9501330``
+at eight threads, and the power check alone run on it gave 50.062 mW, the
+figure of its whole run. Both columns are logic only (clock, sequential,
+combinational and leakage), from ``make power-breakdown``:
 
-.. list-table:: Release 1.1 by unit (mW)
+.. list-table:: Workload power by unit (mW)
    :header-rows: 1
 
    * - Unit
-     - Clock
-     - Sequential
-     - Combinational
-     - Total
+     - Release 1.0
+     - Release 1.1
+     - Change
    * - Windows (4)
-     - 0.44
-     - 1.03
-     - 1.36
+     - 3.26
      - 2.82
-   * - Back end, shared (decoders, select, bypass)
-     - 0.46
-     - 0.14
-     - 1.53
+     - -0.44
+   * - Back end, shared (decoders, select, bypass, returns)
+     - 2.50
      - 2.14
+     - -0.36
    * - Issue slots (2)
-     - 0.16
-     - 1.22
-     - 0.85
+     - 2.19
      - 2.22
+     - +0.03
    * - Register file logic
-     - 0.28
-     - 0.33
-     - 0.96
+     - 1.67
      - 1.57
+     - -0.10
    * - Fetch queue
-     - 0.16
-     - 0.37
-     - 0.31
+     - 0.85
      - 0.84
+     - -0.01
    * - Cache, BTB and align logic (2 banks)
-     - 0.18
-     - 0.20
-     - 0.07
+     - 0.78
      - 0.45
+     - -0.33
    * - Fetch select, refill, redirect, front end shared
-     - 0.18
-     - 0.25
-     - 0.53
+     - 1.52
      - 0.96
+     - -0.56
    * - Scoreboard, issue select, ring, TAP, MBIST
-     - 0.06
-     - 0.14
-     - 0.07
+     - 0.44
      - 0.27
+     - -0.17
    * - Clock trunk driving several units
-     - 0.42
-     - 0
-     - 0.07
+     - 0.68
      - 0.50
+     - -0.18
+
+The issue slots, whose registers load in every cycle, are the one unit that
+did not fall.
 
 Clocks before and after
 -----------------------
@@ -496,6 +489,8 @@ Not checked
   gate and of a live-value table group gate. A reset that lands while such
   a group is idle would then leave stale bits, and the bench resets no
   thread with busy bits or live-table entries set in exactly those groups.
-  The testbench is locked in this job, so no test was added; ``make
-  equivalence-1.0`` fails on either change, so the netlist is held to the
-  reset terms by proof rather than by the bench.
+  The testbench is locked in this job, so no test was added. ``make
+  equivalence-1.0`` does not pass with the scoreboard change (the proof
+  ends undecided after its 1,800 s budget, exit 2), and an earlier trial of
+  the same job found the live-value table change not equivalent, so the
+  reset terms are held by that job, not by the bench.
