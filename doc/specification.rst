@@ -842,9 +842,10 @@ The rules for every gate:
      - 1
      - A ring access, or ``test_mode`` (the fields then hold)
    * - MBIST
-     - Controller state that changes only in a run
-     - ..
-     - ..
+     - Sequencer state, addresses, data and fail bits (``active`` to
+       ``result``)
+     - 33
+     - 1
      - Reset, the start, or a run until done is set
 
 The issue slots' R1, R2 and issue registers (about 1,000 flops), the F1 PC
