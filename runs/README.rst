@@ -148,3 +148,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.3% of the L, 47.95 mW
      - `power_gating.rst <power_gating.rst>`_
+   * - Release 1.1
+     - ``4d521a3``
+     - Rebuilt from empty, ``--release``, SIGNOFF PASS
+     - +89.5 (FF +280.4)
+     - 0
+     - +30.5 (FF +12.9)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.3% of the L, 47.95 mW
+     - `release_1_1.rst <release_1_1.rst>`_
