@@ -1446,10 +1446,10 @@ it, and the run records keep the measured values.
      - 436 on the south edge and 99 on the west edge
      - From the port list
    * - Power
-     - 50.1 mW
-     - 14.1 mW of standard cells and 36.0 mW of memories at the
+     - 47.95 mW (release 1.0: 50.1 mW)
+     - 11.95 mW of standard cells and 36.0 mW of memories at the
        requirements' figures, see "Power"
-     - Measured, whole sign-off run on commit ``df761f2``
+     - Measured, whole sign-off run of release 1.1 on commit ``2046a41``
    * - South arm power density
      - about 3.9 W/mm2
      - 27 mW in 6,890 um2
