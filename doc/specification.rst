@@ -1354,6 +1354,174 @@ requirements' memory power and on memory views that are typical only, so
 they are estimates. Record *Static drop fed at the bumps* gives the runs that
 led to this grid and feed.
 
+Spare cells and decaps
+----------------------
+
+The layout carries spare cells, so that a late functional fix can be made by
+changing metal only, and decap cells in its fill. Neither changes the
+function, the outline, the floorplan, the pins or the bump array.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix follows the fixes that this block is most likely to need after its
+masks are made: an extra term in the one-cycle issue select or a scoreboard
+(two- and three-input NAND and NOR, AOI and OAI), a changed rank or compare
+in fetch select (XOR and XNOR), a 2:1 select in the refill, redirect or ring
+read mux (AOI22 or OAI22 with an inverter), a state bit in the refill or
+redirect control (a flip-flop), and polarity, fan-out or hold fixes
+(inverters and buffers). The cells are the RVT flavour, which 93% of the
+block's cells use, at drive x1 or x2 (SDFHx1 for the flip-flop, the scan flop
+of the rest of the block).
+
+.. list-table:: Cluster mixes
+   :header-rows: 1
+
+   * - Cell
+     - Control cluster
+     - Datapath cluster
+   * - INVx2
+     - 2
+     - 2
+   * - BUFx2
+     - 2
+     - 1
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 1 each
+   * - NAND3x1, NOR3x1
+     - 1 each
+     - none
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - none
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - 1 each
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - 1 each
+   * - SDFHx1
+     - 2
+     - 1
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 1 each
+   * - Cells
+     - 20 (16 gates, 2 flops, 2 ties)
+     - 12 (9 gates, 1 flop, 2 ties)
+   * - Area
+     - 2.62 um2
+     - 1.46 um2
+
+Cluster sites stand on a grid of 8 by 8 over the bounding box, a pitch of
+23.4 by 23.5 um, so that every point of an open area lies within 16.6 um of
+a site. A grid point in the notch is dropped, and one on a macro or within
+2 um of it moves to the nearest free point of the core. Where a moved site
+leaves a cell farther than 20 um from every site, a site is added at that
+cell. A site closer than 6 um to an earlier one is dropped.
+
+A site takes the control mix when at least 30% of the flip-flops within 20
+um of it hold control state, and the datapath mix otherwise. Datapath
+flip-flops are the window entries, the fetch queue words, the BTB valid bits,
+the issue slots' operand and payload registers, the writeback and refill
+data, and the ring and TAP data registers. Every other flip-flop counts as
+control. The control mix carries 1.8 times the gates of the datapath mix,
+so the spares are densest around the issue select, the scoreboards, fetch
+select and the refill, redirect and ring control.
+
+.. list-table:: Spare cells on the release 1.1 placement
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 50 (19 control, 31 datapath)
+   * - Cells
+     - 752, 1.50% of the 50,009 placed cells of release 1.1
+   * - Of them gates, flip-flops and ties
+     - 583, 69 and 100
+   * - Area
+     - 95.1 um2, 1.2% of the cell area, 0.37 points of utilization of
+       the L
+   * - Farthest standard cell from a site
+     - 17.8 um, against a reach of 20 um
+   * - Leakage
+     - about 0.1 uW at the typical corner, 1.4 uW at SS
+
+Cluster *n* names its cells ``spare_n_CELL_i`` (for example
+``spare_12_nand2x1_0``), its ties ``spare_n_tie_low`` and
+``spare_n_tie_high`` and their nets ``spare_n_low`` and ``spare_n_high``. A
+check of a later metal-only change excepts every instance and net named
+``spare_*``. The final figures are those of the spare list in the hand-off
+views (see *McCall-IFU integration notes*).
+
+How spares are made
+~~~~~~~~~~~~~~~~~~~
+
+The placement stage creates the spares after global placement and after the
+clock gates have moved to their flops, since only then are the control and
+datapath areas known. The cells of a cluster start in a block of rows around
+its site, and the legalization that follows the first design repair moves
+them into free sites nearby. They are then locked, so that later repair and
+legalization leave each cluster where it was legalized.
+
+* Inputs are tied and outputs are open. The inverters and buffers hang on the
+  tie-high, every other input on the tie-low. Each tie drives one net inside
+  its cluster, so that a change cuts a short M1 or M2 wire.
+* The gates, the ties and both tie nets are dont_touch, so that repair
+  neither resizes nor buffers them. Repair in the layout removes no unloaded
+  cell, and synthesis never sees the spares.
+* The flip-flops are not dont_touch, because the tree builder stops at a
+  dont_touch flop. Their clock, data, scan input and scan enable are on the
+  tie-low, so they are neither clock sinks nor part of a tree, and the stitch
+  script leaves every ``spare_*`` flop out of the chains. The 16 chains keep
+  all functional flops.
+* The spare list in the hand-off views is written from the final database.
+  It counts the spares of each kind against the plan and fails on any that
+  is missing or moved out of its cluster.
+
+Decaps
+~~~~~~
+
+Decap cells (DECAPx10 to DECAPx1, in the Vt flavour of their neighbours)
+take every gap of at least four sites (0.216 um) after the last placement
+change and before detailed routing, so that the router sees their M1 shapes.
+Plain fillers close the gaps of one to three sites after routing. No region
+is left without decaps beyond those narrow gaps. The ECO rounds take decaps
+and fillers out together, repair, and put the decaps back before routing
+again.
+
+The kit's Liberty has no decap cells, so the decaps carry no capacitance
+figure and no leakage in the power figure. Their count and area are given
+from the final database. A decap's gate leakage is real in silicon and is
+not in the power figure.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check reports the utilization of the L with the spares counted
+as cells, taps and macros counted as before, and decaps and fillers left
+out. That figure is held to the specification's 53%. It also reports the figure without the
+spares, which is the figure of release 1.1 (53.3%).
+
+Checks with unloaded cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists from placement on carry the spares, which load nothing and are
+driven by ties. The sign-off checks and the project's own read them as
+follows:
+
+* The placement, routing, DRC and LVS checks see the spares as any cell, and
+  the decaps as physical cells without a netlist entry.
+* The equivalence checks compare outputs and registers, so an unloaded gate
+  is outside every cone. A spare flop is a register that matches nothing in
+  the RTL and drives nothing.
+* The floorplan check counts the chains and their lengths on functional
+  flops only, and reports the spare flops apart, each with its clock on its
+  cluster's tie-low and outside every chain. The scan description and the
+  scan simulation trace the same 16 chains.
+
 Budgets
 -------
 
