@@ -53,7 +53,7 @@ include tools/checks.mk
 .DELETE_ON_ERROR:
 
 # Shared layout scripts count as inputs of every layout stage.
-STAGE_SCRIPTS = flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/place.tcl flow/scan_stitch.tcl \
+STAGE_SCRIPTS = flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 
@@ -108,7 +108,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha
 place: $(FLOW_DIR)/5_place.odb
 
 $(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
 
 $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_DIR)/5_place.sha
 	$(call stage_command,flow/place.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_place.odb)

@@ -77,6 +77,13 @@ proc repair_hold {margin} {
 }
 
 set tap_master TAPCELL_ASAP7_75t_R
+
+# FILL
+# The largest cell that fits goes first, so decap cells take every gap of
+# four sites or more and plain fillers the rest. Decap cells placed after
+# routing can break spacing to wires, so the fill goes in ahead of it.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set site_name asap7sc7p5t
 
 # LAYERS

@@ -30,8 +30,8 @@ proc eco_state {} {
 }
 
 # ROUNDS
-# Each round takes the fillers out, repairs on extracted wires inside an
-# incremental global route, routes the touched nets again and fills anew.
+# Each round takes the fill out, repairs on extracted wires inside an
+# incremental global route, fills anew and routes the touched nets again.
 extract_parasitics -for_timing -ext_model_file $rules
 for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
   puts "ECO round $round"
@@ -41,10 +41,10 @@ for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   detailed_placement
+  filler_placement $fill_cells
+  connect_supplies
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
-  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-  connect_supplies
   extract_parasitics -for_timing -ext_model_file $rules
 }
 check_placement

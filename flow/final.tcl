@@ -6,7 +6,7 @@ read_stage_input
 # Physical cells have no function, so the netlist leaves them out.
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} \
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*} \
   [file rootname $::env(FLOW_OUT)].v
 
 # GDS

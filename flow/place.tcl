@@ -43,10 +43,21 @@ foreach inst [$block getInsts] {
 }
 puts "PLACE $moved_gates clock gates moved to the centre of their flops"
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Each cluster stays where it was legalized, since later repair and
+# legalization need not know that its cells are unloaded.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 # SETUP REPAIR
 estimate_parasitics -placement

@@ -49,6 +49,10 @@ if {$antennas > 0} {
   error "route: $antennas antenna violations, which this kit cannot repair with diodes"
 }
 
+# FILL
+filler_placement $fill_cells
+connect_supplies
+
 # DETAILED ROUTE
 set drc_report [file join $flow_dir 8_route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
@@ -57,10 +61,6 @@ set violations [regexp -all -nocase {violation type} [read $stream]]
 close $stream
 puts "ROUTE detailed route leaves $violations violations"
 
-# FILL
-# Plain fillers only: decap cells placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-connect_supplies
 check_placement
 
 # REPORTS

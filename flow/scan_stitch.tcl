@@ -51,7 +51,7 @@ foreach domain $domain_order {
   set flops($domain) {}
 }
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_port [[$inst findITerm CLK] getNet]]
@@ -322,7 +322,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Remaining ties of scan_out that feed nothing now go too.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set loads 0
