@@ -55,6 +55,12 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# A bad-input case edits the database in memory first.
+if {[info exists ::env(FLOORPLAN_CASE)] && $::env(FLOORPLAN_CASE) ne ""} {
+  puts "CASE $::env(FLOORPLAN_CASE)"
+  source $::env(FLOORPLAN_CASE)
+}
+
 set failures {}
 set not_checked {}
 
@@ -132,6 +138,7 @@ set core_notch_height [um [expr {[$core yMax] - ($notch_y - $margin)}]]
 set l_core_area [expr {[um [$core dx]] * [um [$core dy]] - $core_notch_width * $core_notch_height}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -139,13 +146,18 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $l_core_area}]
+set logic_utilization [expr {($cell_area - $spare_area + $macro_area) / $l_core_area}]
 lassign $utilization_band low high
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% of the L core (%.1f um2): cells and taps %.1f um2, macros %.1f um2, plan %.0f%%" \
-    [expr {100 * $utilization}] $l_core_area $cell_area $macro_area [expr {100 * $planned_utilization}]] \
+  [format "%.1f%% of the L core (%.1f um2): cells and taps %.1f um2 with %.1f um2 of spares, macros %.1f um2, plan %.0f%%; %.1f%% without the spares" \
+    [expr {100 * $utilization}] $l_core_area $cell_area $spare_area $macro_area [expr {100 * $planned_utilization}] \
+    [expr {100 * $logic_utilization}]] \
   [format "outside the band of %.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]]
 
 # NOTCH
@@ -395,13 +407,35 @@ proc source_of {net} {
 
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDF* $master_name]} {
+  if {[string match spare_* [$inst getName]] && [string match SDF* $master_name]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDF* $master_name]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* $master_name]} {
     lappend plain_flops [$inst getName]
   }
+}
+
+# SPARE FLOPS
+# A spare flop stays out of the chains and the trees: every input hangs on
+# the tie-low of its own cluster.
+if {[llength $spare_flops] > 0 || $chains_required} {
+  set spare_faults {}
+  foreach flop $spare_flops {
+    regexp {^spare_([0-9]+)_} [$flop getName] -> cluster
+    foreach pin {CLK D SI SE} {
+      set net [[$flop findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} {
+        lappend spare_faults "[$flop getName]/$pin"
+      }
+    }
+  }
+  result spare_flops [expr {[llength $spare_flops] > 0 && [llength $spare_faults] == 0}] \
+    "[llength $spare_flops] spare flops, [llength $spare_faults] pins off their cluster's tie-low" \
+    [expr {[llength $spare_flops] == 0 ? "the layout holds no spare flop" : [lrange $spare_faults 0 9]}]
 }
 set enable_faults {}
 foreach flop $scan_flops {
