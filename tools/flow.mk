@@ -80,6 +80,22 @@ timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
 	if [ $$status -ne 0 ] || ! grep -q "^TIMING VIEWS PASS $$corner" $$log; then tail -n 5 $$log; failed=1; fi; \
 	done; exit $$failed
 
+# SPARE CHECKS ON A BAD INPUT
+# The case deletes a spare gate and moves a spare flop's data pin to a functional net,
+# so the spare list must fail on exactly those two and the floorplan check on the flop.
+spare_case_command = @mkdir -p $(VIEW_DIR)/spare_case; SPARE_CASE=$(abspath tests/cases/spare_missing.tcl) \
+	$(SPARE_SETTINGS) SPARE_DIR=$(abspath $(VIEW_DIR)/spare_case) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(VIEW_DIR)/spare_case/log 2>&1; \
+	FLOORPLAN_CASE=$(abspath tests/cases/spare_missing.tcl) FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) \
+	FLOW_DIR=$(abspath $(VIEW_DIR)/spare_case) SCAN_CHAINS=required \
+	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(VIEW_DIR)/spare_case/floorplan.log 2>&1; \
+	grep -h -E '^(FAIL|SPARES|FLOORPLAN)' $(VIEW_DIR)/spare_case/log $(VIEW_DIR)/spare_case/floorplan.log; \
+	grep -q '^FAIL plan: .*missing spare_12_nand2x1_0' $(VIEW_DIR)/spare_case/log \
+	&& grep -q '^FAIL pins: .*spare_5_sdfhx1_0/D on' $(VIEW_DIR)/spare_case/log \
+	&& tail -n 1 $(VIEW_DIR)/spare_case/log | grep -q '^SPARES FAIL' \
+	&& grep -q '^FAIL spare_flops: .*spare_5_sdfhx1_0/D' $(VIEW_DIR)/spare_case/floorplan.log \
+	&& ! grep -q '^FAIL scan_' $(VIEW_DIR)/spare_case/floorplan.log
+
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_early --early $(FLOW_DIR)/5_place.def
