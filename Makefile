@@ -168,7 +168,7 @@ VIEW_CORNERS = slow fast
 VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl flow/scan_description.tcl
 STAGE_SCRIPTS += $(VIEW_SCRIPTS)
 .PHONY: views
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json _mbist.json) \
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json _mbist.json _spares.tsv _spares.png) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -198,6 +198,27 @@ $(VIEW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
 $(VIEW_DIR)/$(DESIGN_TOP)_scan.json: $(FLOW_DIR)/final.odb flow/scan_description.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 	$(call view_command,flow/scan_description.tcl,scan_description, \
 		SCAN_SHIFT_SDC=$(abspath constraints/shift.sdc) SCAN_CAPTURE_SDC=$(abspath constraints/capture.sdc))
+
+# SPARE CELLS
+# The list is written from the final database and checked against the plan that the
+# placement stage wrote: every spare present, in its cluster, tied, unloaded and within reach.
+SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath $(FLOW_DIR)/spare_plan.tsv)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.tcl
+	$(call view_command,scripts/spare_list.tcl,spare_list,$(SPARE_SETTINGS) SPARE_DIR=$(abspath $(VIEW_DIR)))
+	@grep -E '^(PASS|FAIL|KIND|TOTAL|TRACKS|SPARES)' $(VIEW_DIR)/logs/spare_list.log
+
+$(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb scripts/spare_picture.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_PNG=$(abspath $@) \
+		SPARE_PLAN=$(abspath $(FLOW_DIR)/spare_plan.tsv) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl > $(VIEW_DIR)/logs/spare_picture.log 2>&1 \
+		|| { tail -n 30 $(VIEW_DIR)/logs/spare_picture.log; exit 1; }
+
+# The check must fail on a layout with one spare removed and one spare flop wired in.
+.PHONY: check-spare-case
+check-spare-case: $(FLOW_DIR)/final.odb
+	$(spare_case_command)
 
 # The MBIST description comes from its source in dft/, after the source is checked against
 # the interface document, the testbench's codes and the final netlist's macro instances.
@@ -316,7 +337,7 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS)
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
-		check-ir-mbist check-clocks check-floorplan-final
+		check-ir-mbist check-clocks check-floorplan-final check-spare-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
