@@ -578,11 +578,11 @@ modes = ["capture"]
 from = ["u_mbist.result", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
 reason = "test_mode holds the synchronised request, acknowledge and done idle in capture, so these held fields are never taken in that mode"
 
-# The chain that holds the TAP ends on its last TCK flop, which the stitch
-# order picks by placement, so this entry follows the scan description.
+# The chain that holds the TAP ends on a TCK flop that the stitch order picks
+# by placement, so the entry takes any TAP flop into the scan outputs.
 [[crossing]]
 scheme = "other"
-from = ["u_tap.mbist_start"]
+from = ["u_tap.*"]
 to = ["scan_out"]
 reason = "chain 2 ends in the TCK domain; the scan outputs carry data only in shift, where all clocks come from one tester clock and the path is timed, and they are not read in the other modes"
 
