@@ -530,8 +530,11 @@ In R2 each read compares its thread and register with the writes of both
 ports that landed at the edge at which the read was sampled. A match takes the
 written value over the live-value select. A consumer selected in *w* + 2 or
 later reads the macros and the table after the write. x0 and operands that the
-op does not read are 0. A register that has not been written since the last
-core reset reads an undefined value.
+op does not read are 0. The macros keep their contents over a core reset,
+and the reset points every live-value entry at bank A. A register that has
+not been written since the last core reset therefore reads its bank A copy,
+which holds the last value that write port 0 or MBIST wrote there, and is
+undefined if that copy was never written since power-up.
 
 Completion contract
 -------------------
@@ -902,6 +905,10 @@ reset PCs are in *McCall-IFU interface*, section "Clocks and resets". No port
 accepts a transfer while the logic behind it is in reset. The bench resets each
 domain alone in mid-traffic and makes an access in the first cycle after the
 reset ends (``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_tap``).
+A second core reset in the same run (``+then=reset_busy``) lands while busy
+bits and bank B live-value entries are set in groups whose clock gates are
+closed, and every thread must then issue, with its unwritten registers read
+from bank A.
 
 **Core reset** (``rst_n``). At the first edge at which ``rst_n`` is sampled
 low, every core control flip-flop takes its reset value: thread state, cache
@@ -913,8 +920,9 @@ use of them is qualified by a valid bit that the reset clears. A few data
 fields of the fetch side (the request address, the flush thread, the F1
 thread and the miss beat mask) are reset as well, which changes nothing at the
 ports. The macros keep their contents. The cleared valid bits hide the
-cache and BTB contents, and since the live-value table is cleared too, all
-registers read undefined values until they are written again.
+cache and BTB contents, and since the live-value table is cleared too, every
+register reads its bank A copy until it is written again (see "Register file
+and operands").
 
 * From the first edge at which ``rst_n`` is sampled low to the first at which
   it is sampled high, ``l2_req_valid``, ``l2_rsp_ready`` and both
