@@ -84,7 +84,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=miss",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_busy",
       "+test=reset_ring",
       "+test=reset_tap",
       "+test=mbist",
