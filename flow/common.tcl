@@ -220,11 +220,11 @@ proc detach_macro_clock_pins {} {
 # The platform estimates clock wires at about 51 ohm/um. The tree is routed
 # on M5 and above, where M5 has about 19. The skew bound follows the port
 # registers' limit of 30 ps about the mean.
-proc build_clock_trees {} {
+proc build_clock_trees {args} {
   set_wire_rc -clock -layer M5
   clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_skew 30 -max_slew 50
+    -max_skew 30 -max_slew 50 {*}$args
 }
 
 # FLOW CONSTRAINTS

@@ -7,9 +7,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # CLOCK TREES
+# The tree is built from the sinks' places alone. Built with the data paths
+# in view, it padded the branches to the ungated flops and the gates with
+# 313 buffers on the layout with spare cells, against 180 in release 1.1,
+# and those clock in every cycle: 0.29 mW more on the workload. Setup had
+# over 100 ps to spare there, so the tree need not serve it.
 set macro_clock_pins [detach_macro_clock_pins]
 puts "CTS [llength $macro_clock_pins] macro clock pins taken off clk"
-build_clock_trees
+build_clock_trees -no_timing
 
 # A clock of ten registers or fewer may be left without a tree, which
 # sign-off counts as none, so a port that still drives registers directly
