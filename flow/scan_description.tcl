@@ -136,12 +136,19 @@ proc cell_output {inst kind} {
 }
 
 # TRACE
+# Spare flops stand outside the chains, with their scan pins tied.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[cell_role [$inst getMaster]] eq "sequential" && [$inst findITerm SI] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "SCAN DESCRIPTION $scan_flops scan flops to trace, $spare_flops spare flops left out"
 
 set traced 0
 set chains {}
