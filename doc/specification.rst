@@ -1425,9 +1425,13 @@ of the rest of the block).
 Cluster sites stand on a grid of 8 by 8 over the bounding box, a pitch of
 23.4 by 23.5 um, so that every point of an open area lies within 16.6 um of
 a site. A grid point in the notch is dropped, and one on a macro or within
-2 um of it moves to the nearest free point of the core. Where a moved site
-leaves a cell farther than 20 um from every site, a site is added at that
-cell. A site closer than 6 um to an earlier one is dropped.
+2 um of it moves to the nearest free point of the core. A site closer than 6
+um to an earlier one is dropped. Where a cell then lies farther than 18 um
+from every site, a site is added at that cell, so that the cells that later
+stages add or move (port buffers, tree and repair cells) still find a
+cluster within 20 um. Each pin counts as a cell at the free point nearest to
+it, where its port buffer will stand, and a cell that global placement left
+on a blockage counts at the free point where legalization will put it.
 
 A site takes the control mix when at least 30% of the flip-flops within 20
 um of it hold control state, and the datapath mix otherwise. Datapath
