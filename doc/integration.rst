@@ -589,6 +589,116 @@ Known differences
 * Both SPEF corners are extracted with the kit's one set of RC rules, so the
   fast file carries the same resistances and capacitances as the slow one.
 
+Metal-only changes
+------------------
+
+The layout carries 784 spare cells in 52 clusters for a late fix that
+changes metal and vias only, and decap cells in its fill. The specification's
+section "Spare cells and decaps" gives the plan, and the figures below come
+from the whole sign-off run of release 1.2 on commit ``e392cd4``.
+
+Spare list
+~~~~~~~~~~
+
+``make views`` writes the list from the final database and checks it
+against the plan that the placement stage wrote (``build/flow/spare_plan.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mccall_ifu_spares.tsv``
+     - One row per spare: instance, cell, cluster, kind (control or
+       datapath), lower-left corner in um, orientation, and the net on each
+       input pin. Then each cluster's tie-low and tie-high cells and nets
+   * - ``mccall_ifu_spare_clusters.tsv``
+     - One row per cluster: site, bounding box, cell count, and the routed
+       track use and free tracks on M1 to M7 in a 6.48 um square around it
+   * - ``mccall_ifu_spares.png``
+     - The layout with each cluster marked, control and datapath in two
+       colours
+
+Every spare input sits on its cluster's tie net (``spare_N_low`` or
+``spare_N_high``) and every output is open. The gates, the ties and the tie
+nets are dont_touch, and every spare is placed and locked. The flip-flops
+(SDFHx1) have clock, data, scan input and scan enable on the tie-low and
+stand in no scan chain.
+
+Free tracks by the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Routed track use in the 52 cluster windows (6.48 um square)
+   :header-rows: 1
+
+   * - Layer
+     - Mean use
+     - Busiest window
+     - Fewest free tracks across a window
+   * - M2
+     - 11.2%
+     - 32.5% (cluster 10)
+     - 121 of 180
+   * - M3
+     - 20.6%
+     - 45.1% (cluster 27)
+     - 99 of 180
+   * - M4
+     - 17.4%
+     - 55.4% (cluster 10)
+     - 60 of 135
+   * - M5
+     - 21.4%
+     - 50.4% (cluster 5)
+     - 67 of 135
+   * - M6
+     - 12.8%
+     - 56.0% (cluster 39)
+     - 45 of 101
+   * - M7
+     - 16.7%
+     - 48.9% (cluster 4)
+     - 52 of 101
+
+Signals route on M2 to M7, so no routed wire uses M1, and the list gives
+M1's tracks without use. The spares' pins are on M1 and are reached from M2
+by V1, as every cell pin is. Nine windows use more than 45% of some layer:
+clusters 4, 10, 14, 26, 27 and 39 between the fetch logic and the inner
+corner, cluster 5 in the fetch area, and clusters 40 and 47 by the register
+file. Even there at least 44 tracks of each layer cross the window. The use
+is counted on the wires' centre lines against the tracks' count, without a
+deduction for blockages, so a window over a macro's edge reads low.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A change takes spares from the nearest cluster. Each input that it uses is
+cut from its tie net and wired to its new driver, and the output is wired
+to its loads. A tie net whose loads are all taken can be left with its
+tie cell. A new flip-flop takes its clock from the nearest leaf buffer of
+the register tree (a ``clkbuf_leaf_*`` net), which adds one pin to that leaf,
+and its hold at the fast corner must be checked like any other path. It
+stays out of the chains unless the change also rewires one chain's scan path
+through it, which changes that chain's length and the scan description.
+
+The change is checked as a release is, with the fixed RTL as the reference
+of the equivalence and rtl checks, and with the sign-off command's
+``frozen`` check on ``base_layers`` against this release's database, which
+holds every cell in its place, fill included. The spares that the change
+uses are listed there under ``except`` with their reason.
+
+Decaps
+~~~~~~
+
+Decap cells (DECAPx10 to DECAPx1) fill every gap of four sites or more:
+48,024 cells of 10,305 um2, 94% of the fill area. Plain fillers close the
+rest (30,428 cells, 633 um2). They go in before detailed routing, so the
+router sees their M1 shapes. The kit's Liberty has no decap cells, so the
+netlist and the timing views leave them out, and the power figures hold
+neither their capacitance nor their leakage. A change that needs room for a
+new cell must take out decaps and route again, which is no metal-only
+change: the spares are the cells for that.
+
 Hand-off views
 --------------
 
@@ -615,7 +725,8 @@ with a full set.
        access checks
    * - Netlist
      - ``mccall_ifu.v``
-     - ``build/flow/final.v``, without tap and filler cells
+     - ``build/flow/final.v``, without tap, filler and decap cells, with the
+       spare cells
    * - Timing models
      - ``mccall_ifu_slow.lib``, ``mccall_ifu_fast.lib``
      - One cell per corner (SS 0.63 V 100 C, FF 0.77 V 0 C), from the func
@@ -629,6 +740,9 @@ with a full set.
        ``_mbist.sdc``
      - Each mode's constraints, written flat as described under "Modes and
        constraints"
+
+The spare list (``mccall_ifu_spares.tsv``, ``mccall_ifu_spare_clusters.tsv``
+and ``mccall_ifu_spares.png``) is described under "Metal-only changes".
 
 ``make views`` ends with three checks: the abstract against the layout, the
 pin access check, and a check per corner that the parasitics annotate every

@@ -1442,22 +1442,28 @@ control. The control mix carries 1.8 times the gates of the datapath mix,
 so the spares are densest around the issue select, the scoreboards, fetch
 select and the refill, redirect and ring control.
 
-.. list-table:: Spare cells on the release 1.1 placement
+The plan was first worked on the placement of release 1.1 (50 clusters,
+752 cells). The figures below are those of release 1.2's whole sign-off run
+on commit ``e392cd4``, from the spare list and the floorplan check.
+
+.. list-table:: Spare cells in release 1.2
    :header-rows: 1
 
    * - Figure
      - Value
    * - Clusters
-     - 50 (19 control, 31 datapath)
+     - 52 (20 control, 32 datapath)
    * - Cells
-     - 752, 1.50% of the 50,009 placed cells of release 1.1
+     - 784, 1.54% of the 50,855 placed standard cells
    * - Of them gates, flip-flops and ties
-     - 583, 69 and 100
+     - 608, 72 and 104
    * - Area
-     - 95.1 um2, 1.2% of the cell area, 0.37 points of utilization of
-       the L
+     - 99.1 um2, 1.2% of the cell area, 0.4 points of utilization of
+       the L (53.7% with the spares, 53.3% without)
    * - Farthest standard cell from a site
-     - 17.8 um, against a reach of 20 um
+     - 18.1 um, against a reach of 20 um
+   * - Farthest spare from its site
+     - 2.8 um
    * - Leakage
      - about 0.1 uW at the typical corner, 1.4 uW at SS
 
@@ -1499,10 +1505,12 @@ Decaps
 Decap cells (DECAPx10 to DECAPx1, in the Vt flavour of their neighbours)
 take every gap of at least four sites (0.216 um) after the last placement
 change and before detailed routing, so that the router sees their M1 shapes.
-Plain fillers close the gaps of one to three sites after routing. No region
-is left without decaps beyond those narrow gaps. The ECO rounds take decaps
-and fillers out together, repair, and put the decaps back before routing
-again.
+Plain fillers close the gaps of one to three sites. Both go in together,
+largest cell first, since decap cells alone cannot close a gap of two sites.
+No region is left without decaps beyond those narrow gaps. The ECO rounds
+take decaps and fillers out together, repair, and fill again before routing.
+In release 1.2 the decaps are 48,024 cells of 10,305 um2, 94% of the fill
+area, and the plain fillers 30,428 cells of 633 um2.
 
 The kit's Liberty has no decap cells, so the decaps carry no capacitance
 figure and no leakage in the power figure. Their count and area are given

@@ -158,3 +158,23 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.3% of the L, 47.95 mW
      - `release_1_1.rst <release_1_1.rst>`_
+   * - Spares and decaps, timing-driven tree (trial 2)
+     - ``dfa1f75``
+     - Routed, sign-off but bench and mutants
+     - +125.4 (FF +296.1)
+     - 0
+     - +27.2 (FF +7.9)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.7% of the L, 48.30 mW (goal 48.0)
+     - `spares_decaps.rst <spares_decaps.rst>`_
+   * - Release 1.2, whole sign-off from an empty build
+     - ``e392cd4``
+     - Rebuilt to GDS, every check, record written
+     - +41.8 (FF +265.6)
+     - 0
+     - +28.7 (FF +12.6)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.7% of the L, 47.75 mW, 784 spares
+     - `spares_decaps.rst <spares_decaps.rst>`_
