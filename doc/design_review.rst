@@ -1,8 +1,9 @@
 McCall-IFU design review
 ========================
 
-The plan was reviewed twice before design work, and the clock-gate plan of
-release 1.1 once before its RTL. Each review worked concrete
+The plan was reviewed twice before design work, the clock-gate plan of
+release 1.1 once before its RTL, and the spare-cell and decap plan of
+release 1.2 once before its layout. Each review worked concrete
 cases through it and kept only the faults that a case could show. Every fault
 is listed below with its failing case, its severity, the fix now in
 *McCall-IFU specification* and *McCall-IFU interface* (or the reason for
@@ -295,3 +296,100 @@ closes, and the power figures through the plan.
        project, so the read mux's coverage is not measured.
      - ``make ci-flow`` (the capture mode's gate), sign-off ``constrained``
        and ``crossings``, ``make equivalence-1.0``
+
+Review of the spare-cell and decap plan (release 1.2)
+-----------------------------------------------------
+
+The review got the requirements, the specification with its new section
+"Spare cells and decaps", the flow scripts that carry it out and the routed
+database of release 1.1. It rebuilt a layout with the spares from release
+1.1's scan-swapped database and worked each case on it. The flow changed
+while it worked, so some findings were already fixed when they came in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The scan description counted the spare flops among those that the
+       chains must hold and stopped (``the chains hold 10870 of 10943 scan
+       flops``), so ``make views`` and scan-sim could not run.
+     - High
+     - The description leaves the ``spare_*`` flops out, and the plan says
+       so.
+     - ``make views`` and ``make scan-sim`` in the whole run of
+       ``e392cd4`` and the release run
+   * - 26
+     - The plan counted only the spares' leakage (0.1 uW) against a goal
+       met by 0.049 mW, while a moved layout had shifted release 1.1's
+       power by 0.05 to 0.13 mW. The first whole layout with spares read
+       48.30 mW.
+     - Medium
+     - Power is measured on every trial layout and on the whole run. The
+       tree that cost 0.29 mW is now built without the data paths: 47.75 mW
+       (record ``spares_decaps.rst``).
+     - sign-off ``power`` and ``goals`` in the whole and release runs
+   * - 27
+     - The 20 um reach holds only for the kinds in both mixes. NAND3, NOR3,
+       AOI21 and OAI21 sit in the 20 control clusters alone, and 28,707 of
+       50,071 cells lie over 20 um from one (65.7 um at most). An RVT
+       NAND2x1 detour costs about 77 ps at 20 um and 232 ps at 65 um at SS,
+       more than the slack of 172 endpoints, ``return0_data_q`` among them.
+     - Medium
+     - None in this release, whose layout was frozen when the finding came
+       in. The specification gives the reach for each kind, and a fix far
+       from a control cluster builds those functions from NAND2, NOR2 and
+       inverters of the nearest cluster. Adding them to the datapath mix
+       costs about 17 um2 and is open for the next layout.
+     - Open; the spare list gives every cluster's kind and cells
+   * - 28
+     - Using a spare breaks the project's own checks: moving a spare flop's
+       clock onto a leaf fails ``spare_flops`` in the floorplan check and
+       ``pins`` in the spare list, the disconnection first stops on the
+       dont_touch tie net (ODB-0372), and a flop outside the chains
+       contradicts the specification's Scan section.
+     - Medium
+     - The integration notes give the steps: clear dont_touch on the cell
+       and the tie net, and put a used flop on ``scan_en`` and into a
+       chain, or list it as a scan coverage hole. The checks' list of used
+       spares is left to the first metal-only change, which must add it.
+     - Open until the first metal-only change
+   * - 29
+     - A new flop hung on the nearest leaf is clocked by a gated branch in
+       33 of 50 clusters and by ``ring_clk`` in 2. The nearest ungated
+       ``clk`` sink can be 37.3 um away, where the new flop's clock comes
+       17 ps after the leaf's other sinks at FF.
+     - Low
+     - The integration notes require an ungated ``clk`` leaf, or the branch
+       of the gate whose enable the new bit needs, and a hold check at FF
+       with spare buffers for repair.
+     - The first metal-only change's sign-off
+   * - 30
+     - Cells that later stages add fell outside the reach: 13 cells over 20
+       um from every site, 22.3 um at most, at the redirect port's buffers.
+     - Low
+     - Sites are planned for 18 um, with every pin counted at its nearest
+       free point (commit ``dfa1f75``).
+     - The spare list's ``reach`` check: 18.06 um in the whole run
+   * - 31
+     - A site with no flop within 20 um takes the control mix (0 is at
+       least 30% of 0), so cluster 46 in the empty east margin is a control
+       cluster, and two clusters are the nearest site of only 2 and 18
+       cells.
+     - Low
+     - None in this release. Such clusters cost 20 cells each and stay
+       usable; classing sites by logic cells is open for the next layout.
+     - Open
+   * - 32
+     - The plan's text disagreed with the flow: plain fillers go in before
+       routing with the decaps, the tie nets route on M2 to M4 (up to 13.2
+       um), and the flow made 52 or 53 clusters, not 50.
+     - Low
+     - The specification now states the fill order, the tie wiring and the
+       measured clusters.
+     - The spare list in the whole run (52 clusters, 784 cells)

@@ -672,14 +672,27 @@ deduction for blockages, so a window over a macro's edge reads low.
 Making a change
 ~~~~~~~~~~~~~~~
 
-A change takes spares from the nearest cluster. Each input that it uses is
-cut from its tie net and wired to its new driver, and the output is wired
-to its loads. A tie net whose loads are all taken can be left with its
-tie cell. A new flip-flop takes its clock from the nearest leaf buffer of
-the register tree (a ``clkbuf_leaf_*`` net), which adds one pin to that leaf,
-and its hold at the fast corner must be checked like any other path. It
-stays out of the chains unless the change also rewires one chain's scan path
-through it, which changes that chain's length and the scan description.
+A change takes spares from the nearest cluster. The spare cells and their
+tie nets are dont_touch, which the database enforces, so the change clears
+dont_touch on each cell and tie net that it edits. Each input that it uses
+is cut from its tie net and wired to its new driver, and the output is
+wired to its loads. A tie net whose loads are all taken can be left with its
+tie cell. NAND3, NOR3, AOI21 and OAI21 stand in the control clusters only,
+and far from those a fix builds them from NAND2, NOR2 and inverters.
+
+A new flip-flop takes its clock from an ungated ``clk`` leaf, or from the
+branch of the clock gate whose enable the new bit needs. The nearest leaf
+of a cluster is a gated branch in most clusters and can be ``ring_clk``, and
+the nearest ungated sink can lie 37 um away, where the new flop's clock
+comes about 17 ps after the leaf's other sinks at FF. Its hold at the fast
+corner is checked like any other path, with the cluster's buffers for
+repair. The specification's Scan section puts every flop in a chain, so a
+used flop goes on ``scan_en`` and into a chain, which changes that chain's
+length and the scan description, or is listed as a scan coverage hole.
+
+The spare list and the floorplan check hold every spare to its ties and
+fail on a used one. The first metal-only change must give them its list of
+used spares.
 
 The change is checked as a release is, with the fixed RTL as the reference
 of the equivalence and rtl checks, and with the sign-off command's
@@ -697,7 +710,7 @@ router sees their M1 shapes. The kit's Liberty has no decap cells, so the
 netlist and the timing views leave them out, and the power figures hold
 neither their capacitance nor their leakage. A change that needs room for a
 new cell must take out decaps and route again, which is no metal-only
-change: the spares are the cells for that.
+change, so the spares are the cells for that.
 
 Hand-off views
 --------------

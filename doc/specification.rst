@@ -1471,7 +1471,12 @@ Cluster *n* names its cells ``spare_n_CELL_i`` (for example
 ``spare_12_nand2x1_0``), its ties ``spare_n_tie_low`` and
 ``spare_n_tie_high`` and their nets ``spare_n_low`` and ``spare_n_high``. A
 check of a later metal-only change excepts every instance and net named
-``spare_*``. The final figures are those of the spare list in the hand-off
+``spare_*``. The 20 um reach holds for the kinds in both mixes (inverters,
+buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and the flip-flop). NAND3,
+NOR3, AOI21 and OAI21 stand in the control clusters only, and 28,707 of the
+50,071 cells lie over 20 um from one (65.7 um at most), where a fix builds
+those functions from the nearest cluster's NAND2, NOR2 and inverters. The
+final figures are those of the spare list in the hand-off
 views (see *McCall-IFU integration notes*).
 
 How spares are made
@@ -1486,7 +1491,8 @@ legalization leave each cluster where it was legalized.
 
 * Inputs are tied and outputs are open. The inverters and buffers hang on the
   tie-high, every other input on the tie-low. Each tie drives one net inside
-  its cluster, so that a change cuts a short M1 or M2 wire.
+  its cluster, routed on M2 to M4 and at most about 13 um long, so that a
+  change cuts a short wire.
 * The gates, the ties and both tie nets are dont_touch, so that repair
   neither resizes nor buffers them. Repair in the layout removes no unloaded
   cell, and synthesis never sees the spares.
@@ -1539,8 +1545,9 @@ follows:
   the RTL and drives nothing.
 * The floorplan check counts the chains and their lengths on functional
   flops only, and reports the spare flops apart, each with its clock on its
-  cluster's tie-low and outside every chain. The scan description and the
-  scan simulation trace the same 16 chains.
+  cluster's tie-low and outside every chain. The scan description leaves
+  the spare flops out, and it and the scan simulation trace the same 16
+  chains.
 
 Budgets
 -------
