@@ -362,7 +362,10 @@ Not checked and weak points
   their leakage is in any figure, and nothing here shows what they do for
   the supply's noise.
 * No metal-only change has used a spare yet. Pin access to the spares is
-  read from the track use around each cluster, not routed.
+  read from the track use around each cluster, not routed. Rows 27, 28 and
+  31 of the design review stay open: four gate kinds only in the control
+  clusters, no list of used spares in the checks, and control mixes on
+  sites without logic.
 * DRC runs on 73 of 361 windows. The memories are empty cells in the GDS and
   typical-only timing views, so timing through them, IR and power are
   estimates. Both SPEF corners use the kit's one set of RC rules.
