@@ -178,3 +178,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.7% of the L, 47.75 mW, 784 spares
      - `spares_decaps.rst <spares_decaps.rst>`_
+   * - Release 1.2
+     - ``a100146``
+     - Rebuilt from empty, ``--release``, SIGNOFF PASS
+     - +41.8 (FF +265.6)
+     - 0
+     - +28.7 (FF +12.6)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.7% of the L, 47.75 mW, 784 spares
+     - `release_1_2.rst <release_1_2.rst>`_
