@@ -310,6 +310,47 @@ equivalence-1.0: $(FLOW_DIR)/1_synth.v
 	$(call reference_command,$(release_1_0_rtl),$(RELEASE_1_0_DIR))
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v,$(RELEASE_1_0_DIR))
 
+# RELEASE 1.2 BASE
+# The metal-only changes of release 1.3 edit the layout of release 1.2, rebuilt from its
+# commit and held to the checksums of its final netlist, DEF and GDS. The rebuild is redone
+# only when the commit or the checksums change.
+BASE_COMMIT = a100146
+BASE_DIR = build/base
+BASE_SUMS = eco/ctrl/base.sha256
+BASE_FINAL = $(addprefix $(BASE_DIR)/src/build/flow/,final.odb final.def final.v final.gds spare_plan.tsv)
+
+.PHONY: eco-base check-base-case
+eco-base: $(BASE_DIR)/checked
+
+$(BASE_DIR)/source.sha: FORCE
+	$(call stamp,$(BASE_SUMS),$(BASE_COMMIT))
+
+# The rebuild takes none of this make's settings but the thread count, so a trial
+# WINDOW_DEPTH never reaches the base.
+$(BASE_FINAL) &: $(BASE_DIR)/source.sha
+	rm -rf $(BASE_DIR)/src $(BASE_DIR)/checked
+	mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS -u WINDOW_DEPTH make -C $(BASE_DIR)/src --no-print-directory final THREADS=$(THREADS) \
+		> $(BASE_DIR)/make.log 2>&1 || { tail -n 30 $(BASE_DIR)/make.log; echo "BASE FAIL: make final stopped in $(BASE_DIR)/src"; exit 1; }
+	@for file in $(BASE_FINAL); do test -s $$file || { echo "BASE FAIL: $$file is missing"; exit 1; }; done
+
+$(BASE_DIR)/checked: $(BASE_FINAL) $(BASE_SUMS) scripts/check_base.tcl
+	tclsh scripts/check_base.tcl $(BASE_SUMS) $(BASE_DIR)/src/build/flow
+	touch $@
+
+# The check must fail on a checksum file with one wrong digest, on that file alone.
+BASE_FLOW ?= $(BASE_DIR)/src/build/flow
+
+check-base-case:
+	@mkdir -p $(BASE_DIR)
+	@tclsh scripts/check_base.tcl tests/cases/base_wrong.sha256 $(BASE_FLOW) > $(BASE_DIR)/case.log 2>&1; \
+	status=$$?; cat $(BASE_DIR)/case.log; [ $$status -eq 1 ] \
+	&& grep -q '^FAIL final.def: sha256 ' $(BASE_DIR)/case.log \
+	&& grep -q '^PASS final.v: ' $(BASE_DIR)/case.log && grep -q '^PASS final.gds: ' $(BASE_DIR)/case.log \
+	&& grep -q '^BASE FAIL: final.def in ' $(BASE_DIR)/case.log \
+	|| { echo "check-base-case: the check did not fail on final.def alone"; exit 1; }
+
 # MEMORY VIEWS FOR SIGN-OFF
 # The sign-off configuration reads copies of the kit's memory views without their power
 # groups, since it adds the specification's power of each memory per instance.
