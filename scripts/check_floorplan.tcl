@@ -61,6 +61,15 @@ if {[info exists ::env(FLOORPLAN_CASE)] && $::env(FLOORPLAN_CASE) ne ""} {
   source $::env(FLOORPLAN_CASE)
 }
 
+# USED SPARES LIST
+source [file join $repo scripts spare_used.tcl]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {[catch {read_used_spares $used_file} used_spares]} {
+  puts "FAIL input: $used_spares"
+  puts "FLOORPLAN CHECK FAIL: input"
+  exit 1
+}
+
 set failures {}
 set not_checked {}
 
@@ -405,23 +414,29 @@ proc source_of {net} {
   return [list none "" $inversions]
 }
 
+# A used spare flop is a scan flop like any other, on scan_en and in a chain.
 set scan_flops {}
 set plain_flops {}
 set spare_flops {}
+set spare_gates {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master_name [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]] && [string match SDF* $master_name]} {
+  set spare [expr {[is_spare_name $name] && ![dict exists $used_spares $name]}]
+  if {$spare && [string match SDF* $master_name]} {
     lappend spare_flops $inst
   } elseif {[string match SDF* $master_name]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* $master_name]} {
-    lappend plain_flops [$inst getName]
+    lappend plain_flops $name
+  } elseif {$spare} {
+    lappend spare_gates $inst
   }
 }
 
 # SPARE FLOPS
-# A spare flop stays out of the chains and the trees: every input hangs on
-# the tie-low of its own cluster.
+# An unused spare flop stays out of the chains and the trees: every input
+# hangs on the tie-low of its own cluster.
 if {[llength $spare_flops] > 0 || $chains_required} {
   set spare_faults {}
   foreach flop $spare_flops {
@@ -437,6 +452,47 @@ if {[llength $spare_flops] > 0 || $chains_required} {
     "[llength $spare_flops] spare flops, [llength $spare_faults] pins off their cluster's tie-low" \
     [expr {[llength $spare_flops] == 0 ? "the layout holds no spare flop" : [lrange $spare_faults 0 9]}]
 }
+
+# SPARE GATES
+if {[llength $spare_gates] > 0 || $chains_required} {
+  set gate_faults {}
+  foreach gate $spare_gates {
+    regexp {^spare_([0-9]+)_} [$gate getName] -> cluster
+    foreach iterm [$gate getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net_name ni [list spare_${cluster}_low spare_${cluster}_high]} {
+          lappend gate_faults "[$gate getName]/[$mterm getName] on [expr {$net_name eq {} ? {no net} : $net_name}]"
+        }
+      } elseif {$net_name ne ""} {
+        lappend gate_faults "[$gate getName]/[$mterm getName] drives $net_name"
+      }
+    }
+  }
+  result spare_gates [expr {[llength $spare_gates] > 0 && [llength $gate_faults] == 0}] \
+    "[llength $spare_gates] spare gates, [llength $gate_faults] pins off their cluster's ties or driving a net" \
+    [expr {[llength $spare_gates] == 0 ? "the layout holds no spare gate" : [lrange $gate_faults 0 9]}]
+}
+
+# USED SPARES
+set used_faults {}
+set wired 0
+dict for {instance entry} $used_spares {
+  set faults [used_spare_faults $block $instance $entry]
+  incr wired [expr {[llength $faults] == 0}]
+  lappend used_faults {*}$faults
+}
+result spare_used [expr {[llength $used_faults] == 0}] \
+  [format "%d spares listed as used (%s), %d wired as listed" [dict size $used_spares] \
+    [expr {$used_file eq "" ? "no list given" : [file tail $used_file]}] $wired] \
+  [lrange $used_faults 0 9]
+
+# SCAN FLOPS
 set enable_faults {}
 foreach flop $scan_flops {
   lassign [source_of [[$flop findITerm SE] getNet]] kind port inversions

@@ -53,6 +53,13 @@ if {[info exists ::env(SPARE_CASE)] && $::env(SPARE_CASE) ne ""} {
   source $::env(SPARE_CASE)
 }
 
+# USED SPARES LIST
+source [file join [file dirname [file normalize [info script]]] spare_used.tcl]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {[catch {read_used_spares $used_file} used_spares]} {
+  fail_input $used_spares
+}
+
 # PLAN
 set stream [open $::env(SPARE_PLAN)]
 set plan_lines [split [read $stream] \n]
@@ -134,6 +141,12 @@ foreach inst [$block getInsts] {
     lappend extra [$inst getName]
   }
 }
+set used_cells {}
+foreach instance [dict keys $used_spares] {
+  if {[dict exists $found $instance] && [is_spare_name $instance]} {
+    dict set used_cells $instance [dict get $used_spares $instance function]
+  }
+}
 set faults [concat [lmap name $missing {list missing $name}] $wrong_master \
   [lmap name $unplaced {list unplaced $name}] [lmap name $extra {list unplanned $name}]]
 result plan [expr {[llength $faults] == 0}] \
@@ -187,7 +200,7 @@ set inputs_tied 0
 set outputs_total 0
 set outputs_open 0
 foreach instance [dict keys $found] {
-  if {[string match *_tie_* $instance]} {
+  if {[string match *_tie_* $instance] || [dict exists $used_spares $instance]} {
     continue
   }
   set cluster [dict get $planned $instance cluster]
@@ -219,6 +232,19 @@ foreach instance [dict keys $found] {
 result pins [expr {[llength $pin_faults] == 0}] \
   "$inputs_tied of $inputs_total inputs on their own cluster's tie nets, $outputs_open of $outputs_total outputs open" \
   [join [lrange $pin_faults 0 9] ", "]
+
+# USED SPARES
+set used_faults {}
+set wired 0
+dict for {instance entry} $used_spares {
+  set faults [used_spare_faults $block $instance $entry]
+  incr wired [expr {[llength $faults] == 0}]
+  lappend used_faults {*}$faults
+}
+result used [expr {[llength $used_faults] == 0}] \
+  [format "%d spares listed as used (%s), %d wired as listed" [dict size $used_spares] \
+    [expr {$used_file eq "" ? "no list given" : [file tail $used_file]}] $wired] \
+  [join [lrange $used_faults 0 9] ", "]
 
 # TIE NETS
 set tie_faults {}
@@ -258,13 +284,17 @@ result tie_nets [expr {[llength $tie_faults] == 0}] \
 
 # DONT_TOUCH
 # The tree builder stops at a dont_touch flop, so the spare flops must be free.
+# A change clears dont_touch on a gate that it uses, and sets it again on the
+# tie nets after the edit.
 set touch_faults {}
 set marked 0
 foreach instance [dict keys $found] {
   set inst [dict get $found $instance]
   set flop [string match SDFH* [[$inst getMaster] getName]]
-  if {[$inst isDoNotTouch] == $flop} {
-    lappend touch_faults [expr {$flop ? "flop $instance is dont_touch" : "$instance is not dont_touch"}]
+  if {$flop && [$inst isDoNotTouch]} {
+    lappend touch_faults "flop $instance is dont_touch"
+  } elseif {!$flop && ![$inst isDoNotTouch] && ![dict exists $used_cells $instance]} {
+    lappend touch_faults "$instance is not dont_touch"
   }
   incr marked [$inst isDoNotTouch]
 }
@@ -284,10 +314,23 @@ result dont_touch [expr {[llength $touch_faults] == 0}] \
   [join [lrange $touch_faults 0 9] ", "]
 
 # REACH
+# Only clusters with spares left count, and a used spare counts as a cell.
 set standard_types {CORE CORE_TIEHIGH CORE_TIELOW CORE_TIESWITCH CORE_FEEDTHRU}
 set physical_masters {TAPCELL_* FILLER* DECAP*}
+set left {}
+foreach cluster [dict keys $clusters] {
+  dict set left $cluster 0
+  foreach instance [dict get $members $cluster] {
+    if {[dict exists $found $instance] && [is_spare_name $instance] && ![dict exists $used_cells $instance]} {
+      dict incr left $cluster
+    }
+  }
+}
 set site_points {}
 foreach cluster [dict keys $clusters] {
+  if {[dict get $left $cluster] == 0} {
+    continue
+  }
   lassign [dict get $clusters $cluster site] x y
   lappend site_points [expr {$x * $dbu}] [expr {$y * $dbu}]
 }
@@ -311,7 +354,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr standard_cells
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $used_cells [$inst getName]]} {
     continue
   }
   incr functional_cells
@@ -335,10 +378,11 @@ foreach inst [$block getInsts] {
   }
 }
 set beyond [lmap entry [lsort -real -decreasing -index 1 $beyond] {format "%s %.2f um" {*}$entry}]
-result reach [expr {[llength $beyond] == 0 && $functional_cells > 0}] \
-  [format "farthest of %d standard cells %.2f um from a cluster site (%s), limit %.1f um, %d beyond" \
-    $functional_cells $worst $worst_name $reach_limit [llength $beyond]] \
-  [expr {$functional_cells ? [join [lrange $beyond 0 9] ", "] : "no standard cell found"}]
+set sites_left [expr {[llength $site_points] / 2}]
+result reach [expr {[llength $beyond] == 0 && $functional_cells > 0 && $sites_left > 0}] \
+  [format "farthest of %d standard cells %.2f um from a cluster site (%s), limit %.1f um, %d beyond, %d of %d clusters with spares left" \
+    $functional_cells $worst $worst_name $reach_limit [llength $beyond] $sites_left [dict size $clusters]] \
+  [expr {$functional_cells && $sites_left ? [join [lrange $beyond 0 9] ", "] : "no standard cell or no cluster with spares left"}]
 
 # COUNTS
 set planned_count {}
@@ -346,14 +390,19 @@ dict for {instance entry} $planned {
   dict incr planned_count [dict get $entry master]
 }
 set found_count {}
+set used_count {}
 dict for {instance inst} $found {
   dict incr found_count [[$inst getMaster] getName]
+  if {[dict exists $used_cells $instance]} {
+    dict incr used_count [[$inst getMaster] getName]
+  }
 }
 set count_faults {}
 set by_master {}
 foreach master [lsort [dict keys $planned_count]] {
   set have [expr {[dict exists $found_count $master] ? [dict get $found_count $master] : 0}]
-  lappend by_master "[short_master $master] $have"
+  set taken [expr {[dict exists $used_count $master] ? [dict get $used_count $master] : 0}]
+  lappend by_master "[short_master $master] [expr {$have - $taken}][expr {$taken ? " ($taken used)" : ""}]"
   if {$have != [dict get $planned_count $master]} {
     lappend count_faults "[short_master $master] $have of [dict get $planned_count $master]"
   }
@@ -362,6 +411,7 @@ result counts [expr {[llength $count_faults] == 0}] [join $by_master ", "] [join
 
 set kind_clusters {}
 set kind_cells {}
+set kind_used {}
 dict for {cluster entry} $clusters {
   set kind [dict get $entry kind]
   dict incr kind_clusters $kind
@@ -369,16 +419,20 @@ dict for {cluster entry} $clusters {
     if {[dict exists $found $instance]} {
       dict incr kind_cells $kind
     }
+    if {[dict exists $used_cells $instance]} {
+      dict incr kind_used $kind
+    }
   }
 }
 foreach kind {control datapath} {
-  puts [format "KIND %s: %d clusters, %d cells" $kind \
+  puts [format "KIND %s: %d clusters, %d cells, %d used" $kind \
     [expr {[dict exists $kind_clusters $kind] ? [dict get $kind_clusters $kind] : 0}] \
-    [expr {[dict exists $kind_cells $kind] ? [dict get $kind_cells $kind] : 0}]]
+    [expr {[dict exists $kind_cells $kind] ? [dict get $kind_cells $kind] : 0}] \
+    [expr {[dict exists $kind_used $kind] ? [dict get $kind_used $kind] : 0}]]
 }
-puts [format "TOTAL %d spare cells, %.2f%% of the %d standard cells, which leave out taps, fill and decaps (%d without the spares)" \
-  [dict size $found] [expr {$standard_cells ? 100.0 * [dict size $found] / $standard_cells : 0}] $standard_cells \
-  $functional_cells]
+puts [format "TOTAL %d spare cells, %d of them used, %.2f%% of the %d standard cells, which leave out taps, fill and decaps (%d without the spares left)" \
+  [dict size $found] [dict size $used_cells] [expr {$standard_cells ? 100.0 * [dict size $found] / $standard_cells : 0}] \
+  $standard_cells $functional_cells]
 
 # TRACK USE AROUND EACH CLUSTER
 # Routed lengths are counted on each shape's centre line, as in the
@@ -477,8 +531,9 @@ foreach layer $window_layers {
 set database_name [file tail $::env(SPARE_DB)]
 set list_file [file join $::env(SPARE_DIR) mccall_ifu_spares.tsv]
 set stream [open $list_file w]
-puts $stream "# Written by scripts/spare_list.tcl from the final database ($database_name)."
-puts $stream [join {instance master cluster kind x_um y_um orientation input_nets} \t]
+puts $stream [format "# Written by scripts/spare_list.tcl from the final database (%s) and %s." $database_name \
+  [expr {$used_file eq "" ? "no list of used spares" : "the list of used spares ([file tail $used_file])"}]]
+puts $stream [join {instance master cluster kind x_um y_um orientation input_nets state function} \t]
 foreach cluster [lsort -integer [dict keys $clusters]] {
   foreach instance [dict get $members $cluster] {
     if {[string match *_tie_* $instance] || ![dict exists $found $instance]} {
@@ -494,8 +549,16 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
         lappend inputs [$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
       }
     }
-    puts $stream [format "%s\t%s\t%d\t%s\t%.3f\t%.3f\t%s\t%s" $instance [[$inst getMaster] getName] $cluster \
-      [dict get $clusters $cluster kind] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [$inst getOrient] [join $inputs " "]]
+    if {[dict exists $used_cells $instance]} {
+      set state used
+      set function [dict get $used_cells $instance]
+    } else {
+      set state spare
+      set function -
+    }
+    puts $stream [format "%s\t%s\t%d\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s" $instance [[$inst getMaster] getName] $cluster \
+      [dict get $clusters $cluster kind] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [$inst getOrient] \
+      [join $inputs " "] $state $function]
   }
 }
 puts $stream ""
@@ -525,7 +588,7 @@ set cluster_file [file join $::env(SPARE_DIR) mccall_ifu_spare_clusters.tsv]
 set stream [open $cluster_file w]
 puts $stream [format "# Written by scripts/spare_list.tcl from the final database (%s). Track use is the share of a %.2f um window's tracks taken by routed signal and clock wires, and free tracks are counted across the window." \
   $database_name [expr {$side / $dbu}]]
-set header {cluster kind site_x_um site_y_um box_x0_um box_y0_um box_x1_um box_y1_um cells}
+set header {cluster kind site_x_um site_y_um box_x0_um box_y0_um box_x1_um box_y1_um cells spares_left spares_used}
 foreach layer $window_layers {
   lappend header ${layer}_use_pct
 }
@@ -538,11 +601,13 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
   set entry [dict get $clusters $cluster]
   set row [list $cluster [dict get $entry kind] {*}[dict get $entry site]]
   set cells 0
+  set taken 0
   foreach instance [dict get $members $cluster] {
     incr cells [dict exists $found $instance]
+    incr taken [dict exists $used_cells $instance]
   }
   if {![dict exists $windows $cluster]} {
-    lappend row - - - - $cells
+    lappend row - - - - $cells [dict get $left $cluster] $taken
     foreach layer [concat $window_layers $window_layers] {
       lappend row -
     }
@@ -552,7 +617,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
   foreach value [dict get $entry box] {
     lappend row [format %.3f [expr {$value / $dbu}]]
   }
-  lappend row $cells
+  lappend row $cells [dict get $left $cluster] $taken
   set free {}
   foreach layer $window_layers {
     set length [expr {[info exists used($cluster,$layer)] ? $used($cluster,$layer) : 0}]
