@@ -28,6 +28,7 @@ floorplan_check_command = FLOW_IN=$(abspath $(FLOW_DIR)/5_place.odb) FLOW_DIR=$(
 	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(LOG_DIR)/check_floorplan.log 2>&1 \
 	|| { tail -n 30 $(LOG_DIR)/check_floorplan.log; exit 1; }
 final_floorplan_check_command = FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) FLOW_DIR=$(abspath $(FLOW_DIR)) SCAN_CHAINS=required \
+	SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED))) \
 	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(LOG_DIR)/check_floorplan_final.log 2>&1 \
 	|| { tail -n 30 $(LOG_DIR)/check_floorplan_final.log; exit 1; }
 
@@ -84,7 +85,7 @@ timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
 # The case deletes a spare gate and moves a spare flop's data pin to a functional net,
 # so the spare list must fail on exactly those two and the floorplan check on the flop.
 spare_case_command = @mkdir -p $(VIEW_DIR)/spare_case; SPARE_CASE=$(abspath tests/cases/spare_missing.tcl) \
-	$(SPARE_SETTINGS) SPARE_DIR=$(abspath $(VIEW_DIR)/spare_case) \
+	$(SPARE_SETTINGS) SPARE_USED= SPARE_DIR=$(abspath $(VIEW_DIR)/spare_case) \
 	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(VIEW_DIR)/spare_case/log 2>&1; \
 	FLOORPLAN_CASE=$(abspath tests/cases/spare_missing.tcl) FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) \
 	FLOW_DIR=$(abspath $(VIEW_DIR)/spare_case) SCAN_CHAINS=required \
@@ -95,6 +96,45 @@ spare_case_command = @mkdir -p $(VIEW_DIR)/spare_case; SPARE_CASE=$(abspath test
 	&& tail -n 1 $(VIEW_DIR)/spare_case/log | grep -q '^SPARES FAIL' \
 	&& grep -q '^FAIL spare_flops: .*spare_5_sdfhx1_0/D' $(VIEW_DIR)/spare_case/floorplan.log \
 	&& ! grep -q '^FAIL scan_' $(VIEW_DIR)/spare_case/floorplan.log
+
+# SPARE CHECKS WITH LISTS OF USED SPARES
+# spare_checks_command NAME,CASE,LIST: the spare list and the final floorplan check with a
+# list of used spares, on the final database as edited in memory by CASE
+SPARE_USED_CASE_DIR = $(VIEW_DIR)/spare_used_case
+spare_checks_command = mkdir -p $(SPARE_USED_CASE_DIR)/$(1); \
+	SPARE_CASE=$(2) $(SPARE_SETTINGS) SPARE_USED=$(abspath $(3)) SPARE_DIR=$(abspath $(SPARE_USED_CASE_DIR)/$(1)) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(SPARE_USED_CASE_DIR)/$(1)/list.log 2>&1; \
+	FLOORPLAN_CASE=$(2) SPARE_USED=$(abspath $(3)) FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) \
+	FLOW_DIR=$(abspath $(SPARE_USED_CASE_DIR)/$(1)) SCAN_CHAINS=required \
+	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log 2>&1; \
+	echo "$(1):"; grep -h -E '^(FAIL|SPARES|FLOORPLAN)' $(SPARE_USED_CASE_DIR)/$(1)/list.log $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log
+
+# The unlisted case wires spare_12_xor2x1_0 into the fetch queue. The listed case wires
+# spare_12_nand2x1_1 as its list says and spare_12_nor2x1_0 otherwise, and its list also
+# names a spare on its ties, a cell that is no spare and a spare that does not exist.
+spare_used_case_command = @$(call spare_checks_command,empty,,tests/cases/spare_used_none.tsv); \
+	$(call spare_checks_command,unlisted,$(abspath tests/cases/spare_unlisted.tcl),tests/cases/spare_used_none.tsv); \
+	$(call spare_checks_command,listed,$(abspath tests/cases/spare_used.tcl),tests/cases/spare_used.tsv); \
+	cd $(SPARE_USED_CASE_DIR) \
+	&& tail -n 1 empty/list.log | grep -q '^SPARES PASS' \
+	&& tail -n 1 empty/floorplan.log | grep -q '^FLOORPLAN CHECK PASS$$' \
+	&& tail -n 1 unlisted/list.log | grep -q '^SPARES FAIL' \
+	&& grep '^FAIL' unlisted/list.log | grep -q '^FAIL pins: .*spare_12_xor2x1_0/Y drives spare_case_fix' \
+	&& ! grep '^FAIL' unlisted/list.log | grep -qv '^FAIL pins: ' \
+	&& grep -q '^FAIL spare_gates: .*spare_12_xor2x1_0/A on _41345_' unlisted/floorplan.log \
+	&& tail -n 1 unlisted/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_gates$$' \
+	&& tail -n 1 listed/list.log | grep -q '^SPARES FAIL' \
+	&& grep -q '^FAIL used: 5 spares listed as used (spare_used.tsv), 1 wired as listed; ' listed/list.log \
+	&& ! grep '^FAIL' listed/list.log | grep -qv '^FAIL used: ' \
+	&& ! grep '^FAIL' listed/list.log listed/floorplan.log | grep -q spare_12_nand2x1_1 \
+	&& for log in listed/list.log listed/floorplan.log; do \
+		for fault in 'spare_12_nor2x1_0/B on _40561_, listed _40337_' 'spare_20_nor2x1_0 still on its ties' \
+			'hold9749 is not a spare' 'spare_60_invx2_0 is not in the layout'; do \
+			grep '^FAIL' $$log | grep -qF "$$fault" || { echo "$$log: no fault '$$fault'"; exit 1; }; \
+		done; \
+	done \
+	&& tail -n 1 listed/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_used$$' \
+	|| { echo "check-spare-used-case: the checks did not pass and fail as expected, see $(SPARE_USED_CASE_DIR)"; exit 1; }
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
