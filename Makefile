@@ -202,9 +202,13 @@ $(VIEW_DIR)/$(DESIGN_TOP)_scan.json: $(FLOW_DIR)/final.odb flow/scan_description
 # SPARE CELLS
 # The list is written from the final database and checked against the plan that the
 # placement stage wrote: every spare present, in its cluster, tied, unloaded and within reach.
-SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath $(FLOW_DIR)/spare_plan.tsv)
+# A metal-only change names its used spares in SPARE_USED (eco/ctrl/spares.tsv), and each
+# of them must be wired exactly as listed. Empty means that no spare is used.
+SPARE_USED ?=
+SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath $(FLOW_DIR)/spare_plan.tsv) \
+	SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED)))
 
-$(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.tcl
+$(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.tcl scripts/spare_used.tcl $(SPARE_USED)
 	$(call view_command,scripts/spare_list.tcl,spare_list,$(SPARE_SETTINGS) SPARE_DIR=$(abspath $(VIEW_DIR)))
 	@grep -E '^(PASS|FAIL|KIND|TOTAL|TRACKS|SPARES)' $(VIEW_DIR)/logs/spare_list.log
 
@@ -216,9 +220,14 @@ $(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.od
 		|| { tail -n 30 $(VIEW_DIR)/logs/spare_picture.log; exit 1; }
 
 # The check must fail on a layout with one spare removed and one spare flop wired in.
-.PHONY: check-spare-case
+.PHONY: check-spare-case check-spare-used-case
 check-spare-case: $(FLOW_DIR)/final.odb
 	$(spare_case_command)
+
+# Both checks must pass on the layout with an empty list of used spares, fail on a spare
+# wired in without a row in the list, and fail on every bad row of a list.
+check-spare-used-case: $(FLOW_DIR)/final.odb
+	$(spare_used_case_command)
 
 # The MBIST description comes from its source in dft/, after the source is checked against
 # the interface document, the testbench's codes and the final netlist's macro instances.
@@ -378,7 +387,7 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS)
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
-		check-ir-mbist check-clocks check-floorplan-final check-spare-case
+		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
