@@ -355,10 +355,13 @@ while it worked, so some findings were already fixed when they came in.
        contradicts the specification's Scan section.
      - Medium
      - The integration notes give the steps: clear dont_touch on the cell
-       and the tie net, and put a used flop on ``scan_en`` and into a
-       chain, or list it as a scan coverage hole. The checks' list of used
-       spares is left to the first metal-only change, which must add it.
-     - Open until the first metal-only change
+       and the tie net, set it again on the tie net, and put a used flop on
+       ``scan_en`` and into a chain, or list it as a scan coverage hole.
+       The spare list and the floorplan check read the change's list of
+       used spares (``eco/ctrl/spares.tsv``) and hold every listed spare to
+       its listed wiring and every other spare to its ties.
+     - ``make check-spare-used-case`` for gates. No case uses a flop, so
+       that part is open until the first metal-only change
    * - 29
      - A new flop hung on the nearest leaf is clocked by a gated branch in
        33 of 50 clusters and by ``ring_clk`` in 2. The nearest ungated

@@ -610,11 +610,14 @@ against the plan that the placement stage wrote (``build/flow/spare_plan.tsv``).
      - Contents
    * - ``mccall_ifu_spares.tsv``
      - One row per spare: instance, cell, cluster, kind (control or
-       datapath), lower-left corner in um, orientation, and the net on each
-       input pin. Then each cluster's tie-low and tie-high cells and nets
+       datapath), lower-left corner in um, orientation, the net on each
+       input pin, its state (``spare``, or ``used`` for a spare in the list
+       of used spares) and its function from that list. Then each cluster's
+       tie-low and tie-high cells and nets
    * - ``mccall_ifu_spare_clusters.tsv``
-     - One row per cluster: site, bounding box, cell count, and the routed
-       track use and free tracks on M1 to M7 in a 6.48 um square around it
+     - One row per cluster: site, bounding box, cell count, the spares left
+       and used (ties not counted), and the routed track use and free tracks
+       on M1 to M7 in a 6.48 um square around it
    * - ``mccall_ifu_spares.png``
      - The layout with each cluster marked, control and datapath in two
        colours
@@ -674,11 +677,12 @@ Making a change
 
 A change takes spares from the nearest cluster. The spare cells and their
 tie nets are dont_touch, which the database enforces, so the change clears
-dont_touch on each cell and tie net that it edits. Each input that it uses
-is cut from its tie net and wired to its new driver, and the output is
-wired to its loads. A tie net whose loads are all taken can be left with its
-tie cell. NAND3, NOR3, AOI21 and OAI21 stand in the control clusters only,
-and far from those a fix builds them from NAND2, NOR2 and inverters.
+dont_touch on each cell and tie net that it edits, and sets it again on the
+tie nets after the edit. Each input that it uses is cut from its tie net
+and wired to its new driver, and the output is wired to its loads. A tie
+net whose loads are all taken can be left with its tie cell. NAND3, NOR3,
+AOI21 and OAI21 stand in the control clusters only, and far from those a
+fix builds them from NAND2, NOR2 and inverters.
 
 A new flip-flop takes its clock from an ungated ``clk`` leaf, or from the
 branch of the clock gate whose enable the new bit needs. The nearest leaf
@@ -690,15 +694,84 @@ repair. The specification's Scan section puts every flop in a chain, so a
 used flop goes on ``scan_en`` and into a chain, which changes that chain's
 length and the scan description, or is listed as a scan coverage hole.
 
-The spare list and the floorplan check hold every spare to its ties and
-fail on a used one. The first metal-only change must give them its list of
-used spares.
+The change lists every spare that it uses in ``eco/ctrl/spares.tsv``, as
+described below, and the spare list and the floorplan check hold the layout
+to that list.
 
 The change is checked as a release is, with the fixed RTL as the reference
 of the equivalence and rtl checks, and with the sign-off command's
 ``frozen`` check on ``base_layers`` against this release's database, which
 holds every cell in its place, fill included. The spares that the change
 uses are listed there under ``except`` with their reason.
+
+The base layout
+~~~~~~~~~~~~~~~
+
+A metal-only change edits the layout of release 1.2. ``make eco-base``
+takes commit ``a100146`` (``BASE_COMMIT``) with ``git archive`` into
+``build/base/src``, runs ``make final`` there and compares the final
+netlist, DEF and GDS with the checksums in ``eco/ctrl/base.sha256``
+(``scripts/check_base.tcl``, one PASS or FAIL line per file). It writes
+``build/base/checked`` only when all three match, and rebuilds only when the
+commit or the checksum file changes.
+
+The GDS writer puts the build time into the dates of the BGNLIB and BGNSTR
+records, so the GDS digest is taken with those dates set to zero. The
+checksums come from a build at eight threads, the thread count of the
+release. A second build at eight threads and two runs of ``make eco-base
+THREADS=4`` gave the same three digests. ``make check-base-case`` runs the check on a checksum file whose
+``final.def`` digest is wrong, and passes only when the check fails on that
+file alone.
+
+List of used spares
+~~~~~~~~~~~~~~~~~~~
+
+``eco/ctrl/spares.tsv`` has one row per used spare, with three fields
+separated by tabs. Lines that begin with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - instance
+     - The spare (``spare_12_nand2x1_0``)
+   * - function
+     - What the spare does in the fix, in words
+   * - pins
+     - ``PIN=NET`` for every signal pin of the cell, separated by spaces
+       (``A=net_a B=net_b Y=net_y``)
+
+The spare list and the floorplan check read the list named by
+``SPARE_USED`` (for example ``make views check-floorplan-final
+SPARE_USED=eco/ctrl/spares.tsv``). Without it no spare is used. Both checks
+then hold the spares as follows:
+
+* A listed spare must have every pin on exactly its listed net, at least one
+  input off its cluster's ties and every output loaded. It is marked
+  ``used`` in the spare list.
+* A listed spare that is still on its ties or is wired otherwise than
+  listed fails, and so does a listed instance that is not a spare (a tie
+  cell included) or is not in the layout.
+* An unlisted spare must keep every input on its cluster's tie nets and
+  every output open.
+* A used gate may lose its dont_touch. The tie nets stay dont_touch, and no
+  spare flop is dont_touch.
+* A used flop counts as a functional scan flop, so the floorplan check
+  wants it on ``scan_en`` and in a chain. A flop left out as a scan
+  coverage hole fails ``scan_flops`` and ``scan_chains`` there, and stands
+  as a listed miss.
+* The reach counts only the clusters with spares left, and counts a used
+  spare as a cell. The counts give the spares left of each cell type and
+  the used ones beside them.
+
+``make check-spare-used-case``, which ``make signoff`` runs, reads the final
+database with three lists. With an empty list both checks must pass. With
+a spare XOR wired into the fetch queue and no row for it, the spare list
+must fail on ``pins`` and the floorplan check on ``spare_gates``. With a
+list that names one spare wired as listed, one wired otherwise, one still
+on its ties, a cell that is no spare and a spare that does not exist, both
+must fail on exactly the last four.
 
 Decaps
 ~~~~~~

@@ -1545,9 +1545,14 @@ follows:
   the RTL and drives nothing.
 * The floorplan check counts the chains and their lengths on functional
   flops only, and reports the spare flops apart, each with its clock on its
-  cluster's tie-low and outside every chain. The scan description leaves
+  cluster's tie-low and outside every chain. It holds the spare gates to
+  their cluster's ties and their outputs open. The scan description leaves
   the spare flops out, and it and the scan simulation trace the same 16
   chains.
+* A spare in a metal-only change's list of used spares is held to its
+  listed wiring instead, by the spare list and the floorplan check, and a
+  used flop counts as a functional flop (*McCall-IFU integration notes*,
+  "Metal-only changes").
 
 Budgets
 -------
