@@ -501,6 +501,12 @@ set and read data 0.
      - RW
      - 0
      - Line requests taken by L2, wrapping
+   * - 0x05
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``NO_PREDICT``, bit 1 ``SINGLE_ISSUE``; bits 31:2 read 0 and
+       ignore writes
    * - 0x10 + *t*
      - ``THREAD_PC``
      - RO
@@ -513,6 +519,33 @@ registers are ignored and answered without error.
 
 A disabled thread fetches nothing more. Ops that it has already fetched go
 on to issue. Enabling it again resumes fetch at its ``THREAD_PC``.
+
+``CTRL`` changes how the block fetches and issues, never what it issues.
+With both bits 0 the block behaves exactly as without the register.
+
+* ``NO_PREDICT`` set: fetch takes no BTB prediction. No fetch group ends at
+  a predicted slot, the next PC is always the pair base plus 2, and every
+  op carries ``issN_btb_hit``, ``issN_pred_taken`` and the other BTB fields
+  exactly as for a lookup that missed. Taken branches then reach the
+  cluster unpredicted and are redirected. Training is not changed, so the
+  BTB keeps learning, and clearing the bit brings the trained entries back.
+* ``SINGLE_ISSUE`` set: at most one op issues per cycle, always on port 0,
+  and ``iss1_valid`` stays low. The one pick follows the same readiness,
+  op-count priority and pointer rules as the port 0 pick with the bit
+  clear, and ops of each thread stay in program order.
+
+A write to ``CTRL`` is done by the core in one cycle (the access cycle),
+and the new value acts from the next cycle on: fetch groups whose F0 cycle
+comes after the access are looked up with the new ``NO_PREDICT``, and
+selects after the access use the new ``SINGLE_ISSUE``. Ops selected up to
+the access cycle still leave on the port they were given, at most two
+cycles later, and groups already past F0 keep their prediction. The core
+does the access before the node sends the write's response, so once the
+response has left on ``ring_out`` every op on the issue ports and every
+fetch group follows the new value. A change while threads are busy loses,
+repeats or reorders no op, and the scoreboards, windows and op counts
+carry on unchanged, because the register only masks new picks and new
+lookups. A core reset clears ``CTRL`` with the rest of the core.
 
 TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``)
 ----------------------------------------------------
