@@ -85,9 +85,9 @@ timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
 # The case deletes a spare gate and moves a spare flop's data pin to a functional net,
 # so the spare list must fail on exactly those two and the floorplan check on the flop.
 spare_case_command = @mkdir -p $(VIEW_DIR)/spare_case; SPARE_CASE=$(abspath tests/cases/spare_missing.tcl) \
-	$(SPARE_SETTINGS) SPARE_USED= SPARE_DIR=$(abspath $(VIEW_DIR)/spare_case) \
+	$(SPARE_CASE_SETTINGS) SPARE_USED= SPARE_DIR=$(abspath $(VIEW_DIR)/spare_case) \
 	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(VIEW_DIR)/spare_case/log 2>&1; \
-	FLOORPLAN_CASE=$(abspath tests/cases/spare_missing.tcl) FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) \
+	FLOORPLAN_CASE=$(abspath tests/cases/spare_missing.tcl) FLOW_IN=$(abspath $(SPARE_CASE_DB)) \
 	FLOW_DIR=$(abspath $(VIEW_DIR)/spare_case) SCAN_CHAINS=required \
 	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(VIEW_DIR)/spare_case/floorplan.log 2>&1; \
 	grep -h -E '^(FAIL|SPARES|FLOORPLAN)' $(VIEW_DIR)/spare_case/log $(VIEW_DIR)/spare_case/floorplan.log; \
@@ -102,9 +102,9 @@ spare_case_command = @mkdir -p $(VIEW_DIR)/spare_case; SPARE_CASE=$(abspath test
 # list of used spares, on the final database as edited in memory by CASE
 SPARE_USED_CASE_DIR = $(VIEW_DIR)/spare_used_case
 spare_checks_command = mkdir -p $(SPARE_USED_CASE_DIR)/$(1); \
-	SPARE_CASE=$(2) $(SPARE_SETTINGS) SPARE_USED=$(abspath $(3)) SPARE_DIR=$(abspath $(SPARE_USED_CASE_DIR)/$(1)) \
+	SPARE_CASE=$(2) $(SPARE_CASE_SETTINGS) SPARE_USED=$(abspath $(3)) SPARE_DIR=$(abspath $(SPARE_USED_CASE_DIR)/$(1)) \
 	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(SPARE_USED_CASE_DIR)/$(1)/list.log 2>&1; \
-	FLOORPLAN_CASE=$(2) SPARE_USED=$(abspath $(3)) FLOW_IN=$(abspath $(FLOW_DIR)/final.odb) \
+	FLOORPLAN_CASE=$(2) SPARE_USED=$(abspath $(3)) FLOW_IN=$(abspath $(SPARE_CASE_DB)) \
 	FLOW_DIR=$(abspath $(SPARE_USED_CASE_DIR)/$(1)) SCAN_CHAINS=required \
 	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log 2>&1; \
 	echo "$(1):"; grep -h -E '^(FAIL|SPARES|FLOORPLAN)' $(SPARE_USED_CASE_DIR)/$(1)/list.log $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log
@@ -143,6 +143,12 @@ bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECK
 # The sign-off checks may run on more cores than the flow, whose results depend on its thread count.
 SIGNOFF_THREADS ?= $(THREADS)
 signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# METAL-ONLY PATCH
+# patch_command SCRIPT,LOG,SETTINGS: one stage of the patch, in PATCH_DIR
+patch_command = @mkdir -p $(PATCH_DIR); $(3) FLOW_DIR=$(abspath $(PATCH_DIR)) SDC_FILE=$(abspath $(SDC_FILE)) \
+	laypnr -exit -no_splash -threads $(THREADS) $(1) > $(PATCH_DIR)/$(2).log 2>&1 \
+	|| { tail -n 30 $(PATCH_DIR)/$(2).log; exit 1; }
 
 # TOOLS ON THE PATH
 TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator
