@@ -4,7 +4,23 @@ THREADS ?= 8
 # Empty builds the RTL's own window depth, which sign-off also reads. Set it only for trials.
 WINDOW_DEPTH ?=
 
-RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+# SOURCES
+# Release 1.3 is a metal-only change on release 1.2. The RTL, models and testbench in
+# rtl/, models/ and tb/ stay those of release 1.2, and eco/ctrl/rtl.patch turns a copy of
+# them into release 1.3's. Synthesis, simulation and sign-off read the copy. The patch
+# adds no file, so the copy holds the same file names.
+ECO_DIR = eco/ctrl
+SOURCE_DIR = build/eco/src
+SOURCE_STAMP = $(SOURCE_DIR)/patched
+SOURCE_DESIGN = build/eco/design.json
+RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+
+# The patched layout starts from release 1.2's, rebuilt from its commit in BASE_DIR.
+BASE_COMMIT = a100146
+BASE_DIR = build/base
+BASE_FLOW = $(BASE_DIR)/src/build/flow
+BASE_SUMS = $(ECO_DIR)/base.sha256
+PATCH_DIR = build/eco/patch
 SDC_FILE = constraints/func.sdc
 MODES = func shift capture mbist
 BENCH_CHECKS = lock,design,bench,coverage,mutants
@@ -67,10 +83,25 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# RELEASE 1.3 SOURCES
+# The design file for sign-off names the copy's files from the project's root.
+.PHONY: sources
+sources: $(SOURCE_STAMP)
+
+$(SOURCE_STAMP): $(ECO_DIR)/rtl.patch $(wildcard rtl/* models/* tb/*) design.json
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r rtl models tb design.json $(SOURCE_DIR)/
+	patch --quiet --no-backup-if-mismatch -d $(SOURCE_DIR) -p1 < $(ECO_DIR)/rtl.patch
+	sed -E 's#"(rtl|models|tb)([/"])#"$(SOURCE_DIR)/\1\2#g' $(SOURCE_DIR)/design.json > $(SOURCE_DESIGN)
+	touch $@
+
+$(RTL_FILES) $(SOURCE_DESIGN): $(SOURCE_STAMP)
+
 # SYNTHESIS
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.sha: FORCE
+$(FLOW_DIR)/1_synth.sha: $(SOURCE_STAMP) FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(CELL_LIBS) $(MACRO_LIBS), \
 		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS))
 
@@ -151,14 +182,17 @@ $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def &: $(FLOW_DIR)/9_eco.sha
 	$(call stage_command,flow/eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb)
 
 # FINAL FILES
+# The final layout is release 1.2's with the metal-only patch (METAL-ONLY PATCH below).
+# The stages above build the release 1.3 RTL from synthesis, which CI runs through
+# placement, and no final file comes from them.
 FINAL_FILES = $(addprefix $(FLOW_DIR)/final.,odb def v gds png)
 final: $(FINAL_FILES)
 
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/9_eco.odb FORCE
-	$(call stamp,$(FLOW_DIR)/9_eco.odb flow/final.tcl flow/stream_gds.py $(SHARED_SCRIPTS),$(PNR_VERSION))
+$(FLOW_DIR)/final.sha: $(PATCH_DIR)/5_patch.odb FORCE
+	$(call stamp,$(PATCH_DIR)/5_patch.odb flow/final.tcl flow/stream_gds.py $(SHARED_SCRIPTS),$(PNR_VERSION))
 
 $(FINAL_FILES) &: $(FLOW_DIR)/final.sha
-	$(call stage_command,flow/final.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/final.odb)
+	$(call stage_command,flow/final.tcl,$(PATCH_DIR)/5_patch.odb,$(FLOW_DIR)/final.odb)
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
 
 # HAND-OFF VIEWS
@@ -201,11 +235,11 @@ $(VIEW_DIR)/$(DESIGN_TOP)_scan.json: $(FLOW_DIR)/final.odb flow/scan_description
 
 # SPARE CELLS
 # The list is written from the final database and checked against the plan that the
-# placement stage wrote: every spare present, in its cluster, tied, unloaded and within reach.
-# A metal-only change names its used spares in SPARE_USED (eco/ctrl/spares.tsv), and each
-# of them must be wired exactly as listed. Empty means that no spare is used.
-SPARE_USED ?=
-SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath $(FLOW_DIR)/spare_plan.tsv) \
+# placement stage of the release 1.2 base wrote: every spare present, in its cluster, and
+# either tied, unloaded and within reach, or used and wired exactly as SPARE_USED lists it.
+SPARE_USED ?= $(ECO_DIR)/spares.tsv
+SPARE_PLAN = $(BASE_FLOW)/spare_plan.tsv
+SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath $(SPARE_PLAN)) \
 	SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED)))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.tcl scripts/spare_used.tcl $(SPARE_USED)
@@ -215,18 +249,22 @@ $(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.t
 $(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb scripts/spare_picture.tcl
 	@mkdir -p $(VIEW_DIR)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_PNG=$(abspath $@) \
-		SPARE_PLAN=$(abspath $(FLOW_DIR)/spare_plan.tsv) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SPARE_PLAN=$(abspath $(SPARE_PLAN)) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl > $(VIEW_DIR)/logs/spare_picture.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/logs/spare_picture.log; exit 1; }
 
-# The check must fail on a layout with one spare removed and one spare flop wired in.
+# The cases edit the release 1.2 base, whose net names they use. The check must fail on a
+# layout with one spare removed and one spare flop wired in.
+SPARE_CASE_DB = $(BASE_FLOW)/final.odb
+SPARE_CASE_SETTINGS = SPARE_DB=$(abspath $(SPARE_CASE_DB)) SPARE_PLAN=$(abspath $(SPARE_PLAN))
+
 .PHONY: check-spare-case check-spare-used-case
-check-spare-case: $(FLOW_DIR)/final.odb
+check-spare-case: $(BASE_DIR)/checked
 	$(spare_case_command)
 
-# Both checks must pass on the layout with an empty list of used spares, fail on a spare
+# Both checks must pass on the base with an empty list of used spares, fail on a spare
 # wired in without a row in the list, and fail on every bad row of a list.
-check-spare-used-case: $(FLOW_DIR)/final.odb
+check-spare-used-case: $(BASE_DIR)/checked
 	$(spare_used_case_command)
 
 # The MBIST description comes from its source in dft/, after the source is checked against
@@ -323,9 +361,6 @@ equivalence-1.0: $(FLOW_DIR)/1_synth.v
 # The metal-only changes of release 1.3 edit the layout of release 1.2, rebuilt from its
 # commit and held to the checksums of its final netlist, DEF and GDS. The rebuild is redone
 # only when the commit or the checksums change.
-BASE_COMMIT = a100146
-BASE_DIR = build/base
-BASE_SUMS = eco/ctrl/base.sha256
 BASE_FINAL = $(addprefix $(BASE_DIR)/src/build/flow/,final.odb final.def final.v final.gds spare_plan.tsv)
 
 .PHONY: eco-base check-base-case
@@ -349,8 +384,6 @@ $(BASE_DIR)/checked: $(BASE_FINAL) $(BASE_SUMS) scripts/check_base.tcl
 	touch $@
 
 # The check must fail on a checksum file with one wrong digest, on that file alone.
-BASE_FLOW ?= $(BASE_DIR)/src/build/flow
-
 check-base-case:
 	@mkdir -p $(BASE_DIR)
 	@tclsh scripts/check_base.tcl tests/cases/base_wrong.sha256 $(BASE_FLOW) > $(BASE_DIR)/case.log 2>&1; \
@@ -359,6 +392,87 @@ check-base-case:
 	&& grep -q '^PASS final.v: ' $(BASE_DIR)/case.log && grep -q '^PASS final.gds: ' $(BASE_DIR)/case.log \
 	&& grep -q '^BASE FAIL: final.def in ' $(BASE_DIR)/case.log \
 	|| { echo "check-base-case: the check did not fail on final.def alone"; exit 1; }
+
+# METAL-ONLY PATCH
+# eco/ctrl/logic.tsv is the CTRL change as gates and moved pins against the release 1.2
+# netlist. scripts/eco_plan.py maps each gate onto the nearest free spare that serves it
+# and writes spares.tsv and moves.tsv, which are committed and checked against a fresh run
+# of it (check-patch-plan). The edit stage wires the spares and moves the pins on the rebuilt
+# base, the changed nets are routed alone while every other net is held as special wiring,
+# their wires are spliced back, and the result is timed and compared with the base.
+PATCH_LAYERS = M2-M4
+PATCH_LISTS = $(ECO_DIR)/spares.tsv $(ECO_DIR)/moves.tsv
+
+.PHONY: patch check-patch-plan check-patch-logic check-patch-logic-case
+patch: $(PATCH_DIR)/5_patch.odb
+
+$(PATCH_DIR)/1_edit.sha: $(BASE_DIR)/checked FORCE
+	$(call stamp,$(BASE_FLOW)/final.odb $(PATCH_LISTS) $(ECO_DIR)/edit.tcl flow/common.tcl,$(PNR_VERSION))
+
+$(PATCH_DIR)/1_edit.odb $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/changed_nets.txt &: $(PATCH_DIR)/1_edit.sha
+	$(call patch_command,$(ECO_DIR)/edit.tcl,1_edit,FLOW_IN=$(abspath $(BASE_FLOW)/final.odb) \
+		FLOW_OUT=$(abspath $(PATCH_DIR)/1_edit.odb) ECO_SPARES=$(abspath $(ECO_DIR)/spares.tsv) \
+		ECO_MOVES=$(abspath $(ECO_DIR)/moves.tsv))
+
+$(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt &: $(PATCH_DIR)/1_edit.def scripts/eco_def.py
+	python3 scripts/eco_def.py hold --lef $(TECH_LEF) --changed $(PATCH_DIR)/changed_nets.txt \
+		--tops $(PATCH_DIR)/tops.txt $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/2_held.def
+
+$(PATCH_DIR)/3_routed.def: $(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt $(ECO_DIR)/route.tcl
+	$(call patch_command,$(ECO_DIR)/route.tcl,3_route,ECO_HELD_DEF=$(abspath $(PATCH_DIR)/2_held.def) \
+		ECO_ROUTED_DEF=$(abspath $@) ECO_LAYERS=$(PATCH_LAYERS) ECO_TOPS=$(abspath $(PATCH_DIR)/tops.txt))
+
+$(PATCH_DIR)/4_spliced.def: $(PATCH_DIR)/3_routed.def $(PATCH_DIR)/1_edit.def scripts/eco_def.py
+	python3 scripts/eco_def.py splice --changed $(PATCH_DIR)/changed_nets.txt --routed $(PATCH_DIR)/3_routed.def \
+		$(PATCH_DIR)/1_edit.def $@
+
+# A cell that differs from the base stops the patch here.
+$(PATCH_DIR)/5_patch.odb $(PATCH_DIR)/5_patch.def &: $(PATCH_DIR)/4_spliced.def $(ECO_DIR)/load.tcl scripts/eco_layers.py
+	$(call patch_command,$(ECO_DIR)/load.tcl,5_load,ECO_SPLICED_DEF=$(abspath $(PATCH_DIR)/4_spliced.def) \
+		FLOW_OUT=$(abspath $(PATCH_DIR)/5_patch.odb))
+	python3 scripts/eco_layers.py --lef $(TECH_LEF) --nets $(PATCH_DIR)/rerouted_nets.txt \
+		-- $(BASE_FLOW)/final.def $(PATCH_DIR)/5_patch.def > $(PATCH_DIR)/layers.rpt \
+		|| { cat $(PATCH_DIR)/layers.rpt; rm -f $(PATCH_DIR)/5_patch.odb; exit 1; }
+	@grep -E '^(LAYERS|NETS|CELLS)' $(PATCH_DIR)/layers.rpt
+	@grep '^TIMING' $(PATCH_DIR)/5_load.log
+
+# The committed lists must be what the planner writes from logic.tsv on the rebuilt base.
+check-patch-plan: $(BASE_DIR)/checked
+	@mkdir -p $(PATCH_DIR)/plan
+	python3 scripts/eco_plan.py --logic $(ECO_DIR)/logic.tsv --plan $(BASE_FLOW)/spare_plan.tsv \
+		--def $(BASE_FLOW)/final.def --netlist $(BASE_FLOW)/final.v \
+		--spares $(PATCH_DIR)/plan/spares.tsv --moves $(PATCH_DIR)/plan/moves.tsv > $(PATCH_DIR)/plan/plan.log
+	cmp $(PATCH_DIR)/plan/spares.tsv $(ECO_DIR)/spares.tsv && cmp $(PATCH_DIR)/plan/moves.tsv $(ECO_DIR)/moves.tsv \
+		|| { echo "PATCH PLAN FAIL: the committed lists differ from the planner's"; exit 1; }
+	@echo "PATCH PLAN PASS: $$(tail -n 1 $(PATCH_DIR)/plan/plan.log)"
+
+# Every register's next state, every memory input and every output of the final netlist
+# must equal the release 1.3 RTL's on 2048 random states, the used spare flops standing
+# for the CTRL register. This is a simulation of both, not a proof: sign-off's equiv and
+# rtl checks prove it.
+PATCH_RTL_JSON = $(PATCH_DIR)/rtl.json
+PATCH_LIBS = $(foreach vt,$(THRESHOLDS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(PATCH_RTL_JSON): $(RTL_FILES)
+	@mkdir -p $(@D)
+	yosys -q -p "read_verilog -sv -lib $(filter-out %/macro_memory.v,$(MACRO_MODELS)) models/ICGx1_ASAP7_75t_R.v; read_verilog -sv $(RTL_FILES); \
+		hierarchy -top $(DESIGN_TOP); proc; flatten; memory; opt_clean; techmap; opt_clean; write_json $@"
+
+check-patch-logic: $(PATCH_RTL_JSON) $(FLOW_DIR)/final.v
+	python3 scripts/eco_signatures.py --compare --netlist $(FLOW_DIR)/final.v --rtl $(PATCH_RTL_JSON) \
+		--liberty $(PATCH_LIBS) --registers $(ECO_DIR)/spares.tsv
+
+# The same comparison of the base netlist with the patch applied in memory must fail when
+# the patch leaves out one moved pin.
+check-patch-logic-case: $(PATCH_RTL_JSON) $(BASE_DIR)/checked
+	@python3 scripts/eco_signatures.py --compare --netlist $(BASE_FLOW)/final.v --rtl $(PATCH_RTL_JSON) \
+		--liberty $(PATCH_LIBS) --registers $(ECO_DIR)/spares.tsv --spares $(ECO_DIR)/spares.tsv \
+		--moves tests/cases/patch_move_dropped.tsv > $(PATCH_DIR)/logic_case.log 2>&1; \
+	status=$$?; tail -n 3 $(PATCH_DIR)/logic_case.log; [ $$status -eq 1 ] \
+	&& grep -q '^DIFFER u_backend.gen_thread\[0\].u_window' $(PATCH_DIR)/logic_case.log \
+	&& grep -q '^PATCH LOGIC FAIL' $(PATCH_DIR)/logic_case.log \
+	|| { echo "check-patch-logic-case: the comparison did not fail on the dropped pin"; exit 1; }
 
 # MEMORY VIEWS FOR SIGN-OFF
 # The sign-off configuration reads copies of the kit's memory views without their power

@@ -136,19 +136,22 @@ proc cell_output {inst kind} {
 }
 
 # TRACE
-# Spare flops stand outside the chains, with their scan pins tied.
+# Unused spare flops stand outside the chains, their scan input on their cluster's
+# tie-low net. A spare flop that a metal-only change wired into a chain is traced.
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[cell_role [$inst getMaster]] eq "sequential" && [$inst findITerm SI] ne "NULL"} {
-    if {[string match spare_* [$inst getName]]} {
+    set scan_net [[$inst findITerm SI] getNet]
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster] && $scan_net ne "NULL"
+        && [$scan_net getName] eq "spare_${cluster}_low"} {
       incr spare_flops
     } else {
       incr scan_flops
     }
   }
 }
-puts "SCAN DESCRIPTION $scan_flops scan flops to trace, $spare_flops spare flops left out"
+puts "SCAN DESCRIPTION $scan_flops scan flops to trace, $spare_flops unused spare flops left out"
 
 set traced 0
 set chains {}

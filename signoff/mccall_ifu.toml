@@ -1,10 +1,21 @@
 include = "signoff/mccall_ifu.limits.toml"
-design = "design.json"
+# Release 1.3: the RTL and testbench are release 1.2's with eco/ctrl/rtl.patch, in a copy
+# that make writes (make sources), and the layout is release 1.2's with a metal-only patch.
+design = "build/eco/design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# METAL-ONLY CHANGE
+# The start is the release 1.2 layout rebuilt from its commit and held to its checksums.
+[frozen]
+start = "build/base/src/build/flow/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+except = ["spare_*"]
+reason = "the used spares of the CTRL change are rewired from their ties, and their names stay those of the spare plan"
 
 # MODES
 [[mode]]
