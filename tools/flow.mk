@@ -147,6 +147,7 @@ signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_
 # METAL-ONLY PATCH
 # patch_command SCRIPT,LOG,SETTINGS: one stage of the patch, in PATCH_DIR
 patch_command = @mkdir -p $(PATCH_DIR); $(3) FLOW_DIR=$(abspath $(PATCH_DIR)) SDC_FILE=$(abspath $(SDC_FILE)) \
+	ECO_ROUTE_HOOKS=$(abspath tools/patch_route.tcl) \
 	laypnr -exit -no_splash -threads $(THREADS) $(1) > $(PATCH_DIR)/$(2).log 2>&1 \
 	|| { tail -n 30 $(PATCH_DIR)/$(2).log; exit 1; }
 
