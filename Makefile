@@ -418,7 +418,7 @@ $(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt &: $(PATCH_DIR)/1_edit.def scripts
 	python3 scripts/eco_def.py hold --lef $(TECH_LEF) --changed $(PATCH_DIR)/changed_nets.txt \
 		--tops $(PATCH_DIR)/tops.txt $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/2_held.def
 
-$(PATCH_DIR)/3_routed.def: $(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt $(ECO_DIR)/route.tcl
+$(PATCH_DIR)/3_routed.def: $(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt $(ECO_DIR)/route.tcl tools/patch_route.tcl
 	$(call patch_command,$(ECO_DIR)/route.tcl,3_route,ECO_HELD_DEF=$(abspath $(PATCH_DIR)/2_held.def) \
 		ECO_ROUTED_DEF=$(abspath $@) ECO_LAYERS=$(PATCH_LAYERS) ECO_TOPS=$(abspath $(PATCH_DIR)/tops.txt))
 

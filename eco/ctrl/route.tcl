@@ -1,5 +1,6 @@
 set corners slow
 source [file join [file dirname [info script]] .. .. flow common.tcl]
+source $::env(ECO_ROUTE_HOOKS)
 
 # Every net but the changed ones is held as special wiring, so the router
 # routes the changed nets alone and moves no other wire.
@@ -29,7 +30,7 @@ foreach line [split [read $stream] \n] {
     set limit $level
     puts "ROUTE $name keeps wires up to $top"
   }
-  set_net_routing -layers M$lowest-M$limit [get_nets $name]
+  keep_net_layers $name M$lowest-M$limit
 }
 close $stream
 
@@ -49,7 +50,7 @@ puts "ROUTE $violations router violations left"
 if {$violations > 0} {
   error "route: $violations violations left, see $drc_report"
 }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} {
   error "route: $faults wiring faults on the changed nets"
 }
