@@ -265,6 +265,11 @@ Otherwise the next PC is the pair base plus 2. The next PC is written at the
 end of F1. On a hit, F1 drives the data macro address
 ``{set, hit way, PC[3:2]}``.
 
+While ``CTRL.NO_PREDICT`` is set, a lookup whose F0 cycle comes after the
+ring access that set the bit is not done, so its group sees no BTB hit in F1
+and ends at the pair as an unpredicted group does. Training writes go on as
+usual.
+
 In F2 the data macro returns the row, and the one or two instructions of the
 group are written into the fetch queue with the thread, their PCs and the
 fault flag. The BTB hit, counter, predicted taken and target go only with the
@@ -485,6 +490,14 @@ as they enter R1, one cycle after select.
 
 Blocking on rd keeps at most one write outstanding per register, so the two
 writeback ports cannot write one register of one thread in one cycle.
+
+While ``CTRL.SINGLE_ISSUE`` is set, only the port 0 pick issues. The select
+still forms both picks, but the windows pop, the busy bits are set and the
+op counts rise for the port 0 pick alone, and the port 1 slot registers its
+pick as invalid, so ``iss1_valid`` stays low and ``ev_issue`` counts one op.
+The port 1 slot's entry, thread and read registers still take the unissued
+pick, and the register file reads for it are done and unused. The bit acts
+from the select after the ring access that wrote it.
 
 Register file and operands
 --------------------------
@@ -1553,6 +1566,197 @@ follows:
   listed wiring instead, by the spare list and the floorplan check, and a
   used flop counts as a functional flop (*McCall-IFU integration notes*,
   "Metal-only changes").
+
+Metal-only change: the CTRL register
+------------------------------------
+
+Release 1.3 adds the ring register ``CTRL`` (*McCall-IFU interface*,
+section "Register ring") to the release 1.2 layout by metal alone: spares
+are wired in, pins of release 1.2 cells move to new nets, and every cell,
+fill included, stays where it was. The RTL in ``rtl/`` stays that of release
+1.2, and ``eco/ctrl/rtl.patch`` turns a copy of it into release 1.3's, which
+synthesis, the testbench and sign-off read.
+
+Base
+~~~~
+
+The patch goes onto the release 1.2 layout rebuilt from its commit
+(a100146) by ``make eco-base``. The rebuilt final netlist, DEF and GDS (the
+GDS with its library and structure dates left out) must equal the checksums
+in ``eco/ctrl/base.sha256``, taken from a build of that commit. A base that
+differs stops the patch, and the check fails on a checksum file with one
+wrong digest (``make check-base-case``).
+
+Logic
+~~~~~
+
+The new RTL was synthesized and its registers' next-state functions compared
+with release 1.2's netlist by simulating both on the same random states. The
+change reaches the fan-in cones of the two CTRL bits, the ``lookup_done``
+flops of both BTB banks, the ring response (``ack_data[1:0]``,
+``ack_error``), the port 1 slot's valid flop, and every register behind a
+thread's issue (window heads and counts, busy bits and op counts). Those
+cones in the release 1.2 netlist were found by the same simulation, which
+names the nets that carry the RTL's ``ready``, ``first``, ``second`` and
+``issued`` of each thread.
+
+The patch is ``eco/ctrl/logic.tsv``: 32 gates, two flops and 19 moved pins.
+``scripts/eco_plan.py`` maps each gate onto the nearest free spare that can
+serve it, counted from the cell that it feeds, in the file's order, and
+writes the used spares (``eco/ctrl/spares.tsv``) and the moved pins
+(``eco/ctrl/moves.tsv``). A spare of another kind serves where tying its
+extra inputs gives the function: an AOI22 with both B inputs low is a NAND2,
+an OAI22 with one B input low is an OAI21, and an XOR2 with one input high is
+an inverter. NAND3, NOR3, AOI21 and OAI21 come from control clusters only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Gates
+     - Flops
+     - Moved pins
+     - Clusters
+   * - CTRL register and its outputs
+     - 2
+     - 2
+     - 1 (scan)
+     - 19
+   * - SINGLE_ISSUE: issue of each thread
+     - 8
+     - 0
+     - 10
+     - 19
+   * - SINGLE_ISSUE: port 1 valid
+     - 2
+     - 0
+     - 1
+     - 26
+   * - NO_PREDICT: both BTB banks
+     - 4
+     - 0
+     - 2
+     - 11, 12
+   * - Address 0x05, next state, read data and error
+     - 16
+     - 0
+     - 5
+     - 3, 8, 9
+
+.. list-table:: Spares used and left, by cluster
+   :header-rows: 1
+
+   * - Cluster
+     - Kind
+     - Used
+     - Left
+   * - 3
+     - datapath
+     - 1
+     - 9
+   * - 8
+     - control
+     - 5
+     - 13
+   * - 9
+     - control
+     - 11
+     - 7
+   * - 11
+     - control
+     - 2
+     - 16
+   * - 12
+     - control
+     - 2
+     - 16
+   * - 19
+     - control
+     - 11 (both flops)
+     - 7
+   * - 26
+     - datapath
+     - 2
+     - 8
+
+The issue select has 84 to 160 ps of slack at the slow corner through the
+gates that form each thread's issue, and a gate placed 10 to 20 um away in a
+cluster costs 40 to 80 ps there (design review row 27). So SINGLE_ISSUE adds
+no gate after the late ``first`` and ``second`` picks. Each thread's issue
+gate takes, in place of its not-ready input, a new term formed from that
+input, SINGLE_ISSUE, and the term that the select already forms and that
+marks the first pick among the thread's issues (the NOR of two rank terms
+for thread 0, ``_18252_`` for thread 1, ``_30607_`` for thread 2 and the
+inverse of ``_30610_`` for thread 3). The port 1 slot keeps its pick and
+registers it as invalid, so its entry path, with 84 ps of slack for thread 3,
+carries no gate. The RTL is written the same way, so that the netlist and
+the RTL agree register by register.
+
+New flops
+~~~~~~~~~
+
+The two CTRL bits are the two SDFHx1 of cluster 19. Their clock is
+``clknet_leaf_28_clk``, an ungated leaf of the core tree whose 18 sinks are
+the issue select's op counts and thread 0's head valid flop, with no port
+register among them, since port skew read 29.95 ps against its 30 ps limit
+in release 1.2. The bits need no clock gate: a ring write takes one cycle,
+and the hold path through their own next-state logic is three gates long.
+They join scan chain 5 by metal after
+``u_backend.gen_thread[2].u_window.head_masks_q[41]``, whose ``QN`` net has
+three loads on M1 to M3. Chain 5 grows from 680 to 682 flops, and the chains
+then hold 679 to 682 flops (0.4%). Both neighbours are core-clock flops, so
+no lockup latch is needed, and each flop's ``QN`` feeds the next scan input
+as everywhere in the chains, so the scan description traces the inversion.
+
+Layers
+~~~~~~
+
+New nets, and nets that lose a pin (whose wires are removed whole), are
+routed on M2 to M4. Nets that only gain a pin keep their wires, and the
+router adds a branch within their own layers. The router sees only the 75
+changed nets: every other net is held as special wiring in its session, and
+only the changed nets' wires are copied back into the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Held or changed
+     - Why
+   * - M8, M9, V7, V8, Pad
+     - Held
+     - The power grid and the bump layers; no signal runs there
+   * - M2 to M4, V1 to V3
+     - Changed
+     - The new routes and their vias to the pins
+   * - M1
+     - Changed
+     - The M1 enclosures of the new vias on spare and cell pins
+   * - M5 to M7, V4 to V6
+     - Changed
+     - Three nets that gain a pin already run on M7 (the clock leaf, a copy
+       of ``rst_n`` and a ring address bit), and the router reaches them
+       there; existing M5 wires are split where a branch joins
+
+The M5 to M7 changes are small (25 shapes added and 5 removed in release
+1.3), but any change to a layer is a new mask, so only M8, M9 and their vias
+are held. Holding M5 to M7 would need the branch of each such net to join
+its wires on M4 or below, which the router does not offer for a net that
+keeps its wires.
+
+Used spares and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/ctrl/spares.tsv`` lists each used spare with its function and every
+pin's net. The spare list and the floorplan check pass a listed spare that
+is wired as listed, and fail on an unlisted spare off its ties and on a
+listed one still on them (``make check-spare-used-case``).
+``make check-patch-plan`` holds the committed lists to a fresh run of the
+planner, and ``make check-patch-logic`` compares the final netlist with the
+release 1.3 RTL on 2,048 random states, register by register, memory input
+by memory input and output by output. It fails on a patch that leaves out
+one moved pin (``make check-patch-logic-case``). Sign-off's equiv and rtl
+checks then prove the final netlist against the new RTL's netlist and RTL.
 
 Budgets
 -------

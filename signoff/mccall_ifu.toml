@@ -611,8 +611,8 @@ reason = "the fail bits are captured in TCK only while the synchronised done is 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_node.req_data", "u_ring.u_node.req_write", "u_ring.u_node.req_addr"]
-to = ["u_ring.u_regs.flushes", "u_ring.u_regs.issued", "u_ring.u_regs.misses", "u_ring.u_regs.thread_en_q", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
-reason = "the request fields are held in the ring domain from before the request is raised until the acknowledge returns, and the core reads them only on the synchronised request"
+to = ["u_ring.u_regs.flushes", "u_ring.u_regs.issued", "u_ring.u_regs.misses", "u_ring.u_regs.thread_en_q", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error", "spare_19_sdfhx1_0", "spare_19_sdfhx1_1"]
+reason = "the request fields are held in the ring domain from before the request is raised until the acknowledge returns, and the core reads them only on the synchronised request; the two spare flops are the CTRL register of release 1.3 (u_ring.u_regs.ctrl_q)"
 
 [[crossing]]
 scheme = "qualified"
