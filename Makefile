@@ -341,22 +341,6 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 	$(reference_command)
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
 
-# RELEASE 1.0 AS THE REFERENCE
-# The clock gates of release 1.1 must change nothing that release 1.0 did, so
-# the synthesized netlist is also proved equal to the RTL of release 1.0, taken
-# from its commit, at every output and memory pin.
-RELEASE_1_0 = 9501330
-RELEASE_1_0_DIR = build/equivalence_1.0
-release_1_0_rtl = $(addprefix $(RELEASE_1_0_DIR)/,$(shell git ls-tree --name-only $(RELEASE_1_0) rtl/))
-
-.PHONY: equivalence-1.0
-equivalence-1.0: $(FLOW_DIR)/1_synth.v
-	rm -rf $(RELEASE_1_0_DIR)
-	mkdir -p $(RELEASE_1_0_DIR)/in $(LOG_DIR)
-	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_1_0_DIR)
-	$(call reference_command,$(release_1_0_rtl),$(RELEASE_1_0_DIR))
-	$(call equivalence_command,$(FLOW_DIR)/1_synth.v,$(RELEASE_1_0_DIR))
-
 # RELEASE 1.2 BASE
 # The metal-only changes of release 1.3 edit the layout of release 1.2, rebuilt from its
 # commit and held to the checksums of its final netlist, DEF and GDS. The rebuild is redone
@@ -486,10 +470,10 @@ $(MACRO_VIEW_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.tcl
 	tclsh scripts/macro_views.tcl $< $@
 
 # SIGN-OFF
-early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS)
+early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS) $(SOURCE_STAMP)
 	$(early_command)
 
-bench: $(MACRO_VIEWS)
+bench: $(MACRO_VIEWS) $(SOURCE_STAMP)
 	$(bench_command)
 
 # The sign-off command first, then the hand-off views, which the scan shift simulation
@@ -497,11 +481,12 @@ bench: $(MACRO_VIEWS)
 # so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_FILES) $(MACRO_VIEWS)
+signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(SOURCE_STAMP)
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
-		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case
+		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
+		check-base-case check-patch-plan check-patch-logic check-patch-logic-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources

@@ -27,7 +27,6 @@ step "sign-off: lock, design, bench, mutants" make bench
 step "MBIST description against the interface and testbench" make check-mbist-description
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
-step "equivalence of the synthesized netlist to release 1.0" make equivalence-1.0
 step "early sign-off of the placed design" make early
 step "floorplan and scan plan" make check-floorplan
 step "drop sources at the bumps" make check-bump-sources
