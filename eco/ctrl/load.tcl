@@ -27,6 +27,14 @@ report_checks -path_delay max -group_path_count 10 -corner slow -format full_clo
 report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 >> $report
 
+# A miss stops the patch here. A hold miss is mended by a spare buffer in
+# front of the failing pin, as a row of logic.tsv that the planner places.
+lassign [corner_slacks slow max] setup
+lassign [corner_slacks fast min] hold
+if {$setup < 0 || $hold < 0} {
+  error "load: the patched layout misses timing (setup $setup ps at slow, hold $hold ps at fast), see $report"
+}
+
 # PATCH PATHS
 # The worst setup path at the slow corner and hold path at the fast corner
 # through each output of a used spare.
