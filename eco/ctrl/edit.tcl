@@ -108,7 +108,7 @@ foreach name $changed {
 }
 close $stream
 
-set stream [open [file join [file dirname $::env(FLOW_OUT)] rerouted_nets.txt] w]
+set stream [open [file join [file dirname $::env(FLOW_OUT)] stripped_nets.txt] w]
 puts $stream "# New nets, and nets that lost a pin and whose wires were removed whole."
 foreach name [lsort -unique [concat $lost $created]] {
   puts $stream $name
