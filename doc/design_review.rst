@@ -2,8 +2,9 @@ McCall-IFU design review
 ========================
 
 The plan was reviewed twice before design work, the clock-gate plan of
-release 1.1 once before its RTL, and the spare-cell and decap plan of
-release 1.2 once before its layout. Each review worked concrete
+release 1.1 once before its RTL, the spare-cell and decap plan of
+release 1.2 once before its layout, and the CTRL metal-only change of
+release 1.3 once on its patched layout. Each review worked concrete
 cases through it and kept only the faults that a case could show. Every fault
 is listed below with its failing case, its severity, the fix now in
 *McCall-IFU specification* and *McCall-IFU interface* (or the reason for
@@ -396,3 +397,131 @@ while it worked, so some findings were already fixed when they came in.
      - The specification now states the fill order, the tie wiring and the
        measured clusters.
      - The spare list in the whole run (52 clusters, 784 cells)
+
+Review of the CTRL metal-only change (release 1.3)
+--------------------------------------------------
+
+The review got the requirements, the specification with its new section
+"Metal-only change: the CTRL register", the interface's section "Register
+ring", the patch lists, the RTL patch, the sign-off configuration and the
+built base and patched layouts. It worked the patch's setup at SS and hold at
+FF, shift, a CTRL change under traffic, a core reset during a CTRL write,
+scan, the frozen check and power, and read sign-off's equiv and rtl results
+on the same final layout, which pass. Both layouts were timed
+with the flow's constraints and extraction as the patch's load stage times
+them, the base was rebuilt with four threads, and the bench, the scan
+description, the shift simulation and sign-off's frozen, crossings and slack
+checks were run on the release 1.3 sources and layout. The fixes below are
+not yet made in the plan, the configuration or the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The [frozen] table lists M1 to M7 and V1 to V6 under ``layers``,
+       which the check holds unchanged. Sign-off's frozen check therefore
+       fails on the layers that the patch must change (57 changes on M1, 66
+       on M2, 65 on M3, 51 on M4 and 7, 3 and 3 on M5 to M7), while M8, M9,
+       V7, V8 and Pad, which the plan holds, stand in no entry, so a change
+       to the grid or the bump layers would pass. The ``spare_*`` exception
+       only excused the cuts of tie nets (9 changes on M1 to M3, 3 on M4),
+       and it would also pass a moved or removed unused spare. The patch's
+       own layer report leaves M1 out of the changed layers, because it
+       counts a via on its cut layer alone, although each of the 57 new
+       VIA12 puts an M1 enclosure on a pin.
+     - Medium
+     - ``layers`` names M8, M9, V7, V8 and Pad, and the exception is
+       removed. Placement, base layers, pins, pin order, outline and ports
+       passed with no change and no exception, and no spare net changes on
+       the held layers, so an exception would match nothing. The layer
+       report counts each via's enclosures on their metal layers.
+     - Sign-off frozen on the patched layout, which fails as configured on
+       commit ``dbb5518``; the patch's layer report
+   * - 34
+     - The plan gives 84 to 160 ps of slack through each thread's issue
+       gate and 40 to 80 ps for a spare gate 10 to 20 um away, and concludes
+       that SINGLE_ISSUE adds no gate after the late picks. At SS the worst
+       moved pin of each thread falls from 157 to 235 ps of slack to 28 to
+       44 ps (thread 2 from 157.4 to 27.5 ps at ``remap6596/C``, thread 0
+       from 234.9 to 38.6 ps at ``remap6157/B``), and the port 1 valid from
+       137.9 to 36.8 ps. Each spare gate with its detour costs 30 to 67 ps,
+       within row 27's estimate (the OAI22 of thread 2, about 10 um each
+       way, 37 ps). The rest comes from the first-pick term, which depends
+       on the readiness of every other thread: ``_30607_`` arrives at 925 ps
+       against 799 ps for the not-ready input that it joins. The patch now
+       sets the block's worst setup path, 27.5 ps against 38.4 ps in the
+       base with the flow's extraction.
+     - Low
+     - The plan gives the measured slacks and says that the first-pick
+       terms are as late as the picks. The patch stays as it is, since
+       every path keeps positive slack.
+     - The patch's path report; sign-off slack on the patched layout
+       (commit ``dbb5518``) passes at +39.8 ps setup, on the same thread 2
+       path, against +41.8 ps for release 1.2, and +12.6 ps hold
+   * - 35
+     - The patch leaves the testbench as it was, and ``+test=reset_ring``
+       still expects address 0x05 to be unmapped. On the release 1.3 RTL
+       it stops at cycle 4332 with ``ring: read of 0x05 answered with error
+       0, expected 1``, so sign-off's bench check fails.
+     - Medium
+     - The patch also changes the bench: 0x05 reads as CTRL without error,
+       and an unused address such as 0x06 takes the unmapped case.
+     - ``+test=reset_ring`` on the release 1.3 RTL, failing now
+   * - 36
+     - No bench run writes CTRL and the reference model has no CTRL, so
+       both bits stay 0 in every run. What the interface promises for a
+       change under traffic (effect from the next select or F0, no op lost,
+       repeated or reordered, ``iss1_valid`` low, BTB fields as for a miss,
+       read back, cleared by a core reset) is not checked, and any mutant
+       that acts only with a bit set survives every run, for example
+       ``issued`` keeping the port 1 pick or the port 1 slot's enable tied
+       high.
+     - Medium
+     - A run sets and clears each bit at random cycles under four-thread
+       traffic, with redirects and a core reset during a CTRL write, and the
+       reference model takes CTRL. ``design.json`` already holds the 12 runs
+       that sign-off allows, so the cases join an existing run such as
+       ``+test=review``.
+     - Open; sign-off bench and mutants on the release 1.3 RTL once the
+       cases exist
+   * - 37
+     - The interface says that once the write's response has left on
+       ``ring_out``, every op on the issue ports follows the new value. A
+       predicted-taken branch whose F0 falls in the access cycle waits in
+       its window behind a load that the cluster holds for 100 cycles. The
+       response leaves two to three ring cycles (18 to 27 core cycles) after
+       the access, and the branch issues about 75 cycles later with
+       ``issN_btb_hit`` and ``issN_pred_taken`` set. The same paragraph puts
+       ops selected up to the access cycle on their port at most two cycles
+       later, while an op selected in cycle *s* is on its port in *s* + 3.
+     - Medium
+     - The interface says that groups whose F0 came up to the access cycle
+       keep their prediction and BTB fields until they issue, with no bound
+       in cycles, and gives three cycles for ops already selected.
+     - The CTRL cases of row 36
+   * - 38
+     - The plan's table of parts gives each thread's issue 8 gates and 10
+       moved pins and address 0x05 16 gates and 5 moved pins. The patch list
+       has 7 gates and 12 pins, and 17 gates and 3 pins (the totals of 32
+       and 19 agree). The 18 sinks of ``clknet_leaf_28_clk`` are 15 op count
+       bits, bit 1 of the issue pointer, thread 0's head valid flop and bank
+       1's cache read flag, not the op counts and the head valid alone.
+     - Low
+     - The plan's table and its list of the leaf's sinks are corrected.
+     - None; the table is not checked against the patch list
+   * - 39
+     - The checks of used spares are still seen to fail on gates only. The
+       case list holds no flop, so a used flop off its listed clock, scan
+       enable or chain has never been shown to fail the spare list or the
+       floorplan check, which row 28 left open until the first metal-only
+       change.
+     - Low
+     - The case adds a listed flop with one pin off its listed net and a
+       listed flop left on its ties.
+     - ``make check-spare-used-case`` once extended
