@@ -624,6 +624,57 @@ spare cycles are kept for closure, for a register that timing may need in front
 of a macro. The old epoch's ops reach the port by cycle 3 and the new epoch's
 not before cycle 8, so one epoch bit cannot alias.
 
+Fetch and issue control
+-----------------------
+
+The ring register ``CTRL`` (*McCall-IFU interface*, section "Register ring")
+turns off BTB prediction (``NO_PREDICT``) and the second issue port
+(``SINGLE_ISSUE``). Both act on new work only: ``NO_PREDICT`` on the lookups
+of fetch groups whose F0 comes after the ring access, ``SINGLE_ISSUE`` on the
+selects after it. Groups already past F0, ops already selected, the
+scoreboards, windows and op counts carry on as they are, so a change in
+mid-run loses, repeats or reorders no op. Training goes on with prediction
+off. A core reset clears the register, a ring reset does not.
+
+The bench follows each write of ``CTRL`` bit by bit: the old value holds on
+the ports until the bench queues the write, the new one from the second core
+cycle after its response left on ``ring_out``, and either in between. In every
+run it checks that port 1 stays idle while ``SINGLE_ISSUE`` is set, and that a
+ready thread is passed over only for one other pick with the bit set and for
+two with it clear. An op fetched with ``NO_PREDICT`` set must carry the BTB
+fields of a missed lookup, and the ops of one epoch of a thread must then
+follow each other word by word, since no group ends at a predicted slot. Every
+pick that passes a ready thread over must rank ahead of it: fewer ops in the
+execution units, or as many and first from the pointer. Four tests set the
+register, each chained with ``+then`` onto a run whose own stimulus and checks
+it leaves as they were. ``+test=workload``, the power and issue-rate
+reference, is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test
+   * - ``+test=reset_ring +then=ctrl_ring``
+     - Reset value 0, all ones reads 3, each value read back without the
+       error bit, no alias at the eight addresses one bit away from 0x05.
+       The value survives a ring reset, and a core reset clears it, after
+       which the block issues two ops a cycle and predicts again
+   * - ``+test=reset_tap +then=single_issue``
+     - The four-thread workload with ``SINGLE_ISSUE`` set from the first
+       fetch: one op a cycle, all on port 0 (``single_issue_ipc``, 1.000
+       over 2,000 cycles, at least 0.95 required), ``ISSUED`` exact, and two
+       ops a cycle again once the bit is cleared
+   * - ``+test=redirect +then=no_predict``
+     - The workload with ``NO_PREDICT`` set from the first fetch: every taken
+       loop branch reaches the cluster unpredicted and is redirected and
+       trained. Cleared, the entries trained meanwhile hit and the redirects
+       stop. Set again with every loop branch predicted, the predictions stop
+   * - ``+test=random +seed=1 +then=ctrl_toggle``, ``+seed=2``
+     - Each bit set and cleared in every order in the random programs, each
+       write while all four threads issue, then the ``ISSUED``, ``FLUSHES``
+       and ``MISSES`` counters read against the events that the bench saw
+
 Memories
 --------
 

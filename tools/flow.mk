@@ -124,16 +124,18 @@ spare_used_case_command = @$(call spare_checks_command,empty,,tests/cases/spare_
 	&& grep -q '^FAIL spare_gates: .*spare_12_xor2x1_0/A on _41345_' unlisted/floorplan.log \
 	&& tail -n 1 unlisted/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_gates$$' \
 	&& tail -n 1 listed/list.log | grep -q '^SPARES FAIL' \
-	&& grep -q '^FAIL used: 5 spares listed as used (spare_used.tsv), 1 wired as listed; ' listed/list.log \
+	&& grep -q '^FAIL used: 6 spares listed as used (spare_used.tsv), 1 wired as listed; ' listed/list.log \
 	&& ! grep '^FAIL' listed/list.log | grep -qv '^FAIL used: ' \
 	&& ! grep '^FAIL' listed/list.log listed/floorplan.log | grep -q spare_12_nand2x1_1 \
 	&& for log in listed/list.log listed/floorplan.log; do \
 		for fault in 'spare_12_nor2x1_0/B on _40561_, listed _40337_' 'spare_20_nor2x1_0 still on its ties' \
+			'spare_5_sdfhx1_0 still on its ties' \
 			'hold9749 is not a spare' 'spare_60_invx2_0 is not in the layout'; do \
 			grep '^FAIL' $$log | grep -qF "$$fault" || { echo "$$log: no fault '$$fault'"; exit 1; }; \
 		done; \
 	done \
-	&& tail -n 1 listed/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_used$$' \
+	&& tail -n 1 listed/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_used, scan_flops, scan_chains$$' \
+	&& grep -q '^FAIL scan_flops: .*spare_5_sdfhx1_0$$' listed/floorplan.log \
 	|| { echo "check-spare-used-case: the checks did not pass and fail as expected, see $(SPARE_USED_CASE_DIR)"; exit 1; }
 
 # SIGN-OFF
