@@ -341,6 +341,44 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 	$(reference_command)
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
 
+# RELEASE 1.3 WITH CTRL AT 0
+# With both CTRL bits held at 0, release 1.3 must act as release 1.2 but for address 0x05,
+# which answers 0 without the error bit. The release 1.3 RTL with the bits tied low
+# (ctrl_off.patch) is synthesized and proved equal to release 1.2's RTL, taken from its
+# commit, with 0x05 mapped as a register that reads 0 (ref_0x05.patch).
+CTRL_OFF_DIR = build/eco/ctrl_off
+CTRL_OFF_RTL = $(addprefix $(CTRL_OFF_DIR)/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+CTRL_OFF_REF = $(addprefix $(CTRL_OFF_DIR)/ref/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+
+.PHONY: equivalence-ctrl-off
+$(CTRL_OFF_DIR)/patched: $(SOURCE_STAMP) $(ECO_DIR)/ctrl_off.patch $(ECO_DIR)/ref_0x05.patch
+	rm -rf $(CTRL_OFF_DIR)/rtl $(CTRL_OFF_DIR)/ref
+	mkdir -p $(CTRL_OFF_DIR)/ref
+	cp -r $(SOURCE_DIR)/rtl $(CTRL_OFF_DIR)/rtl
+	patch --quiet --no-backup-if-mismatch -d $(CTRL_OFF_DIR) -p1 < $(ECO_DIR)/ctrl_off.patch
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(CTRL_OFF_DIR)/ref
+	patch --quiet --no-backup-if-mismatch -d $(CTRL_OFF_DIR)/ref -p1 < $(ECO_DIR)/ref_0x05.patch
+	touch $@
+
+equivalence-ctrl-off: $(CTRL_OFF_DIR)/patched
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(CTRL_OFF_DIR)/flow RTL_FILES="$(CTRL_OFF_RTL)"
+	$(MAKE) --no-print-directory -o $(CTRL_OFF_DIR)/flow/1_synth.v equivalence-synth FLOW_DIR=$(CTRL_OFF_DIR)/flow \
+		RTL_FILES="$(CTRL_OFF_REF)" EQUIVALENCE_DIR=$(CTRL_OFF_DIR)/equivalence
+
+# The same proof against release 1.2's RTL as it stands, where 0x05 answers with the error
+# bit, must fail.
+.PHONY: equivalence-ctrl-off-case
+equivalence-ctrl-off-case: $(CTRL_OFF_DIR)/patched
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(CTRL_OFF_DIR)/flow RTL_FILES="$(CTRL_OFF_RTL)"
+	rm -rf $(CTRL_OFF_DIR)/case
+	mkdir -p $(CTRL_OFF_DIR)/case
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(CTRL_OFF_DIR)/case
+	! $(MAKE) --no-print-directory -o $(CTRL_OFF_DIR)/flow/1_synth.v equivalence-synth FLOW_DIR=$(CTRL_OFF_DIR)/flow \
+		RTL_FILES="$(subst $(CTRL_OFF_DIR)/ref/,$(CTRL_OFF_DIR)/case/,$(CTRL_OFF_REF))" \
+		EQUIVALENCE_DIR=$(CTRL_OFF_DIR)/case/equivalence > $(CTRL_OFF_DIR)/case/make.log 2>&1
+	grep 'Verdict' $(CTRL_OFF_DIR)/case/equivalence/eqcheck.out
+	! grep -q 'Verdict: EQUIVALENT' $(CTRL_OFF_DIR)/case/equivalence/eqcheck.out
+
 # RELEASE 1.2 BASE
 # The metal-only changes of release 1.3 edit the layout of release 1.2, rebuilt from its
 # commit and held to the checksums of its final netlist, DEF and GDS. The rebuild is redone
