@@ -524,7 +524,8 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(SOURCE_STAMP)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
 		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
-		check-base-case check-patch-plan check-patch-logic check-patch-logic-case
+		check-base-case check-patch-plan check-patch-logic check-patch-logic-case \
+		equivalence-ctrl-off equivalence-ctrl-off-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
