@@ -66,18 +66,27 @@ def shapes(chunk):
     return result
 
 
-def via_layers(lef_paths):
-    """Cut layer of each via defined in the LEFs."""
-    cuts = {}
+def via_layers(lef_paths, def_path):
+    """Layers of each via, its enclosures included, from the LEFs and the DEF's VIAS."""
+    layers = {}
     for path in lef_paths:
         with open(path) as handle:
             text = handle.read()
         for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.M | re.S):
-            layers = re.findall(r"LAYER (\S+)", body)
-            cut = [layer for layer in layers if layer.startswith("V")]
-            if cut:
-                cuts[name] = cut[0]
-    return cuts
+            layers[name] = sorted(set(re.findall(r"LAYER (\S+)", body)))
+    with open(def_path) as handle:
+        text = handle.read()
+    match = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.M | re.S)
+    if match:
+        for chunk in re.split(r"(?m)^(?=\s*- )", match.group(1)):
+            if chunk.strip():
+                name = chunk.split()[1]
+                found = re.findall(r"\+ (?:LAYERS|RECT) (\S+)(?: (\S+) (\S+))?", chunk)
+                names = set()
+                for first, second, third in found:
+                    names.update(layer for layer in (first, second, third) if re.match(r"^(M|V)\d|^Pad$", layer))
+                layers[name] = sorted(names)
+    return layers
 
 
 def main():
@@ -88,7 +97,7 @@ def main():
     parser.add_argument("final")
     args = parser.parse_args()
 
-    cuts = via_layers(args.lef)
+    vias = via_layers(args.lef, args.start)
     start = sections(args.start)
     final = sections(args.final)
     failures = 0
@@ -118,14 +127,13 @@ def main():
             if old_shapes == new_shapes:
                 continue
             rerouted.append((section, name))
+            # A via counts on its cut layer and on the metal of each enclosure.
             for (layer, shape), count in (new_shapes - old_shapes).items():
-                if layer.startswith("via "):
-                    layer = cuts.get(layer[4:], layer)
-                added[layer] += count
+                for name in vias.get(layer[4:], [layer]) if layer.startswith("via ") else [layer]:
+                    added[name] += count
             for (layer, shape), count in (old_shapes - new_shapes).items():
-                if layer.startswith("via "):
-                    layer = cuts.get(layer[4:], layer)
-                removed[layer] += count
+                for name in vias.get(layer[4:], [layer]) if layer.startswith("via ") else [layer]:
+                    removed[name] += count
 
     print("%-6s %8s %8s" % ("layer", "added", "removed"))
     for layer in sorted(set(added) | set(removed), key=lambda name: (name[0], int(re.sub(r"\D", "", name) or 0))):

@@ -19,18 +19,18 @@ start = "build/base/src/build/flow/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8", "Pad"]
 except = [
-  "spare_19_sdfhx1_1", "spare_19_sdfhx1_0", "spare_19_xor2x1_0",
-  "spare_19_xnor2x1_0", "spare_19_aoi22x1_0", "spare_19_nand3x1_0",
-  "spare_19_nor2x1_1", "spare_19_aoi21x1_0", "spare_19_oai22x1_0",
-  "spare_19_nor2x1_0", "spare_19_oai21x1_0", "spare_26_nor2x1_0",
-  "spare_26_xnor2x1_0", "spare_11_xnor2x1_0", "spare_11_nor3x1_0",
-  "spare_12_xnor2x1_0", "spare_12_nor3x1_0", "spare_9_nand3x1_0",
-  "spare_9_nand2x1_1", "spare_9_nand2x1_0", "spare_9_nor3x1_0",
-  "spare_8_nand3x1_0", "spare_8_nor3x1_0", "spare_9_xnor2x1_0",
-  "spare_9_nor2x1_1", "spare_9_aoi22x1_0", "spare_9_nor2x1_0",
-  "spare_8_aoi22x1_0", "spare_9_oai22x1_0", "spare_3_aoi22x1_0",
-  "spare_8_nand2x1_1", "spare_9_aoi21x1_0", "spare_9_xor2x1_0",
-  "spare_8_nor2x1_1",
+  "spare_19_sdfhx1_1", "spare_19_sdfhx1_0", "spare_19_invx2_1",
+  "spare_19_invx2_0", "spare_19_aoi22x1_0", "spare_19_nand3x1_0",
+  "spare_19_xnor2x1_0", "spare_19_aoi21x1_0", "spare_19_oai22x1_0",
+  "spare_19_xor2x1_0", "spare_19_oai21x1_0", "spare_26_nor2x1_0",
+  "spare_26_xnor2x1_0", "spare_14_bufx2_1", "spare_11_xnor2x1_0",
+  "spare_11_nor3x1_0", "spare_12_xnor2x1_0", "spare_12_nor3x1_0",
+  "spare_9_nand3x1_0", "spare_9_nand2x1_1", "spare_9_nand2x1_0",
+  "spare_9_nor3x1_0", "spare_8_nand3x1_0", "spare_8_nor3x1_0",
+  "spare_9_xnor2x1_0", "spare_9_nor2x1_1", "spare_9_aoi22x1_0",
+  "spare_9_nor2x1_0", "spare_8_aoi22x1_0", "spare_9_oai22x1_0",
+  "spare_3_aoi22x1_0", "spare_8_nand2x1_1", "spare_9_aoi21x1_0",
+  "spare_9_xor2x1_0", "spare_8_nor2x1_1",
   # cells of release 1.2 whose pins the change moves (eco/ctrl/moves.tsv)
   "u_backend.gen_thread[2].u_window.head_masks_q[45]$_DFF_P_", "remap6157", "remap8828",
   "_45699_", "_45888_", "_70452_",

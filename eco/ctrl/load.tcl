@@ -35,6 +35,17 @@ if {$setup < 0 || $hold < 0} {
   error "load: the patched layout misses timing (setup $setup ps at slow, hold $hold ps at fast), see $report"
 }
 
+# The patch's long nets are driven by spare cells of drive 1 or 2, so their
+# slew and load are held to Liberty's limits here as sign-off holds them.
+set electrical [file join $flow_dir eco_electrical.rpt]
+tee -file $electrical {report_check_types -max_slew -max_capacitance -violators -digits 3}
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts "ELECTRICAL $slews slew and $loads capacitance violations"
+if {$slews > 0 || $loads > 0} {
+  error "load: the patched layout breaks $slews slew and $loads capacitance limits, see $electrical"
+}
+
 # PATCH PATHS
 # The worst setup path at the slow corner and hold path at the fast corner
 # through each output of a used spare.

@@ -4,8 +4,8 @@
 ctrl_q0	SDFH	cluster:19	CLK=clknet_leaf_28_clk D=ctrl_next_0 SE=net384 SI=_08845_ QN=ctrl_no_predict_n	CTRL bit 0, NO_PREDICT, stored inverted as register u_ring.u_regs.ctrl_q[0]
 ctrl_q1	SDFH	cluster:19	CLK=clknet_leaf_28_clk D=ctrl_next_1 SE=net384 SI=ctrl_no_predict_n QN=ctrl_single_issue_n	CTRL bit 1, SINGLE_ISSUE, stored inverted as register u_ring.u_regs.ctrl_q[1]
 u_backend.gen_thread[2].u_window.head_masks_q[45]$_DFF_P_	MOVE	-	SI=ctrl_single_issue_n	scan chain 5 continues after the two CTRL flops
-ctrl_out0	INV	cluster:19	A=ctrl_no_predict_n Y=ctrl_no_predict	NO_PREDICT
-ctrl_out1	INV	cluster:19	A=ctrl_single_issue_n Y=ctrl_single_issue	SINGLE_ISSUE
+ctrl_out0	INVX2	cluster:19	A=ctrl_no_predict_n Y=ctrl_no_predict	NO_PREDICT
+ctrl_out1	INVX2	cluster:19	A=ctrl_single_issue_n Y=ctrl_single_issue	SINGLE_ISSUE
 # SINGLE_ISSUE
 # Each thread's issue (window pop, busy bits, op count) is narrowed to the
 # port 0 pick by the term that marks the first pick among its issues, which
@@ -34,11 +34,13 @@ select_valid1_n	NOR2	_72731_	A=_41521_ B=ctrl_single_issue Y=select_valid_1_n	po
 select_valid1	INV	_72731_	A=select_valid_1_n Y=select_dropped_1	port 1 pick dropped, or none while SINGLE_ISSUE
 _72731_	MOVE	-	A=select_dropped_1	port 1 slot valid takes SINGLE_ISSUE
 # NO_PREDICT
+# The bit runs some 100 um north to the BTB flops, through a repeater on the way.
+ctrl_no_predict_repeater	BUF	cluster:14	A=ctrl_no_predict Y=ctrl_no_predict_fetch	NO_PREDICT repeated for the fetch area
 btb_lookup1_a	INV	u_frontend.bank[1].u_btb.lookup_done$_SDFF_PP0_	A=_41519_ Y=btb_lookup_1_n	bank 1 lookup done, inverted
-btb_lookup1	NOR2	u_frontend.bank[1].u_btb.lookup_done$_SDFF_PP0_	A=btb_lookup_1_n B=ctrl_no_predict Y=btb_lookup_next_1	bank 1 lookup done, none while NO_PREDICT
+btb_lookup1	NOR2	u_frontend.bank[1].u_btb.lookup_done$_SDFF_PP0_	A=btb_lookup_1_n B=ctrl_no_predict_fetch Y=btb_lookup_next_1	bank 1 lookup done, none while NO_PREDICT
 u_frontend.bank[1].u_btb.lookup_done$_SDFF_PP0_	MOVE	-	D=btb_lookup_next_1	bank 1 lookup takes NO_PREDICT
 btb_lookup0_a	INV	u_frontend.bank[0].u_btb.lookup_done$_SDFF_PP0_	A=_41518_ Y=btb_lookup_0_n	bank 0 lookup done, inverted
-btb_lookup0	NOR2	u_frontend.bank[0].u_btb.lookup_done$_SDFF_PP0_	A=btb_lookup_0_n B=ctrl_no_predict Y=btb_lookup_next_0	bank 0 lookup done, none while NO_PREDICT
+btb_lookup0	NOR2	u_frontend.bank[0].u_btb.lookup_done$_SDFF_PP0_	A=btb_lookup_0_n B=ctrl_no_predict_fetch Y=btb_lookup_next_0	bank 0 lookup done, none while NO_PREDICT
 u_frontend.bank[0].u_btb.lookup_done$_SDFF_PP0_	MOVE	-	D=btb_lookup_next_0	bank 0 lookup takes NO_PREDICT
 # ADDRESS 0x05
 ctrl_addr_a	NAND2	u_ring.u_regs.ack_error$_DFFE_PP_	A=net683 B=net688 Y=ctrl_addr_a0a2_n	not (address bits 0 and 2)
