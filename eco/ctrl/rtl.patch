@@ -321,7 +321,7 @@ index 23ad915..c6506eb 100644
        end
        return $sformatf("BTB hit (counter %0d, predicted %0d, target 0x%08x) matches no entry written for this thread and address",
 diff --git a/tb/mccall_ifu_tb.sv b/tb/mccall_ifu_tb.sv
-index a01869c..0984eee 100644
+index a01869c..5a3ec8c 100644
 --- a/tb/mccall_ifu_tb.sv
 +++ b/tb/mccall_ifu_tb.sv
 @@ -395,6 +395,48 @@ module mccall_ifu_tb;
@@ -668,7 +668,7 @@ index a01869c..0984eee 100644
      ring_read_expect(8'h0F, 32'h0, 1'b1);
      ring_read_expect(8'h14, 32'h0, 1'b1);
      ring_read_expect(8'hFF, 32'h0, 1'b1);
-@@ -3306,6 +3513,232 @@ module mccall_ifu_tb;
+@@ -3306,6 +3513,250 @@ module mccall_ifu_tb;
      require(burst_events >= 10, "ten bursts of four flushes in four cycles");
    endtask
  
@@ -715,6 +715,7 @@ index a01869c..0984eee 100644
 +    bit [7:0] neighbours[6];
 +    longint   hits_before;
 +    longint   dual_before;
++    int       replies_before;
 +    values = '{2'b01, 2'b00, 2'b10, 2'b00, 2'b11, 2'b01, 2'b10};
 +    neighbours = '{8'h07, 8'h0D, 8'h15, 8'h25, 8'h45, 8'h85};
 +    ring_read_expect(8'h05, 32'h0, 1'b0);
@@ -759,6 +760,23 @@ index a01869c..0984eee 100644
 +    wait_cycles(1500);
 +    require(dual_cycles > dual_before, "two ops in one cycle after the core reset that cleared CTRL");
 +    require(np_hits > hits_before, "BTB hits after the core reset that cleared CTRL");
++
++    // A write on its way when a long core reset starts is done before it, and cleared, or
++    // refused with the error bit, never done after it.
++    replies_before = ring_reply_count;
++    ctrl_changes.push_back('{from: cycle, to: CTRL_PENDING, old_value: ctrl_now, new_value: 2'b11});
++    ring_queue.push_back('{valid: 1'b1, hop: 4'd0, resp: 1'b0, write: 1'b1, error: 1'b0, addr: 8'h05, data: 32'h3});
++    while (!ring_pending)
++      @(posedge ring_clk);
++    start_core_reset(100, image);
++    while (ring_reply_count <= replies_before)
++      @(posedge clk);
++    $display("ctrl_ring: the write overtaken by the core reset was answered with error %0d", ring_reply.error);
++    wait_release();
++    ring_read_expect(8'h05, 32'h0, 1'b0);
++    dual_before = dual_cycles;
++    wait_cycles(600);
++    require(dual_cycles > dual_before, "two ops in one cycle after a core reset that overtook a write of CTRL");
 +    $display("ctrl_ring: %0d CTRL writes, %0d cycles with SINGLE_ISSUE set, %0d ops fetched with NO_PREDICT set",
 +             ctrl_writes, si_cycles, np_checked);
 +  endtask
@@ -901,7 +919,7 @@ index a01869c..0984eee 100644
    // MAIN
    task automatic run_test(string name);
      case (name)
-@@ -3320,6 +3753,10 @@ module mccall_ifu_tb;
+@@ -3320,6 +3771,10 @@ module mccall_ifu_tb;
        "mbist":       run_mbist();
        "mbist_stuck": run_mbist_stuck();
        "review":      run_review();
