@@ -411,8 +411,8 @@ on the same final layout, which pass. Both layouts were timed
 with the flow's constraints and extraction as the patch's load stage times
 them, the base was rebuilt with four threads, and the bench, the scan
 description, the shift simulation and sign-off's frozen, crossings and slack
-checks were run on the release 1.3 sources and layout. The fixes below are
-not yet made in the plan, the configuration or the bench.
+checks were run on the release 1.3 sources and layout. Each fix below is
+made in release 1.3, and the last column names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +436,13 @@ not yet made in the plan, the configuration or the bench.
        counts a via on its cut layer alone, although each of the 57 new
        VIA12 puts an M1 enclosure on a pin.
      - Medium
-     - ``layers`` names M8, M9, V7, V8 and Pad, and the exception is
-       removed. Placement, base layers, pins, pin order, outline and ports
-       passed with no change and no exception, and no spare net changes on
-       the held layers, so an exception would match nothing. The layer
-       report counts each via's enclosures on their metal layers.
-     - Sign-off frozen on the patched layout, which fails as configured on
-       commit ``dbb5518``; the patch's layer report
+     - ``layers`` names M8, M9, V7, V8 and Pad. The table also keeps the
+       netlist and the clock tree, so ``except`` names exactly the used
+       spares and the cells whose pins move, and nothing else may change.
+       The layer report counts each via on its cut layer and on the metal
+       of its enclosures, which puts M1 among the changed layers.
+     - Sign-off frozen in the release run (it failed as configured on
+       commit ``dbb5518``); the patch stage's layer report
    * - 34
      - The plan gives 84 to 160 ps of slack through each thread's issue
        gate and 40 to 80 ps for a spare gate 10 to 20 um away, and concludes
@@ -461,9 +461,9 @@ not yet made in the plan, the configuration or the bench.
      - The plan gives the measured slacks and says that the first-pick
        terms are as late as the picks. The patch stays as it is, since
        every path keeps positive slack.
-     - The patch's path report; sign-off slack on the patched layout
-       (commit ``dbb5518``) passes at +39.8 ps setup, on the same thread 2
-       path, against +41.8 ps for release 1.2, and +12.6 ps hold
+     - The patch stage's path report; sign-off slack in the release run.
+       On commit ``dbb5518`` it passed at +39.8 ps setup, on the same
+       thread 2 path, against +41.8 ps for release 1.2, and +12.6 ps hold
    * - 35
      - The patch leaves the testbench as it was, and ``+test=reset_ring``
        still expects address 0x05 to be unmapped. On the release 1.3 RTL
@@ -471,8 +471,8 @@ not yet made in the plan, the configuration or the bench.
        0, expected 1``, so sign-off's bench check fails.
      - Medium
      - The patch also changes the bench: 0x05 reads as CTRL without error,
-       and an unused address such as 0x06 takes the unmapped case.
-     - ``+test=reset_ring`` on the release 1.3 RTL, failing now
+       and 0x06 takes the unmapped case.
+     - ``+test=reset_ring +then=ctrl_ring`` in sign-off's bench
    * - 36
      - No bench run writes CTRL and the reference model has no CTRL, so
        both bits stay 0 in every run. What the interface promises for a
@@ -483,13 +483,19 @@ not yet made in the plan, the configuration or the bench.
        ``issued`` keeping the port 1 pick or the port 1 slot's enable tied
        high.
      - Medium
-     - A run sets and clears each bit at random cycles under four-thread
-       traffic, with redirects and a core reset during a CTRL write, and the
-       reference model takes CTRL. ``design.json`` already holds the 12 runs
-       that sign-off allows, so the cases join an existing run such as
-       ``+test=review``.
-     - Open; sign-off bench and mutants on the release 1.3 RTL once the
-       cases exist
+     - Four tests join existing runs with ``+then``: ``ctrl_ring`` after
+       ``reset_ring`` (reset value, reserved bits, read-back, kept by a ring
+       reset, cleared by a core reset, a core reset overtaking a CTRL
+       write), ``single_issue`` after ``reset_tap`` (the workload with the
+       bit set), ``no_predict`` after ``redirect`` (the workload with
+       predictions off, then on again) and ``ctrl_toggle`` after both random
+       runs (each bit set and cleared while all four threads issue). The
+       bench follows CTRL bit by bit between a write's request and its
+       response and checks the ports in every run. The ISA reference model
+       takes no CTRL, since CTRL changes no result.
+     - Sign-off bench, coverage and mutants in the release run. CTRL faults
+       planted in copies of the RTL (a bit ignored or stuck at 1, the port 1
+       pick kept) each failed at least one run
    * - 37
      - The interface says that once the write's response has left on
        ``ring_out``, every op on the issue ports follows the new value. A
@@ -501,10 +507,11 @@ not yet made in the plan, the configuration or the bench.
        ops selected up to the access cycle on their port at most two cycles
        later, while an op selected in cycle *s* is on its port in *s* + 3.
      - Medium
-     - The interface says that groups whose F0 came up to the access cycle
-       keep their prediction and BTB fields until they issue, with no bound
-       in cycles, and gives three cycles for ops already selected.
-     - The CTRL cases of row 36
+     - The interface now says that groups whose F0 came up to the access
+       cycle keep their prediction and BTB fields until they issue, with no
+       bound in cycles, and gives three cycles for ops already selected.
+     - The bench's NO_PREDICT check, which reads the BTB fields per fetch
+       group, in every run
    * - 38
      - The plan's table of parts gives each thread's issue 8 gates and 10
        moved pins and address 0x05 16 gates and 5 moved pins. The patch list
@@ -514,7 +521,7 @@ not yet made in the plan, the configuration or the bench.
        1's cache read flag, not the op counts and the head valid alone.
      - Low
      - The plan's table and its list of the leaf's sinks are corrected.
-     - None; the table is not checked against the patch list
+     - None; the table is checked against the patch list by reading only
    * - 39
      - The checks of used spares are still seen to fail on gates only. The
        case list holds no flop, so a used flop off its listed clock, scan
@@ -522,6 +529,9 @@ not yet made in the plan, the configuration or the bench.
        floorplan check, which row 28 left open until the first metal-only
        change.
      - Low
-     - The case adds a listed flop with one pin off its listed net and a
-       listed flop left on its ties.
-     - ``make check-spare-used-case`` once extended
+     - The case lists a spare flop left on its ties. Both checks fail on it,
+       and the floorplan check also on ``scan_flops`` and ``scan_chains``,
+       since a used flop counts as a functional flop. A listed flop with one
+       pin off its listed net has no case of its own; the gate case covers
+       that rule.
+     - ``make check-spare-used-case``

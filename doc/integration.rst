@@ -700,9 +700,64 @@ to that list.
 
 The change is checked as a release is, with the fixed RTL as the reference
 of the equivalence and rtl checks, and with the sign-off command's
-``frozen`` check on ``base_layers`` against this release's database, which
-holds every cell in its place, fill included. The spares that the change
-uses are listed there under ``except`` with their reason.
+``frozen`` check against the base database, which holds every cell in its
+place, fill included. The spares that the change uses, and the cells whose
+pins it moves, are listed there under ``except`` with their reason.
+
+The CTRL change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first metal-only change on release 1.2 (specification,
+"Metal-only change: the CTRL register"). ``make final`` builds it in these
+stages, each rerun only when its inputs change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Output in ``build/eco/patch``
+   * - edit
+     - Wire the 34 spares of ``eco/ctrl/spares.tsv`` and move the 19 pins of
+       ``eco/ctrl/moves.tsv`` on the base database. A net that loses a pin
+       loses its wires
+     - ``1_edit.odb``, ``changed_nets.txt``
+   * - hold
+     - Write every unchanged net as special wiring, and the top layer of
+       each changed net's remaining wires
+     - ``2_held.def``, ``tops.txt``
+   * - route
+     - Route the 75 changed nets alone: new and stripped nets on M2 to M4,
+       branches of the others within their own layers
+     - ``3_routed.def``
+   * - splice
+     - Copy the changed nets' wires into the edited DEF
+     - ``4_spliced.def``
+   * - load
+     - Read the patched DEF, time it at both corners (it stops on a miss),
+       and compare every cell and wire with the base by layer
+     - ``5_patch.odb``, ``layers.rpt``, ``eco_timing.rpt``,
+       ``eco_patch_paths.rpt``
+
+The five stages take under a minute on eight threads, and ``flow/final.tcl``
+then writes the final files as for every release. The router's session
+holds 51,550 nets as special wiring, so it can move none of them.
+
+What it changed:
+
+* Spares: 32 gates and both flops of cluster 19, from clusters 3, 8, 9, 11,
+  12, 19 and 26. The spare list view marks them ``used`` with their function
+  and gives each cluster's spares left.
+* Pins moved: 19 pins of 19 release 1.2 cells, listed in
+  ``eco/ctrl/moves.tsv`` with the net that each leaves and joins.
+* Layers: M1 to M7 and V1 to V6 change; M8, M9, V7, V8 and the pad layer do
+  not, and sign-off's ``frozen`` check holds them. M5 to M7 change only by
+  the vias and short wires where the clock leaf, a copy of ``rst_n`` and a
+  ring address bit take their branches.
+* Nets rerouted: 75.
+* Scan: chain 5 holds the two CTRL flops after
+  ``u_backend.gen_thread[2].u_window.head_masks_q[41]`` and grows to 682
+  flops. The scan description is written again from the final database.
 
 The base layout
 ~~~~~~~~~~~~~~~
@@ -743,9 +798,9 @@ separated by tabs. Lines that begin with ``#`` are comments.
        (``A=net_a B=net_b Y=net_y``)
 
 The spare list and the floorplan check read the list named by
-``SPARE_USED`` (for example ``make views check-floorplan-final
-SPARE_USED=eco/ctrl/spares.tsv``). Without it no spare is used. Both checks
-then hold the spares as follows:
+``SPARE_USED``, which is ``eco/ctrl/spares.tsv`` from release 1.3 on. An
+empty ``SPARE_USED`` means that no spare is used. Both checks then hold the
+spares as follows:
 
 * A listed spare must have every pin on exactly its listed net, at least one
   input off its cluster's ties and every output loaded. It is marked

@@ -538,14 +538,16 @@ A write to ``CTRL`` is done by the core in one cycle (the access cycle),
 and the new value acts from the next cycle on: fetch groups whose F0 cycle
 comes after the access are looked up with the new ``NO_PREDICT``, and
 selects after the access use the new ``SINGLE_ISSUE``. Ops selected up to
-the access cycle still leave on the port they were given, at most two
-cycles later, and groups already past F0 keep their prediction. The core
-does the access before the node sends the write's response, so once the
-response has left on ``ring_out`` every op on the issue ports and every
-fetch group follows the new value. A change while threads are busy loses,
-repeats or reorders no op, and the scoreboards, windows and op counts
-carry on unchanged, because the register only masks new picks and new
-lookups. A core reset clears ``CTRL`` with the rest of the core.
+the access cycle still leave on the port they were given, at most three
+cycles later. Groups whose F0 came up to the access cycle keep their
+prediction, and their ops carry their BTB fields whenever they issue, which
+can be any number of cycles later. The core does the access before the node
+sends the write's response, so every select and every F0 after the response
+has left on ``ring_out`` follows the new value. A change while threads are
+busy loses, repeats or reorders no op, and the scoreboards, windows and op
+counts carry on unchanged, because the register only masks new picks and
+new lookups. A core reset clears ``CTRL`` with the rest of the core, and a
+ring reset alone leaves it as it is.
 
 TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``)
 ----------------------------------------------------

@@ -1651,7 +1651,7 @@ cones in the release 1.2 netlist were found by the same simulation, which
 names the nets that carry the RTL's ``ready``, ``first``, ``second`` and
 ``issued`` of each thread.
 
-The patch is ``eco/ctrl/logic.tsv``: 32 gates, two flops and 19 moved pins.
+The patch is ``eco/ctrl/logic.tsv``: 33 gates, two flops and 19 moved pins.
 ``scripts/eco_plan.py`` maps each gate onto the nearest free spare that can
 serve it, counted from the cell that it feeds, in the file's order, and
 writes the used spares (``eco/ctrl/spares.tsv``) and the moved pins
@@ -1674,24 +1674,24 @@ an inverter. NAND3, NOR3, AOI21 and OAI21 come from control clusters only.
      - 1 (scan)
      - 19
    * - SINGLE_ISSUE: issue of each thread
-     - 8
+     - 7
      - 0
-     - 10
+     - 12
      - 19
    * - SINGLE_ISSUE: port 1 valid
      - 2
      - 0
      - 1
      - 26
-   * - NO_PREDICT: both BTB banks
-     - 4
+   * - NO_PREDICT: both BTB banks, and a repeater
+     - 5
      - 0
      - 2
-     - 11, 12
+     - 11, 12, 14
    * - Address 0x05, next state, read data and error
-     - 16
+     - 17
      - 0
-     - 5
+     - 3
      - 3, 8, 9
 
 .. list-table:: Spares used and left, by cluster
@@ -1721,6 +1721,10 @@ an inverter. NAND3, NOR3, AOI21 and OAI21 come from control clusters only.
      - control
      - 2
      - 16
+   * - 14
+     - control
+     - 1
+     - 17
    * - 19
      - control
      - 11 (both flops)
@@ -1730,26 +1734,39 @@ an inverter. NAND3, NOR3, AOI21 and OAI21 come from control clusters only.
      - 2
      - 8
 
-The issue select has 84 to 160 ps of slack at the slow corner through the
-gates that form each thread's issue, and a gate placed 10 to 20 um away in a
-cluster costs 40 to 80 ps there (design review row 27). So SINGLE_ISSUE adds
-no gate after the late ``first`` and ``second`` picks. Each thread's issue
-gate takes, in place of its not-ready input, a new term formed from that
-input, SINGLE_ISSUE, and the term that the select already forms and that
-marks the first pick among the thread's issues (the NOR of two rank terms
-for thread 0, ``_18252_`` for thread 1, ``_30607_`` for thread 2 and the
-inverse of ``_30610_`` for thread 3). The port 1 slot keeps its pick and
-registers it as invalid, so its entry path, with 84 ps of slack for thread 3,
-carries no gate. The RTL is written the same way, so that the netlist and
-the RTL agree register by register.
+SINGLE_ISSUE acts where the issue select has the most room. Each thread's
+issue gate takes, in place of its not-ready input, a new term formed from
+that input, SINGLE_ISSUE, and the term that the select already forms and
+that marks the first pick among the thread's issues (the NOR of two rank
+terms for thread 0, ``_18252_`` for thread 1, ``_30607_`` for thread 2 and
+the inverse of ``_30610_`` for thread 3). Those terms depend on every other
+thread's readiness and come about as late as the picks themselves
+(``_30607_`` at 925 ps against 799 ps for the not-ready input that it
+joins), and each spare gate with its detour of about 10 um each way costs
+30 to 67 ps (design review rows 27 and 34). In the patch stage's own timing
+at SS the moved pins of the four threads fall from 157 to 235 ps of slack to
+28 to 44 ps, and the port 1 valid from 138 to 37 ps, so the patch sets the
+block's worst setup path (27.5 ps against 38.4 ps in the base with the same
+extraction). The port 1 slot keeps its pick and registers it as invalid, so
+its entry path, with 84 ps of slack for thread 3, carries no gate: a first
+trial that held the second pick off at its source read -29 ps there. The
+RTL is written the same way, so that the netlist and the RTL agree register
+by register.
 
 New flops
 ~~~~~~~~~
 
-The two CTRL bits are the two SDFHx1 of cluster 19. Their clock is
+The two CTRL bits are the two SDFHx1 of cluster 19. Their outputs are
+buffered by the cluster's two INVx2, and NO_PREDICT, which runs some 100 um
+north to the BTB flops, passes a BUFx2 of cluster 14 on the way. The first
+layout drove both bits through an XOR2x1 and an XNOR2x1 wired as inverters,
+and sign-off's electrical check read 0.51 ns of slew at the BTB gates
+against the 0.32 ns limit; the patch stage now holds its slew and load to
+Liberty's limits and stops on a violation. Their clock is
 ``clknet_leaf_28_clk``, an ungated leaf of the core tree whose 18 sinks are
-the issue select's op counts and thread 0's head valid flop, with no port
-register among them, since port skew read 29.95 ps against its 30 ps limit
+15 op count bits and bit 1 of the pointer of the issue select, thread 0's
+head valid flop and bank 1's cache read flag, with no port register among
+them, since port skew read 29.95 ps against its 30 ps limit
 in release 1.2. The bits need no clock gate: a ring write takes one cycle,
 and the hold path through their own next-state logic is three gates long.
 They join scan chain 5 by metal after
