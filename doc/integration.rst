@@ -718,7 +718,7 @@ stages, each rerun only when its inputs change:
      - Work
      - Output in ``build/eco/patch``
    * - edit
-     - Wire the 34 spares of ``eco/ctrl/spares.tsv`` and move the 19 pins of
+     - Wire the 35 spares of ``eco/ctrl/spares.tsv`` and move the 19 pins of
        ``eco/ctrl/moves.tsv`` on the base database. A net that loses a pin
        loses its wires
      - ``1_edit.odb``, ``changed_nets.txt``
@@ -727,7 +727,7 @@ stages, each rerun only when its inputs change:
        each changed net's remaining wires
      - ``2_held.def``, ``tops.txt``
    * - route
-     - Route the 75 changed nets alone: new and stripped nets on M2 to M4,
+     - Route the 77 changed nets alone: new and stripped nets on M2 to M4,
        branches of the others within their own layers
      - ``3_routed.def``
    * - splice
@@ -741,12 +741,12 @@ stages, each rerun only when its inputs change:
 
 The five stages take under a minute on eight threads, and ``flow/final.tcl``
 then writes the final files as for every release. The router's session
-holds 51,550 nets as special wiring, so it can move none of them.
+holds 51,548 nets as special wiring, so it can move none of them.
 
 What it changed:
 
-* Spares: 32 gates and both flops of cluster 19, from clusters 3, 8, 9, 11,
-  12, 19 and 26. The spare list view marks them ``used`` with their function
+* Spares: 33 gates and both flops of cluster 19, from clusters 3, 8, 9, 11,
+  12, 14, 19 and 26. The spare list view marks them ``used`` with their function
   and gives each cluster's spares left.
 * Pins moved: 19 pins of 19 release 1.2 cells, listed in
   ``eco/ctrl/moves.tsv`` with the net that each leaves and joins.
@@ -754,7 +754,8 @@ What it changed:
   not, and sign-off's ``frozen`` check holds them. M5 to M7 change only by
   the vias and short wires where the clock leaf, a copy of ``rst_n`` and a
   ring address bit take their branches.
-* Nets rerouted: 75.
+* Nets rerouted: 77, of which 33 are new, 22 lost a pin and 22 only gained
+  one.
 * Scan: chain 5 holds the two CTRL flops after
   ``u_backend.gen_thread[2].u_window.head_masks_q[41]`` and grows to 682
   flops. The scan description is written again from the final database.

@@ -1781,7 +1781,7 @@ Layers
 
 New nets, and nets that lose a pin (whose wires are removed whole), are
 routed on M2 to M4. Nets that only gain a pin keep their wires, and the
-router adds a branch within their own layers. The router sees only the 75
+router adds a branch within their own layers. The router sees only the 77
 changed nets: every other net is held as special wiring in its session, and
 only the changed nets' wires are copied back into the layout.
 
@@ -1806,11 +1806,11 @@ only the changed nets' wires are copied back into the layout.
        of ``rst_n`` and a ring address bit), and the router reaches them
        there; existing M5 wires are split where a branch joins
 
-The M5 to M7 changes are small (25 shapes added and 5 removed in release
-1.3), but any change to a layer is a new mask, so only M8, M9 and their vias
-are held. Holding M5 to M7 would need the branch of each such net to join
-its wires on M4 or below, which the router does not offer for a net that
-keeps its wires.
+The M5 to M7 changes are small (48 shapes added and 5 removed, against
+2,535 added on M1 to M4), but any change to a layer is a new mask, so only
+M8, M9 and their vias are held. Holding M5 to M7 would need the branch of
+each such net to join its wires on M4 or below, which the router does not
+offer for a net that keeps its wires.
 
 Used spares and checks
 ~~~~~~~~~~~~~~~~~~~~~~
