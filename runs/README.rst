@@ -188,3 +188,23 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.7% of the L, 47.75 mW, 784 spares
      - `release_1_2.rst <release_1_2.rst>`_
+   * - CTRL change, release 1.3, first whole run
+     - ``633eccb``
+     - Base rebuilt, patched by metal, every check, record written
+     - +39.8 (FF +264.9)
+     - 0
+     - +28.7 (FF +12.6)
+     - 0
+     - 0 (73 of 361 windows)
+     - 35 spares used, 77 nets; electrical failed (0.51 ns slew)
+     - `ctrl_patch.rst <ctrl_patch.rst>`_
+   * - Release 1.3
+     - ``8934602``
+     - Rebuilt from empty, ``--release``, SIGNOFF PASS
+     - +38.1 (FF +264.9)
+     - 0
+     - +28.7 (FF +12.6)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.7% of the L, 47.76 mW, 35 spares used
+     - `release_1_3.rst <release_1_3.rst>`_
