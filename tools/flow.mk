@@ -142,6 +142,20 @@ spare_used_case_command = @$(call spare_checks_command,empty,,tests/cases/spare_
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_early --early $(FLOW_DIR)/5_place.def
 bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench
+# The bench alone on each faulty copy that scripts/bench_faults.py wrote; each must fail with
+# a BENCH FAIL line in one of its runs' logs.
+bench_case_command = @failed=0; for case in $$(grep -v '^\#' $(BENCH_FAULTS) | cut -f1); do \
+	dir=$(BENCH_CASE_DIR)/$$case; \
+	signoff run $$dir/$(DESIGN_TOP).toml -j $(THREADS) --only bench --out $$dir/signoff > $$dir/signoff.log 2>&1; \
+	caught=$$(grep -h '^BENCH FAIL' $$dir/signoff/bench/run.*.log 2>/dev/null | head -n 1 | cut -c1-150); \
+	runs=$$(grep -l '^BENCH FAIL' $$dir/signoff/bench/run.*.log 2>/dev/null | wc -l); \
+	if grep -q '^FAIL  bench' $$dir/signoff.log && [ -n "$$caught" ]; then \
+		echo "CAUGHT $$case in $$runs run(s): $$caught"; \
+	elif grep -q '^PASS  bench' $$dir/signoff.log; then \
+		echo "MISSED $$case: the bench passed with the fault"; failed=1; \
+	else echo "MISSED $$case: no bench verdict with a BENCH FAIL line"; tail -n 5 $$dir/signoff.log; failed=1; fi; \
+	done; if [ $$failed = 0 ]; then echo "BENCH CASE PASS: every fault of $(BENCH_FAULTS) caught"; \
+	else echo "BENCH CASE FAIL: a fault of $(BENCH_FAULTS) was not caught"; exit 1; fi
 # The sign-off checks may run on more cores than the flow, whose results depend on its thread count.
 SIGNOFF_THREADS ?= $(THREADS)
 signoff_command = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
