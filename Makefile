@@ -379,6 +379,19 @@ equivalence-ctrl-off-case: $(CTRL_OFF_DIR)/patched
 	grep 'Verdict' $(CTRL_OFF_DIR)/case/equivalence/eqcheck.out
 	! grep -q 'Verdict: EQUIVALENT' $(CTRL_OFF_DIR)/case/equivalence/eqcheck.out
 
+# The testbench must fail on each fault of the CTRL change in tests/cases/ctrl_bench_faults.tsv,
+# each in a copy of the patched sources, with a BENCH FAIL line of its own. A fault that the
+# bench passes, or a run that ends without a bench verdict, fails the case.
+BENCH_CASE_DIR = build/eco/bench_case
+BENCH_FAULTS = tests/cases/ctrl_bench_faults.tsv
+
+.PHONY: check-ctrl-bench-case
+check-ctrl-bench-case: $(SOURCE_STAMP) $(MACRO_VIEWS) scripts/bench_faults.py $(BENCH_FAULTS)
+	rm -rf $(BENCH_CASE_DIR)
+	python3 scripts/bench_faults.py --faults $(BENCH_FAULTS) --src $(SOURCE_DIR) \
+		--config $(SIGNOFF_CONFIG) --out $(BENCH_CASE_DIR)
+	$(bench_case_command)
+
 # RELEASE 1.2 BASE
 # The metal-only changes of release 1.3 edit the layout of release 1.2, rebuilt from its
 # commit and held to the checksums of its final netlist, DEF and GDS. The rebuild is redone
@@ -532,7 +545,7 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(SOURCE_STAMP)
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
 		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
 		check-base-case check-patch-plan check-patch-logic check-patch-logic-case \
-		equivalence-ctrl-off equivalence-ctrl-off-case
+		equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
