@@ -675,6 +675,12 @@ reference, is unchanged.
        write while all four threads issue, then the ``ISSUED``, ``FLUSHES``
        and ``MISSES`` counters read against the events that the bench saw
 
+``make check-ctrl-bench-case`` puts six faults of the CTRL lines into copies
+of the sources, one each (``tests/cases/ctrl_bench_faults.tsv``: port 1 left
+valid, the second pick's thread not held back, BTB lookups left on, no clear
+on a core reset, read bits swapped, an alias at addresses that end in 5), and
+the bench must fail on every one.
+
 Memories
 --------
 

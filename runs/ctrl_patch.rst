@@ -584,6 +584,50 @@ nets on the final layout, with other signal wires left out. The patch
 stays in the south-west quarter by the ring registers and the issue select,
 with one branch up the west side to the BTB flops.
 
+Bench faults
+------------
+
+Sign-off's two mutant draws of the release run (30 in the main draw, 20
+control mutants) took no mutant on a line that the CTRL change adds.
+``make check-ctrl-bench-case`` therefore puts six faults of those lines,
+one each, into copies of the release 1.3 sources
+(``tests/cases/ctrl_bench_faults.tsv``) and runs sign-off's bench check
+alone on each; the bench must fail with a ``BENCH FAIL`` line. Run on
+commit ``5747051``, whose design files equal the release commit's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Bench runs that failed
+   * - ``single_issue_port1``: SINGLE_ISSUE leaves the port 1 slot's pick
+       valid
+     - ``random`` seeds 1 and 2 then ``ctrl_toggle``, ``reset_ring`` then
+       ``ctrl_ring``, ``reset_tap`` then ``single_issue``
+   * - ``single_issue_narrow``: SINGLE_ISSUE does not hold back the second
+       pick's thread
+     - the same four
+   * - ``no_predict_lookup``: NO_PREDICT leaves BTB lookups on
+     - ``random`` seeds 1 and 2 then ``ctrl_toggle``, ``redirect`` then
+       ``no_predict``, ``reset_ring`` then ``ctrl_ring``
+   * - ``ctrl_no_reset``: a core reset does not clear CTRL
+     - ``reset_ring`` then ``ctrl_ring``
+   * - ``ctrl_read_swapped``: a read of CTRL returns its bits swapped
+     - ``reset_ring`` then ``ctrl_ring`` (``ring: read of 0x05 gave
+       0x00000002, expected 0x00000001``)
+   * - ``ctrl_alias``: CTRL also takes writes to addresses that end in 5
+     - ``reset_ring`` then ``ctrl_ring``
+
+.. code-block:: text
+
+   BENCH CASE PASS: every fault of tests/cases/ctrl_bench_faults.tsv caught
+
+On ``tests/cases/ctrl_bench_fault_none.tsv``, whose one edit changes a
+comment, the bench passed and the case failed, as it must
+(``MISSED comment_only: the bench passed with the fault``). Three of the
+faults are caught by one run only, ``ctrl_ring``. The case takes about ten
+minutes at eight threads and runs in ``make signoff``, not in CI.
+
 Not checked and weak points
 ---------------------------
 
@@ -613,6 +657,9 @@ Not checked and weak points
   select would reach that far for its gates.
 * DRC ran on the sampled windows only, which hold 56% of the new wire.
 * No mutant of sign-off's draws fell on the lines that the CTRL change
-  adds to the RTL; the bench's tests of CTRL were shown to fail on hand-made
-  faults of those lines, outside sign-off.
+  adds to the RTL. ``make check-ctrl-bench-case`` shows the bench failing on
+  six chosen faults of them; that is no measure of the bench against faults
+  drawn at random there, and three of the six rest on the ``ctrl_ring`` run
+  alone.
+
 

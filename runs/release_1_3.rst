@@ -120,6 +120,12 @@ The run's log ends with that last case's verdict, and make's exit status was
 not kept; ``make equivalence-ctrl-off-case`` was run again on the same build
 and returned 0 with the same verdict.
 
+``make check-ctrl-bench-case``, which runs the bench on six faults of the
+CTRL change, came after the release run; it ran on commit ``5747051``, whose
+design files equal this commit's, and passed with all six faults caught
+(``ctrl_patch.rst``, section "Bench faults"). From that commit on ``make
+signoff`` runs it with the other cases.
+
 The final netlist, DEF and GDS (the GDS with its two dates zeroed, as
 ``scripts/check_base.tcl`` reads it) equal those that the patch stages
 gave in the working build after the slew fix, byte for byte:
