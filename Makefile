@@ -473,10 +473,12 @@ $(PATCH_DIR)/5_patch.odb $(PATCH_DIR)/5_patch.def &: $(PATCH_DIR)/4_spliced.def 
 
 # How much of the patch's new metal lies in the windows that the last sign-off run's DRC
 # sampled (a report for runs/ctrl_patch.rst; it reads, and needs, a finished sign-off run).
+# DRC_COVER_DIRS may name the drc folders of more runs, such as --seed draws.
+DRC_COVER_DIRS ?= build/signoff/$(DESIGN_TOP)/drc
 .PHONY: patch-drc-cover
 patch-drc-cover: $(PATCH_DIR)/5_patch.def
-	$${PYTHON_EXE:-python3} scripts/patch_drc_cover.py build/signoff/$(DESIGN_TOP)/drc \
-		$(BASE_FLOW)/final.def $(PATCH_DIR)/5_patch.def $(PATCH_DIR)/rerouted_nets.txt
+	$${PYTHON_EXE:-python3} scripts/patch_drc_cover.py $(BASE_FLOW)/final.def $(PATCH_DIR)/5_patch.def \
+		$(PATCH_DIR)/rerouted_nets.txt $(DRC_COVER_DIRS)
 
 # The committed lists must be what the planner writes from logic.tsv on the rebuilt base.
 check-patch-plan: $(BASE_DIR)/checked

@@ -8,10 +8,14 @@ layers), then counts the wire length, the vias and the metal patches that the ch
 by net (the shapes of the final DEF that the base DEF does not have, as in
 eco_layers.py), and how much of each lies inside a window.
 
+Several drc folders (runs with other --seed draws) may be given; the windows
+of all of them count, and a wire is measured along the union of the windows,
+so that overlapping windows count once.
+
 It is a report, not a check: it prints the figures and fails only when it
 cannot read its inputs or finds no window.
 
-    $PYTHON_EXE scripts/patch_drc_cover.py DRC_DIR BASE_DEF FINAL_DEF NETS_FILE
+    $PYTHON_EXE scripts/patch_drc_cover.py BASE_DEF FINAL_DEF NETS_FILE DRC_DIR...
 """
 
 import collections
@@ -53,12 +57,29 @@ def window_box(path):
     return None
 
 
+def covered(low, high, intervals):
+    """Length of [low, high] inside the union of the intervals."""
+    total = 0.0
+    reach = low
+    for start, end in sorted(intervals):
+        start, end = max(start, reach), min(end, high)
+        if end > start:
+            total += end - start
+            reach = end
+    return total
+
+
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) < 5:
         sys.exit(__doc__)
-    drc_dir, base_def, final_def, nets_file = sys.argv[1:]
-    paths = sorted(glob.glob(os.path.join(drc_dir, "window*.gds")),
-                   key=lambda p: int(re.findall(r"window(\d+)\.gds$", p)[0]))
+    base_def, final_def, nets_file = sys.argv[1:4]
+    paths = []
+    for drc_dir in sys.argv[4:]:
+        found = sorted(glob.glob(os.path.join(drc_dir, "window*.gds")),
+                       key=lambda p: int(re.findall(r"window(\d+)\.gds$", p)[0]))
+        if not found:
+            sys.exit("cover: no window GDS in %s" % drc_dir)
+        paths += found
     windows = []
     for path in paths:
         box = window_box(path)
@@ -67,7 +88,7 @@ def main():
             continue
         windows.append(box)
     if not windows:
-        sys.exit("cover: no window GDS with shapes in %s" % drc_dir)
+        sys.exit("cover: no window GDS with shapes in %s" % " ".join(sys.argv[4:]))
 
     base = eco_layers.split(eco_layers.sections(base_def)["NETS"])
     final = eco_layers.split(eco_layers.sections(final_def)["NETS"])
@@ -90,13 +111,21 @@ def main():
                 if not match:
                     sys.exit("cover: unparsed wire '%s' of net %s" % (shape, name))
                 x0, y0, x1, y1 = [int(v) / 1000 for v in match.groups()]
+                if x0 != x1 and y0 != y1:
+                    sys.exit("cover: wire '%s' of net %s is not straight" % (shape, name))
                 wire_um += (abs(x1 - x0) + abs(y1 - y0)) * count
+                # The windows that the wire meets, as intervals along it.
+                along = x0 == x1 and y0 != y1
+                low, high = (min(y0, y1), max(y0, y1)) if along else (min(x0, x1), max(x0, x1))
+                intervals = []
                 for left, bottom, right, top in windows:
-                    lo_x, hi_x = max(min(x0, x1), left), min(max(x0, x1), right)
-                    lo_y, hi_y = max(min(y0, y1), bottom), min(max(y0, y1), top)
-                    if lo_x <= hi_x and lo_y <= hi_y:
-                        wire_in_um += ((hi_x - lo_x) + (hi_y - lo_y)) * count
-                        touched.add(name)
+                    if along and left <= x0 <= right and bottom <= high and low <= top:
+                        intervals.append((bottom, top))
+                    elif not along and bottom <= y0 <= top and left <= high and low <= right:
+                        intervals.append((left, right))
+                if intervals:
+                    touched.add(name)
+                    wire_in_um += covered(low, high, intervals) * count
             elif shape.startswith("rect"):
                 # A patch of metal at a point (DEF RECT): counted, not measured.
                 rects += count
