@@ -557,20 +557,34 @@ DRC coverage
 Sign-off's drc check ran the deck on 73 of the die's 361 windows in the
 release run and read 0 violations beyond the 13 rule classes that stock
 blocks break too (86,419 such markers, against 85,880 in release 1.2).
-``make patch-drc-cover`` (``scripts/patch_drc_cover.py``) reads each
-window's extent from its GDS and measures how much of the patch's new
-metal lies inside one, on the release run:
+Five more draws of windows (``signoff run signoff/mccall_ifu.toml --only
+drc --seed N`` for N = 1 to 5, each with its own ``--out``, on the release
+run's build) passed as well, each with 0 violations and 87,521 to 94,080
+stock markers. ``make patch-drc-cover`` (``scripts/patch_drc_cover.py``)
+reads each window's extent from its GDS and measures how much of the
+patch's new metal lies inside the windows, along their union:
 
 .. code-block:: text
 
+   release run's draw alone
    COVER windows 73 of 73 GDS files read
    COVER nets 77 changed, 64 with new metal in a sampled window
-   COVER wire 1240.2 um added, 690.9 um (56%) in the windows
+   COVER wire 1240.2 um added, 598.5 um (48%) in the windows
    COVER vias 840 added, 554 in the windows; 41 metal patches (RECT) added, not placed
 
-The other 44% of the new wire and 13 of the nets were not checked by the
-deck. The router's session reported 0 violations on all 77 nets, and
-sign-off's lvs check traced every net of the GDS with 0 shorts and 0 opens.
+   release run's draw and seeds 1 to 5
+   COVER windows 438 of 438 GDS files read
+   COVER nets 77 changed, 74 with new metal in a sampled window
+   COVER wire 1240.2 um added, 1101.0 um (89%) in the windows
+   COVER vias 840 added, 775 in the windows; 41 metal patches (RECT) added, not placed
+
+The other 11% of the new wire, 65 of the new vias and three nets were in
+no window that the deck ran on. The router's session reported 0
+violations on all 77 nets, sign-off's routing check (the router's checker
+run afresh over the whole die) passed, and its lvs check traced every net
+of the GDS with 0 shorts and 0 opens. An earlier count of this record,
+which added the overlaps of neighbouring windows twice, gave 56% for the
+release run's draw.
 
 Picture
 -------
@@ -655,7 +669,9 @@ Not checked and weak points
   clusters 9 and 18 (control) and 20 and 25 (datapath), lie 23.4 to 23.5 um
   from cluster 19's; cluster 18 is untouched. A second change at the issue
   select would reach that far for its gates.
-* DRC ran on the sampled windows only, which hold 56% of the new wire.
+* DRC ran on sampled windows only: the release run's draw held 48% of the
+  new wire, and with five more draws 89%; three nets and 11% of the wire
+  lie in no window that the deck ran on.
 * No mutant of sign-off's draws fell on the lines that the CTRL change
   adds to the RTL. ``make check-ctrl-bench-case`` shows the bench failing on
   six chosen faults of them; that is no measure of the bench against faults

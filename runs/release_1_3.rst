@@ -136,7 +136,8 @@ gave in the working build after the slew fix, byte for byte:
    0efb8abd2ddc7c99108ffde92fb2b36c9ec836d4ea1b2db220757073f00f1b27  final.def
    b90d3148a9a608f8a240b62546f0968b669074d08980cb17b215cad58eed3787  final.gds
 
-Not checked: DRC outside the sampled windows (44% of the patch's new wire
-lies outside them, ``ctrl_patch.rst``), what the memory views leave out
+Not checked: DRC outside the sampled windows (52% of the patch's new wire
+lies outside this run's windows, and 11% outside these and five more draws
+that passed too, ``ctrl_patch.rst``), what the memory views leave out
 (timing corners other than typical, the memories' layout and power), and
 the decaps' capacitance and leakage, which no view of the kit gives.
