@@ -174,7 +174,9 @@ TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator
 tools-check:
 	@missing=0; for command in $(TOOL_COMMANDS); do \
 		command -v $$command >/dev/null 2>&1 || { echo "missing tool: $$command"; missing=1; }; \
-	done; exit $$missing
+	done; \
+	[ -d "$(PLATFORM_DIR)/lib/NLDM" ] || { echo "missing platform: $(PLATFORM_DIR) (FLOW_HOME is '$(FLOW_HOME)')"; missing=1; }; \
+	exit $$missing
 
 # WORST PATHS
 # The worst path of each group, setup at the slow corner and hold at the fast one, in every
