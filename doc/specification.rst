@@ -1772,8 +1772,8 @@ Liberty's limits and stops on a violation. Their clock is
 ``clknet_leaf_28_clk``, an ungated leaf of the core tree whose 18 sinks are
 15 op count bits and bit 1 of the pointer of the issue select, thread 0's
 head valid flop and bank 1's cache read flag, with no port register among
-them, so that the port skew that sign-off's clocks check reads stays at
-its release 1.2 figure (29.95 ps; 29.96 ps in release 1.3). The bits need no clock gate: a ring write takes one cycle,
+them, since port skew read 29.95 ps against the project's 30 ps target in
+release 1.2 (29.96 ps in release 1.3). The bits need no clock gate: a ring write takes one cycle,
 and the hold path through their own next-state logic is three gates long.
 They join scan chain 5 by metal after
 ``u_backend.gen_thread[2].u_window.head_masks_q[41]``, whose ``QN`` net has

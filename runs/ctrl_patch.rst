@@ -545,10 +545,10 @@ Workload power rose by 0.01 mW; the two CTRL flops sit on an ungated leaf
 and clock in every cycle. The power goal is now met by 0.24 mW. The worst
 clock-pin slew stays at 35.7 ps at TT (limit 60 ps). Port skew is the clocks
 check's spread of the clock at the port registers, which the patch does not
-touch: ``clknet_leaf_28_clk`` drives no port register. Its limit is 5% of
-the period (55.6 ps for ``clk``), as the clocks item prints it; the records
-of release 1.2 gave it as 30 ps, the other figure of the rule, and are
-corrected here. IR drop under the MBIST load
+touch: ``clknet_leaf_28_clk`` drives no port register. The project holds
+it to 30 ps, stricter than the clocks check's own bar of 5% of the period
+(55.6 ps for ``clk``, as the clocks item prints it); the records of release
+1.2 called 30 ps the sign-off limit. IR drop under the MBIST load
 (``make check-ir-mbist``) read 1.18% and 1.33%, as in 1.2.
 
 DRC coverage

@@ -268,7 +268,7 @@ congestion`` and ``make power-breakdown`` ran on both.
      - +12.6 ps
    * - Clock skew and port skew (sign-off figures)
      - 36.0 ps and 19.0 ps
-     - 55.1 ps and 29.95 ps (limit 55.6 ps, 5% of the period)
+     - 55.1 ps and 29.95 ps (target 30 ps; the clocks check's bar is 55.6 ps)
    * - Wire length M2, M3, M4, M5, M6, M7 (um)
      - 63,923, 122,795, 86,627, 94,018, 51,844, 59,003
      - 64,590, 122,221, 85,237, 94,743, 54,487, 61,427
@@ -354,9 +354,10 @@ specification now defines it (the bank A copy), and the bench checks it.
 Not checked and weak points
 ---------------------------
 
-* Port skew reads 29.95 ps against the clocks check's limit of 55.6 ps (5%
-  of the period; this record first gave it as 30 ps, in error). The release
-  run rebuilds the same layout, and a change of the tree moves the figure.
+* Port skew reads 29.95 ps against the project's target of 30 ps. The
+  clocks check's own bar is 5% of the period (55.6 ps); this record first
+  called 30 ps the sign-off limit. The release run rebuilds the same
+  layout, but any change of the tree can cross the target.
 * The power goal is met by 0.25 mW, and trial 2 showed that the tree alone
   moves the figure by 0.3 mW or more between layouts.
 * The kit's Liberty has no decap cells, so neither their capacitance nor
