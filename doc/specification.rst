@@ -220,10 +220,11 @@ In F0 a thread *t* is eligible when all of these hold:
                                   + (live fetch queue entries of t) + 2
 
 The eligible threads are ranked by their live fetch queue entries plus their
-``win_count``, lowest first, and a rotating pointer breaks ties. The first pick
-is the lowest. The second pick is the lowest eligible thread whose PC is in
-the other bank (PC bit 4). When no eligible thread is in the other bank, one
-thread fetches.
+``win_count``, lowest first, and a rotating pointer breaks ties: of the
+threads with equal keys, the first at or after the pointer, counting upwards
+and wrapping from 3 to 0, ranks lowest. The first pick is the lowest. The
+second pick is the lowest eligible thread whose PC is in the other bank (PC
+bit 4). When no eligible thread is in the other bank, one thread fetches.
 
 The fetch queue must also have room for the picks. With *k* threads selected,
 the selection stands only if::
