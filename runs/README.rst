@@ -208,3 +208,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.7% of the L, 47.76 mW, 35 spares used
      - `release_1_3.rst <release_1_3.rst>`_
+   * - Mutant draws, seeds 1 to 4, and new bench checks
+     - release sources, then ``3d1b722``
+     - Sign-off bench, coverage, mutants and gate-level simulation
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 17 survivors before, 9 after
+     - `mutant_draws.rst <mutant_draws.rst>`_

@@ -1,0 +1,183 @@
+Mutant draws beyond the default
+===============================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic, and the release 1.3 run caught all 50. The draw depends only on the
+RTL's text, so a passing default draw says little about the mutants that it
+did not take. We ran four more draws on the release 1.3 sources
+(``signoff run signoff/mccall_ifu.toml --only mutants --seed N``, N = 1 to
+4, each with its own ``--out``), on the release 1.3 sources: the design and
+testbench files of the release commit ``8934602``. All four passed the check's bars
+(26 of 30 and 14 of 20), but 17 mutants survived. Two of the draws stood at
+26 of 30, right at the bar. One draw (seed 3) took a mutant on a line of the
+CTRL change (``'!no_predict'`` stuck at 1 in the BTB's lookup), and the
+bench caught it.
+
+Each survivor was then worked from the specification: a new check where the
+mutant changes behaviour that the specification or the interface defines,
+and otherwise the reason why no bench at the ports can see it. The RTL and
+the draws are unchanged. The new checks are in the testbench part of
+``eco/ctrl/rtl.patch`` since commit ``3d1b722``.
+
+Results
+-------
+
+From ``signoff run ... --only mutants [--seed N]``, before on the release
+sources and after on commit ``3d1b722``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - Default (the release run's)
+     - 30 of 30
+     - 30 of 30
+     - 20 of 20
+     - 20 of 20
+   * - Seed 1
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 20 of 20
+   * - Seed 2
+     - 26 of 30
+     - 28 of 30
+     - 18 of 20
+     - 19 of 20
+   * - Seed 3
+     - 26 of 30
+     - 29 of 30
+     - 17 of 20
+     - 17 of 20
+   * - Seed 4
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 20 of 20
+
+The default draw with the new checks (``--only bench,coverage,mutants,gatesim``
+on commit ``3d1b722``) passed bench 17 of 17, gate-level simulation 24 of 24
+on the synthesized and final netlists, and mutants 30 of 30 and 20 of 20.
+The workload run and its figures are unchanged (4,013 cycles, issue rate
+2.000, redirect 8 cycles). Lines stay at 100% and branches rose from 98.0%
+to 98.3% (402 of 409). The runs together took 3.7 s of simulation, against
+the 40 s that sign-off allows.
+
+New checks
+----------
+
+* Ring counters (``+test=reset_ring +then=ctrl_ring``): ``ISSUED``,
+  ``FLUSHES`` and ``MISSES`` are written with the complement of the earlier
+  test value, so that every bit is written both ways, and each read must
+  lie within the events that the bench counted since the write.
+* Ring answer under test_mode (same run): test_mode rises after the core has
+  taken a ring access and before its acknowledge can be sampled. The
+  crossing back is held idle in the test modes (*McCall-IFU specification*,
+  section "Crossings"), so the answer must carry the error bit. The check
+  depends on the phase between the core and ring clocks, so it counts the
+  rounds that it could aim and fails below six.
+* Fetch tie order (end of ``+test=miss``): four pairs of threads walk the
+  same lines and are released by one refill with equal rank keys. Every
+  winner must fit one tie pointer that advances by one every cycle, as
+  *McCall-IFU specification*, section "Fetch select", states.
+* Line requests (every run): a line is not asked of L2 again straight after
+  its own last request in that set and bank, error lines aside, and every
+  FETCH_FAULT op has its own L2 request since the last core reset.
+* Kept lines (end of ``+test=miss``): one thread reuses two lines of one set
+  of bank 1 while other lines of the bank miss around them, and another
+  faults again and again on an error line of bank 1.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and number
+     - Mutant
+     - Outcome
+   * - Seed 1, 114 (control)
+     - Fetch tie pointer, bit 0 of its increment inverted
+     - Caught: fetch tie order
+   * - Seed 2, 0
+     - Fetch tie pointer, bit 1 of its increment stuck at 0
+     - Caught: fetch tie order
+   * - Seed 2, 25
+     - Tie between threads 1 and 2, a constant bit inverted
+     - Caught: fetch tie order
+   * - Seed 2, 93 (control)
+     - Bank 1 error line not invalidated on a hit
+     - Caught: line requests
+   * - Seed 3, 12
+     - Thread 3's PC bit 29 lost on port 1
+     - Caught: kept lines (an op above 0x4000_0000)
+   * - Seed 3, 30
+     - One valid bit of bank 1, way 1, lost
+     - Caught: line requests, in the kept-lines phase
+   * - Seed 3, 0
+     - Bit 12 of a ``FLUSHES`` write stuck at 0
+     - Caught: ring counters
+   * - Seed 4, 98 (control)
+     - The core's ring acknowledge ignores test_mode
+     - Caught: ring answer under test_mode
+   * - Seed 1, 11
+     - ``ring_out_write`` changed while ``ring_out_valid`` is low
+     - Not caught: the interface leaves the fields of an idle ring free
+   * - Seed 2, 3
+     - The node's request address bit 7 changed while idle
+     - Not caught: the core reads it only while a request waits, so no port
+       changes at the specified clocks
+   * - Seed 2, 13
+     - MBIST keeps reading after the last element
+     - Not caught: the extra reads repeat reads that the march has just
+       made, and the memory models hold one stuck bit for the whole run
+   * - Seed 2, 107 (control)
+     - Thread 2's window head not cleared at the first reset edge
+     - Not caught: visible only with a core reset of one edge; the
+       interface asks for at least four cycles
+   * - Seed 3, 25
+     - Next PC written on a fetch from an error line
+     - Not caught: the thread is halted and takes the redirect PC at its
+       flush; only ``THREAD_PC`` of a halted thread differs, which is not
+       specified
+   * - Seed 3, 103 (control)
+     - Port 0's fields reloaded while idle
+     - Not caught: they change only while ``iss0_valid`` is low, which the
+       interface leaves free
+   * - Seed 3, 104 (control)
+     - A register-file MBIST read beyond the macro's depth not suppressed
+     - Not caught: the extra reads are never compared and reach no output,
+       only the macro's pins
+   * - Seed 3, 107 (control)
+     - The ring node's wait after an abort shortened
+     - Not caught: the error answer leaves up to two ring cycles sooner, and
+       the interface gives no latency for it
+   * - Seed 4, 32
+     - MBIST fail bits not cleared at a new run
+     - Not caught: the memory models fix their stuck bits for the whole
+       simulation, so every run fails the same bits
+
+The reasons for seeds 1/11, 2/3 and 3/107 were backed by a separate
+simulation of the ring with random traffic, resets and clock phases (2.4
+million ring cycles), which is not part of the repository. The traces of
+seeds 3/25 and 3/103 matched the unchanged design's on three bench runs.
+
+Not checked and weak points
+---------------------------
+
+* Nine survivors stay. Four would be caught if the interface defined what
+  it leaves free: the ring and issue port fields while their valid is low
+  (the RTL drives the ring's to 0 and holds the issue ports'), ``THREAD_PC``
+  of a halted thread, and the answer latency after an abort.
+* The memory models hold one stuck bit for the whole simulation, so no run
+  can show a fault that a second read or a second MBIST run exposes.
+* *McCall-IFU interface* does not say that ``MBIST_STATUS`` reads its fail
+  bits as 0 while done is clear, though the TAP does so.
+* The test_mode check and the fetch tie check rely on timing that the bench
+  aims for, and each fails when it aims too few times, rather than passing
+  unseen.
+* Only four extra draws were run; other draws may find other survivors.
