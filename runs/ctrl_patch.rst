@@ -640,7 +640,9 @@ On ``tests/cases/ctrl_bench_fault_none.tsv``, whose one edit changes a
 comment, the bench passed and the case failed, as it must
 (``MISSED comment_only: the bench passed with the fault``). Three of the
 faults are caught by one run only, ``ctrl_ring``. The case takes about ten
-minutes at eight threads and runs in ``make signoff``, not in CI.
+minutes at eight threads and runs in ``make signoff``, not in CI. It passed
+again, all six caught in the same runs, on commit ``3d1b722`` with the bench
+checks of record ``mutant_draws.rst``.
 
 Not checked and weak points
 ---------------------------
