@@ -1,17 +1,5 @@
 set block [ord::get_db_block]
-
-# The database refuses to delete a dont_touch cell or to move a pin off a
-# dont_touch net, so the flags are cleared for each edit and set again after
-# it. Only the missing gate and the moved pin are left to be found.
-proc without_dont_touch {objects body} {
-  foreach object $objects {
-    $object setDoNotTouch 0
-  }
-  uplevel 1 $body
-  foreach object $objects {
-    $object setDoNotTouch 1
-  }
-}
+source [file join [file dirname [info script]] dont_touch.tcl]
 
 # MISSING GATE
 set gate [$block findInst spare_12_nand2x1_0]

@@ -1,17 +1,5 @@
 set block [ord::get_db_block]
-
-# The database refuses to rewire a dont_touch cell or to move a pin off a
-# dont_touch net, so the flags are cleared for the edit and set again after
-# it. Only the wiring is left to be found.
-proc without_dont_touch {objects body} {
-  foreach object $objects {
-    $object setDoNotTouch 0
-  }
-  uplevel 1 $body
-  foreach object $objects {
-    $object setDoNotTouch 1
-  }
-}
+source [file join [file dirname [info script]] dont_touch.tcl]
 
 # FETCH QUEUE BIT
 # Entry 1 of word 19 sits beside cluster 12. Its data net and that of entry 0

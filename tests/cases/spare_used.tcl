@@ -1,19 +1,8 @@
 set block [ord::get_db_block]
-
-# The database refuses to move a pin off a dont_touch net, so the tie nets
-# are cleared for the edit and set again after it. The used gates stay
-# without dont_touch, as after a real change.
-proc without_dont_touch {objects body} {
-  foreach object $objects {
-    $object setDoNotTouch 0
-  }
-  uplevel 1 $body
-  foreach object $objects {
-    $object setDoNotTouch 1
-  }
-}
+source [file join [file dirname [info script]] dont_touch.tcl]
 
 # rewire INSTANCE PIN NET ...
+# The used gate stays without dont_touch, as after a real change.
 proc rewire {instance args} {
   global block
   set gate [$block findInst $instance]
