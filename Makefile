@@ -246,7 +246,8 @@ $(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.t
 	$(call view_command,scripts/spare_list.tcl,spare_list,$(SPARE_SETTINGS) SPARE_DIR=$(abspath $(VIEW_DIR)))
 	@grep -E '^(PASS|FAIL|KIND|TOTAL|TRACKS|SPARES)' $(VIEW_DIR)/logs/spare_list.log
 
-$(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb scripts/spare_picture.tcl
+$(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb scripts/spare_picture.tcl \
+		scripts/picture_layout.tcl
 	@mkdir -p $(VIEW_DIR)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_PNG=$(abspath $@) \
 		SPARE_PLAN=$(abspath $(SPARE_PLAN)) PLATFORM_DIR=$(PLATFORM_DIR) \

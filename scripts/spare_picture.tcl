@@ -4,20 +4,7 @@ foreach name {PICTURE_DEF PICTURE_PNG SPARE_PLAN} {
   }
 }
 
-# LAYOUT
-if {[info exists ::env(PLATFORM_DIR)]} {
-  set lef_dir [file join $::env(PLATFORM_DIR) lef]
-} else {
-  set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
-}
-read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-              fakeram_256x128 fakeram_32x46 fakeram7_256x32 fakeregfile_64x64} {
-  read_lef [file join $lef_dir $name.lef]
-}
-read_def $::env(PICTURE_DEF)
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
+source [file join [file dirname [info script]] picture_layout.tcl]
 
 # CLUSTER KINDS
 set stream [open $::env(SPARE_PLAN)]
