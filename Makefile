@@ -4,19 +4,14 @@ THREADS ?= 8
 # Empty builds the RTL's own window depth, which sign-off also reads. Set it only for trials.
 WINDOW_DEPTH ?=
 
-# SOURCES
-# Release 1.3 is a metal-only change on release 1.2. The RTL, models and testbench in
-# rtl/, models/ and tb/ stay those of release 1.2, and eco/ctrl/rtl.patch turns a copy of
-# them into release 1.3's. Synthesis, simulation and sign-off read the copy. The patch
-# adds no file, so the copy holds the same file names.
-ECO_DIR = eco/ctrl
-SOURCE_DIR = build/eco/src
-SOURCE_STAMP = $(SOURCE_DIR)/patched
-SOURCE_DESIGN = build/eco/design.json
-RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 
-# The patched layout starts from release 1.2's, rebuilt from its commit in BASE_DIR.
-BASE_COMMIT = a100146
+# METAL-ONLY CHANGE
+# A metal-only change edits the layout of a released base, rebuilt from its commit
+# (BASE_COMMIT) and held to its checksums, with the change's files in ECO_DIR. Release
+# 1.3 was such a change (eco/ctrl on release 1.2, commit a100146); its RTL is now in rtl/.
+ECO_DIR ?= eco/ctrl
+BASE_COMMIT ?= a100146
 BASE_DIR = build/base
 BASE_FLOW = $(BASE_DIR)/src/build/flow
 BASE_SUMS = $(ECO_DIR)/base.sha256
@@ -83,25 +78,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# RELEASE 1.3 SOURCES
-# The design file for sign-off names the copy's files from the project's root.
-.PHONY: sources
-sources: $(SOURCE_STAMP)
-
-$(SOURCE_STAMP): $(ECO_DIR)/rtl.patch $(wildcard rtl/* models/* tb/*) design.json
-	rm -rf $(SOURCE_DIR)
-	mkdir -p $(SOURCE_DIR)
-	cp -r rtl models tb design.json $(SOURCE_DIR)/
-	patch --quiet --no-backup-if-mismatch -d $(SOURCE_DIR) -p1 < $(ECO_DIR)/rtl.patch
-	sed -E 's#"(rtl|models|tb)([/"])#"$(SOURCE_DIR)/\1\2#g' $(SOURCE_DIR)/design.json > $(SOURCE_DESIGN)
-	touch $@
-
-$(RTL_FILES) $(SOURCE_DESIGN): $(SOURCE_STAMP)
-
 # SYNTHESIS
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.sha: $(SOURCE_STAMP) FORCE
+$(FLOW_DIR)/1_synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(CELL_LIBS) $(MACRO_LIBS), \
 		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS))
 
@@ -182,17 +162,14 @@ $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def &: $(FLOW_DIR)/9_eco.sha
 	$(call stage_command,flow/eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb)
 
 # FINAL FILES
-# The final layout is release 1.2's with the metal-only patch (METAL-ONLY PATCH below).
-# The stages above build the release 1.3 RTL from synthesis, which CI runs through
-# placement, and no final file comes from them.
 FINAL_FILES = $(addprefix $(FLOW_DIR)/final.,odb def v gds png)
 final: $(FINAL_FILES)
 
-$(FLOW_DIR)/final.sha: $(PATCH_DIR)/5_patch.odb FORCE
-	$(call stamp,$(PATCH_DIR)/5_patch.odb flow/final.tcl flow/stream_gds.py $(SHARED_SCRIPTS),$(PNR_VERSION))
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/9_eco.odb flow/final.tcl flow/stream_gds.py $(SHARED_SCRIPTS),$(PNR_VERSION))
 
 $(FINAL_FILES) &: $(FLOW_DIR)/final.sha
-	$(call stage_command,flow/final.tcl,$(PATCH_DIR)/5_patch.odb,$(FLOW_DIR)/final.odb)
+	$(call stage_command,flow/final.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/final.odb)
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
 
 # HAND-OFF VIEWS
@@ -235,10 +212,10 @@ $(VIEW_DIR)/$(DESIGN_TOP)_scan.json: $(FLOW_DIR)/final.odb flow/scan_description
 
 # SPARE CELLS
 # The list is written from the final database and checked against the plan that the
-# placement stage of the release 1.2 base wrote: every spare present, in its cluster, and
-# either tied, unloaded and within reach, or used and wired exactly as SPARE_USED lists it.
-SPARE_USED ?= $(ECO_DIR)/spares.tsv
-SPARE_PLAN = $(BASE_FLOW)/spare_plan.tsv
+# placement stage wrote: every spare present, in its cluster, and either tied, unloaded
+# and within reach, or used and wired exactly as SPARE_USED lists it (none in release 1.4).
+SPARE_USED ?=
+SPARE_PLAN = $(FLOW_DIR)/spare_plan.tsv
 SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath $(SPARE_PLAN)) \
 	SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED)))
 
@@ -254,18 +231,18 @@ $(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.od
 		openroad -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl > $(VIEW_DIR)/logs/spare_picture.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/logs/spare_picture.log; exit 1; }
 
-# The cases edit the release 1.2 base, whose net names they use. The check must fail on a
+# The cases edit the final database, whose net names they use. The check must fail on a
 # layout with one spare removed and one spare flop wired in.
-SPARE_CASE_DB = $(BASE_FLOW)/final.odb
+SPARE_CASE_DB = $(FLOW_DIR)/final.odb
 SPARE_CASE_SETTINGS = SPARE_DB=$(abspath $(SPARE_CASE_DB)) SPARE_PLAN=$(abspath $(SPARE_PLAN))
 
 .PHONY: check-spare-case check-spare-used-case
-check-spare-case: $(BASE_DIR)/checked
+check-spare-case: $(SPARE_CASE_DB)
 	$(spare_case_command)
 
 # Both checks must pass on the base with an empty list of used spares, fail on a spare
 # wired in without a row in the list, and fail on every bad row of a list.
-check-spare-used-case: $(BASE_DIR)/checked
+check-spare-used-case: $(SPARE_CASE_DB)
 	$(spare_used_case_command)
 
 # The MBIST description comes from its source in dft/, after the source is checked against
@@ -342,23 +319,55 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 	$(reference_command)
 	$(call equivalence_command,$(FLOW_DIR)/1_synth.v)
 
-# RELEASE 1.3 WITH CTRL AT 0
-# With both CTRL bits held at 0, release 1.3 must act as release 1.2 but for address 0x05,
-# which answers 0 without the error bit. The release 1.3 RTL with the bits tied low
-# (ctrl_off.patch) is synthesized and proved equal to release 1.2's RTL, taken from its
-# commit, with 0x05 mapped as a register that reads 0 (ref_0x05.patch).
+# RTL OF RECORD AGAINST RELEASE 1.3
+# Release 1.3's RTL is its commit's rtl/ with the CTRL patch of that commit applied. The
+# synthesized RTL of record is proved equal to it, as sign-off's equiv proves the same
+# netlist equal to the RTL of record.
+RELEASE_13_COMMIT = 8934602
+RELEASE_13_DIR = build/release_13
+RELEASE_13_RTL = $(addprefix $(RELEASE_13_DIR)/src/,$(RTL_FILES))
+
+.PHONY: equivalence-release-13 equivalence-release-13-case
+$(RELEASE_13_DIR)/src/patched:
+	rm -rf $(RELEASE_13_DIR)/src
+	mkdir -p $(RELEASE_13_DIR)/src
+	git archive $(RELEASE_13_COMMIT) rtl tb design.json eco/ctrl/rtl.patch | tar -x -C $(RELEASE_13_DIR)/src
+	patch --quiet --no-backup-if-mismatch -d $(RELEASE_13_DIR)/src -p1 < $(RELEASE_13_DIR)/src/eco/ctrl/rtl.patch
+	touch $@
+
+equivalence-release-13: $(FLOW_DIR)/1_synth.v $(RELEASE_13_DIR)/src/patched
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/1_synth.v equivalence-synth RTL_FILES="$(RELEASE_13_RTL)" \
+		EQUIVALENCE_DIR=$(RELEASE_13_DIR)/equivalence
+
+# The same proof against release 1.2's RTL, which has no CTRL register, must fail.
+equivalence-release-13-case: $(FLOW_DIR)/1_synth.v
+	rm -rf $(RELEASE_13_DIR)/case
+	mkdir -p $(RELEASE_13_DIR)/case
+	git archive $(CTRL_OFF_BASE) rtl | tar -x -C $(RELEASE_13_DIR)/case
+	! $(MAKE) --no-print-directory -o $(FLOW_DIR)/1_synth.v equivalence-synth \
+		RTL_FILES="$(addprefix $(RELEASE_13_DIR)/case/,$(RTL_FILES))" \
+		EQUIVALENCE_DIR=$(RELEASE_13_DIR)/case/equivalence > $(RELEASE_13_DIR)/case/make.log 2>&1
+	grep 'Verdict' $(RELEASE_13_DIR)/case/equivalence/eqcheck.out
+	! grep -q 'Verdict: EQUIVALENT' $(RELEASE_13_DIR)/case/equivalence/eqcheck.out
+
+# CTRL AT 0
+# With both CTRL bits held at 0, the block must act as release 1.2 but for address 0x05,
+# which answers 0 without the error bit. The RTL with the bits tied low (ctrl_off.patch)
+# is synthesized and proved equal to release 1.2's RTL, taken from its commit, with 0x05
+# mapped as a register that reads 0 (ref_0x05.patch).
+CTRL_OFF_BASE = a100146
 CTRL_OFF_DIR = build/eco/ctrl_off
 CTRL_OFF_RTL = $(addprefix $(CTRL_OFF_DIR)/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 CTRL_OFF_REF = $(addprefix $(CTRL_OFF_DIR)/ref/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
 .PHONY: equivalence-ctrl-off
-$(CTRL_OFF_DIR)/patched: $(SOURCE_STAMP) $(ECO_DIR)/ctrl_off.patch $(ECO_DIR)/ref_0x05.patch
+$(CTRL_OFF_DIR)/patched: $(RTL_FILES) eco/ctrl/ctrl_off.patch eco/ctrl/ref_0x05.patch
 	rm -rf $(CTRL_OFF_DIR)/rtl $(CTRL_OFF_DIR)/ref
 	mkdir -p $(CTRL_OFF_DIR)/ref
-	cp -r $(SOURCE_DIR)/rtl $(CTRL_OFF_DIR)/rtl
-	patch --quiet --no-backup-if-mismatch -d $(CTRL_OFF_DIR) -p1 < $(ECO_DIR)/ctrl_off.patch
-	git archive $(BASE_COMMIT) rtl | tar -x -C $(CTRL_OFF_DIR)/ref
-	patch --quiet --no-backup-if-mismatch -d $(CTRL_OFF_DIR)/ref -p1 < $(ECO_DIR)/ref_0x05.patch
+	cp -r rtl $(CTRL_OFF_DIR)/rtl
+	patch --quiet --no-backup-if-mismatch -d $(CTRL_OFF_DIR) -p1 < eco/ctrl/ctrl_off.patch
+	git archive $(CTRL_OFF_BASE) rtl | tar -x -C $(CTRL_OFF_DIR)/ref
+	patch --quiet --no-backup-if-mismatch -d $(CTRL_OFF_DIR)/ref -p1 < eco/ctrl/ref_0x05.patch
 	touch $@
 
 equivalence-ctrl-off: $(CTRL_OFF_DIR)/patched
@@ -373,7 +382,7 @@ equivalence-ctrl-off-case: $(CTRL_OFF_DIR)/patched
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(CTRL_OFF_DIR)/flow RTL_FILES="$(CTRL_OFF_RTL)"
 	rm -rf $(CTRL_OFF_DIR)/case
 	mkdir -p $(CTRL_OFF_DIR)/case
-	git archive $(BASE_COMMIT) rtl | tar -x -C $(CTRL_OFF_DIR)/case
+	git archive $(CTRL_OFF_BASE) rtl | tar -x -C $(CTRL_OFF_DIR)/case
 	! $(MAKE) --no-print-directory -o $(CTRL_OFF_DIR)/flow/1_synth.v equivalence-synth FLOW_DIR=$(CTRL_OFF_DIR)/flow \
 		RTL_FILES="$(subst $(CTRL_OFF_DIR)/ref/,$(CTRL_OFF_DIR)/case/,$(CTRL_OFF_REF))" \
 		EQUIVALENCE_DIR=$(CTRL_OFF_DIR)/case/equivalence > $(CTRL_OFF_DIR)/case/make.log 2>&1
@@ -387,9 +396,9 @@ BENCH_CASE_DIR = build/eco/bench_case
 BENCH_FAULTS = tests/cases/ctrl_bench_faults.tsv
 
 .PHONY: check-ctrl-bench-case
-check-ctrl-bench-case: $(SOURCE_STAMP) $(MACRO_VIEWS) scripts/bench_faults.py $(BENCH_FAULTS)
+check-ctrl-bench-case: $(MACRO_VIEWS) scripts/bench_faults.py $(BENCH_FAULTS)
 	rm -rf $(BENCH_CASE_DIR)
-	python3 scripts/bench_faults.py --faults $(BENCH_FAULTS) --src $(SOURCE_DIR) \
+	python3 scripts/bench_faults.py --faults $(BENCH_FAULTS) --src . \
 		--config $(SIGNOFF_CONFIG) --out $(BENCH_CASE_DIR)
 	$(bench_case_command)
 
@@ -531,10 +540,10 @@ $(MACRO_VIEW_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.tcl
 	tclsh scripts/macro_views.tcl $< $@
 
 # SIGN-OFF
-early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS) $(SOURCE_STAMP)
+early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS)
 	$(early_command)
 
-bench: $(MACRO_VIEWS) $(SOURCE_STAMP)
+bench: $(MACRO_VIEWS)
 	$(bench_command)
 
 # The sign-off command first, then the hand-off views, which the scan shift simulation
@@ -542,13 +551,12 @@ bench: $(MACRO_VIEWS) $(SOURCE_STAMP)
 # so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(SOURCE_STAMP)
+signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
 		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
-		check-base-case check-patch-plan check-patch-logic check-patch-logic-case \
-		equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
+		equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources

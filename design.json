@@ -80,13 +80,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=redirect",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=redirect +then=no_predict",
+      "+test=random +seed=1 +then=ctrl_toggle",
+      "+test=random +seed=2 +then=ctrl_toggle",
       "+test=miss",
       "+test=reset_core +then=reset_busy",
-      "+test=reset_ring",
-      "+test=reset_tap",
+      "+test=reset_ring +then=ctrl_ring",
+      "+test=reset_tap +then=single_issue",
       "+test=mbist",
       "+test=mbist_stuck +stuck_inst=u_rf_b3 +stuck_addr=63 +stuck_bit=5 +stuck_val=1 +stuck_fail_bit=13",
       "+test=mbist_stuck +stuck_inst=u_data:129:64,u_tags:31:45,u_btb:0:31,u_rf_:40:0 +stuck_val=0",

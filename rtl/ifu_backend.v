@@ -30,6 +30,9 @@ module ifu_backend #(
   input         flush_valid,
   input  [1:0]  flush_thread,
 
+  // CONTROL
+  input         single_issue,
+
   // MBIST
   input         mbist_active,
   input         mbist_en,
@@ -241,6 +244,7 @@ module ifu_backend #(
     .clk            (clk),
     .rst_n          (rst_n),
     .mbist_active   (mbist_active),
+    .single_issue   (single_issue),
     .flush          (flush),
     .head_valid     (head_valid),
     .operands_free  (operands_free),
@@ -315,6 +319,7 @@ module ifu_backend #(
     .clk               (clk),
     .rst_n             (rst_n),
     .select            (first),
+    .enable            (1'b1),
     .heads             (heads),
     .epochs            (epoch),
     .selected          (selected0),
@@ -357,6 +362,7 @@ module ifu_backend #(
     .clk               (clk),
     .rst_n             (rst_n),
     .select            (second),
+    .enable            (~single_issue),
     .heads             (heads),
     .epochs            (epoch),
     .selected          (selected1),

@@ -3,6 +3,7 @@ module ifu_be_issue_select (
   input        clk,
   input        rst_n,
   input        mbist_active,
+  input        single_issue,
   input  [3:0] flush,            // one bit per thread
   input  [3:0] head_valid,
   input  [3:0] operands_free,
@@ -65,7 +66,9 @@ module ifu_be_issue_select (
     end
   endgenerate
 
-  assign issued = first | second;
+  // SINGLE_ISSUE keeps every window and scoreboard to the port 0 pick, and
+  // the port 1 slot drops its pick as invalid.
+  assign issued = first | (second & {4{~single_issue}});
 
   // POINTER
   wire [1:0] first_thread = {first[3] | first[2], first[3] | first[1]};

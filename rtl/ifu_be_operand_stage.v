@@ -5,6 +5,7 @@ module ifu_be_operand_stage (
 
   // SELECT
   input  [3:0]               select,          // one-hot thread
+  input                      enable,          // the pick is issued
   input  [475:0]             heads,           // thread t at [119t+118:119t]
   input  [3:0]               epochs,
   output                     selected,        // an op is in R1
@@ -85,7 +86,7 @@ module ifu_be_operand_stage (
       r1_valid_q <= 1'b0;
       r1_reads_q <= 2'b00;
     end else begin
-      r1_valid_q <= picked_valid;
+      r1_valid_q <= picked_valid & enable;
       r1_reads_q <= picked_reads;
     end
   end

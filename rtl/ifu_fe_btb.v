@@ -8,6 +8,7 @@ module ifu_fe_btb (
   input         f0_read,
   input         f0_valid,
   input  [7:0]  f0_index,
+  input         no_predict,
 
   // TRAINING
   input         train_valid,
@@ -62,11 +63,13 @@ module ifu_fe_btb (
     .mbist_fail   (mbist_fail)
   );
 
+  // A lookup that starts while prediction is off is not done, so its fetch
+  // sees no hit.
   always @(posedge clk) begin
     if (!rst_n) begin
       lookup_done <= 1'b0;
     end else begin
-      lookup_done <= f0_valid & !train_valid;
+      lookup_done <= f0_valid & !train_valid & !no_predict;
     end
   end
 

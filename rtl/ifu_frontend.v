@@ -33,6 +33,7 @@ module ifu_frontend #(
 
   // THREAD CONTROL
   input  [3:0]   thread_en,
+  input          no_predict,
   input  [15:0]  win_count,
 
   // MBIST
@@ -261,6 +262,7 @@ module ifu_frontend #(
         .f0_read      (f0_read[b]),
         .f0_valid     (f0_valid[b]),
         .f0_index     (f0_index[8*b +: 8]),
+        .no_predict   (no_predict),
         .train_valid  (train_valid & (train_bank == BANK)),
         .train_index  (train_index),
         .train_entry  (train_entry),

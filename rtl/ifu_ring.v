@@ -25,6 +25,8 @@ module ifu_ring (
 
   // REGISTER FIELDS
   output [3:0]   thread_en,
+  output         no_predict,
+  output         single_issue,
   input  [119:0] thread_pc,
   input  [1:0]   ev_issue,
   input          ev_redirect,
@@ -69,23 +71,25 @@ module ifu_ring (
   );
 
   ifu_ring_regs u_regs (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .req         (req),
-    .req_write   (req_write),
-    .req_addr    (req_addr),
-    .req_data    (req_data),
-    .ack         (ack),
-    .ack_error   (ack_error),
-    .ack_data    (ack_data),
-    .core_down   (core_down),
-    .thread_en   (thread_en),
-    .thread_pc   (thread_pc),
-    .ev_issue    (ev_issue),
-    .ev_redirect (ev_redirect),
-    .ev_miss     (ev_miss)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .req          (req),
+    .req_write    (req_write),
+    .req_addr     (req_addr),
+    .req_data     (req_data),
+    .ack          (ack),
+    .ack_error    (ack_error),
+    .ack_data     (ack_data),
+    .core_down    (core_down),
+    .thread_en    (thread_en),
+    .no_predict   (no_predict),
+    .single_issue (single_issue),
+    .thread_pc    (thread_pc),
+    .ev_issue     (ev_issue),
+    .ev_redirect  (ev_redirect),
+    .ev_miss      (ev_miss)
   );
 
 endmodule

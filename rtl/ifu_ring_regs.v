@@ -17,6 +17,8 @@ module ifu_ring_regs (
 
   // REGISTER FIELDS
   output     [3:0]   thread_en,
+  output             no_predict,
+  output             single_issue,
   input      [119:0] thread_pc,
   input      [1:0]   ev_issue,
   input              ev_redirect,
@@ -30,6 +32,7 @@ module ifu_ring_regs (
   localparam [7:0] ADDR_ISSUED    = 8'h02;
   localparam [7:0] ADDR_FLUSHES   = 8'h03;
   localparam [7:0] ADDR_MISSES    = 8'h04;
+  localparam [7:0] ADDR_CTRL      = 8'h05;
   localparam [7:0] ADDR_PC0       = 8'h10;
   localparam [7:0] ADDR_PC1       = 8'h11;
   localparam [7:0] ADDR_PC2       = 8'h12;
@@ -95,14 +98,25 @@ module ifu_ring_regs (
   reg [31:0] flushes;
   reg [31:0] misses;
 
+  reg [1:0]  ctrl_q;
+
   assign write_access = access & req_write;
   assign thread_en    = thread_en_q;
+  assign no_predict   = ctrl_q[0];
+  assign single_issue = ctrl_q[1];
 
   always @(posedge clk) begin
     if (!rst_n)
       thread_en_q <= 4'hf;
     else if (write_access && req_addr == ADDR_THREAD_EN)
       thread_en_q <= req_data[3:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ctrl_q <= 2'b00;
+    else if (write_access && req_addr == ADDR_CTRL)
+      ctrl_q <= req_data[1:0];
   end
 
   // A ring write wins over a same-cycle event, which is then lost.
@@ -165,6 +179,7 @@ module ifu_ring_regs (
       ADDR_ISSUED:    read_data = issued;
       ADDR_FLUSHES:   read_data = flushes;
       ADDR_MISSES:    read_data = misses;
+      ADDR_CTRL:      read_data = {30'd0, ctrl_q};
       ADDR_PC0:       read_data = {thread_pc[29:0], 2'b00};
       ADDR_PC1:       read_data = {thread_pc[59:30], 2'b00};
       ADDR_PC2:       read_data = {thread_pc[89:60], 2'b00};

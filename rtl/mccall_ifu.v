@@ -134,6 +134,8 @@ module mccall_ifu #(
 
   // RING REGISTER FIELDS
   wire [3:0]   thread_en;
+  wire         no_predict;
+  wire         single_issue;
   wire [119:0] thread_pc;
   wire [1:0]   ev_issue;
   wire         ev_redirect;
@@ -180,6 +182,7 @@ module mccall_ifu #(
     .redir_taken       (redir_taken),
     .redir_target      (redir_target),
     .thread_en         (thread_en),
+    .no_predict        (no_predict),
     .win_count         (win_count),
     .mbist_active      (mbist_active),
     .mbist_en          (mbist_en),
@@ -240,6 +243,7 @@ module mccall_ifu #(
     .dec1_fault        (dec1_fault),
     .flush_valid       (flush_valid),
     .flush_thread      (flush_thread),
+    .single_issue      (single_issue),
     .mbist_active      (mbist_active),
     .mbist_en          (mbist_en),
     .mbist_ce          (mbist_ce),
@@ -312,6 +316,8 @@ module mccall_ifu #(
     .ring_out_addr  (ring_out_addr),
     .ring_out_data  (ring_out_data),
     .thread_en      (thread_en),
+    .no_predict     (no_predict),
+    .single_issue   (single_issue),
     .thread_pc      (thread_pc),
     .ev_issue       (ev_issue),
     .ev_redirect    (ev_redirect),

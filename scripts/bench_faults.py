@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Writes one copy of the release 1.3 sources for each fault of a list, each with its fault.
+"""Writes one copy of the sources for each fault of a list, each with its fault.
 
 A fault is one edit of one RTL file: a text that must occur exactly once, and
 its replacement. For each fault the script copies rtl/, models/, tb/ and
-design.json from the patched sources into OUT/NAME/src, makes the edit, and
+design.json from the sources into OUT/NAME/src, makes the edit, and
 writes OUT/NAME/design.json (its paths pointing into that copy) and
 OUT/NAME/mccall_ifu.toml, the sign-off configuration with its design line
 pointing at that design.json. make check-ctrl-bench-case then runs the
@@ -52,7 +52,7 @@ def read_faults(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--faults", required=True)
-    parser.add_argument("--src", required=True, help="the patched sources (rtl, models, tb, design.json)")
+    parser.add_argument("--src", required=True, help="the sources (rtl, models, tb, design.json)")
     parser.add_argument("--config", required=True, help="the sign-off configuration")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

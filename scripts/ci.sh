@@ -27,7 +27,7 @@ step "sign-off: lock, design, bench, mutants" make bench
 step "MBIST description against the interface and testbench" make check-mbist-description
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
-step "release 1.3 with CTRL at 0 equal to release 1.2" make equivalence-ctrl-off
+step "CTRL at 0 equal to release 1.2" make equivalence-ctrl-off
 step "early sign-off of the placed design" make early
 step "floorplan and scan plan" make check-floorplan
 step "drop sources at the bumps" make check-bump-sources

@@ -1,46 +1,10 @@
 include = "signoff/mccall_ifu.limits.toml"
-# Release 1.3: the RTL and testbench are release 1.2's with eco/ctrl/rtl.patch, in a copy
-# that make writes (make sources), and the layout is release 1.2's with a metal-only patch.
-design = "build/eco/design.json"
+design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
-
-# METAL-ONLY CHANGE
-# The start is the release 1.2 layout rebuilt from its commit and held to its checksums.
-# Every cell and connection stays but those of the used spares and of the cells whose pins
-# the change moves, and the clock tree gains the two spare flops of CTRL as sinks. layers
-# names the layers that stay as they are, the power grid's and the bumps'; the change draws
-# on M1 to M7 and V1 to V6 (specification, "Metal-only change: the CTRL register").
-[frozen]
-start = "build/base/src/build/flow/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8", "Pad"]
-except = [
-  "spare_19_sdfhx1_1", "spare_19_sdfhx1_0", "spare_19_invx2_1",
-  "spare_19_invx2_0", "spare_19_aoi22x1_0", "spare_19_nand3x1_0",
-  "spare_19_xnor2x1_0", "spare_19_aoi21x1_0", "spare_19_oai22x1_0",
-  "spare_19_xor2x1_0", "spare_19_oai21x1_0", "spare_26_nor2x1_0",
-  "spare_26_xnor2x1_0", "spare_14_bufx2_1", "spare_11_xnor2x1_0",
-  "spare_11_nor3x1_0", "spare_12_xnor2x1_0", "spare_12_nor3x1_0",
-  "spare_9_nand3x1_0", "spare_9_nand2x1_1", "spare_9_nand2x1_0",
-  "spare_9_nor3x1_0", "spare_8_nand3x1_0", "spare_8_nor3x1_0",
-  "spare_9_xnor2x1_0", "spare_9_nor2x1_1", "spare_9_aoi22x1_0",
-  "spare_9_nor2x1_0", "spare_8_aoi22x1_0", "spare_9_oai22x1_0",
-  "spare_3_aoi22x1_0", "spare_8_nand2x1_1", "spare_9_aoi21x1_0",
-  "spare_9_xor2x1_0", "spare_8_nor2x1_1",
-  # cells of release 1.2 whose pins the change moves (eco/ctrl/moves.tsv)
-  "u_backend.gen_thread[2].u_window.head_masks_q[45]$_DFF_P_", "remap6157", "remap8828",
-  "_45699_", "_45888_", "_70452_",
-  "_70453_", "_72704_", "rebuffer4575",
-  "remap6621", "remap8879", "remap6596",
-  "_45473_", "_72731_", "u_frontend.bank[1].u_btb.lookup_done$_SDFF_PP0_",
-  "u_frontend.bank[0].u_btb.lookup_done$_SDFF_PP0_", "_62514_", "u_ring.u_regs.ack_data[1]$_DFFE_PP_",
-  "_73985_"
-]
-reason = "the CTRL change of release 1.3 wires the spares of eco/ctrl/spares.tsv, which keep their places and their names from the spare plan, and moves the pins of eco/ctrl/moves.tsv"
 
 # MODES
 [[mode]]
@@ -636,8 +600,8 @@ reason = "the fail bits are captured in TCK only while the synchronised done is 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_node.req_data", "u_ring.u_node.req_write", "u_ring.u_node.req_addr"]
-to = ["u_ring.u_regs.flushes", "u_ring.u_regs.issued", "u_ring.u_regs.misses", "u_ring.u_regs.thread_en_q", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error", "spare_19_sdfhx1_0", "spare_19_sdfhx1_1"]
-reason = "the request fields are held in the ring domain from before the request is raised until the acknowledge returns, and the core reads them only on the synchronised request; the two spare flops are the CTRL register of release 1.3 (u_ring.u_regs.ctrl_q)"
+to = ["u_ring.u_regs.flushes", "u_ring.u_regs.issued", "u_ring.u_regs.misses", "u_ring.u_regs.thread_en_q", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error", "u_ring.u_regs.ctrl_q"]
+reason = "the request fields are held in the ring domain from before the request is raised until the acknowledge returns, and the core reads them only on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
@@ -651,3 +615,9 @@ reason = "the response fields are held in the core domain from before the acknow
 [[goal]]
 figure = "power_mw"
 max = 48.0
+
+# SETUP MARGIN
+# Release 1.4 holds 5% of the period at the slow corner in every mode.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.055
