@@ -121,13 +121,13 @@ power_breakdown_command = @mkdir -p $(CHECKS_DIR)/power; \
 # The window is the bench's own (FIGURE workload_start_ns and workload_end_ns),
 # and the summary fails when the run measured another.
 GATE_WINDOW_NS = 1681 4459
-BENCH_FILES = $(addprefix $(SOURCE_DIR)/,tb/ifu_ref_model.sv tb/ifu_programs.sv tb/ifu_cluster_model.sv tb/mccall_ifu_tb.sv)
+BENCH_FILES = $(addprefix tb/,ifu_ref_model.sv ifu_programs.sv ifu_cluster_model.sv mccall_ifu_tb.sv)
 
 .PHONY: gate-activity
 gate-activity:
 	@mkdir -p $(CHECKS_DIR)/gate_activity
 	@timeout $(SIM_TIMEOUT) poppy sim --timescale 1ns/1ps $(RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) \
-		-I $(SOURCE_DIR)/tb $(BENCH_FILES) tests/gate_activity.sv --top mccall_ifu_tb --threads $(CHECK_THREADS) +test=workload \
+		-I tb $(BENCH_FILES) tests/gate_activity.sv --top mccall_ifu_tb --threads $(CHECK_THREADS) +test=workload \
 		+gate_from_ns=$(word 1,$(GATE_WINDOW_NS)) +gate_to_ns=$(word 2,$(GATE_WINDOW_NS)) \
 		> $(CHECKS_DIR)/gate_activity/workload.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/gate_activity/workload.log; exit 1; }
 	@tclsh scripts/gate_activity.tcl $(CHECKS_DIR)/gate_activity/workload.log $(GATE_WINDOW_NS) | tee $(CHECKS_DIR)/gate_activity/summary.txt
