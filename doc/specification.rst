@@ -935,6 +935,14 @@ from the head's register mask rather than its register number, so that the
 enable stays a superset of the load in every state, not only in the states
 that the block reaches.
 
+Release 1.4 adds one gate, 144 in all, on ``CTRL`` (the ring registers'
+``ctrl_q``). ``CTRL`` is gated with two flops, below the five of the rule
+above, because the formula shows a saving: it loads only on a ring write,
+so it is open in about no cycle of the workload, and 1.48 x 2 x (1 - 0) -
+0.70 gives about 2.3 uW. Its enable is the reset or any ring access, like
+the counter gates', so that no field held in the ring domain reaches the
+gate's latch, and ``ctrl_q`` keeps its hold mux behind it.
+
 Crossings
 ~~~~~~~~~
 

@@ -112,13 +112,6 @@ module ifu_ring_regs (
       thread_en_q <= req_data[3:0];
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      ctrl_q <= 2'b00;
-    else if (write_access && req_addr == ADDR_CTRL)
-      ctrl_q <= req_data[1:0];
-  end
-
   // A ring write wins over a same-cycle event, which is then lost.
   always @(posedge clk) begin
     if (!rst_n)
@@ -129,10 +122,11 @@ module ifu_ring_regs (
       issued <= issued + {30'd0, ev_issue};
   end
 
-  // The counter gates open on any access rather than on a write to their own
-  // address, so that no field held in the ring domain reaches a gate's latch.
+  // The counter and CTRL gates open on any access rather than on a write to their
+  // own address, so that no field held in the ring domain reaches a gate's latch.
   wire flushes_clock;
   wire misses_clock;
+  wire ctrl_clock;
 
   ifu_clock_gate u_flushes_gate (
     .clk         (clk),
@@ -164,6 +158,20 @@ module ifu_ring_regs (
       misses <= req_data;
     else
       misses <= misses + {31'd0, ev_miss};
+  end
+
+  ifu_clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (~rst_n | access),
+    .test_enable (scan_en),
+    .gclk        (ctrl_clock)
+  );
+
+  always @(posedge ctrl_clock) begin
+    if (!rst_n)
+      ctrl_q <= 2'b00;
+    else if (write_access && req_addr == ADDR_CTRL)
+      ctrl_q <= req_data[1:0];
   end
 
   // READ MUX

@@ -11,7 +11,7 @@
  
    always @(posedge clk) begin
      if (!rst_n)
-@@ -179,7 +179,7 @@
+@@ -187,7 +187,7 @@
        ADDR_ISSUED:    read_data = issued;
        ADDR_FLUSHES:   read_data = flushes;
        ADDR_MISSES:    read_data = misses;
