@@ -181,3 +181,93 @@ Not checked and weak points
   aims for, and each fails when it aims too few times, rather than passing
   unseen.
 * Only four extra draws were run; other draws may find other survivors.
+
+Draws on the RTL of record of release 1.4
+-----------------------------------------
+
+The same four draws (``signoff run signoff/mccall_ifu.toml -j 4 --only
+mutants --seed N --out build/mut_seedN``, N = 1 to 4) on commit
+``80528d2``, whose RTL holds the CTRL lines and the clock gate on the two
+``ctrl_q`` flops. The testbench in ``tb/`` is locked and was not changed.
+The default draw (``make bench``) caught 30 of 30 and 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+   * - Seed 1
+     - 29 of 30
+     - 20 of 20
+   * - Seed 2
+     - 28 of 30
+     - 19 of 20
+   * - Seed 3
+     - 29 of 30
+     - 17 of 20
+   * - Seed 4
+     - 29 of 30
+     - 20 of 20
+
+The gate moved no draw. The same four seeds on the RTL of record before it
+(commit ``12b1b70``) drew the same mutants with the same verdicts, and only
+four caught mutants on the ring counters name a line of
+``ifu_ring_regs.v`` six numbers higher there, since the CTRL block moved
+below the counters. No mutant fell on the gate or on
+``ctrl_q``; seed 3 again took ``'!no_predict'`` in the BTB's lookup
+(``ifu_fe_btb.v:72``), and the bench caught it. The nine survivors are
+those of release 1.3, at the same lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and number
+     - Line and mutation
+     - Why the locked bench cannot see it
+   * - Seed 1, 11
+     - ``ifu_ring_node.v:173``, ``respond`` stuck at 1 in the logic of
+       ``ring_out_write``
+     - ``ring_out_write`` changes only while ``ring_out_valid`` is low,
+       and the interface leaves the fields of an idle ring free
+   * - Seed 2, 3
+     - ``ifu_ring_node.v:105``, ``req_addr[7]`` stuck at 1 on the hold
+       input of its mux
+     - The address changes only while the node is idle; the core reads it
+       only while a request waits
+   * - Seed 2, 13
+     - ``ifu_mbist.v:137``, ``mbist_ce`` stays set after the last element
+     - The extra reads repeat reads that the march has just made, and the
+       memory models hold one stuck bit for the whole run
+   * - Seed 2, 107 (control)
+     - ``ifu_be_window.v:150``, ``rst_n`` stuck at 1 in thread 2's
+       ``head_valid_q``
+     - Visible only with a core reset of one edge; the interface asks for
+       at least four cycles
+   * - Seed 3, 25
+     - ``ifu_fe_align.v:50``, ``error`` stuck at 0 in ``pc_write``
+     - The thread halts on the error line and takes the redirect PC at its
+       flush; only ``THREAD_PC`` of a halted thread differs, which is not
+       specified
+   * - Seed 3, 103 (control)
+     - ``ifu_be_operand_stage.v:192``, ``r2_valid_q`` stuck at 1 as the
+       load condition of port 0's fields
+     - The fields change only while ``iss0_valid`` is low, which the
+       interface leaves free
+   * - Seed 3, 104 (control)
+     - ``ifu_regfile_64x64.v:31``, ``mbist_in_range`` stuck at 1 in
+       ``macro_ren``
+     - The reads beyond the macro's depth are never compared and reach
+       only the macro's pins
+   * - Seed 3, 107 (control)
+     - ``ifu_ring_node.v:124``, bit 1 of a constant inverted in
+       ``step_count`` after an abort
+     - The error answer leaves up to two ring cycles sooner, and the
+       interface gives no latency for it
+   * - Seed 4, 32
+     - ``ifu_mbist.v:169``, ``clear_result`` stuck at 0
+     - The memory models fix their stuck bits for the whole simulation, so
+       every run fails the same bits
+
+The bench is locked, so no check is added for them, and the nine survivors
+stay listed.
