@@ -221,7 +221,7 @@ SPARE_SETTINGS = SPARE_DB=$(abspath $(FLOW_DIR)/final.odb) SPARE_PLAN=$(abspath 
 
 $(VIEW_DIR)/$(DESIGN_TOP)_spares.tsv: $(FLOW_DIR)/final.odb scripts/spare_list.tcl scripts/spare_used.tcl $(SPARE_USED)
 	$(call view_command,scripts/spare_list.tcl,spare_list,$(SPARE_SETTINGS) SPARE_DIR=$(abspath $(VIEW_DIR)))
-	@grep -E '^(PASS|FAIL|KIND|TOTAL|TRACKS|SPARES)' $(VIEW_DIR)/logs/spare_list.log
+	@grep -E '^(PASS|FAIL|NOTE|KIND|TOTAL|TRACKS|SPARES)' $(VIEW_DIR)/logs/spare_list.log
 
 $(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb scripts/spare_picture.tcl \
 		scripts/picture_layout.tcl

@@ -21,8 +21,11 @@ set spare_merge 6.0
 set spare_vt R
 
 # Control logic gets the larger mix. A site counts as control when at least
-# this share of the flops within its reach hold control state.
+# this share of the flops within its reach hold control state, and they are
+# at least this many. A site with fewer flops near it takes the datapath mix,
+# since a site in an empty margin serves pins and port buffers only.
 set spare_control_share 0.30
+set spare_control_flops 50
 set spare_control_radius 20.0
 set datapath_registers {
   *u_window.gen_entry*
@@ -40,12 +43,16 @@ set datapath_registers {
   *u_tap.dr*
 }
 
+# Every cluster carries each gate kind, so that every kind lies within the
+# reach of every cell. The control mix adds the inverters and two-input
+# gates that a change of control logic uses most.
 set control_mix {
-  INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1
-  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 SDFHx1 2
+  INVx2 3 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1
+  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 SDFHx1 1
 }
 set datapath_mix {
-  INVx2 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 SDFHx1 1
+  INVx2 1 BUFx2 1 NAND2x1 1 NOR2x1 1 NAND3x1 1 NOR3x1 1
+  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 SDFHx1 1
 }
 
 # The inverters and buffers hang on the tie-high, every other input on the
@@ -282,11 +289,13 @@ foreach site $sites {
   set datapath [count_near $datapath_flops $x $y]
   set kind datapath
   set mix $datapath_mix
-  if {$control + $datapath == 0 || $control >= $spare_control_share * ($control + $datapath)} {
+  if {$control >= $spare_control_flops && $control >= $spare_control_share * ($control + $datapath)} {
     set kind control
     set mix $control_mix
     incr control_clusters
   }
+  puts [format "SPARES cluster %d at (%.1f, %.1f) um: %d control and %d datapath flops within %.0f um, %s mix" \
+    $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] $control $datapath $spare_control_radius $kind]
 
   set prefix spare_${cluster}_
   set tie_low [odb::dbInst_create $block [spare_master TIELOx1] ${prefix}tie_low]

@@ -1,3 +1,5 @@
+set repo [file dirname [file dirname [file normalize [info script]]]]
+
 # LIMITS
 set site_limit 5.0
 set reach_limit 20.0
@@ -19,6 +21,17 @@ proc result {name ok figure {reason ""}} {
   } else {
     puts "FAIL $name: $figure; $reason"
     lappend failures $name
+  }
+}
+
+# The reach of each kind and the room for another change are targets of a
+# layout without used spares. After a change they are reported, not held.
+proc plan_result {name ok figure {reason ""}} {
+  global used_cells
+  if {[dict size $used_cells] == 0} {
+    result $name $ok $figure $reason
+  } else {
+    puts "NOTE $name: $figure; not held, since [dict size $used_cells] spares are used"
   }
 }
 
@@ -104,6 +117,12 @@ foreach line $plan_lines {
 }
 if {[dict size $planned] == 0} {
   fail_input "$::env(SPARE_PLAN) plans no spare"
+}
+set planned_kinds {}
+dict for {instance entry} $planned {
+  if {[is_spare_name $instance]} {
+    dict incr planned_kinds [short_master [dict get $entry master]]
+  }
 }
 foreach cluster [dict keys $clusters] {
   foreach tie {tie_low tie_high} {
@@ -336,6 +355,7 @@ foreach cluster [dict keys $clusters] {
 }
 set standard_cells 0
 set functional_cells 0
+set cell_points {}
 set worst 0.0
 set worst_name ""
 set beyond {}
@@ -361,6 +381,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lappend cell_points $x $y
   set nearest 1e30
   foreach {site_x site_y} $site_points {
     set square [expr {($site_x - $x) ** 2 + ($site_y - $y) ** 2}]
@@ -383,6 +404,170 @@ result reach [expr {[llength $beyond] == 0 && $functional_cells > 0 && $sites_le
   [format "farthest of %d standard cells %.2f um from a cluster site (%s), limit %.1f um, %d beyond, %d of %d clusters with spares left" \
     $functional_cells $worst $worst_name $reach_limit [llength $beyond] $sites_left [dict size $clusters]] \
   [expr {$functional_cells && $sites_left ? [join [lrange $beyond 0 9] ", "] : "no standard cell or no cluster with spares left"}]
+
+# REACH BY KIND
+# Kinds whose clusters are the same share one pass over the cells.
+set kind_sites {}
+foreach cluster [lsort -integer [dict keys $clusters]] {
+  foreach instance [dict get $members $cluster] {
+    if {[dict exists $found $instance] && [is_spare_name $instance] && ![dict exists $used_cells $instance]} {
+      set kind [short_master [[[dict get $found $instance] getMaster] getName]]
+      if {![dict exists $kind_sites $kind] || [lindex [dict get $kind_sites $kind] end] != $cluster} {
+        dict lappend kind_sites $kind $cluster
+      }
+    }
+  }
+}
+set kind_faults {}
+set kind_figures {}
+set reach_of_sites {}
+foreach kind [lsort [dict keys $kind_sites]] {
+  set site_list [dict get $kind_sites $kind]
+  if {![dict exists $reach_of_sites $site_list]} {
+    set kind_points {}
+    foreach cluster $site_list {
+      lassign [dict get $clusters $cluster site] x y
+      lappend kind_points [expr {$x * $dbu}] [expr {$y * $dbu}]
+    }
+    set farthest_square 0.0
+    foreach {x y} $cell_points {
+      set nearest 1e30
+      foreach {site_x site_y} $kind_points {
+        set square [expr {($site_x - $x) ** 2 + ($site_y - $y) ** 2}]
+        if {$square < $nearest} {
+          set nearest $square
+        }
+      }
+      if {$nearest > $farthest_square} {
+        set farthest_square $nearest
+      }
+    }
+    dict set reach_of_sites $site_list [expr {sqrt($farthest_square) / $dbu}]
+  }
+  set kind_reach [dict get $reach_of_sites $site_list]
+  lappend kind_figures [format "%s %.2f um (%d clusters)" $kind $kind_reach [llength $site_list]]
+  if {$kind_reach > $reach_limit} {
+    lappend kind_faults [format "%s %.2f um" $kind $kind_reach]
+  }
+}
+foreach kind [lsort [dict keys $planned_kinds]] {
+  if {![dict exists $kind_sites $kind]} {
+    lappend kind_faults "$kind has no free spare"
+  }
+}
+plan_result reach_by_kind [expr {[llength $kind_faults] == 0 && [llength $cell_points] > 0}] \
+  "farthest standard cell from a cluster with a free spare of each kind, limit $reach_limit um: [join $kind_figures {, }]" \
+  [expr {[llength $cell_points] ? [join $kind_faults ", "] : "no standard cell"}]
+
+# CAPACITY FOR ANOTHER CTRL-SIZED CHANGE
+# The free spares within reach of the issue select and of the ring registers
+# must hold the gates and flops of the CTRL change. The netlist is flat, so
+# only the cells that keep the unit's name (its registers, clock gates and
+# synchronizers) are found by query.
+set change_file [file join $repo eco ctrl logic.tsv]
+if {![file readable $change_file]} {
+  fail_input "$change_file cannot be read"
+}
+set stream [open $change_file]
+set change_lines [split [read $stream] \n]
+close $stream
+set change_masters {INV INVx2 INVX2 INVx2 BUF BUFx2 SDFH SDFHx1}
+set demand {}
+foreach line $change_lines {
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
+  }
+  set kind [lindex [split $line \t] 1]
+  if {$kind eq "MOVE"} {
+    continue
+  }
+  set master [expr {[dict exists $change_masters $kind] ? [dict get $change_masters $kind] : "${kind}x1"}]
+  if {![dict exists $planned_kinds $master]} {
+    fail_input "$change_file uses $kind, which no spare of the plan serves"
+  }
+  dict incr demand $master
+}
+if {[dict size $demand] == 0} {
+  fail_input "$change_file holds no gate"
+}
+
+# A kind takes its own cells first and then those that serve it with tied
+# inputs, in the order of the change planner. Kinds with the fewest servers
+# are filled first.
+set servers {
+  SDFHx1 {SDFHx1} BUFx2 {BUFx2} NAND3x1 {NAND3x1} NOR3x1 {NOR3x1} AOI22x1 {AOI22x1} OAI22x1 {OAI22x1}
+  AOI21x1 {AOI21x1 AOI22x1} OAI21x1 {OAI21x1 OAI22x1}
+  NAND2x1 {NAND2x1 NAND3x1 AOI22x1} NOR2x1 {NOR2x1 NOR3x1 OAI22x1}
+  INVx2 {INVx2 XOR2x1 XNOR2x1 NAND2x1 NOR2x1}
+}
+foreach master [dict keys $demand] {
+  if {![dict exists $servers $master]} {
+    fail_input "no serving order for $master"
+  }
+}
+
+set free_spares {}
+dict for {instance inst} $found {
+  if {[is_spare_name $instance] && ![dict exists $used_cells $instance]} {
+    set box [$inst getBBox]
+    lappend free_spares [list [short_master [[$inst getMaster] getName]] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set capacity_faults {}
+set capacity_figures {}
+set limit_square [expr {($reach_limit * $dbu) ** 2}]
+foreach {unit pattern} {issue_select u_backend.u_issue_select.* ring_registers u_ring.u_regs.*} {
+  set unit_points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in $standard_types && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      set box [$inst getBBox]
+      lappend unit_points [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  if {[llength $unit_points] == 0} {
+    lappend capacity_faults "$unit: no cell matches $pattern"
+    continue
+  }
+  set reachable {}
+  foreach spare $free_spares {
+    lassign $spare kind spare_x spare_y
+    foreach {x y} $unit_points {
+      if {($spare_x - $x) ** 2 + ($spare_y - $y) ** 2 <= $limit_square} {
+        dict incr reachable $kind
+        break
+      }
+    }
+  }
+  set remaining $reachable
+  set figures {}
+  dict for {master kinds} $servers {
+    if {![dict exists $demand $master]} {
+      continue
+    }
+    set need [dict get $demand $master]
+    set taken {}
+    foreach kind $kinds {
+      set have [expr {[dict exists $remaining $kind] ? [dict get $remaining $kind] : 0}]
+      set take [expr {min($have, $need)}]
+      if {$take > 0} {
+        dict incr remaining $kind -$take
+        incr need -$take
+        lappend taken "$take $kind"
+      }
+    }
+    set served [expr {[dict get $demand $master] - $need}]
+    lappend figures "$master $served of [dict get $demand $master] ([join $taken {, }])"
+    if {$need > 0} {
+      lappend capacity_faults "$unit $master $served of [dict get $demand $master]"
+    }
+  }
+  set within [join [lmap {kind count} $reachable {list $kind $count}] ", "]
+  lappend capacity_figures "$unit ([expr {[llength $unit_points] / 2}] cells, free within reach: $within): [join $figures {, }]"
+}
+plan_result capacity [expr {[llength $capacity_faults] == 0}] \
+  "the CTRL change ([file tail $change_file]) on the free spares within $reach_limit um of a unit's cell: [join $capacity_figures {; }]" \
+  [join $capacity_faults ", "]
 
 # COUNTS
 set planned_count {}
