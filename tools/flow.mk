@@ -82,20 +82,26 @@ timing_view_check_command = @failed=0; for corner in $(VIEW_CORNERS); do \
 	done; exit $$failed
 
 # SPARE CHECKS ON A BAD INPUT
-# The case deletes a spare gate and moves a spare flop's data pin to a functional net,
-# so the spare list must fail on exactly those two and the floorplan check on the flop.
+# The case deletes the first spare NAND2 and moves the data pin of a spare flop in another
+# cluster to a functional net, and names both on its CASE lines. The spare list must fail
+# on those two and the floorplan check on the flop.
+SPARE_CASE_LOG = $(VIEW_DIR)/spare_case/log
+SPARE_CASE_FLOORPLAN_LOG = $(VIEW_DIR)/spare_case/floorplan.log
 spare_case_command = @mkdir -p $(VIEW_DIR)/spare_case; SPARE_CASE=$(abspath tests/cases/spare_missing.tcl) \
 	$(SPARE_CASE_SETTINGS) SPARE_USED= SPARE_DIR=$(abspath $(VIEW_DIR)/spare_case) \
-	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(VIEW_DIR)/spare_case/log 2>&1; \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/spare_list.tcl > $(SPARE_CASE_LOG) 2>&1; \
 	FLOORPLAN_CASE=$(abspath tests/cases/spare_missing.tcl) FLOW_IN=$(abspath $(SPARE_CASE_DB)) \
 	FLOW_DIR=$(abspath $(VIEW_DIR)/spare_case) SCAN_CHAINS=required \
-	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(VIEW_DIR)/spare_case/floorplan.log 2>&1; \
-	grep -h -E '^(FAIL|SPARES|FLOORPLAN)' $(VIEW_DIR)/spare_case/log $(VIEW_DIR)/spare_case/floorplan.log; \
-	grep -q '^FAIL plan: .*missing spare_12_nand2x1_0' $(VIEW_DIR)/spare_case/log \
-	&& grep -q '^FAIL pins: .*spare_5_sdfhx1_0/D on' $(VIEW_DIR)/spare_case/log \
-	&& tail -n 1 $(VIEW_DIR)/spare_case/log | grep -q '^SPARES FAIL' \
-	&& grep -q '^FAIL spare_flops: .*spare_5_sdfhx1_0/D' $(VIEW_DIR)/spare_case/floorplan.log \
-	&& ! grep -q '^FAIL scan_' $(VIEW_DIR)/spare_case/floorplan.log
+	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(SPARE_CASE_FLOORPLAN_LOG) 2>&1; \
+	grep -h -E '^(CASE|FAIL|SPARES|FLOORPLAN)' $(SPARE_CASE_LOG) $(SPARE_CASE_FLOORPLAN_LOG); \
+	gate=$$(sed -n 's/^CASE gate //p' $(SPARE_CASE_LOG)); flop=$$(sed -n 's/^CASE flop //p' $(SPARE_CASE_LOG)); \
+	test -n "$$gate" && test -n "$$flop" \
+	&& sed -n 's/^CASE flop //p' $(SPARE_CASE_FLOORPLAN_LOG) | grep -qx "$$flop" \
+	&& grep -q "^FAIL plan: .*missing $$gate\b" $(SPARE_CASE_LOG) \
+	&& grep -q "^FAIL pins: .*$$flop/D on" $(SPARE_CASE_LOG) \
+	&& tail -n 1 $(SPARE_CASE_LOG) | grep -q '^SPARES FAIL' \
+	&& grep -q "^FAIL spare_flops: .*$$flop/D" $(SPARE_CASE_FLOORPLAN_LOG) \
+	&& ! grep -q '^FAIL scan_' $(SPARE_CASE_FLOORPLAN_LOG)
 
 # SPARE CHECKS WITH LISTS OF USED SPARES
 # spare_checks_command NAME,CASE,LIST: the spare list and the final floorplan check with a
@@ -107,35 +113,40 @@ spare_checks_command = mkdir -p $(SPARE_USED_CASE_DIR)/$(1); \
 	FLOORPLAN_CASE=$(2) SPARE_USED=$(abspath $(3)) FLOW_IN=$(abspath $(SPARE_CASE_DB)) \
 	FLOW_DIR=$(abspath $(SPARE_USED_CASE_DIR)/$(1)) SCAN_CHAINS=required \
 	laypnr -exit -no_splash -threads $(THREADS) $(FLOORPLAN_CHECK) > $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log 2>&1; \
-	echo "$(1):"; grep -h -E '^(FAIL|SPARES|FLOORPLAN)' $(SPARE_USED_CASE_DIR)/$(1)/list.log $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log
+	echo "$(1):"; grep -h -E '^(CASE|FAIL|NOTE|SPARES|FLOORPLAN)' $(SPARE_USED_CASE_DIR)/$(1)/list.log $(SPARE_USED_CASE_DIR)/$(1)/floorplan.log
 
-# The unlisted case wires spare_12_xor2x1_0 into the fetch queue. The listed case wires
-# spare_12_nand2x1_1 as its list says and spare_12_nor2x1_0 otherwise, and its list also
-# names a spare on its ties, a cell that is no spare and a spare that does not exist.
+# The unlisted case wires the spare XOR2 nearest the fetch queue into it. The listed case
+# fills the list template with the spares and nets that it finds, wires its NAND2 as listed
+# and its NOR2 otherwise, and prints every fault that the list must raise (a spare on its
+# ties, a spare flop on its ties, a cell that is no spare and a spare that does not exist).
 spare_used_case_command = @$(call spare_checks_command,empty,,tests/cases/spare_used_none.tsv); \
 	$(call spare_checks_command,unlisted,$(abspath tests/cases/spare_unlisted.tcl),tests/cases/spare_used_none.tsv); \
 	$(call spare_checks_command,listed,$(abspath tests/cases/spare_used.tcl),tests/cases/spare_used.tsv); \
 	cd $(SPARE_USED_CASE_DIR) \
 	&& tail -n 1 empty/list.log | grep -q '^SPARES PASS' \
 	&& tail -n 1 empty/floorplan.log | grep -q '^FLOORPLAN CHECK PASS$$' \
+	&& gate=$$(sed -n 's/^CASE gate //p' unlisted/list.log) && net=$$(sed -n 's/^CASE net //p' unlisted/list.log) \
+	&& test -n "$$gate" && test -n "$$net" \
 	&& tail -n 1 unlisted/list.log | grep -q '^SPARES FAIL' \
-	&& grep '^FAIL' unlisted/list.log | grep -q '^FAIL pins: .*spare_12_xor2x1_0/Y drives spare_case_fix' \
+	&& grep '^FAIL' unlisted/list.log | grep -q "^FAIL pins: .*$$gate/Y drives spare_case_fix" \
 	&& ! grep '^FAIL' unlisted/list.log | grep -qv '^FAIL pins: ' \
-	&& grep -q '^FAIL spare_gates: .*spare_12_xor2x1_0/A on _41345_' unlisted/floorplan.log \
+	&& grep '^FAIL spare_gates: ' unlisted/floorplan.log | grep -qF "$$gate/A on $$net" \
 	&& tail -n 1 unlisted/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_gates$$' \
+	&& wired=$$(sed -n 's/^CASE wired //p' listed/list.log) && flop=$$(sed -n 's/^CASE flop //p' listed/list.log) \
+	&& test -n "$$wired" && test -n "$$flop" \
 	&& tail -n 1 listed/list.log | grep -q '^SPARES FAIL' \
 	&& grep -q '^FAIL used: 6 spares listed as used (spare_used.tsv), 1 wired as listed; ' listed/list.log \
 	&& ! grep '^FAIL' listed/list.log | grep -qv '^FAIL used: ' \
-	&& ! grep '^FAIL' listed/list.log listed/floorplan.log | grep -q spare_12_nand2x1_1 \
+	&& ! grep '^FAIL' listed/list.log listed/floorplan.log | grep -qF "$$wired" \
 	&& for log in listed/list.log listed/floorplan.log; do \
-		for fault in 'spare_12_nor2x1_0/B on _40561_, listed _40337_' 'spare_20_nor2x1_0 still on its ties' \
-			'spare_5_sdfhx1_0 still on its ties' \
-			'hold9749 is not a spare' 'spare_60_invx2_0 is not in the layout'; do \
+		sed -n 's/^CASE expect //p' $$log > $$log.expected; \
+		test $$(wc -l < $$log.expected) -eq 5 || { echo "$$log: the case did not name its five faults"; exit 1; }; \
+		while read -r fault; do \
 			grep '^FAIL' $$log | grep -qF "$$fault" || { echo "$$log: no fault '$$fault'"; exit 1; }; \
-		done; \
+		done < $$log.expected; \
 	done \
 	&& tail -n 1 listed/floorplan.log | grep -q '^FLOORPLAN CHECK FAIL: spare_used, scan_flops, scan_chains$$' \
-	&& grep -q '^FAIL scan_flops: .*spare_5_sdfhx1_0$$' listed/floorplan.log \
+	&& grep -q "^FAIL scan_flops: .*$$flop$$" listed/floorplan.log \
 	|| { echo "check-spare-used-case: the checks did not pass and fail as expected, see $(SPARE_USED_CASE_DIR)"; exit 1; }
 
 # SIGN-OFF
