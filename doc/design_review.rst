@@ -342,12 +342,13 @@ while it worked, so some findings were already fixed when they came in.
        NAND2x1 detour costs about 77 ps at 20 um and 232 ps at 65 um at SS,
        more than the slack of 172 endpoints, ``return0_data_q`` among them.
      - Medium
-     - None in this release, whose layout was frozen when the finding came
-       in. The specification gives the reach for each kind, and a fix far
-       from a control cluster builds those functions from NAND2, NOR2 and
-       inverters of the nearest cluster. Adding them to the datapath mix
-       costs about 17 um2 and is open for the next layout.
-     - Open; the spare list gives every cluster's kind and cells
+     - Release 1.4 puts NAND3, NOR3, AOI21 and OAI21 into the datapath mix
+       as well, so every cluster carries each gate kind (836 cells,
+       105.7 um2). The spare list holds the reach of each kind to 20 um
+       (``reach_by_kind``) and the room for another CTRL-sized change by
+       the issue select and the ring registers (``capacity``).
+     - The spare list after ``make final THREADS=4`` on commit ``d6fb55e``:
+       17.56 um for every kind, and the CTRL change fits by both units
    * - 28
      - Using a spare breaks the project's own checks: moving a spare flop's
        clock onto a leaf fails ``spare_flops`` in the floorplan check and
@@ -386,9 +387,13 @@ while it worked, so some findings were already fixed when they came in.
        cluster, and two clusters are the nearest site of only 2 and 18
        cells.
      - Low
-     - None in this release. Such clusters cost 20 cells each and stay
-       usable; classing sites by logic cells is open for the next layout.
-     - Open
+     - Release 1.4 gives the control mix only to a site with at least 50
+       control flops within 20 um that are at least 30% of the flops there.
+       Eight sites that the old rule made control, those in the empty
+       margins among them, now take the datapath mix (14 control and 38
+       datapath clusters).
+     - The placement log's count of flops for each site in
+       ``make final THREADS=4`` on commit ``d6fb55e``
    * - 32
      - The plan's text disagreed with the flow: plain fillers go in before
        routing with the decaps, the tie nets route on M2 to M4 (up to 13.2

@@ -592,10 +592,12 @@ Known differences
 Metal-only changes
 ------------------
 
-The layout carries 784 spare cells in 52 clusters for a late fix that
+The layout carries 836 spare cells in 52 clusters for a late fix that
 changes metal and vias only, and decap cells in its fill. The specification's
-section "Spare cells and decaps" gives the plan, and the figures below come
-from the whole sign-off run of release 1.2 on commit ``e392cd4``.
+section "Spare cells and decaps" gives the plan. The spare figures below come
+from ``make final THREADS=4`` and the spare list on commit ``d6fb55e``
+(release 1.4), and the decap figures from the whole sign-off run of release
+1.2 on commit ``e392cd4``.
 
 Spare list
 ~~~~~~~~~~
@@ -639,36 +641,35 @@ Free tracks by the clusters
      - Busiest window
      - Fewest free tracks across a window
    * - M2
-     - 11.2%
-     - 32.5% (cluster 10)
-     - 121 of 180
+     - 10.7%
+     - 28.2% (cluster 40)
+     - 129 of 180
    * - M3
-     - 20.6%
-     - 45.1% (cluster 27)
-     - 99 of 180
+     - 19.4%
+     - 44.3% (cluster 14)
+     - 100 of 180
    * - M4
-     - 17.4%
-     - 55.4% (cluster 10)
+     - 17.0%
+     - 55.0% (cluster 10)
      - 60 of 135
    * - M5
-     - 21.4%
-     - 50.4% (cluster 5)
-     - 67 of 135
+     - 20.9%
+     - 51.7% (cluster 5)
+     - 65 of 135
    * - M6
-     - 12.8%
-     - 56.0% (cluster 39)
-     - 45 of 101
+     - 12.3%
+     - 47.0% (cluster 27)
+     - 53 of 101
    * - M7
-     - 16.7%
-     - 48.9% (cluster 4)
-     - 52 of 101
+     - 16.3%
+     - 51.6% (cluster 4)
+     - 49 of 101
 
 Signals route on M2 to M7, so no routed wire uses M1, and the list gives
 M1's tracks without use. The spares' pins are on M1 and are reached from M2
-by V1, as every cell pin is. Nine windows use more than 45% of some layer:
-clusters 4, 10, 14, 26, 27 and 39 between the fetch logic and the inner
-corner, cluster 5 in the fetch area, and clusters 40 and 47 by the register
-file. Even there at least 44 tracks of each layer cross the window. The use
+by V1, as every cell pin is. Seven windows use more than 45% of some
+layer (clusters 4, 5, 10, 14, 27, 28 and 40), and even there at least 49
+tracks of each layer cross the window. The use
 is counted on the wires' centre lines against the tracks' count, without a
 deduction for blockages, so a window over a macro's edge reads low.
 
@@ -680,9 +681,9 @@ tie nets are dont_touch, which the database enforces, so the change clears
 dont_touch on each cell and tie net that it edits, and sets it again on the
 tie nets after the edit. Each input that it uses is cut from its tie net
 and wired to its new driver, and the output is wired to its loads. A tie
-net whose loads are all taken can be left with its tie cell. NAND3, NOR3,
-AOI21 and OAI21 stand in the control clusters only, and far from those a
-fix builds them from NAND2, NOR2 and inverters.
+net whose loads are all taken can be left with its tie cell. Every cluster
+carries each gate kind, so every kind stands within 20 um of every cell
+until a change uses a cluster's last one.
 
 A new flip-flop takes its clock from an ungated ``clk`` leaf, or from the
 branch of the clock gate whose enable the new bit needs. The nearest leaf
@@ -820,14 +821,20 @@ spares as follows:
 * The reach counts only the clusters with spares left, and counts a used
   spare as a cell. The counts give the spares left of each cell type and
   the used ones beside them.
+* The reach of each kind and the room for a CTRL-sized change by the issue
+  select and the ring registers are reported for the spares left but not
+  held once a spare is used.
 
 ``make check-spare-used-case``, which ``make signoff`` runs, reads the final
 database with three lists. With an empty list both checks must pass. With
-a spare XOR wired into the fetch queue and no row for it, the spare list
-must fail on ``pins`` and the floorplan check on ``spare_gates``. With a
-list that names one spare wired as listed, one wired otherwise, one still
-on its ties, a cell that is no spare and a spare that does not exist, both
-must fail on exactly the last four.
+the spare XOR nearest the fetch queue wired into it and no row for it, the
+spare list must fail on ``pins`` and the floorplan check on
+``spare_gates``. The third list is filled in from the database: it names
+one spare wired as listed, one wired otherwise, one still on its ties, a
+spare flop on its ties, a cell that is no spare and a spare that does not
+exist, and both checks must fail on exactly the last five. The cases find
+their flops, nets and spares by name and position, so they hold on any
+rebuild.
 
 Decaps
 ~~~~~~

@@ -1461,6 +1461,12 @@ redirect control (a flip-flop), and polarity, fan-out or hold fixes
 block's cells use, at drive x1 or x2 (SDFHx1 for the flip-flop, the scan flop
 of the rest of the block).
 
+Every cluster carries each of the twelve gate kinds and a flip-flop, so
+that every kind lies within the reach of every cell. The control mix adds
+the inverters and two-input gates that a change of control logic uses most.
+The CTRL change of release 1.3 used 10 inverters, 6 NAND2 and 6 NOR2 among
+its 33 gates.
+
 .. list-table:: Cluster mixes
    :header-rows: 1
 
@@ -1468,20 +1474,20 @@ of the rest of the block).
      - Control cluster
      - Datapath cluster
    * - INVx2
-     - 2
-     - 2
+     - 3
+     - 1
    * - BUFx2
-     - 2
+     - 1
      - 1
    * - NAND2x1, NOR2x1
      - 2 each
      - 1 each
    * - NAND3x1, NOR3x1
      - 1 each
-     - none
+     - 1 each
    * - AOI21x1, OAI21x1
      - 1 each
-     - none
+     - 1 each
    * - AOI22x1, OAI22x1
      - 1 each
      - 1 each
@@ -1489,17 +1495,17 @@ of the rest of the block).
      - 1 each
      - 1 each
    * - SDFHx1
-     - 2
+     - 1
      - 1
    * - TIEHIx1, TIELOx1
      - 1 each
      - 1 each
    * - Cells
-     - 20 (16 gates, 2 flops, 2 ties)
-     - 12 (9 gates, 1 flop, 2 ties)
+     - 19 (16 gates, 1 flop, 2 ties)
+     - 15 (12 gates, 1 flop, 2 ties)
    * - Area
-     - 2.62 um2
-     - 1.46 um2
+     - 2.25 um2
+     - 1.95 um2
 
 Cluster sites stand on a grid of 8 by 8 over the bounding box, a pitch of
 23.4 by 23.5 um, so that every point of an open area lies within 16.6 um of
@@ -1512,50 +1518,77 @@ cluster within 20 um. Each pin counts as a cell at the free point nearest to
 it, where its port buffer will stand, and a cell that global placement left
 on a blockage counts at the free point where legalization will put it.
 
-A site takes the control mix when at least 30% of the flip-flops within 20
-um of it hold control state, and the datapath mix otherwise. Datapath
-flip-flops are the window entries, the fetch queue words, the BTB valid bits,
-the issue slots' operand and payload registers, the writeback and refill
-data, and the ring and TAP data registers. Every other flip-flop counts as
-control. The control mix carries 1.8 times the gates of the datapath mix,
-so the spares are densest around the issue select, the scoreboards, fetch
-select and the refill, redirect and ring control.
+A site takes the control mix when at least 50 flip-flops within 20 um of
+it hold control state and they are at least 30% of the flip-flops there.
+Every other site takes the datapath mix, including a site in an empty
+margin that serves only pins and port buffers. Datapath flip-flops are the
+window entries, the fetch queue words, the BTB valid bits, the issue slots'
+operand and payload registers, the writeback and refill data, and the ring
+and TAP data registers. Every other flip-flop counts as control. The
+placement log gives both counts for each site.
 
-The plan was first worked on the placement of release 1.1 (50 clusters,
-752 cells). The figures below are those of release 1.2's whole sign-off run
-on commit ``e392cd4``, from the spare list and the floorplan check.
+Reach and room for a change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Spare cells in release 1.2
+The spare list holds three targets on a layout without used spares:
+
+* Every standard cell lies within 20 um of a cluster site.
+* For each spare kind, every standard cell lies within 20 um of a cluster
+  that has a free spare of that kind.
+* The free spares within 20 um of a cell of the issue select, and those
+  within 20 um of a cell of the ring registers, can each take the gates and
+  flops of the CTRL change (``eco/ctrl/logic.tsv``). A kind takes its own
+  cells first and then the cells that serve it with tied inputs, in the
+  order that the change planner uses (an XOR2 with one input high serves as
+  an inverter). The netlist is flat, so the units' cells are found by name
+  (``u_backend.u_issue_select.*``, 22 cells, and ``u_ring.u_regs.*``, 144
+  cells), which finds their registers, clock gates and synchronizers but
+  not their gates.
+
+After a metal-only change the list reports the last two figures for the
+spares left and does not hold them, since a change that uses the only spare
+of a kind in a cluster lengthens that kind's reach.
+
+The figures below come from ``make final THREADS=4`` and the spare list
+and floorplan check on commit ``d6fb55e``.
+
+.. list-table:: Spare cells in release 1.4
    :header-rows: 1
 
    * - Figure
      - Value
    * - Clusters
-     - 52 (20 control, 32 datapath)
+     - 52 (14 control, 38 datapath)
    * - Cells
-     - 784, 1.54% of the 50,855 placed standard cells
+     - 836, 1.65% of the 50,820 placed standard cells
    * - Of them gates, flip-flops and ties
-     - 608, 72 and 104
+     - 680, 52 and 104
    * - Area
-     - 99.1 um2, 1.2% of the cell area, 0.4 points of utilization of
-       the L (53.7% with the spares, 53.3% without)
+     - 105.7 um2, 0.4 points of utilization of the L (53.8% with the
+       spares, 53.4% without)
    * - Farthest standard cell from a site
-     - 18.1 um, against a reach of 20 um
+     - 17.56 um, against a reach of 20 um
+   * - Farthest standard cell from a spare of each kind
+     - 17.56 um for all thirteen kinds
    * - Farthest spare from its site
-     - 2.8 um
-   * - Leakage
-     - about 0.1 uW at the typical corner, 1.4 uW at SS
+     - 3.24 um
+   * - Free within reach of the issue select
+     - 8 INVx2, 4 BUFx2, 6 NAND2, 7 NOR2, 5 NAND3, 5 NOR3, 4 AOI21,
+       4 OAI21, 4 AOI22, 4 OAI22, 5 XOR2, 5 XNOR2 and 4 SDFHx1 in 5
+       clusters. The CTRL change fits, its 10 inverters on the 8 INVx2 and
+       2 XOR2
+   * - Free within reach of the ring registers
+     - 32 INVx2, 20 NAND2, 20 NOR2 and at least 12 of every other kind.
+       The CTRL change fits on cells of its own kinds
+
+The issue select is the tighter of the two. Its NAND2 and its inverters
+are exactly used up by a second change the size of CTRL.
 
 Cluster *n* names its cells ``spare_n_CELL_i`` (for example
 ``spare_12_nand2x1_0``), its ties ``spare_n_tie_low`` and
 ``spare_n_tie_high`` and their nets ``spare_n_low`` and ``spare_n_high``. A
 check of a later metal-only change excepts every instance and net named
-``spare_*``. The 20 um reach holds for the kinds in both mixes (inverters,
-buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and the flip-flop). NAND3,
-NOR3, AOI21 and OAI21 stand in the control clusters only, and 28,707 of the
-50,071 cells lie over 20 um from one (65.7 um at most), where a fix builds
-those functions from the nearest cluster's NAND2, NOR2 and inverters. The
-final figures are those of the spare list in the hand-off
+``spare_*``. The final figures are those of the spare list in the hand-off
 views (see *McCall-IFU integration notes*).
 
 How spares are made
@@ -1581,8 +1614,9 @@ legalization leave each cluster where it was legalized.
   script leaves every ``spare_*`` flop out of the chains. The 16 chains keep
   all functional flops.
 * The spare list in the hand-off views is written from the final database.
-  It counts the spares of each kind against the plan and fails on any that
-  is missing or moved out of its cluster.
+  It counts the spares of each kind against the plan, fails on any that is
+  missing or moved out of its cluster, and holds the reach and the room for
+  a change given above.
 
 Decaps
 ~~~~~~
