@@ -231,8 +231,8 @@ $(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.od
 		openroad -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl > $(VIEW_DIR)/logs/spare_picture.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/logs/spare_picture.log; exit 1; }
 
-# The cases edit the final database, whose net names they use. The check must fail on a
-# layout with one spare removed and one spare flop wired in.
+# The cases edit the final database in memory and find their flops, nets and spares by
+# query. The check must fail on a layout with one spare removed and one spare flop wired in.
 SPARE_CASE_DB = $(FLOW_DIR)/final.odb
 SPARE_CASE_SETTINGS = SPARE_DB=$(abspath $(SPARE_CASE_DB)) SPARE_PLAN=$(abspath $(SPARE_PLAN))
 
