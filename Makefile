@@ -6,16 +6,6 @@ WINDOW_DEPTH ?=
 
 RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 
-# METAL-ONLY CHANGE
-# A metal-only change edits the layout of a released base, rebuilt from its commit
-# (BASE_COMMIT) and held to its checksums, with the change's files in ECO_DIR. Release
-# 1.3 was such a change (eco/ctrl on release 1.2, commit a100146); its RTL is now in rtl/.
-ECO_DIR ?= eco/ctrl
-BASE_COMMIT ?= a100146
-BASE_DIR = build/base
-BASE_FLOW = $(BASE_DIR)/src/build/flow
-BASE_SUMS = $(ECO_DIR)/base.sha256
-PATCH_DIR = build/eco/patch
 SDC_FILE = constraints/func.sdc
 MODES = func shift capture mbist
 BENCH_CHECKS = lock,design,bench,coverage,mutants
@@ -402,131 +392,10 @@ check-ctrl-bench-case: $(MACRO_VIEWS) scripts/bench_faults.py $(BENCH_FAULTS)
 		--config $(SIGNOFF_CONFIG) --out $(BENCH_CASE_DIR)
 	$(bench_case_command)
 
-# RELEASE 1.2 BASE
-# The metal-only changes of release 1.3 edit the layout of release 1.2, rebuilt from its
-# commit and held to the checksums of its final netlist, DEF and GDS. The rebuild is redone
-# only when the commit or the checksums change.
-BASE_FINAL = $(addprefix $(BASE_DIR)/src/build/flow/,final.odb final.def final.v final.gds spare_plan.tsv)
-
-.PHONY: eco-base check-base-case
-eco-base: $(BASE_DIR)/checked
-
-$(BASE_DIR)/source.sha: FORCE
-	$(call stamp,$(BASE_SUMS),$(BASE_COMMIT))
-
-# The rebuild takes none of this make's settings but the thread count, so a trial
-# WINDOW_DEPTH never reaches the base.
-$(BASE_FINAL) &: $(BASE_DIR)/source.sha
-	rm -rf $(BASE_DIR)/src $(BASE_DIR)/checked
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u WINDOW_DEPTH make -C $(BASE_DIR)/src --no-print-directory final THREADS=$(THREADS) \
-		> $(BASE_DIR)/make.log 2>&1 || { tail -n 30 $(BASE_DIR)/make.log; echo "BASE FAIL: make final stopped in $(BASE_DIR)/src"; exit 1; }
-	@for file in $(BASE_FINAL); do test -s $$file || { echo "BASE FAIL: $$file is missing"; exit 1; }; done
-
-$(BASE_DIR)/checked: $(BASE_FINAL) $(BASE_SUMS) scripts/check_base.tcl
-	tclsh scripts/check_base.tcl $(BASE_SUMS) $(BASE_DIR)/src/build/flow
-	touch $@
-
-# The check must fail on a checksum file with one wrong digest, on that file alone.
-check-base-case:
-	@mkdir -p $(BASE_DIR)
-	@tclsh scripts/check_base.tcl tests/cases/base_wrong.sha256 $(BASE_FLOW) > $(BASE_DIR)/case.log 2>&1; \
-	status=$$?; cat $(BASE_DIR)/case.log; [ $$status -eq 1 ] \
-	&& grep -q '^FAIL final.def: sha256 ' $(BASE_DIR)/case.log \
-	&& grep -q '^PASS final.v: ' $(BASE_DIR)/case.log && grep -q '^PASS final.gds: ' $(BASE_DIR)/case.log \
-	&& grep -q '^BASE FAIL: final.def in ' $(BASE_DIR)/case.log \
-	|| { echo "check-base-case: the check did not fail on final.def alone"; exit 1; }
-
-# METAL-ONLY PATCH
-# eco/ctrl/logic.tsv is the CTRL change as gates and moved pins against the release 1.2
-# netlist. scripts/eco_plan.py maps each gate onto the nearest free spare that serves it
-# and writes spares.tsv and moves.tsv, which are committed and checked against a fresh run
-# of it (check-patch-plan). The edit stage wires the spares and moves the pins on the rebuilt
-# base, the changed nets are routed alone while every other net is held as special wiring,
-# their wires are spliced back, and the result is timed and compared with the base.
-PATCH_LAYERS = M2-M4
-PATCH_LISTS = $(ECO_DIR)/spares.tsv $(ECO_DIR)/moves.tsv
-
-.PHONY: patch check-patch-plan check-patch-logic check-patch-logic-case
-patch: $(PATCH_DIR)/5_patch.odb
-
-$(PATCH_DIR)/1_edit.sha: $(BASE_DIR)/checked FORCE
-	$(call stamp,$(BASE_FLOW)/final.odb $(PATCH_LISTS) $(ECO_DIR)/edit.tcl flow/common.tcl,$(PNR_VERSION))
-
-$(PATCH_DIR)/1_edit.odb $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/changed_nets.txt &: $(PATCH_DIR)/1_edit.sha
-	$(call patch_command,$(ECO_DIR)/edit.tcl,1_edit,FLOW_IN=$(abspath $(BASE_FLOW)/final.odb) \
-		FLOW_OUT=$(abspath $(PATCH_DIR)/1_edit.odb) ECO_SPARES=$(abspath $(ECO_DIR)/spares.tsv) \
-		ECO_MOVES=$(abspath $(ECO_DIR)/moves.tsv))
-
-$(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt &: $(PATCH_DIR)/1_edit.def scripts/eco_def.py
-	python3 scripts/eco_def.py hold --lef $(TECH_LEF) --changed $(PATCH_DIR)/changed_nets.txt \
-		--tops $(PATCH_DIR)/tops.txt $(PATCH_DIR)/1_edit.def $(PATCH_DIR)/2_held.def
-
-$(PATCH_DIR)/3_routed.def: $(PATCH_DIR)/2_held.def $(PATCH_DIR)/tops.txt $(ECO_DIR)/route.tcl tools/patch_route.tcl
-	$(call patch_command,$(ECO_DIR)/route.tcl,3_route,ECO_HELD_DEF=$(abspath $(PATCH_DIR)/2_held.def) \
-		ECO_ROUTED_DEF=$(abspath $@) ECO_LAYERS=$(PATCH_LAYERS) ECO_TOPS=$(abspath $(PATCH_DIR)/tops.txt))
-
-$(PATCH_DIR)/4_spliced.def: $(PATCH_DIR)/3_routed.def $(PATCH_DIR)/1_edit.def scripts/eco_def.py
-	python3 scripts/eco_def.py splice --changed $(PATCH_DIR)/changed_nets.txt --routed $(PATCH_DIR)/3_routed.def \
-		$(PATCH_DIR)/1_edit.def $@
-
-# A cell that differs from the base stops the patch here.
-$(PATCH_DIR)/5_patch.odb $(PATCH_DIR)/5_patch.def &: $(PATCH_DIR)/4_spliced.def $(ECO_DIR)/load.tcl scripts/eco_layers.py
-	$(call patch_command,$(ECO_DIR)/load.tcl,5_load,ECO_SPLICED_DEF=$(abspath $(PATCH_DIR)/4_spliced.def) \
-		FLOW_OUT=$(abspath $(PATCH_DIR)/5_patch.odb))
-	python3 scripts/eco_layers.py --lef $(TECH_LEF) --nets $(PATCH_DIR)/rerouted_nets.txt \
-		-- $(BASE_FLOW)/final.def $(PATCH_DIR)/5_patch.def > $(PATCH_DIR)/layers.rpt \
-		|| { cat $(PATCH_DIR)/layers.rpt; rm -f $(PATCH_DIR)/5_patch.odb; exit 1; }
-	@grep -E '^(LAYERS|NETS|CELLS)' $(PATCH_DIR)/layers.rpt
-	@grep '^TIMING' $(PATCH_DIR)/5_load.log
-
-# How much of the patch's new metal lies in the windows that the last sign-off run's DRC
-# sampled (a report for runs/ctrl_patch.rst; it reads, and needs, a finished sign-off run).
-# DRC_COVER_DIRS may name the drc folders of more runs, such as --seed draws.
-DRC_COVER_DIRS ?= build/signoff/$(DESIGN_TOP)/drc
-.PHONY: patch-drc-cover
-patch-drc-cover: $(PATCH_DIR)/5_patch.def
-	$${PYTHON_EXE:-python3} scripts/patch_drc_cover.py $(BASE_FLOW)/final.def $(PATCH_DIR)/5_patch.def \
-		$(PATCH_DIR)/rerouted_nets.txt $(DRC_COVER_DIRS)
-
-# The committed lists must be what the planner writes from logic.tsv on the rebuilt base.
-check-patch-plan: $(BASE_DIR)/checked
-	@mkdir -p $(PATCH_DIR)/plan
-	python3 scripts/eco_plan.py --logic $(ECO_DIR)/logic.tsv --plan $(BASE_FLOW)/spare_plan.tsv \
-		--def $(BASE_FLOW)/final.def --netlist $(BASE_FLOW)/final.v \
-		--spares $(PATCH_DIR)/plan/spares.tsv --moves $(PATCH_DIR)/plan/moves.tsv > $(PATCH_DIR)/plan/plan.log
-	cmp $(PATCH_DIR)/plan/spares.tsv $(ECO_DIR)/spares.tsv && cmp $(PATCH_DIR)/plan/moves.tsv $(ECO_DIR)/moves.tsv \
-		|| { echo "PATCH PLAN FAIL: the committed lists differ from the planner's"; exit 1; }
-	@echo "PATCH PLAN PASS: $$(tail -n 1 $(PATCH_DIR)/plan/plan.log)"
-
-# Every register's next state, every memory input and every output of the final netlist
-# must equal the release 1.3 RTL's on 2048 random states, the used spare flops standing
-# for the CTRL register. This is a simulation of both, not a proof: sign-off's equiv and
-# rtl checks prove it.
-PATCH_RTL_JSON = $(PATCH_DIR)/rtl.json
-PATCH_LIBS = $(foreach vt,$(THRESHOLDS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-
-$(PATCH_RTL_JSON): $(RTL_FILES)
-	@mkdir -p $(@D)
-	yosys -q -p "read_verilog -sv -lib $(filter-out %/macro_memory.v,$(MACRO_MODELS)) models/ICGx1_ASAP7_75t_R.v; read_verilog -sv $(RTL_FILES); \
-		hierarchy -top $(DESIGN_TOP); proc; flatten; memory; opt_clean; techmap; opt_clean; write_json $@"
-
-check-patch-logic: $(PATCH_RTL_JSON) $(FLOW_DIR)/final.v
-	python3 scripts/eco_signatures.py --compare --netlist $(FLOW_DIR)/final.v --rtl $(PATCH_RTL_JSON) \
-		--liberty $(PATCH_LIBS) --registers $(ECO_DIR)/spares.tsv
-
-# The same comparison of the base netlist with the patch applied in memory must fail when
-# the patch leaves out one moved pin.
-check-patch-logic-case: $(PATCH_RTL_JSON) $(BASE_DIR)/checked
-	@python3 scripts/eco_signatures.py --compare --netlist $(BASE_FLOW)/final.v --rtl $(PATCH_RTL_JSON) \
-		--liberty $(PATCH_LIBS) --registers $(ECO_DIR)/spares.tsv --spares $(ECO_DIR)/spares.tsv \
-		--moves tests/cases/patch_move_dropped.tsv > $(PATCH_DIR)/logic_case.log 2>&1; \
-	status=$$?; tail -n 3 $(PATCH_DIR)/logic_case.log; [ $$status -eq 1 ] \
-	&& grep -q '^DIFFER u_backend.gen_thread\[0\].u_window' $(PATCH_DIR)/logic_case.log \
-	&& grep -q '^PATCH LOGIC FAIL' $(PATCH_DIR)/logic_case.log \
-	|| { echo "check-patch-logic-case: the comparison did not fail on the dropped pin"; exit 1; }
+# METAL-ONLY CHANGES
+# A metal-only change on a released layout has make rules of its own, which the main
+# flow never calls (make eco-final ECO_DIR=eco/NAME BASE_COMMIT=COMMIT).
+include flow/metal_only/rules.mk
 
 # MEMORY VIEWS FOR SIGN-OFF
 # The sign-off configuration reads copies of the kit's memory views without their power

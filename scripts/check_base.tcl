@@ -90,18 +90,33 @@ if {$source ne ""} {
   set lines [list \
     "# Written by scripts/check_base.tcl -write from the final files of $source." \
     "# The GDS digest is taken with the dates of its BGNLIB and BGNSTR records as zeros."]
+  set misses {}
+  set sums_written {}
   foreach name {final.v final.def final.gds} {
-    if {[catch {digest [file join $folder $name]} sum]} {
+    set path [file join $folder $name]
+    if {![file isfile $path] || ![file readable $path]} {
+      puts "FAIL $name: $path is missing or cannot be read"
+      lappend misses $name
+    } elseif {[catch {digest $path} sum]} {
       puts "FAIL $name: $sum"
-      exit 1
+      lappend misses $name
+    } else {
+      lappend lines "$sum  $name"
+      lappend sums_written "$name $sum"
     }
-    lappend lines "$sum  $name"
-    puts "WROTE $name $sum"
+  }
+  if {[llength $misses] > 0} {
+    puts "BASE FAIL: [join $misses {, }] in $folder, so $sums is not written"
+    exit 1
   }
   file mkdir [file dirname $sums]
   set stream [open $sums w]
   puts $stream [join $lines \n]
   close $stream
+  foreach line $sums_written {
+    puts "WROTE $line"
+  }
+  puts "BASE SUMS: 3 files of $folder written to $sums"
   exit 0
 }
 

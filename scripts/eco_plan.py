@@ -147,12 +147,12 @@ def main():
         spare_rows.append((instance, "%s: %s" % (name, function), connections, cluster, distance))
 
     with open(args.spares, "w") as handle:
-        handle.write("# Used spares of the CTRL patch, written by scripts/eco_plan.py from eco/ctrl/logic.tsv.\n")
+        handle.write("# Used spares of the patch in %s, written by scripts/eco_plan.py.\n" % args.logic)
         handle.write("# instance\tfunction\tpins\n")
         for instance, function, connections, cluster, distance in spare_rows:
             handle.write("%s\t%s\t%s\n" % (instance, function, " ".join("%s=%s" % item for item in connections.items())))
     with open(args.moves, "w") as handle:
-        handle.write("# Pins of release 1.2 cells that the CTRL patch moves, written by scripts/eco_plan.py from eco/ctrl/logic.tsv.\n")
+        handle.write("# Pins of base cells that the patch in %s moves, written by scripts/eco_plan.py.\n" % args.logic)
         handle.write("# instance\tpin\tfrom\tto\treason\n")
         for row in move_rows:
             handle.write("\t".join(row) + "\n")

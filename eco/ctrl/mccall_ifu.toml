@@ -1,12 +1,12 @@
 include = "signoff/mccall_ifu.limits.toml"
 # Release 1.3: the RTL and testbench are release 1.2's with eco/ctrl/rtl.patch, in a copy
-# that make writes (make sources), and the layout is release 1.2's with a metal-only patch.
-design = "build/eco/design.json"
+# that make writes (make eco-sources), and the layout is release 1.2's with a metal-only patch.
+design = "build/eco/ctrl/design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/eco/ctrl/flow/1_synth.v"
+def = "build/eco/ctrl/flow/final.def"
+gds = "build/eco/ctrl/flow/final.gds"
 
 # METAL-ONLY CHANGE
 # The start is the release 1.2 layout rebuilt from its commit and held to its checksums.
@@ -15,7 +15,7 @@ gds = "build/flow/final.gds"
 # names the layers that stay as they are, the power grid's and the bumps'; the change draws
 # on M1 to M7 and V1 to V6 (specification, "Metal-only change: the CTRL register").
 [frozen]
-start = "build/base/src/build/flow/final.def"
+start = "build/eco/ctrl/base/src/build/flow/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8", "Pad"]
 except = [
@@ -63,22 +63,22 @@ sdc = ["constraints/mbist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 lib = "build/macro_views/fakeram_256x128.lib"
-model = ["models/macro_memory.v", "models/fakeram_256x128.v"]
+model = ["build/eco/ctrl/src/models/macro_memory.v", "build/eco/ctrl/src/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_32x46"
 lib = "build/macro_views/fakeram_32x46.lib"
-model = ["models/macro_memory.v", "models/fakeram_32x46.v"]
+model = ["build/eco/ctrl/src/models/macro_memory.v", "build/eco/ctrl/src/models/fakeram_32x46.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
 lib = "build/macro_views/fakeram7_256x32.lib"
-model = ["models/macro_memory.v", "models/fakeram7_256x32.v"]
+model = ["build/eco/ctrl/src/models/macro_memory.v", "build/eco/ctrl/src/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lib = "build/macro_views/fakeregfile_64x64.lib"
-model = ["models/macro_memory.v", "models/fakeregfile_64x64.v"]
+model = ["build/eco/ctrl/src/models/macro_memory.v", "build/eco/ctrl/src/models/fakeregfile_64x64.v"]
 
 # SCAN
 [[inserted]]
@@ -98,8 +98,8 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # The drop is fed at the bumps, not over the whole M9 straps: the lines
-# below are the power-grid stage's build/flow/bumps.toml, copied, and make
-# check-bump-sources holds them equal.
+# below are the base's bumps.toml from its power-grid stage, copied, and make
+# eco-signoff holds them equal.
 sources.VDD = [
   ["M9", 104.859, 14.000],
   ["M9", 104.859, 16.000],

@@ -1,4 +1,4 @@
-# Pins of release 1.2 cells that the CTRL patch moves, written by scripts/eco_plan.py from eco/ctrl/logic.tsv.
+# Pins of base cells that the patch in eco/ctrl/logic.tsv moves, written by scripts/eco_plan.py.
 # instance	pin	from	to	reason
 u_backend.gen_thread[2].u_window.head_masks_q[45]$_DFF_P_	SI	_08845_	ctrl_single_issue_n	scan chain 5 continues after the two CTRL flops
 remap6157	B	_13728_	select_issue_blocked_0	issue of thread 0

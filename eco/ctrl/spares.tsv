@@ -1,4 +1,4 @@
-# Used spares of the CTRL patch, written by scripts/eco_plan.py from eco/ctrl/logic.tsv.
+# Used spares of the patch in eco/ctrl/logic.tsv, written by scripts/eco_plan.py.
 # instance	function	pins
 spare_19_sdfhx1_1	ctrl_q0: CTRL bit 0, NO_PREDICT, stored inverted as register u_ring.u_regs.ctrl_q[0]	CLK=clknet_leaf_28_clk D=ctrl_next_0 SE=net384 SI=_08845_ QN=ctrl_no_predict_n
 spare_19_sdfhx1_0	ctrl_q1: CTRL bit 1, SINGLE_ISSUE, stored inverted as register u_ring.u_regs.ctrl_q[1]	CLK=clknet_leaf_28_clk D=ctrl_next_1 SE=net384 SI=ctrl_no_predict_n QN=ctrl_single_issue_n

@@ -1,5 +1,5 @@
 set corners slow
-source [file join [file dirname [info script]] .. .. flow common.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
 
 read_stage_input
 set block [ord::get_db_block]
@@ -102,7 +102,7 @@ foreach name $lost {
 puts "EDIT [llength $changed] nets changed: [llength $lost] rerouted whole, [llength $created] new, [expr {[llength $changed] - [llength $lost] - [llength $created]}] with new branches"
 
 set stream [open [file join [file dirname $::env(FLOW_OUT)] changed_nets.txt] w]
-puts $stream "# Nets whose pins the CTRL patch changed; the router routes these alone."
+puts $stream "# Nets whose pins the patch changed; the router routes these alone."
 foreach name $changed {
   puts $stream $name
 }

@@ -1,5 +1,5 @@
 set corners slow
-source [file join [file dirname [info script]] .. .. flow common.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
 source $::env(ECO_ROUTE_HOOKS)
 
 # Every net but the changed ones is held as special wiring, so the router

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. .. flow common.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
 
 # The patched layout comes back from DEF, which keeps no dont_touch, so the
 # spare gates, ties and tie nets are held again as the placement stage left them.
