@@ -1,4 +1,4 @@
-# Hooks of the router's own commands for eco/ctrl/route.tcl.
+# Hooks of the router's own commands for flow/metal_only/route.tcl.
 
 # keep_net_layers NET RANGE: the routers keep NET within RANGE (M2-M4) where they can
 proc keep_net_layers {net range} {
