@@ -695,9 +695,9 @@ repair. The specification's Scan section puts every flop in a chain, so a
 used flop goes on ``scan_en`` and into a chain, which changes that chain's
 length and the scan description, or is listed as a scan coverage hole.
 
-The change lists every spare that it uses in ``eco/ctrl/spares.tsv``, as
-described below, and the spare list and the floorplan check hold the layout
-to that list.
+The change lists every spare that it uses in the ``spares.tsv`` of its own
+folder, as described below, and the spare list and the floorplan check hold
+the layout to that list.
 
 The change is checked as a release is, with the fixed RTL as the reference
 of the equivalence and rtl checks, and with the sign-off command's
@@ -705,30 +705,113 @@ of the equivalence and rtl checks, and with the sign-off command's
 place, fill included. The spares that the change uses, and the cells whose
 pins it moves, are listed there under ``except`` with their reason.
 
-The CTRL change of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Building a change
+~~~~~~~~~~~~~~~~~
 
-Release 1.3 is the first metal-only change on release 1.2 (specification,
-"Metal-only change: the CTRL register"). ``make final`` builds it in these
-stages, each rerun only when its inputs change:
+A metal-only change edits the final database of a released layout, which is
+rebuilt from the release's commit. Its files sit in a folder ``eco/NAME``, and
+make builds it under ``build/eco/NAME`` from two settings: the folder
+(``ECO_DIR``) and the commit of the base release (``BASE_COMMIT``). The rules
+are in ``flow/metal_only/rules.mk`` and the layout scripts in
+``flow/metal_only/``. No target of the main flow (``final``, ``signoff``,
+``ci``) calls them, and every target of the change stops with a message when
+either setting is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``eco/NAME``
+     - Contents
+   * - ``rtl.patch``
+     - The change to the base commit's ``rtl/``, ``models/``, ``tb/`` and
+       ``design.json``, for ``patch -p1``
+   * - ``logic.tsv``
+     - The change as gates and moved pins against the base netlist
+   * - ``spares.tsv``, ``moves.tsv``
+     - The planner's mapping of ``logic.tsv`` onto spares and pins
+       (``scripts/eco_plan.py``), committed
+   * - ``base.sha256``
+     - Digests of the base's final netlist, DEF and GDS
+   * - ``mccall_ifu.toml``
+     - The change's sign-off configuration: the specification's limits, the
+       files under ``build/eco/NAME`` and a ``[frozen]`` table against the
+       base's final DEF
+
+Every call takes ``ECO_DIR=eco/NAME BASE_COMMIT=COMMIT THREADS=8``. The flow
+repeats its results exactly only at a fixed thread count, and the base must
+match checksums made at the release's count, which is 8. The calls, in
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Work
+     - Output under ``build/eco/NAME``
+   * - ``make eco-base``
+     - Take the base commit with ``git archive``, run its own ``make final``
+       and check the final netlist, DEF and GDS against ``base.sha256``
+       (``scripts/check_base.tcl``). Redone only when the commit or the
+       checksums change
+     - ``base/src/build/flow``, ``base/checked``
+   * - ``make check-base-case``
+     - The same check on ``base.sha256`` with the ``final.def`` digest
+       altered must fail on that file alone
+     - ``base/case.log``
+   * - ``make check-patch-plan``
+     - Run the planner on the base and compare its lists with the committed
+       ``spares.tsv`` and ``moves.tsv``
+     - ``patch/plan``
+   * - ``make eco-final``
+     - The patch stages below, then ``flow/final.tcl`` as in the main flow
+     - ``patch``, ``flow/final.odb``, ``.def``, ``.v``, ``.gds``, ``.png``
+   * - ``make check-patch-logic``
+     - Compare every register's next state, memory input and output of the
+       final netlist with the change's RTL on 2048 random states. This is a
+       simulation of both, and sign-off's equiv and rtl checks give the proof
+     - none
+   * - ``make check-patch-logic-case``
+     - The same comparison of the base netlist, with the patch applied in
+       memory but the first row of ``moves.tsv`` that is no scan pin left
+       out, must fail
+     - ``patch/logic_case.log``
+   * - ``make eco-signoff``
+     - Synthesize the copy of the change's sources, hold the drop sources of
+       the configuration to the base's bump points, run the sign-off command
+       on ``eco/NAME/mccall_ifu.toml`` and then the four checks above
+     - ``src``, ``design.json``, ``flow/1_synth.v``, ``signoff``
+
+``make patch-drc-cover`` reports, after a sign-off run, how much of the
+patch's new metal lies in the windows that the run's DRC sampled.
+
+The sources are the base commit's ``rtl/``, ``models/``, ``tb/`` and
+``design.json`` with ``rtl.patch`` applied (``make eco-sources``), and the
+copy's ``design.json`` names its files from the project's root. The
+constraints, the limits and the flow scripts are read from the working
+tree, so a later edit of them reaches the change. ``make eco-signoff`` does
+not build the hand-off views or run the spare list, scan and reset
+simulations on the change's database, since those targets read
+``build/flow``.
+
+The patch stages run in ``build/eco/NAME/patch``, each only when its inputs
+change:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-     - Output in ``build/eco/patch``
+     - Output
    * - edit
-     - Wire the 35 spares of ``eco/ctrl/spares.tsv`` and move the 19 pins of
-       ``eco/ctrl/moves.tsv`` on the base database. A net that loses a pin
-       loses its wires
+     - Wire the spares of ``spares.tsv`` and move the pins of ``moves.tsv``
+       on the base database. A net that loses a pin loses its wires
      - ``1_edit.odb``, ``changed_nets.txt``
    * - hold
      - Write every unchanged net as special wiring, and the top layer of
        each changed net's remaining wires
      - ``2_held.def``, ``tops.txt``
    * - route
-     - Route the 77 changed nets alone: new and stripped nets on M2 to M4,
+     - Route the changed nets alone: new and stripped nets on M2 to M4,
        branches of the others within their own layers
      - ``3_routed.def``
    * - splice
@@ -740,9 +823,53 @@ stages, each rerun only when its inputs change:
      - ``5_patch.odb``, ``layers.rpt``, ``eco_timing.rpt``,
        ``eco_patch_paths.rpt``
 
-The five stages take under a minute on eight threads, and ``flow/final.tcl``
-then writes the final files as for every release. The router's session
-holds 51,548 nets as special wiring, so it can move none of them.
+The base and its checksums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS writer puts the build time into the dates of the BGNLIB and BGNSTR
+records, so the GDS digest is taken with those dates set to zero.
+``scripts/check_base.tcl`` prints one PASS or FAIL line per file, and
+``make eco-base`` writes ``base/checked`` only when all three match.
+
+After a release run, ``make base-sums THREADS=8`` writes the digests of
+``build/flow/final.v``, ``final.def`` and ``final.gds`` to ``RELEASE_SUMS``
+(``build/flow/base.sha256`` unless given), with a header that names the
+commit and the thread count. The header says so when the working tree has
+uncommitted changes. It reads the files as they stand, builds nothing, and
+fails without writing when one of them is missing. The thread count in the
+header is the one given to ``make base-sums``, so it must be the count of
+the build.
+
+Starting from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is built by the main flow on every layer. The next metal-only
+change starts from it as follows:
+
+#. On the release 1.4 commit, after its release run, write the checksums
+   with ``make base-sums THREADS=8 RELEASE_SUMS=eco/NAME/base.sha256`` and
+   commit them.
+#. Write ``eco/NAME/rtl.patch`` against the release 1.4 commit, and
+   ``eco/NAME/logic.tsv`` against its final netlist.
+#. Copy ``eco/ctrl/mccall_ifu.toml`` to ``eco/NAME/mccall_ifu.toml``, change
+   ``build/eco/ctrl`` to ``build/eco/NAME``, take the drop sources from the
+   rebuilt base's ``bumps.toml``, and list the change's spares and moved cells
+   under ``except`` in ``[frozen]`` with its reason.
+#. Run ``make eco-base`` with ``BASE_COMMIT`` set to the release 1.4 commit.
+#. Write ``spares.tsv`` and ``moves.tsv`` with ``scripts/eco_plan.py`` on the
+   rebuilt base (``make check-patch-plan`` writes them into
+   ``build/eco/NAME/patch/plan``), and commit them.
+#. Run ``make check-base-case``, ``check-patch-plan``, ``eco-final``,
+   ``check-patch-logic``, ``check-patch-logic-case`` and ``eco-signoff``.
+
+The CTRL change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 was the first metal-only change, on release 1.2 (specification,
+"Metal-only change: the CTRL register"). Its files are in ``eco/ctrl`` and its
+base is commit ``a100146``. Its RTL, testbench and design file are now the
+sources of record, and ``rtl.patch`` applied to release 1.2's gives them
+file for file.
 
 What it changed:
 
@@ -761,29 +888,43 @@ What it changed:
   ``u_backend.gen_thread[2].u_window.head_masks_q[41]`` and grows to 682
   flops. The scan description is written again from the final database.
 
-The base layout
-~~~~~~~~~~~~~~~
+Release 1.3 can be rebuilt in two ways:
 
-A metal-only change edits the layout of release 1.2. ``make eco-base``
-takes commit ``a100146`` (``BASE_COMMIT``) with ``git archive`` into
-``build/base/src``, runs ``make final`` there and compares the final
-netlist, DEF and GDS with the checksums in ``eco/ctrl/base.sha256``
-(``scripts/check_base.tcl``, one PASS or FAIL line per file). It writes
-``build/base/checked`` only when all three match, and rebuilds only when the
-commit or the checksum file changes.
+* From its own commit: ``git checkout 8934602`` and ``make signoff``, whose
+  ``make final`` applies the patch.
+* From the current head with the method:
+  ``make eco-final ECO_DIR=eco/ctrl BASE_COMMIT=a100146 THREADS=8``, then
+  the checks and ``make eco-signoff`` with the same settings.
 
-The GDS writer puts the build time into the dates of the BGNLIB and BGNSTR
-records, so the GDS digest is taken with those dates set to zero. The
-checksums come from a build at eight threads, the thread count of the
-release. A second build at eight threads and two runs of ``make eco-base
-THREADS=4`` gave the same three digests. ``make check-base-case`` runs the check on a checksum file whose
-``final.def`` digest is wrong, and passes only when the check fails on that
-file alone.
+We rebuilt release 1.3 with the method on commit ``45f18bf`` at eight
+threads, from an empty ``build/eco/ctrl``. The base passed its checksums, and
+the final netlist, DEF and GDS (the GDS with its two dates zeroed, as
+``scripts/check_base.tcl`` reads it) equal those of release 1.3's release
+run byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256 of release 1.3's release run and of the rebuild
+   * - ``final.v``
+     - ``e49d5072b1ef2d3bb0523bcf8e9bd21c97624184a2087608e8267c8f72ca0dd1``
+   * - ``final.def``
+     - ``0efb8abd2ddc7c99108ffde92fb2b36c9ec836d4ea1b2db220757073f00f1b27``
+   * - ``final.gds``
+     - ``b90d3148a9a608f8a240b62546f0968b669074d08980cb17b215cad58eed3787``
+
+In the same build ``check-base-case``, ``check-patch-plan``,
+``check-patch-logic`` (12,928 points equal over 2048 random states) and
+``check-patch-logic-case`` passed, the load stage timed the patch at 25.4 ps
+of setup slack at SS and 14.5 ps of hold slack at FF, and the sign-off
+command's ``frozen`` check alone (``--only frozen``) passed 14 of 14 items.
+The whole sign-off of the change was not run on the rebuild.
 
 List of used spares
 ~~~~~~~~~~~~~~~~~~~
 
-``eco/ctrl/spares.tsv`` has one row per used spare, with three fields
+A change's ``spares.tsv`` has one row per used spare, with three fields
 separated by tabs. Lines that begin with ``#`` are comments.
 
 .. list-table::
@@ -800,8 +941,9 @@ separated by tabs. Lines that begin with ``#`` are comments.
        (``A=net_a B=net_b Y=net_y``)
 
 The spare list and the floorplan check read the list named by
-``SPARE_USED``, which is ``eco/ctrl/spares.tsv`` from release 1.3 on. An
-empty ``SPARE_USED`` means that no spare is used. Both checks then hold the
+``SPARE_USED``. It is empty for a release of the main flow, since no spare
+is used there. On a metal-only change's database it must name the change's
+``spares.tsv``. Both checks then hold the
 spares as follows:
 
 * A listed spare must have every pin on exactly its listed net, at least one
