@@ -279,6 +279,14 @@ congestion: $(FLOW_DIR)/final.odb
 paths: $(FLOW_DIR)/final.odb
 	$(paths_command)
 
+# HOLD CELLS ON THE INPUT PATHS
+# Every hold delay cell on a writeback, redirect or refill input path, with the
+# worst setup slack through it, on the final database with the sign-off run's
+# slow-corner parasitics (PATHS_SIGNOFF).
+.PHONY: input-hold-cells
+input-hold-cells: $(FLOW_DIR)/final.odb
+	$(input_hold_cells_command)
+
 # CI
 ci:
 	scripts/ci.sh

@@ -3,8 +3,9 @@ McCall-IFU design review
 
 The plan was reviewed twice before design work, the clock-gate plan of
 release 1.1 once before its RTL, the spare-cell and decap plan of
-release 1.2 once before its layout, and the CTRL metal-only change of
-release 1.3 once on its patched layout. Each review worked concrete
+release 1.2 once before its layout, the CTRL metal-only change of
+release 1.3 once on its patched layout, and the planned clock tree of
+release 1.4 once before its trial layouts were judged. Each review worked concrete
 cases through it and kept only the faults that a case could show. Every fault
 is listed below with its failing case, its severity, the fix now in
 *McCall-IFU specification* and *McCall-IFU interface* (or the reason for
@@ -540,3 +541,140 @@ made in release 1.3, and the last column names the run that covers it.
        pin off its listed net has no case of its own; the gate case covers
        that rule.
      - ``make check-spare-used-case``
+
+Review of the planned clock tree (release 1.4)
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Each macro's buffer is fed from the nearest leaf buffer, and the plan's
+       sink table counts leaves below gates and on the port tree among them. A
+       macro fed below a gate stops whenever the gate closes: a BTB macro fed
+       below a BTB valid gate fails March C- in MBIST, where fetch is idle, and a
+       cache data macro fed below an align gate misses its refill writes while
+       its bank waits on a miss. In the first trial layout six macros were fed
+       beside leaves of the port tree.
+     - High
+     - The macro buffers are placed right after the main tree is built, before
+       the port tree exists, and the search for a leaf passes buffers only, never
+       a gate. The specification says so.
+     - The clock tree stage's log names each macro's feed (``clkbuf_leaf_*_clk``
+       only); ``+test=mbist`` and ``+test=workload`` on the final netlist in
+       sign-off ``gatesim``
+   * - 41
+     - With the 5% derates on about 140 to 250 ps of clock path below the port
+       tree's root, a skew measured from the latest late arrival to the earliest
+       early arrival reaches 32 to 43 ps at SS, over the 30 ps target and the 25
+       ps aim, and the plan did not say which measure the targets apply to.
+     - Medium
+     - The targets apply to the clocks check's figure, the spread of the port
+       registers' arrivals, each taken midway between early and late, at each
+       corner; the derates move early and late apart by the same share on every
+       register and leave the spread as it is. The release record gives the
+       check's figure at SS and FF.
+     - Sign-off ``clocks`` (``port_skew_ns``) in the release run; ``make
+       check-clocks``
+   * - 42
+     - Input delay 0 at the minimum, capture register on the port tree, common
+       clock path only the root: about 17 ps of OCV at FF, and a short input path
+       needs about 16 to 36 ps of hold delay there. A delay cell costs about three
+       times that at SS, so the writeback path's 435 ps inside the block shrinks to
+       265 to 330 ps, and the plan's budgets carried neither term. Balancing the
+       port tree for the smallest offset at either corner left it late at FF,
+       where each picosecond costs about three at SS.
+     - Medium
+     - The port root's size is chosen for the fast offset counted twice and the
+       slow one once, and the root is padded only when the tree is early at FF.
+       The flow's hold margins fall from 15 to 10 ps (8 ps at the route stage),
+       since the flow's hold stood within 2.5 ps of sign-off's in release 1.3. The
+       budgets carry both terms, and the release record names every hold delay
+       cell on a writeback, redirect or refill input path with its setup slack.
+     - ``make input-hold-cells`` and ``make paths`` on the release run
+   * - 43
+     - The budget reference differs by corner (about 360 ps at SS and 190 ps at
+       FF); one latency for both would time FF hold 170 ps late or SS setup 170 ps
+       early.
+     - Low
+     - None needed in the constraints, which take the reference at each corner
+       from the clock pin of the register nearest the mean
+       (``-reference_pin``). The specification now says so.
+     - Sign-off ``sdc`` and ``slack`` at SS and FF
+   * - 44
+     - Paths between the port tree and the main tree share only the root, so
+       the derates take 25 to 33 ps of their setup at SS (the writeback capture
+       registers to the issue select, the macros to the issue registers) and add
+       hold need to the short transfers at FF. A port tree fed through its own
+       padding chain shares nothing below the pin.
+     - Medium
+     - The port tree hangs on the main root buffer's output, beside it, with no
+       padding in the trial layouts; the root buffer's delay is common to every
+       path between the trees.
+     - ``make paths`` (in-to-reg, reg-to-reg, macro-to-reg) at SS and FF in the
+       release run
+   * - 45
+     - The port tree's root, padding and about 45 buffers clock in every cycle,
+       about 0.1 mW over the plan's 2.4 mW of clock network, which puts the
+       workload over the 48.0 mW goal from release 1.1's 47.95 mW.
+     - Medium
+     - No padding in the trial layouts (row 44), and the main tree's leaf bound
+       keeps it at about 824 buffers. The clock network's power is measured in the
+       release run against releases 1.2 and 1.3 (2.10 and 2.11 mW).
+     - Sign-off ``power`` and ``goals``; ``make power-breakdown``
+   * - 46
+     - The skew bound's reason named 5% of the period (55.6 ps), while the
+       targets are 30 ps and 25 ps.
+     - Low
+     - The reason now states the bound as the builder's own for each tree and
+       gives the port tree's trial spread against the 25 ps aim.
+     - None; text
+   * - 47
+     - The ring clock and TCK roots are padded to the mean arrival of ``clk``
+       (about 290 ps of BUFx4 each), although every scan hop between domains has
+       a lockup latch.
+     - Low
+     - No change. In shift the three clocks are timed together, and the
+       functional paths between the domains (the ring handshake and the MBIST
+       start and status) are timed too, not only the scan hops; the padding keeps
+       hold buffers off them. The ring and TAP ports count from their own clocks'
+       mean arrival.
+     - Sign-off ``slack`` in shift at FF
+   * - 48
+     - Scan hops between a port-tree flop and a main-tree flop share only the
+       root, so at FF each needs about 40 ps of hold delay that the plan does not
+       count.
+     - Low
+     - No lockup latch, since both flops are on ``clk``. Hold repair in the
+       flow times shift paths (``scan_en`` is left free there) and pads the hops
+       that need it.
+     - Sign-off ``slack`` in shift at FF; ``make scan-sim``
+   * - 49
+     - Whether both corners stay near the mean depends on how much later the
+       port tree runs at FF than at SS, which the plan left as "a few
+       picoseconds".
+     - Low
+     - The release record gives the port registers' mean against all
+       registers' at each corner after routing.
+     - Release record, from ``make check-clocks`` and sign-off ``clocks``
+   * - 50
+     - The enable window of the port valid gates was given as 300 to 440 ps,
+       leaving out the gate's own delay, the tree below it and the OCV: about 235
+       ps for ``l2_rsp_valid`` and 290 ps for ``redir_valid``.
+     - Low
+     - The specification gives the corrected windows. No path fails.
+     - ``make paths``, gate enable group
+   * - 51
+     - The buffer count did not add up (825 + 45 + 25 left 5 for the ring
+       clock, TCK and 14 macro buffers), and the port root may be a BUFx16f, which
+       the builder's list does not hold.
+     - Low
+     - The expected count is about 930 by group. The port root is sized by the
+       stage itself, not by the builder.
+     - Clock buffer count in the release record

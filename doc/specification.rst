@@ -761,14 +761,152 @@ clocks are asynchronous to each other in the functional, capture and MBIST
 modes. In shift they come from one tester clock and are timed together. No
 clock is divided or generated inside the block.
 
-The core clock enters on the south edge under the inner corner of the L, and
-its tree is rooted near the inner corner, where the windows and the fetch
-queue hold most of the flip-flops. Each clock gate is placed at the centre
-of the flip-flops that it clocks, so that the tree below it stays short. The
-macro clock pins are ordinary sinks of the tree. The ring clock
-and TCK trees are small and local to the ring node and the TAP, next to their
-pins. Insertion delay and skew are reported with the timing model, and port
-budgets count from the mean clock arrival at the port registers.
+The core clock enters on the south edge under the inner corner of the L.
+The ring clock and TCK trees are small and local to the ring node and the
+TAP, next to their pins. Port budgets count from the mean clock arrival at
+the registers of ``clk``, and insertion delay and skew are reported with the
+timing model.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock has two trees below the main root buffer near its pin: the
+main tree, which clocks the gates, the ungated flip-flops inside the block
+and the macros, and the port tree, which clocks every flip-flop whose D or
+Q reaches an ``iss*``, ``wb*``, ``redir*`` or ``l2_*`` port. The port tree
+is built on its own so that its registers sit on leaves of their own near
+their edge and arrive within a few picoseconds of each other. Its root
+buffer stands beside the main root and hangs on its output, so that every
+path between the two trees shares the root. The port registers' target
+insertion delay is the mean arrival of all registers of ``clk``, which is
+the reference of every port budget: about 360 ps at the slow corner and 190
+ps at the fast one. The constraints take that reference at each corner from
+the clock pin of the register nearest the mean (``-reference_pin``), so an
+input path's hold at FF and its setup at SS each count from that corner's
+own mean.
+
+.. list-table:: Sinks of clk
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Region
+     - Tree
+   * - Issue output registers of both slots
+     - 354 flops, ungated
+     - notch south edge, above the register file
+     - port tree
+   * - Writeback capture registers (``return0_*``, ``return1_*``)
+     - 82 flops, ungated
+     - notch south edge
+     - port tree
+   * - Redirect and refill control at the ports
+     - 12 flops, ungated
+     - notch west edge, west edge
+     - port tree
+   * - Redirect and BTB training fields
+     - 71 flops behind their gate
+     - notch west edge
+     - port tree, below the gate
+   * - Refill beat and request registers
+     - 158 and 26 flops behind two gates
+     - west edge
+     - port tree, below the gates
+   * - Windows, fetch queue, scoreboards and other gated groups
+     - about 8,990 flops behind 141 gates
+     - inner corner, west arm
+     - main tree, below the gates
+   * - Other ungated flops
+     - about 990
+     - every region
+     - main tree
+   * - Macros
+     - 14, with 22 clock pins
+     - west arm (cache, tags, BTB), south arm (register file)
+     - main tree, one buffer each
+
+Each clock gate stands at the centre of the flip-flops that it clocks, and
+the tree builder makes a small tree below it. The buffers above the gates
+clock in every cycle, so the main tree is built from the sinks' places
+alone, without the data paths, which in release 1.2 padded those branches
+with 313 buffers against 130 (0.55 mW on the workload). The macros' clock
+pins come off the tree while it is built and each macro gets a BUFx12f by
+its pins, fed from the input of the nearest leaf buffer of the ungated main
+tree, so that it is clocked at about the flops' arrival. The macro buffers
+are placed before the port tree exists and the search for a leaf passes
+buffers only, so no macro is fed below a gate or from the port tree, where
+a closed gate would stop the macro's clock.
+
+The port tree's gates are built first and the port tree after them, so that
+the builder balances the branches through those three gates against the
+ungated port flops. The port tree's wires are longer than the main tree's
+for the same depth, so against the main tree it runs a few picoseconds
+later at the fast corner than at the slow one. At the fast corner the input
+paths' hold is checked, and a late capture register there costs hold delay
+cells that the same path's setup pays about three times over at SS. The
+port root's size is therefore chosen from BUFx6f to BUFx16f for the
+smallest sum of the fast offset counted twice and the slow offset, and the
+root is padded with BUFx4 cells only if the tree is more than 8 ps early at
+the fast corner.
+
+.. list-table:: Tree builder settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Root buffer
+     - BUFx12f
+     - drives the first level across the inner corner
+   * - Tree buffers
+     - BUFx4, BUFx6f, BUFx8, BUFx12f
+     - the strong, full-drive sizes; the fractional ones are barred
+   * - Skew bound
+     - 30 ps
+     - the builder's own bound for each tree; the port tree, being small, comes to about 18 ps, against the 25 ps that this release aims at for the port registers
+   * - Slew aim
+     - 50 ps
+     - the clock-pin limit is 60 ps at the typical corner
+   * - Data paths
+     - not used (``-no_timing``)
+     - see above
+   * - Leaf clusters of the main tree
+     - at most 24 sinks within 50 um
+     - without a bound the builder chose leaves of about 11 sinks once the port registers left the main tree, 1,077 buffers against 824
+   * - Clock wire estimate
+     - M5 resistance
+     - the tree is routed on M4 to M7, and the platform's default estimate of 51 ohm/um is nearly three times M5's
+   * - Non-default rule
+     - the builder's default (upper half of the levels)
+     - double spacing on the trunks
+
+In shift the three clocks come from one tester clock, so after the trees
+are built the ring clock and TCK roots are delayed with BUFx4 cells to the
+mean arrival of ``clk`` at the slow corner, and the paths between the
+domains need no hold buffers. Repair of the tree and of the data paths
+follows.
+
+.. list-table:: Expected clock figures (trial layouts at placement and after routing)
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Basis
+   * - Port skew, spread of the port registers' arrivals
+     - about 18 ps at the slow and the fast corner, target at most 25 ps
+     - trial with the port tree, routed and extracted by the flow
+   * - Port registers' mean against all registers' mean
+     - within 10 ps at each corner
+     - same trial
+   * - Clock skew over all registers
+     - about 45 ps at the slow corner, 30 ps at the fast one
+     - same trial
+   * - Clock buffers
+     - about 930: main tree about 825, port tree about 45, port gates' trees about 25, 14 macro buffers, about 15 delay buffers on the ring clock and TCK roots and their leaves, and port root padding only where the tree comes early
+     - trial trees at placement
+   * - Clock network power on the workload
+     - about 2.4 mW, as in release 1.1 (2.36 mW), against 2.65 mW with the timing-driven tree of release 1.2's trial 2
+     - release 1.2 records; measured in the release run
 
 Clock gates
 ~~~~~~~~~~~
@@ -819,7 +957,9 @@ The rules for every gate:
   ``redir_valid`` after 500 ps). With a gate's setup of about 40 ps and
   80 to 180 ps of tree below it, the pop must reach the gate about 70 to
   140 ps earlier than it reached the hold muxes of release 1.0, and a port
-  valid has 300 to 440 ps inside the block. These paths are reported as a
+  valid has about 235 ps (``l2_rsp_valid``) or 290 ps (``redir_valid``)
+  inside the block once the gate's own delay, the tree below it and the
+  OCV of the non-common clock paths are counted. These paths are reported as a
   group of their own (``make paths``), and a gate whose enable misses is
   taken off rather than given a looser constraint.
 * The test enable is ``scan_en``, as on the first 80 gates. In shift every
@@ -1981,7 +2121,14 @@ it, and the run records keep the measured values.
      - Limit
 
 The port budgets assume an RVT scan flop at the slow corner, with about 90 ps
-from clock to output and about 35 ps of setup.
+from clock to output and about 35 ps of setup. Two terms come on top at a
+port register on the port tree. Its clock shares only the root buffer with
+the register that the budgets count from, so the 5% derates take about 33
+ps of an input path at SS and add about 17 ps to its hold need at FF. A
+short input path (an input buffer and one gate) then needs hold delay at FF,
+and a delay cell costs the same path's setup about three times its fast
+delay at SS. The release records name every hold delay cell on a writeback,
+redirect or refill input path with that path's setup slack.
 
 .. list-table:: Flip-flop estimate at ``WINDOW_DEPTH`` = 8
    :header-rows: 1

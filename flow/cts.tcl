@@ -7,26 +7,60 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # CLOCK TREES
-# The tree is built from the sinks' places alone. Built with the data paths
-# in view, it padded the branches to the ungated flops and the gates with
-# 313 buffers on the layout with spare cells, against 180 in release 1.1,
-# and those clock in every cycle: 0.29 mW more on the workload. Setup had
-# over 100 ps to spare there, so the tree need not serve it.
+# The main tree is built from the sinks' places alone. Built with the data
+# paths in view, it padded the branches to the ungated flops and the gates
+# with 313 buffers on the layout with spare cells, against 180 in release
+# 1.1, and those clock in every cycle: 0.29 mW more on the workload. Its leaf
+# clusters are bounded, since without the port registers the builder chose
+# leaves of about 11 sinks and 1,077 buffers, against 824 with the bound.
 set macro_clock_pins [detach_macro_clock_pins]
 puts "CTS [llength $macro_clock_pins] macro clock pins taken off clk"
-build_clock_trees -no_timing
 
-# A clock of ten registers or fewer may be left without a tree, which
-# sign-off counts as none, so a port that still drives registers directly
-# gets a buffer.
-foreach clock_port {clk ring_clk tck} {
-  set net [[$block findBTerm $clock_port] getNet]
-  if {[llength [$net getITerms]] > 1} {
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net $clock_port \
-      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
-    puts "CTS $clock_port had no tree, a root buffer was inserted"
+# PORT REGISTERS
+# Flops whose D or Q reaches an issue, writeback, redirect or refill port,
+# and the gates that clock only such flops, come off clk before the main
+# tree is built and get a tree of their own.
+set edge_inputs [get_ports -filter "direction == input" {iss* wb* redir* l2_*}]
+set edge_outputs [get_ports -filter "direction == output" {iss* wb* redir* l2_*}]
+set port_flops [dict create]
+foreach pin [get_fanout -from $edge_inputs -endpoints_only -flat] {
+  if {[get_property $pin direction] eq "input"} {
+    dict set port_flops [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
+foreach pin [get_fanin -to $edge_outputs -startpoints_only -flat] {
+  dict set port_flops [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+set port_pins {}
+set port_gates [dict create]
+foreach name [lsort [dict keys $port_flops]] {
+  set inst [$block findInst $name]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq $clk_net} {
+    lappend port_pins $clock_pin
+    $clock_pin disconnect
+  } else {
+    dict set port_gates [[$net getFirstOutput] getInst] 1
+  }
+}
+foreach gate [dict keys $port_gates] {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && ![dict exists $port_flops [string map {\\ ""} [[$load getInst] getName]]]} {
+      error "cts: [$gate getName] also clocks [[$load getInst] getName], which is no port register"
+    }
+  }
+  lappend port_pins [$gate findITerm CLK]
+  [$gate findITerm CLK] disconnect
+}
+puts "CTS [llength $port_pins] port registers and gates taken off clk ([dict size $port_gates] gates)"
+
+build_clock_trees -no_timing -sink_clustering_size 24 -sink_clustering_max_diameter 50
 
 # Each macro gets a buffer of its own by its clock pins, fed from the input
 # of the nearest leaf buffer of the ungated clk tree, so that it reaches the
@@ -101,6 +135,34 @@ foreach macro [lsort [array names pins_of]] {
   puts [format "CTS %s on its own buffer fed beside %s, %.1f um from the pins" $macro [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# PORT TREE
+# The port tree hangs on the main root's output, beside it, so that its
+# paths to the rest share the root. The port gates' trees are built first,
+# so that the builder balances through them when it builds the port tree.
+if {[llength [$clk_net getITerms]] != 1} {
+  error "cts: clk drives [llength [$clk_net getITerms]] pins, not one root buffer"
+}
+set main_root [[lindex [$clk_net getITerms] 0] getInst]
+set main_root_net [[$main_root findITerm Y] getNet]
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] port_root]
+set port_net [odb::dbNet_create $block port_clock]
+$port_net setSigType CLOCK
+[$port_root findITerm A] connect $main_root_net
+[$port_root findITerm Y] connect $port_net
+foreach pin $port_pins {
+  $pin connect $port_net
+}
+lassign [$main_root getLocation] x y
+$port_root setLocation $x [expr {$y + [[$main_root getMaster] getHeight]}]
+$port_root setPlacementStatus PLACED
+set gate_nets {}
+foreach gate [dict keys $port_gates] {
+  lappend gate_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+build_clock_trees -no_timing -clk_nets $gate_nets
+build_clock_trees -no_timing -clk_nets port_clock
+puts "CTS port tree below [$main_root getName], beside it"
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again.
@@ -128,13 +190,77 @@ foreach clock {ring_clk tck} {
 }
 detailed_placement
 
-# TIMING REPAIR
+# CLOCK TREE REPAIR
 estimate_parasitics -placement
 repair_clock_tree -max_skew 30
 estimate_parasitics -placement
+
+# PORT TREE BALANCE
+# The port registers' mean arrival must meet all registers' mean, which the
+# port budgets count from. The port tree's wires are longer than the main
+# tree's, so it runs later at the fast corner, where the input paths' hold
+# is checked, and the fast offset weighs twice the slow one. The root is
+# padded with BUFx4 cells while the tree is early, and its size then sets
+# the last few picoseconds.
+proc port_offsets {} {
+  global port_flops
+  set offsets {}
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set all 0.0
+    set all_count 0
+    set port 0.0
+    set port_count 0
+    dict for {pin latency} $pins {
+      set all [expr {$all + $latency}]
+      incr all_count
+      if {[dict exists $port_flops [get_full_name [$pin instance]]]} {
+        set port [expr {$port + $latency}]
+        incr port_count
+      }
+    }
+    dict set offsets $corner [expr {$port / $port_count - $all / $all_count}]
+  }
+  return $offsets
+}
+proc offset_cost {offsets} {
+  return [expr {2.0 * abs([dict get $offsets fast]) + abs([dict get $offsets slow])}]
+}
+
+set added 0
+while {[dict get [port_offsets] fast] < -8.0 && $added < 10} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins port_root/A] \
+    -buffer_name port_delay -net_name port_delay
+  estimate_parasitics -placement
+  incr added
+}
+set best_size ""
+set best_cost 1e30
+foreach size {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+  $port_root swapMaster [[ord::get_db] findMaster $size]
+  estimate_parasitics -placement
+  set cost [offset_cost [port_offsets]]
+  if {$cost < $best_cost} {
+    set best_size $size
+    set best_cost $cost
+  }
+}
+$port_root swapMaster [[ord::get_db] findMaster $best_size]
+estimate_parasitics -placement
+set offsets [port_offsets]
+puts [format "CTS port tree: %d delay buffers, root %s, port registers %+.1f ps at slow and %+.1f ps at fast from the mean" \
+  $added $best_size [dict get $offsets slow] [dict get $offsets fast]]
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup aims at 60 ps, past the 55 ps goal at sign-off, since later stages
+# only lose what repair has not won here. Hold aims at 10 ps: the flow's hold
+# stood within 2.5 ps of sign-off's in release 1.3, and every picosecond of
+# margin puts delay cells on the short input paths, which cost about three
+# times as much setup at the slow corner.
 repair_design
-repair_timing -setup -setup_margin 20
-repair_hold 15
+repair_timing -setup -setup_margin 60
+repair_hold 10
 detailed_placement
 connect_supplies
 check_placement

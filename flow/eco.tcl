@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules [file join $platform_dir rcx_patterns.rules]
 
 # Sign-off extracts afresh and may read somewhat worse than the router's
-# extraction, so every round aims past zero by these margins.
-set setup_margin 25
-set hold_margin 15
+# extraction, so every round aims past the 55 ps setup goal and past zero
+# hold by these margins.
+set setup_margin 60
+set hold_margin 10
 set rounds 3
 set drc_report [file join $flow_dir 9_eco_drc.rpt]
 file delete $drc_report

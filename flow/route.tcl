@@ -34,8 +34,8 @@ stop_on_overflow $congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_hold 10
+repair_timing -setup -setup_margin 55
+repair_hold 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 stop_on_overflow $congestion
