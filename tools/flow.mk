@@ -204,6 +204,14 @@ paths_command = @mkdir -p $(PATHS_DIR); failed=0; for mode in $(MODES); do for c
 	grep -q '^PATHS DONE' $$log || { tail -n 5 $$log; failed=1; }; \
 	done; done; exit $$failed
 
+# HOLD CELLS ON THE INPUT PATHS
+input_hold_cells_command = @mkdir -p $(PATHS_DIR); HOLD_CELLS_DB=$(abspath $(FLOW_DIR)/final.odb) \
+	HOLD_CELLS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/SS.spef) HOLD_CELLS_DIR=$(abspath $(PATHS_DIR)) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/report_input_hold_cells.tcl > $(PATHS_DIR)/input_hold_cells.log 2>&1; \
+	status=$$?; grep '^INPUT HOLD CELLS' $(PATHS_DIR)/input_hold_cells.log; \
+	grep -q '^INPUT HOLD CELLS DONE' $(PATHS_DIR)/input_hold_cells.log && exit $$status; \
+	tail -n 5 $(PATHS_DIR)/input_hold_cells.log; exit 1
+
 # ROUTED TRACK USE
 congestion_command = @mkdir -p $(REPORT_DIR)/congestion; CONGESTION_DB=$(abspath $(FLOW_DIR)/final.odb) \
 	CONGESTION_DIR=$(abspath $(REPORT_DIR)/congestion) \
