@@ -169,7 +169,7 @@ VIEW_CORNERS = slow fast
 VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl flow/scan_description.tcl
 STAGE_SCRIPTS += $(VIEW_SCRIPTS)
 .PHONY: views
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json _mbist.json _spares.tsv _spares.png) \
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .gds _scan.json _mbist.json _spares.tsv _spares.png _clock_tree.png) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -220,6 +220,15 @@ $(VIEW_DIR)/$(DESIGN_TOP)_spares.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.od
 		SPARE_PLAN=$(abspath $(SPARE_PLAN)) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl > $(VIEW_DIR)/logs/spare_picture.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/logs/spare_picture.log; exit 1; }
+
+# The clock trees, with the port tree, its leaves and the port registers marked.
+$(VIEW_DIR)/$(DESIGN_TOP)_clock_tree.png: $(FLOW_DIR)/final.def scripts/clock_tree_picture.tcl scripts/picture_layout.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_PNG=$(abspath $@) \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -threads $(THREADS) -exit scripts/clock_tree_picture.tcl > $(VIEW_DIR)/logs/clock_tree_picture.log 2>&1 \
+		|| { tail -n 30 $(VIEW_DIR)/logs/clock_tree_picture.log; exit 1; }
+	@grep '^CLOCK TREE PICTURE' $(VIEW_DIR)/logs/clock_tree_picture.log
 
 # The cases edit the final database in memory and find their flops, nets and spares by
 # query. The check must fail on a layout with one spare removed and one spare flop wired in.
@@ -433,7 +442,7 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
 		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
-		equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
+		input-hold-cells equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources

@@ -616,8 +616,13 @@ reason = "the response fields are held in the core domain from before the acknow
 figure = "power_mw"
 max = 48.0
 
-# SETUP MARGIN
-# Release 1.4 holds 5% of the period at the slow corner in every mode.
+# SETUP MARGIN AND PORT SKEW
+# Release 1.4 holds 5% of the period at the slow corner in every mode, and
+# keeps the port registers 5 ps inside the specification's 30 ps target.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.055
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.025
