@@ -253,13 +253,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup aims at 60 ps, past the 55 ps goal at sign-off, since later stages
-# only lose what repair has not won here. Hold aims at 10 ps: the flow's hold
-# stood within 2.5 ps of sign-off's in release 1.3, and every picosecond of
+# Setup aims at 70 ps, past the 55 ps goal at sign-off, since later stages
+# only lose what repair has not won here. Trial layouts with aims of 60 and
+# 70 ps came within 4 ps of each other, and only the latter met the power
+# goal. Hold aims at 10 ps: the flow's hold stood within 2.5 ps of
+# sign-off's in release 1.3, and every picosecond of
 # margin puts delay cells on the short input paths, which cost about three
 # times as much setup at the slow corner.
 repair_design
-repair_timing -setup -setup_margin 60
+repair_timing -setup -setup_margin 70
 repair_hold 10
 detailed_placement
 connect_supplies

@@ -10,7 +10,7 @@ set rules [file join $platform_dir rcx_patterns.rules]
 # Sign-off extracts afresh and may read somewhat worse than the router's
 # extraction, so every round aims past the 55 ps setup goal and past zero
 # hold by these margins.
-set setup_margin 60
+set setup_margin 70
 set hold_margin 10
 set rounds 3
 set drc_report [file join $flow_dir 9_eco_drc.rpt]

@@ -34,7 +34,7 @@ stop_on_overflow $congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 55
+repair_timing -setup -setup_margin 60
 repair_hold 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
