@@ -1501,8 +1501,9 @@ groups, and 1,882 more belonged to registers with an enable that synthesis
 built as a data mux, clocked in every cycle at 2.8 mW. Release 1.1 gates
 those registers (see "Clock gates"), with a goal of at most 48.0 mW on the
 workload, about 2 mW below release 1.0, which stands on ``power_mw`` in the
-sign-off configuration. 9,241 flip-flops (85%) now sit behind 143 gates,
-which are open in 9.1% of the cycles weighted by their flops. The 1,434
+sign-off configuration. 9,241 flip-flops (85%) sat behind 143 gates in
+release 1.1, open in 9.1% of the cycles weighted by their flops, and release
+1.4 puts the two CTRL flops behind a 144th. The 1,434
 flip-flops on ``clk`` that are still clocked in every cycle take 2.2 mW with
 their leaf share, most of them in the issue slots, which load in every cycle
 at two ops a cycle.
@@ -1813,9 +1814,13 @@ Metal-only change: the CTRL register
 Release 1.3 adds the ring register ``CTRL`` (*McCall-IFU interface*,
 section "Register ring") to the release 1.2 layout by metal alone: spares
 are wired in, pins of release 1.2 cells move to new nets, and every cell,
-fill included, stays where it was. The RTL in ``rtl/`` stays that of release
-1.2, and ``eco/ctrl/rtl.patch`` turns a copy of it into release 1.3's, which
-synthesis, the testbench and sign-off read.
+fill included, stays where it was. In release 1.3 the RTL in ``rtl/`` stayed
+that of release 1.2, and ``eco/ctrl/rtl.patch`` turned a copy of it into
+release 1.3's. Release 1.4 takes that RTL as the sources of record and
+builds it on every layer; this section describes release 1.3's change, which
+the metal-only method still rebuilds with ``ECO_DIR=eco/ctrl`` and
+``BASE_COMMIT=a100146`` (*McCall-IFU integration notes*, "Metal-only
+changes").
 
 Base
 ~~~~
