@@ -578,16 +578,15 @@ modes = ["capture"]
 from = ["u_mbist.result", "u_ring.u_regs.ack_data", "u_ring.u_regs.ack_error"]
 reason = "test_mode holds the synchronised request, acknowledge and done idle in capture, so these held fields are never taken in that mode"
 
-# CTRL sits behind a clock gate whose enable is the core reset or a ring
-# access. In capture both the gate's access term and the load's select come
-# from the synchronised request, which test_mode holds idle, so the register
-# never takes the request data in that mode.
+# In capture test_mode holds the synchronised ring request idle, so no core
+# register takes the request data. The select of the counters' ring write
+# and the CTRL gate's access term are then constants, which the qualified
+# entry below cannot trace to the synchroniser in that mode.
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
 from = ["u_ring.u_node.req_data"]
-to = ["u_ring.u_regs.ctrl_q"]
-reason = "test_mode holds the synchronised ring request idle in capture, so the CTRL gate opens only in reset and the CTRL load never selects the request data in that mode"
+reason = "test_mode holds the synchronised ring request idle in capture, so the core registers never take the request data in that mode"
 
 # The chain that holds the TAP ends on a TCK flop that the stitch order picks
 # by placement, so the entry takes any TAP flop into the scan outputs.
