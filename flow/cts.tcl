@@ -106,6 +106,14 @@ if {[llength $leaves] == 0} {
   error "cts: the clk tree has no leaf buffer that drives flops"
 }
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# A macro far from every ungated leaf (the west arm's cache and BTB macros,
+# 54 to 71 um) gets a feed buffer beside the leaf, so that the long wire to
+# its own buffer loads that buffer and not the leaf's input net. Hung
+# straight on that net, three such wires made the next leaf 25 ps late, the
+# block's worst port register against the mean.
+set feed_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set feed_reach 20.0
 set dbu [$block getDbUnitsPerMicron]
 foreach iterm $macro_clock_pins {
   lappend pins_of([[$iterm getInst] getName]) $iterm
@@ -125,15 +133,26 @@ foreach macro [lsort [array names pins_of]] {
   set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed_net [[$best findITerm A] getNet]
+  if {$best_distance > $feed_reach * $dbu} {
+    set feed [odb::dbInst_create $block $feed_master ${name}_feed_buffer]
+    set feed_net_new [odb::dbNet_create $block ${name}_feed]
+    $feed_net_new setSigType CLOCK
+    [$feed findITerm A] connect $feed_net
+    [$feed findITerm Y] connect $feed_net_new
+    $feed setLocation {*}[$best getLocation]
+    $feed setPlacementStatus PLACED
+    set feed_net $feed_net_new
+  }
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   foreach iterm $pins_of($macro) {
     $iterm connect $net
   }
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "CTS %s on its own buffer fed beside %s, %.1f um from the pins" $macro [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "CTS %s on its own buffer fed beside %s, %.1f um from the pins%s" $macro [$best getName] \
+    [expr {$best_distance / double($dbu)}] [expr {$feed_net eq [[$best findITerm A] getNet] ? "" : ", through a feed buffer"}]]
 }
 
 # PORT TREE
