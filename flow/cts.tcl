@@ -159,6 +159,8 @@ foreach macro [lsort [array names pins_of]] {
 # The port tree hangs on the main root's output, beside it, so that its
 # paths to the rest share the root. The port gates' trees are built first,
 # so that the builder balances through them when it builds the port tree.
+# Its leaves take the main tree's bound too: the builder's own leaves of
+# about 11 flops took 42 buffers (0.36 mW on the workload), against 35.
 if {[llength [$clk_net getITerms]] != 1} {
   error "cts: clk drives [llength [$clk_net getITerms]] pins, not one root buffer"
 }
@@ -180,7 +182,7 @@ foreach gate [dict keys $port_gates] {
   lappend gate_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 build_clock_trees -no_timing -clk_nets $gate_nets
-build_clock_trees -no_timing -clk_nets port_clock
+build_clock_trees -no_timing -clk_nets port_clock -sink_clustering_size 24 -sink_clustering_max_diameter 50
 puts "CTS port tree below [$main_root getName], beside it"
 detailed_placement
 
