@@ -575,10 +575,13 @@ Review of the planned clock tree (release 1.4)
        early arrival reaches 32 to 43 ps at SS, over the 30 ps target and the 25
        ps aim, and the plan did not say which measure the targets apply to.
      - Medium
-     - The targets apply to the clocks check's figure, the spread of the port
-       registers' arrivals, each taken midway between early and late, at each
-       corner; the derates move early and late apart by the same share on every
-       register and leave the spread as it is. The release record gives the
+     - The targets apply to the clocks check's figure: the farthest arrival of
+       a register on a port path from the mean arrival of all registers, each
+       taken midway between early and late, at each corner. The derates move
+       early and late apart by the same share on every register and leave
+       that figure as it is. The check counts every register on a port path,
+       ``rst_n``'s included (2,226 registers), not only the port tree's 703,
+       which the first whole run showed (row 52). The release record gives the
        check's figure at SS and FF.
      - Sign-off ``clocks`` (``port_skew_ns``) in the release run; ``make
        check-clocks``
@@ -678,3 +681,14 @@ Review of the planned clock tree (release 1.4)
      - The expected count is about 930 by group. The port root is sized by the
        stage itself, not by the builder.
      - Clock buffer count in the release record
+   * - 52
+     - Found by the first whole run of the planned tree, not by the review:
+       the clocks check counts every register that ``rst_n`` reaches through
+       logic as a port register, and bank 0's ``miss_busy``, ``miss_error``
+       and ``tag_write`` on the main tree sat 25.5 ps after the registers'
+       mean at SS, over the 25 ps goal. Their leaf's siblings' input net also
+       carried the 54 to 71 um wires to three west-arm macros' clock buffers.
+     - Medium
+     - A macro farther than 20 um from every ungated leaf is fed through a
+       BUFx6f beside the leaf, which drives the long wire.
+     - Sign-off ``clocks`` and ``goals`` in the release run

@@ -835,7 +835,11 @@ its pins, fed from the input of the nearest leaf buffer of the ungated main
 tree, so that it is clocked at about the flops' arrival. The macro buffers
 are placed before the port tree exists and the search for a leaf passes
 buffers only, so no macro is fed below a gate or from the port tree, where
-a closed gate would stop the macro's clock.
+a closed gate would stop the macro's clock. A macro farther than 20 um from
+every ungated leaf (the west arm's cache and BTB macros, 54 to 71 um) gets a
+BUFx6f beside the leaf as well, which drives the long wire to its buffer.
+Hung straight on the leaf's input net, three such wires made a sibling leaf
+25 ps late, the latest register on a port path.
 
 The port tree's gates are built first and the port tree after them, so that
 the builder balances the branches through those three gates against the
@@ -870,9 +874,9 @@ the fast corner.
    * - Data paths
      - not used (``-no_timing``)
      - see above
-   * - Leaf clusters of the main tree
+   * - Leaf clusters of both trees
      - at most 24 sinks within 50 um
-     - without a bound the builder chose leaves of about 11 sinks once the port registers left the main tree, 1,077 buffers against 824
+     - without a bound the builder chose leaves of about 11 sinks once the port registers left the main tree, 1,077 buffers against 824, and 42 buffers on the port tree against 35
    * - Clock wire estimate
      - M5 resistance
      - the tree is routed on M4 to M7, and the platform's default estimate of 51 ohm/um is nearly three times M5's
@@ -892,20 +896,25 @@ follows.
    * - Figure
      - Expected
      - Basis
-   * - Port skew, spread of the port registers' arrivals
-     - about 18 ps at the slow and the fast corner, target at most 25 ps
+   * - Port tree registers' spread
+     - about 11 to 17 ps at the slow and the fast corner
      - trial with the port tree, routed and extracted by the flow
-   * - Port registers' mean against all registers' mean
-     - within 10 ps at each corner
+   * - Port tree registers' mean against all registers' mean
+     - about 14 ps early at SS and 2 ps early at FF
      - same trial
+   * - Port skew as the clocks check takes it: the farthest register on any
+       port path, ``rst_n``'s included (about 2,200 registers), from all
+       registers' mean
+     - at most 25 ps at SS and FF
+     - same trial, 20 to 23 ps by the flow's extraction
    * - Clock skew over all registers
      - about 45 ps at the slow corner, 30 ps at the fast one
      - same trial
    * - Clock buffers
-     - about 930: main tree about 825, port tree about 45, port gates' trees about 25, 14 macro buffers, about 15 delay buffers on the ring clock and TCK roots and their leaves, and port root padding only where the tree comes early
+     - about 930: main tree about 825, port tree about 35, port gates' trees about 25, 14 macro buffers and 4 feed buffers, about 15 delay buffers on the ring clock and TCK roots and their leaves, and port root padding only where the tree comes early
      - trial trees at placement
    * - Clock network power on the workload
-     - about 2.4 mW, as in release 1.1 (2.36 mW), against 2.65 mW with the timing-driven tree of release 1.2's trial 2
+     - about 2.4 mW against release 1.3's 2.11 mW: the port tree takes about 0.3 mW more than the main tree gives up
      - release 1.2 records; measured in the release run
 
 Clock gates

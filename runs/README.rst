@@ -218,3 +218,43 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - ..
      - 17 survivors before, 9 after
      - `mutant_draws.rst <mutant_draws.rst>`_
+   * - Spare mix with every kind in every cluster
+     - ``d6fb55e``
+     - Final files at four threads, spare list and checks
+     - +80.2 (flow)
+     - 0
+     - +24.7 (flow, FF +15.1)
+     - ..
+     - ..
+     - 836 spares in 52 clusters (855 in 53 at eight threads)
+     - specification, "Spare cells"
+   * - Clock tree trials, tree stage
+     - ``ef741a8`` sources
+     - Clock tree
+     - +1 to +88 (flow)
+     - 0
+     - ..
+     - ..
+     - ..
+     - port tree spread 17.4 ps against 23.3 with release 1.3's tree
+     - `clock_tree_1_4.rst <clock_tree_1_4.rst>`_
+   * - Clock tree trials A to G, routed
+     - up to ``ff90026``
+     - Final files, sign-off power alone
+     - +70.2 to +114.3 (flow)
+     - 0
+     - +10.1 to +15.1 (flow, FF)
+     - 0
+     - ..
+     - 47.96 to 48.13 mW
+     - `clock_tree_1_4.rst <clock_tree_1_4.rst>`_
+   * - Release 1.4, first whole run
+     - ``6a83165``
+     - Every check, record written
+     - +85.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 47.956 mW; crossings failed in capture, port skew 25.5 ps over the 25 ps goal
+     - `clock_tree_1_4.rst <clock_tree_1_4.rst>`_

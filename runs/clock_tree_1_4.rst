@@ -118,7 +118,7 @@ Routed trials
      - 11.0, 15.3
      - 1,299
      - 47.96, 2.43
-     - taken: the flow of the release (commit ``6a83165``)
+     - whole run (below): port skew 25.5 ps, over the goal
    * - P1
      - as M, setup aims 60 / 55 / 60
      - +85.9, +10.1
@@ -126,6 +126,21 @@ Routed trials
      - 1,300
      - 48.02, 2.43
      - dropped: over the power goal by 0.02 mW, with 466 more combinational cells (5.77 against 5.70 mW)
+
+   * - F
+     - as M, far macros' clock buffers fed through a buffer beside the leaf
+     - +94.0, +10.1
+     - latest port-path register 18.4 ps after the mean (26.8 in M)
+     - 1,465
+     - 48.13, 2.45
+     - dropped: over the power goal, combinational 5.87 mW
+   * - G
+     - as F, the port tree's leaves bounded as the main tree's (35 buffers against 42)
+     - +74.6, +10.1
+     - port-path registers 23.0 ps before to 14.4 ps after the mean
+     - see the release record
+     - 47.96, see the release record
+     - taken: the flow of the release (commit ``ff90026``)
 
 The setup aims are those of the tree, route and ECO stages. Without the
 bound on the main tree's leaves the builder made leaves of about 11 sinks
@@ -135,6 +150,35 @@ bound); bounds of 32 sinks within 60 um and 40 within 70 um gave 999 and
 buffers (1.05 mW), 42 port-tree buffers and the root (0.37 mW), 723 buffers
 below the gates (0.60 mW), 14 macro buffers (0.31 mW), 144 gates (0.09 mW)
 and the ring clock and TCK trees (0.02 mW).
+
+Whole run of trial M
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit ``6a83165`` (trial M's
+flow) passed every check but two:
+
+.. code-block:: text
+
+   FAIL  crossings    11 of 12 items passed
+           fail qualified/u_ring.u_node.req_data: in mode capture, u_ring.u_regs.ctrl_q[0] takes
+           u_ring.u_node.req_data with no select, enable or clock gate that follows from a listed
+           synchroniser out of ring_clk ...
+   FAIL  goals        5 of 6 items passed
+           fail port_skew_ns: 0.025535 (at most 0.025)
+   figures: ... power_mw=47.956 period_ns=1.111 setup_slack_ns=0.08563 hold_slack_ns=0.009053
+
+The clocks check counts 2,226 registers on port paths, not the 703 of the
+port tree: every register that ``rst_n`` reaches through logic counts too.
+The latest was bank 0's ``miss_busy`` at 344.9 ps against a mean of 319.4
+ps, on a main-tree leaf whose sibling leaves' input net also carried the
+54 to 71 um wires to three west-arm macros' clock buffers. Trial F feeds a
+macro that lies more than 20 um from every ungated leaf through a BUFx6f
+beside the leaf. In capture, ``test_mode`` holds the synchronised ring
+request idle, so the selects of the counters' ring write and the new CTRL
+gate's access term are constants there; a capture-mode crossing entry for
+the request data now names that case (13 of 13 items passed on the same
+layout). Trial F then took 48.13 mW, and trial G bounded the port tree's
+leaves.
 
 Clock network against release 1.3
 ---------------------------------
