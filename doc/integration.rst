@@ -341,6 +341,43 @@ Each clock enters on the south edge (``clk`` at 88.944 um, ``tck`` at
 TAP roots are delayed to the mean core arrival, because shift times all three
 clocks together. The port budgets count from the mean arrival at the block's
 registers, so the top balances each clock to the mean insertion delay below.
+From release 1.4 the registers at the issue, writeback, redirect and refill
+ports sit on a tree of their own below the main root, balanced to that mean
+(specification, "Clock tree"). In the release run of release 1.4 the
+sign-off command's clock check read the mean arrival of ``clk`` at 317.9 ps
+(SS), 219.2 ps (TT) and 165.5 ps (FF), and the registers on port paths
+within 16.5, 12.1 and 10.1 ps of it; ``make check-clocks`` on the same
+database:
+
+.. list-table:: Clock insertion delay and skew of ``clk``, ``make check-clocks`` on the final database of the release 1.4 release run
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers
+     - Insertion at port registers (ps)
+     - Skew at port registers (ps)
+   * - SS
+     - 10,692
+     - 333.6 to 406.1
+     - 347.2
+     - 72.6
+     - 703
+     - 333.9 to 345.3
+     - 11.4
+   * - FF
+     - 10,692
+     - 167.0 to 212.7
+     - 180.1
+     - 45.7
+     - 703
+     - 172.5 to 189.9
+     - 17.4
+
+The earlier figures of release 1.1 follow.
 
 .. list-table:: Clock insertion delay and skew, ``make check-clocks`` on the final database of the release 1.1 whole run
    :header-rows: 1
@@ -592,12 +629,11 @@ Known differences
 Metal-only changes
 ------------------
 
-The layout carries 836 spare cells in 52 clusters for a late fix that
+The layout carries 855 spare cells in 53 clusters for a late fix that
 changes metal and vias only, and decap cells in its fill. The specification's
 section "Spare cells and decaps" gives the plan. The spare figures below come
-from ``make final THREADS=4`` and the spare list on commit ``d6fb55e``
-(release 1.4), and the decap figures from the whole sign-off run of release
-1.2 on commit ``e392cd4``.
+from the spare list of release 1.4's release run, and the decap figures from
+the whole sign-off run of release 1.2 on commit ``e392cd4``.
 
 Spare list
 ~~~~~~~~~~
@@ -843,12 +879,12 @@ the build.
 Starting from release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is built by the main flow on every layer. The next metal-only
-change starts from it as follows:
+Release 1.4 (commit ``ff90026``) is built by the main flow on every layer.
+The next metal-only change starts from it as follows:
 
-#. On the release 1.4 commit, after its release run, write the checksums
-   with ``make base-sums THREADS=8 RELEASE_SUMS=eco/NAME/base.sha256`` and
-   commit them.
+#. Copy release 1.4's checksums, ``eco/release_1_4.sha256`` (written by
+   ``make base-sums THREADS=8`` after the release run of commit
+   ``ff90026``), to ``eco/NAME/base.sha256``.
 #. Write ``eco/NAME/rtl.patch`` against the release 1.4 commit, and
    ``eco/NAME/logic.tsv`` against its final netlist.
 #. Copy ``eco/ctrl/mccall_ifu.toml`` to ``eco/NAME/mccall_ifu.toml``, change

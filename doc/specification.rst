@@ -1699,8 +1699,9 @@ After a metal-only change the list reports the last two figures for the
 spares left and does not hold them, since a change that uses the only spare
 of a kind in a cluster lengthens that kind's reach.
 
-The figures below come from ``make final THREADS=4`` and the spare list
-and floorplan check on commit ``d6fb55e``.
+The figures below come from the spare list and the floorplan check of
+release 1.4's release run (eight threads). The first trial of the mix, at
+four threads on commit ``d6fb55e``, had 836 spares in 52 clusters.
 
 .. list-table:: Spare cells in release 1.4
    :header-rows: 1
@@ -1708,28 +1709,28 @@ and floorplan check on commit ``d6fb55e``.
    * - Figure
      - Value
    * - Clusters
-     - 52 (14 control, 38 datapath)
+     - 53 (15 control, 38 datapath)
    * - Cells
-     - 836, 1.65% of the 50,820 placed standard cells
+     - 855, 1.70% of the 50,268 placed standard cells
    * - Of them gates, flip-flops and ties
-     - 680, 52 and 104
+     - 696, 53 and 106
    * - Area
-     - 105.7 um2, 0.4 points of utilization of the L (53.8% with the
-       spares, 53.4% without)
+     - 107.9 um2, 0.4 points of utilization of the L (53.7% with the
+       spares, 53.3% without)
    * - Farthest standard cell from a site
-     - 17.56 um, against a reach of 20 um
+     - 17.28 um, against a reach of 20 um
    * - Farthest standard cell from a spare of each kind
-     - 17.56 um for all thirteen kinds
+     - 17.28 um for every kind, each in all 53 clusters
    * - Farthest spare from its site
-     - 3.24 um
+     - 2.86 um
    * - Free within reach of the issue select
-     - 8 INVx2, 4 BUFx2, 6 NAND2, 7 NOR2, 5 NAND3, 5 NOR3, 4 AOI21,
-       4 OAI21, 4 AOI22, 4 OAI22, 5 XOR2, 5 XNOR2 and 4 SDFHx1 in 5
-       clusters. The CTRL change fits, its 10 inverters on the 8 INVx2 and
-       2 XOR2
+     - 7 INVx2, 4 BUFx2, 5 NAND2, 5 NOR2, 4 NAND3, 4 NOR3, 4 AOI21,
+       4 OAI21, 4 AOI22, 4 OAI22, 3 XOR2, 4 XNOR2 and 4 SDFHx1. The CTRL
+       change fits, its ten inverters on 7 INVx2 and 3 XOR2 with one input
+       tied, and one NAND2 and one NOR2 on a NAND3 and a NOR3
    * - Free within reach of the ring registers
-     - 32 INVx2, 20 NAND2, 20 NOR2 and at least 12 of every other kind.
-       The CTRL change fits on cells of its own kinds
+     - at least 10 of every kind. The CTRL change fits on cells of its own
+       kinds
 
 The issue select is the tighter of the two. Its NAND2 and its inverters
 are exactly used up by a second change the size of CTRL.

@@ -258,3 +258,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 47.956 mW; crossings failed in capture, port skew 25.5 ps over the 25 ps goal
      - `clock_tree_1_4.rst <clock_tree_1_4.rst>`_
+   * - Release 1.4
+     - ``ff90026``
+     - Rebuilt from empty, ``--release``, SIGNOFF PASS
+     - +93.1 (FF +275.8)
+     - 0
+     - +11.5 (FF +2.1)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.6% of the L, 47.96 mW, port skew 16.5 ps, 855 spares
+     - `release_1_4.rst <release_1_4.rst>`_
