@@ -12,10 +12,27 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 SHELL = /bin/bash
 
-FLOW_DIR = build/flow
+# SPEED GRADE
+# Empty builds the 900 MHz part in build/. GRADE=1000 builds the 1.0 GHz grade from the
+# same sources in a folder of its own, with its own sign-off configuration.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD_DIR = build
+CORE_PERIOD_PS = 1111
+SIGNOFF_NAME = $(DESIGN_TOP)
+else ifeq ($(GRADE),1000)
+BUILD_DIR = build/grade_1000
+CORE_PERIOD_PS = 1000
+SIGNOFF_NAME = $(DESIGN_TOP)_1000
+else
+$(error GRADE is empty for the 900 MHz part or 1000 for the 1.0 GHz grade, not '$(GRADE)')
+endif
+export CORE_PERIOD_PS
+
+FLOW_DIR = $(BUILD_DIR)/flow
 LOG_DIR = $(FLOW_DIR)/logs
 REPORT_DIR = $(FLOW_DIR)/reports
-EQUIVALENCE_DIR = build/equivalence
+EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 
 # PLATFORM
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -73,7 +90,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(CELL_LIBS) $(MACRO_LIBS), \
-		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS))
+		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS) $(CORE_PERIOD_PS))
 
 $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc &: $(FLOW_DIR)/1_synth.sha
 	$(synth_command)
@@ -109,7 +126,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha
 place: $(FLOW_DIR)/5_place.odb
 
 $(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_DIR)/5_place.sha
 	$(call stage_command,flow/place.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_place.odb)
@@ -119,7 +136,7 @@ $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_
 scan_stitch: $(FLOW_DIR)/6_stitch.odb
 
 $(FLOW_DIR)/6_stitch.sha: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+	$(call stamp,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/6_stitch.def $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/scan_chains.json &: $(FLOW_DIR)/6_stitch.sha
 	$(call stage_command,flow/scan_stitch.tcl,$(FLOW_DIR)/5_place.odb,$(FLOW_DIR)/6_stitch.odb)
@@ -128,7 +145,7 @@ $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/6_stitch.def $(FLOW_DIR)/scan_chains.tsv $(
 cts: $(FLOW_DIR)/7_cts.odb
 
 $(FLOW_DIR)/7_cts.sha: $(FLOW_DIR)/6_stitch.odb FORCE
-	$(call stamp,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+	$(call stamp,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.def &: $(FLOW_DIR)/7_cts.sha
 	$(call stage_command,flow/cts.tcl,$(FLOW_DIR)/6_stitch.odb,$(FLOW_DIR)/7_cts.odb)
@@ -137,7 +154,7 @@ $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.def &: $(FLOW_DIR)/7_cts.sha
 route: $(FLOW_DIR)/8_route.odb
 
 $(FLOW_DIR)/8_route.sha: $(FLOW_DIR)/7_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/7_cts.odb flow/route.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+	$(call stamp,$(FLOW_DIR)/7_cts.odb flow/route.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def &: $(FLOW_DIR)/8_route.sha
 	$(call stage_command,flow/route.tcl,$(FLOW_DIR)/7_cts.odb,$(FLOW_DIR)/8_route.odb)
@@ -146,7 +163,7 @@ $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def &: $(FLOW_DIR)/8_route.sha
 eco: $(FLOW_DIR)/9_eco.odb
 
 $(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/8_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION))
+	$(call stamp,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def &: $(FLOW_DIR)/9_eco.sha
 	$(call stage_command,flow/eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb)
@@ -164,7 +181,7 @@ $(FINAL_FILES) &: $(FLOW_DIR)/final.sha
 
 # HAND-OFF VIEWS
 # The view scripts are no input of the layout stages.
-VIEW_DIR = build/views
+VIEW_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast
 VIEW_SCRIPTS = flow/abstract.tcl flow/timing_view.tcl flow/hand_off_sdc.tcl flow/scan_description.tcl
 STAGE_SCRIPTS += $(VIEW_SCRIPTS)
@@ -249,7 +266,7 @@ check-spare-used-case: $(SPARE_CASE_DB)
 $(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: dft/mbist.json scripts/mbist_description.tcl tb/ifu_mbist_codes.svh \
 		doc/interface.rst design.json $(FLOW_DIR)/final.v
 	@mkdir -p $(@D)
-	tclsh scripts/mbist_description.tcl -view $@ -netlist $(FLOW_DIR)/final.v
+	tclsh scripts/mbist_description.tcl -view $@ -netlist $(FLOW_DIR)/final.v $(if $(GRADE),-period-ps $(CORE_PERIOD_PS))
 
 .PHONY: check-mbist-description
 check-mbist-description:
@@ -271,7 +288,7 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
 
 # WORKLOAD POWER
 # The breakdown reads the power and activity files of a sign-off run that ran the power check.
-POWER_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+POWER_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 POWER_DB ?= $(FLOW_DIR)/final.odb
 
 .PHONY: power-breakdown
@@ -331,7 +348,7 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 # synthesized RTL of record is proved equal to it, as sign-off's equiv proves the same
 # netlist equal to the RTL of record.
 RELEASE_13_COMMIT = 8934602
-RELEASE_13_DIR = build/release_13
+RELEASE_13_DIR = $(BUILD_DIR)/release_13
 RELEASE_13_RTL = $(addprefix $(RELEASE_13_DIR)/src/,$(RTL_FILES))
 
 .PHONY: equivalence-release-13 equivalence-release-13-case
@@ -363,7 +380,7 @@ equivalence-release-13-case: $(FLOW_DIR)/1_synth.v
 # is synthesized and proved equal to release 1.2's RTL, taken from its commit, with 0x05
 # mapped as a register that reads 0 (ref_0x05.patch).
 CTRL_OFF_BASE = a100146
-CTRL_OFF_DIR = build/eco/ctrl_off
+CTRL_OFF_DIR = $(BUILD_DIR)/eco/ctrl_off
 CTRL_OFF_RTL = $(addprefix $(CTRL_OFF_DIR)/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 CTRL_OFF_REF = $(addprefix $(CTRL_OFF_DIR)/ref/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
@@ -399,7 +416,7 @@ equivalence-ctrl-off-case: $(CTRL_OFF_DIR)/patched
 # The testbench must fail on each fault of the CTRL change in tests/cases/ctrl_bench_faults.tsv,
 # each in a copy of the patched sources, with a BENCH FAIL line of its own. A fault that the
 # bench passes, or a run that ends without a bench verdict, fails the case.
-BENCH_CASE_DIR = build/eco/bench_case
+BENCH_CASE_DIR = $(BUILD_DIR)/eco/bench_case
 BENCH_FAULTS = tests/cases/ctrl_bench_faults.tsv
 
 .PHONY: check-ctrl-bench-case
@@ -447,7 +464,7 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
 check-bump-sources: $(FLOW_DIR)/3_pdn.odb
-	tclsh scripts/check_bump_sources.tcl $(SIGNOFF_CONFIG) $(FLOW_DIR)/bumps.toml
+	tclsh scripts/check_bump_sources.tcl signoff/$(DESIGN_TOP).shared.toml $(FLOW_DIR)/bumps.toml
 
 check-floorplan-final: $(FINAL_FILES)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -1,5 +1,6 @@
 set constraint_mode func
-set core_period 1111
+# The 1.0 GHz grade's flow and sign-off set CORE_PERIOD_PS to 1000.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1111}]
 set ring_period 10000
 set tap_period 20000
 set constraints_dir [file dirname [file normalize [info script]]]

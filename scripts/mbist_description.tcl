@@ -9,7 +9,8 @@ set design_file design.json
 set view_file ""
 set netlist_file ""
 set write_include 0
-set usage "usage: mbist_description.tcl ?-source JSON? ?-include SVH? ?-doc RST? ?-design JSON? ?-view OUTPUT? ?-netlist VERILOG? ?-write?"
+set period_ps ""
+set usage "usage: mbist_description.tcl ?-source JSON? ?-include SVH? ?-doc RST? ?-design JSON? ?-view OUTPUT? ?-netlist VERILOG? ?-period-ps PS? ?-write?"
 set arguments $argv
 while {[llength $arguments] > 0} {
   set arguments [lassign $arguments option]
@@ -20,6 +21,7 @@ while {[llength $arguments] > 0} {
     -design  { set arguments [lassign $arguments design_file] }
     -view    { set arguments [lassign $arguments view_file] }
     -netlist { set arguments [lassign $arguments netlist_file] }
+    -period-ps { set arguments [lassign $arguments period_ps] }
     -write   { set write_include 1 }
     default  { puts "MBIST DESCRIPTION FAIL: unknown option '$option'; $usage"; exit 1 }
   }
@@ -175,6 +177,14 @@ set fail_count [expr {$fail_msb - $fail_lsb + 1}]
 # FAIL BITS
 set mbist [get $description mbist]
 set clock_period [get $mbist clock_period_ns]
+
+# A speed grade runs MBIST at its own core period.
+if {$period_ps ne ""} {
+  if {![string is integer -strict $period_ps] || $period_ps <= 0} {
+    fail "-period-ps '$period_ps' is not a positive number of picoseconds"
+  }
+  set clock_period [format %g [expr {$period_ps / 1000.0}]]
+}
 set fail_bits [dict create]
 set deepest 0
 foreach entry [get $mbist fail_bits] {

@@ -87,7 +87,7 @@ proc duty {pin} {
 # The check adds a fixed figure to every instance of a macro named under
 # [power] macro_mw, on top of what the macro's Liberty gives.
 set added_mw {}
-foreach file [list [file join $repo signoff mccall_ifu.limits.toml] [file join $repo signoff mccall_ifu.toml]] {
+foreach file [list [file join $repo signoff mccall_ifu.limits.toml] [file join $repo signoff mccall_ifu.shared.toml]] {
   if {![file exists $file]} {
     fail "$file does not exist"
   }

@@ -157,6 +157,30 @@ foreach {group arguments} $groups {
   set dominant [lrange [lsort -real -decreasing -index 0 $stages] 0 2]
   puts [format "PATHS %s %s %s %s: slack %+.1f ps, from %s to %s, largest stages %s" $mode $path_corner $check \
     $group $slack $start_point $end_point [join [lmap stage $dominant {format "%s %s (%s ps)" [lindex $stage 2] [lindex $stage 1] [lindex $stage 0]}] ", "]]
+
+  # Endpoints under a bound (PATHS_SETUP_BELOW_PS, PATHS_HOLD_BELOW_PS), with their worst slack each
+  set bound_name [string map {setup PATHS_SETUP_BELOW_PS hold PATHS_HOLD_BELOW_PS} $check]
+  if {[info exists ::env($bound_name)]} {
+    set bound_ps $::env($bound_name)
+    set bound [sta::time_sta_ui [expr {$bound_ps * 1e-12}]]
+    set below [find_timing_paths -path_delay $delay_type -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $bound {*}$arguments]
+    set total 0.0
+    set lines {}
+    foreach path $below {
+      set total [expr {$total + [$path slack] * 1e12 - $bound_ps}]
+      lappend lines [list [expr {[$path slack] * 1e12}] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    puts [format "PATHS %s %s %s %s: %d endpoints under %+g ps, %.1f ps short in all" $mode $path_corner $check \
+      $group [llength $below] $bound_ps $total]
+    set list_file [file join $::env(PATHS_DIR) below_${mode}_${path_corner}_$group.tsv]
+    set list_stream [open $list_file w]
+    foreach line [lsort -real -index 0 $lines] {
+      puts $list_stream [format "%.1f\t%s\t%s" {*}$line]
+    }
+    close $list_stream
+  }
 }
 close $stream
 puts "PATHS DONE $mode $path_corner, details in $detail"
