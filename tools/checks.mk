@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Each check reads the flow's files as they stand and never builds them, so that
 # it can run beside a flow in another folder. A missing input fails the check.
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS = 4
 SIM_TIMEOUT = 900
 PNR_CHECK = laypnr -exit -no_splash -threads $(CHECK_THREADS)

@@ -49,6 +49,10 @@ equivalence_command = tclsh tools/eqcheck_job.tcl $(1) $(FLOW_DIR)/1_synth_stage
 	&& (cd $(or $(2),$(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
 	status=$$?; tail -n 20 $(or $(2),$(EQUIVALENCE_DIR))/eqcheck.out; exit $$status
 
+# A proof that must fail: the job in FOLDER ended with a verdict, and not an equivalent one.
+# equivalence_case_command FOLDER
+equivalence_case_command = grep 'Verdict' $(1)/eqcheck.out; ! grep -q 'Verdict: EQUIVALENT' $(1)/eqcheck.out
+
 # HAND-OFF VIEWS
 # One session for each view file, so that a timing view sees exactly one corner.
 # view_command SCRIPT,LOG,SETTINGS
@@ -150,8 +154,8 @@ spare_used_case_command = @$(call spare_checks_command,empty,,tests/cases/spare_
 	|| { echo "check-spare-used-case: the checks did not pass and fail as expected, see $(SPARE_USED_CASE_DIR)"; exit 1; }
 
 # SIGN-OFF
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
-early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_early --early $(FLOW_DIR)/5_place.def
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(FLOW_DIR)/5_place.def
 bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench
 # The bench alone on each faulty copy that scripts/bench_faults.py wrote; each must fail with
 # a BENCH FAIL line in one of its runs' logs.
@@ -192,8 +196,8 @@ tools-check:
 # WORST PATHS
 # The worst path of each group, setup at the slow corner and hold at the fast one, in every
 # mode, on the final database with the sign-off run's parasitics (PATHS_SIGNOFF).
-PATHS_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
-PATHS_DIR = build/paths
+PATHS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+PATHS_DIR = $(BUILD_DIR)/paths
 paths_command = @mkdir -p $(PATHS_DIR); failed=0; for mode in $(MODES); do for corner in slow fast; do \
 	if [ $$corner = slow ]; then spef=SS.spef; else spef=FF.spef; fi; \
 	log=$(PATHS_DIR)/$${mode}_$$corner.log; \
