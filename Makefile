@@ -371,8 +371,7 @@ equivalence-release-13-case: $(FLOW_DIR)/1_synth.v
 	! $(MAKE) --no-print-directory -o $(FLOW_DIR)/1_synth.v equivalence-synth \
 		RTL_FILES="$(addprefix $(RELEASE_13_DIR)/case/,$(RTL_FILES))" \
 		EQUIVALENCE_DIR=$(RELEASE_13_DIR)/case/equivalence > $(RELEASE_13_DIR)/case/make.log 2>&1
-	grep 'Verdict' $(RELEASE_13_DIR)/case/equivalence/eqcheck.out
-	! grep -q 'Verdict: EQUIVALENT' $(RELEASE_13_DIR)/case/equivalence/eqcheck.out
+	$(call equivalence_case_command,$(RELEASE_13_DIR)/case/equivalence)
 
 # CTRL AT 0
 # With both CTRL bits held at 0, the block must act as release 1.2 but for address 0x05,
@@ -410,8 +409,7 @@ equivalence-ctrl-off-case: $(CTRL_OFF_DIR)/patched
 	! $(MAKE) --no-print-directory -o $(CTRL_OFF_DIR)/flow/1_synth.v equivalence-synth FLOW_DIR=$(CTRL_OFF_DIR)/flow \
 		RTL_FILES="$(subst $(CTRL_OFF_DIR)/ref/,$(CTRL_OFF_DIR)/case/,$(CTRL_OFF_REF))" \
 		EQUIVALENCE_DIR=$(CTRL_OFF_DIR)/case/equivalence > $(CTRL_OFF_DIR)/case/make.log 2>&1
-	grep 'Verdict' $(CTRL_OFF_DIR)/case/equivalence/eqcheck.out
-	! grep -q 'Verdict: EQUIVALENT' $(CTRL_OFF_DIR)/case/equivalence/eqcheck.out
+	$(call equivalence_case_command,$(CTRL_OFF_DIR)/case/equivalence)
 
 # The testbench must fail on each fault of the CTRL change in tests/cases/ctrl_bench_faults.tsv,
 # each in a copy of the patched sources, with a BENCH FAIL line of its own. A fault that the
