@@ -20,14 +20,21 @@ ifeq ($(GRADE),)
 BUILD_DIR = build
 CORE_PERIOD_PS = 1111
 SIGNOFF_NAME = $(DESIGN_TOP)
+FLOW_SDC_ON_EXTRACTED =
+FLOW_HOLD_SETUP_MARGIN =
 else ifeq ($(GRADE),1000)
 BUILD_DIR = build/grade_1000
 CORE_PERIOD_PS = 1000
 SIGNOFF_NAME = $(DESIGN_TOP)_1000
+# Flow settings of the grade: the constraints are read again on extracted wires,
+# and hold repair keeps 50 ps of setup (specification, "1.0 GHz speed grade").
+FLOW_SDC_ON_EXTRACTED = 1
+FLOW_HOLD_SETUP_MARGIN = 50
 else
 $(error GRADE is empty for the 900 MHz part or 1000 for the 1.0 GHz grade, not '$(GRADE)')
 endif
-export CORE_PERIOD_PS
+export CORE_PERIOD_PS FLOW_SDC_ON_EXTRACTED FLOW_HOLD_SETUP_MARGIN
+GRADE_SETTINGS = $(CORE_PERIOD_PS) $(FLOW_SDC_ON_EXTRACTED) $(FLOW_HOLD_SETUP_MARGIN)
 
 FLOW_DIR = $(BUILD_DIR)/flow
 LOG_DIR = $(FLOW_DIR)/logs
@@ -90,7 +97,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(CELL_LIBS) $(MACRO_LIBS), \
-		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS) $(CORE_PERIOD_PS))
+		$(SYNTH_VERSION) $(WINDOW_DEPTH) $(DONT_USE_CELLS) $(GRADE_SETTINGS))
 
 $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc &: $(FLOW_DIR)/1_synth.sha
 	$(synth_command)
@@ -126,7 +133,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha
 place: $(FLOW_DIR)/5_place.odb
 
 $(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$(call stamp,$(FLOW_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_DIR)/5_place.sha
 	$(call stage_command,flow/place.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_place.odb)
@@ -136,7 +143,7 @@ $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_
 scan_stitch: $(FLOW_DIR)/6_stitch.odb
 
 $(FLOW_DIR)/6_stitch.sha: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$(call stamp,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/6_stitch.def $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/scan_chains.json &: $(FLOW_DIR)/6_stitch.sha
 	$(call stage_command,flow/scan_stitch.tcl,$(FLOW_DIR)/5_place.odb,$(FLOW_DIR)/6_stitch.odb)
@@ -145,7 +152,7 @@ $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/6_stitch.def $(FLOW_DIR)/scan_chains.tsv $(
 cts: $(FLOW_DIR)/7_cts.odb
 
 $(FLOW_DIR)/7_cts.sha: $(FLOW_DIR)/6_stitch.odb FORCE
-	$(call stamp,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$(call stamp,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.def &: $(FLOW_DIR)/7_cts.sha
 	$(call stage_command,flow/cts.tcl,$(FLOW_DIR)/6_stitch.odb,$(FLOW_DIR)/7_cts.odb)
@@ -154,7 +161,7 @@ $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/7_cts.def &: $(FLOW_DIR)/7_cts.sha
 route: $(FLOW_DIR)/8_route.odb
 
 $(FLOW_DIR)/8_route.sha: $(FLOW_DIR)/7_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/7_cts.odb flow/route.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$(call stamp,$(FLOW_DIR)/7_cts.odb flow/route.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def &: $(FLOW_DIR)/8_route.sha
 	$(call stage_command,flow/route.tcl,$(FLOW_DIR)/7_cts.odb,$(FLOW_DIR)/8_route.odb)
@@ -163,7 +170,7 @@ $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def &: $(FLOW_DIR)/8_route.sha
 eco: $(FLOW_DIR)/9_eco.odb
 
 $(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/8_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$(call stamp,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(SHARED_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def &: $(FLOW_DIR)/9_eco.sha
 	$(call stage_command,flow/eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb)
@@ -429,6 +436,18 @@ check-ctrl-bench-case: $(MACRO_VIEWS) scripts/bench_faults.py $(BENCH_FAULTS)
 # flow never calls (make eco-final ECO_DIR=eco/NAME BASE_COMMIT=COMMIT).
 include flow/metal_only/rules.mk
 
+# DESIGN DESCRIPTION OF THE GRADE
+# A speed grade's sign-off reads the design description with its own core period, so
+# that the testbench, the gate-level runs and the workload run at that period.
+GRADE_DESIGN = $(BUILD_DIR)/design.json
+
+$(GRADE_DESIGN): design.json Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		[clock.update(period_ns=float(sys.argv[2]) / 1000, target_ns=float(sys.argv[2]) / 1000) \
+		for clock in design["clocks"] if clock["port"] == "clk"]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(CORE_PERIOD_PS) $@
+
 # MEMORY VIEWS FOR SIGN-OFF
 # The sign-off configuration reads copies of the kit's memory views without their power
 # groups, since it adds the specification's power of each memory per instance.
@@ -441,10 +460,10 @@ $(MACRO_VIEW_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.tcl
 	tclsh scripts/macro_views.tcl $< $@
 
 # SIGN-OFF
-early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS)
+early: $(FLOW_DIR)/5_place.def $(MACRO_VIEWS) $(if $(GRADE),$(GRADE_DESIGN))
 	$(early_command)
 
-bench: $(MACRO_VIEWS)
+bench: $(MACRO_VIEWS) $(if $(GRADE),$(GRADE_DESIGN))
 	$(bench_command)
 
 # The sign-off command first, then the hand-off views, which the scan shift simulation
@@ -452,7 +471,7 @@ bench: $(MACRO_VIEWS)
 # so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v
+signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(if $(GRADE),$(GRADE_DESIGN))
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \

@@ -70,9 +70,24 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 # 1,000 port bits that the workload toggles in every cycle. The delay cells
 # are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+#
+# The 1.0 GHz grade first repairs hold only where the path keeps
+# FLOW_HOLD_SETUP_MARGIN ps of setup, so that no delay cell eats the setup of
+# a short input path at the faster clock. A second pass then takes the
+# endpoints left short at any setup cost, since hold must close; the release
+# record names every delay cell on an input path with its setup slack.
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  if {[info exists ::env(FLOW_HOLD_SETUP_MARGIN)] && $::env(FLOW_HOLD_SETUP_MARGIN) ne ""} {
+    repair_timing -hold -hold_margin $margin -setup_margin $::env(FLOW_HOLD_SETUP_MARGIN) -hold_missed_only
+    lassign [corner_slacks fast min] hold
+    puts [format "HOLD %.1f ps at fast after the pass that keeps %s ps of setup" $hold $::env(FLOW_HOLD_SETUP_MARGIN)]
+    if {$hold < $margin} {
+      repair_timing -hold -hold_margin $margin -hold_missed_only
+    }
+  } else {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+  }
   set_dont_use $::hold_cells
 }
 
@@ -242,5 +257,17 @@ proc read_flow_constraints {} {
   # so that hold repair covers the paths between the domains.
   foreach {from to} {clk ring_clk ring_clk clk clk tck tck clk} {
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Read on estimated wires, the
+# pick reads input setup about 14 ps worse and input hold about 1 ps better
+# than on extracted wires, so the 1.0 GHz grade (FLOW_SDC_ON_EXTRACTED) reads
+# them again after each extraction. The 900 MHz part keeps release 1.4's
+# reading, so that its layout is rebuilt unchanged.
+proc read_flow_constraints_on_wires {} {
+  if {[info exists ::env(FLOW_SDC_ON_EXTRACTED)] && $::env(FLOW_SDC_ON_EXTRACTED) eq "1"} {
+    read_flow_constraints
   }
 }

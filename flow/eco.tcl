@@ -34,6 +34,7 @@ proc eco_state {} {
 # Each round takes the fill out, repairs on extracted wires inside an
 # incremental global route, fills anew and routes the touched nets again.
 extract_parasitics -for_timing -ext_model_file $rules
+read_flow_constraints_on_wires
 for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
   puts "ECO round $round"
   remove_fillers
@@ -47,8 +48,15 @@ for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
   extract_parasitics -for_timing -ext_model_file $rules
+read_flow_constraints_on_wires
 }
 check_placement
+
+# A hold miss at the fast corner stops the flow here, since no later stage repairs.
+lassign [corner_slacks fast min] hold
+if {$hold < 0} {
+  error [format "eco: hold misses by %.1f ps at the fast corner after %d rounds" $hold [expr {$round - 1}]]
+}
 
 # REPORTS
 set report [file join $flow_dir 9_eco_timing.rpt]

@@ -32,6 +32,7 @@ stop_on_overflow $congestion
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_flow_constraints_on_wires
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 60
@@ -65,6 +66,7 @@ check_placement
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+read_flow_constraints_on_wires
 set report [file join $flow_dir 8_route_timing.rpt]
 write_timing_summary $report
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded \

@@ -32,6 +32,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
 [power]
+workload = "test=workload"
+# Averaged over the measured four-thread window, after reset and warm-up.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 # The drop is fed at the bumps, not over the whole M9 straps: the lines
 # below are the power-grid stage's build/flow/bumps.toml, copied, and make
 # check-bump-sources holds them equal.

@@ -26,13 +26,6 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { CORE_PERIOD_PS = "1111" }
 
-# WORKLOAD POWER
-# Averaged over the measured four-thread window, after reset and warm-up.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
 # POWER GOAL
 # Release 1.1 gates the enable registers: 2 mW below release 1.0's 50.06 mW on the workload.
 [[goal]]

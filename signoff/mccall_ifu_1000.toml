@@ -1,6 +1,7 @@
 include = ["signoff/mccall_ifu.limits.toml", "signoff/mccall_ifu.shared.toml"]
 name = "mccall_ifu_1000"
-design = "design.json"
+# The grade's copy of design.json with its own core period (make rule in the Makefile)
+design = "build/grade_1000/design.json"
 
 [files]
 synth = "build/grade_1000/flow/1_synth.v"
@@ -26,14 +27,6 @@ vars = { CORE_PERIOD_PS = "1000" }
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
-
-# WORKLOAD POWER
-# The bench runs the workload at the grade's period.
-# Averaged over the measured four-thread window, after reset and warm-up.
-[power]
-workload = "test=workload +period_ns=1.000"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
 
 # GOALS
 # The 1.0 GHz grade keeps 5% of its period at the slow corner in every mode, as the
