@@ -4,8 +4,9 @@ McCall-IFU design review
 The plan was reviewed twice before design work, the clock-gate plan of
 release 1.1 once before its RTL, the spare-cell and decap plan of
 release 1.2 once before its layout, the CTRL metal-only change of
-release 1.3 once on its patched layout, and the planned clock tree of
-release 1.4 once before its trial layouts were judged. Each review worked concrete
+release 1.3 once on its patched layout, the planned clock tree of
+release 1.4 once before its trial layouts were judged, and the 1.0 GHz
+speed grade of release 1.5 once before its trials. Each review worked concrete
 cases through it and kept only the faults that a case could show. Every fault
 is listed below with its failing case, its severity, the fix now in
 *McCall-IFU specification* and *McCall-IFU interface* (or the reason for
@@ -692,3 +693,125 @@ Review of the planned clock tree (release 1.4)
      - A macro farther than 20 um from every ungated leaf is fed through a
        BUFx6f beside the leaf, which drives the long wire.
      - Sign-off ``clocks`` and ``goals`` in the release run
+
+Review of the 1.0 GHz speed grade (release 1.5)
+-----------------------------------------------
+
+The review got the requirements, the specification with its new section
+"1.0 GHz speed grade" and the interface document, and nothing else. It
+worked the port budgets against the mean arrival at 1,000 ps, hold at FF
+with the faster clock (the MBIST paths into the macros and the macros' own
+pins included), the SLVT share and its leakage at the power corner, IR at
+the larger loads, capture at speed through the scan flops, and the ring and
+TAP crossings with the MBIST done timing. These held: same-edge hold, the
+MBIST paths and the macro pins do not depend on the period; capture at
+speed already times the scan mux inside every flop; the crossings' bound of
+one core period stays safe behind two-flop synchronisers; and done, 64 core
+cycles (64 ns) after the last fail-bit update, still comes more than three
+TCK periods later. Each fix below is made in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - Hold repair that keeps 50 ps of setup can leave a hold miss with no
+       outcome: an endpoint that setup repair leaves at +60 ps and that reads
+       0 ps of hold at FF needs 10 ps there, about 30 ps at SS, so the delay
+       is refused, the repair only warns and the stage goes on.
+     - Medium
+     - A second pass repairs the endpoints left short at any setup cost, and
+       the ECO stage stops on any hold miss at FF. The flow logs the hold
+       left after the first pass.
+     - Flow log of each trial (``HOLD`` lines); sign-off ``slack`` at FF
+       in the grade's release run; ``make input-hold-cells GRADE=1000``
+   * - 54
+     - The hold aim of 10 ps against the flow's optimism of up to 9.6 ps on
+       input hold leaves 0.4 ps at sign-off, and the slow corner's reference
+       register that sets the gap is picked again on the new layout.
+     - Medium
+     - The aim stays. The gap is measured on every trial layout of the
+       grade (the flow's last hold against sign-off's) and kept in the trial
+       record.
+     - Trial record of the grade; sign-off ``slack`` at FF
+   * - 55
+     - The power window of release 1.4 (1,681 to 4,459 ns) would cover
+       other cycles at 1,000 ps, and a window past the workload's end would
+       read the cells about 2 mW low.
+     - Medium
+     - No fault: the window is the pair of times that the workload run
+       prints, so it follows the period (1,514 to 4,013.5 ns in the grade's
+       first trial). The specification says so.
+     - Sign-off ``power`` note in the grade's runs
+   * - 56
+     - The diagnosis of the writeback over-repair did not add up: 25 ps of
+       derates against the 17 ps in "Budgets", and 100 ps at SS against the
+       192 ps of delay cells on the worst path.
+     - Medium
+     - The specification gives the measured need per writeback register
+       (24.2 ps of derates, the shared root included), the inserted delay
+       and the causes of the excess.
+     - Record on flow and sign-off slack; ``make input-hold-cells
+       GRADE=1000``
+   * - 57
+     - The grade's port budgets were not derived at 1,000 ps, the port tree
+       offset was left out, and no document gave the minimum port delays.
+     - Low
+     - The specification gives the time inside the block for each group at
+       1,000 ps, and the interface states minimum delays of 0 ps.
+     - Sign-off ``slack``; ``make paths GRADE=1000``
+   * - 58
+     - ``rst_n`` falls from 444 to 400 ps under the 40% rule, against the
+       plan's own reason for keeping the other budgets absolute.
+     - Low
+     - No change of the constraint, since the specification gives every port
+       without a stated budget 40% of its clock. The interface and the
+       integration notes state 400 ps for the grade.
+     - Sign-off ``slack`` (``rst_n`` paths)
+   * - 59
+     - The plan carried release 1.4's hold figure over to a new layout and
+       did not mark the macro paths as estimates.
+     - Low
+     - Hold is measured on the grade's layout, and the macro figures are
+       marked as estimates of the typical-only views.
+     - Release record of the grade
+   * - 60
+     - The memories take 36.0 mW, not 36.1; the power check reads the
+       typical corner, not SS; and the plan kept the memories' power fixed at
+       1 GHz without saying so.
+     - Low
+     - Corrected, and the assumption is stated with the scaled case (about
+       53.3 mW, under the goal).
+     - Sign-off ``power``; ``make power-breakdown GRADE=1000``
+   * - 61
+     - The IR statement covered only the workload, though MBIST at core
+       speed stays the larger load (about 63.6 mW at 1.25 times).
+     - Low
+     - Both loads are stated, and ``make check-ir-mbist`` reads the
+       grade's constraints.
+     - Sign-off ``ir``; ``make check-ir-mbist GRADE=1000``
+   * - 62
+     - "The same scan chains and spare clusters" cannot hold for a layout
+       built again from synthesis.
+     - Low
+     - The grade builds its chains and spares by the same rules and hands
+       off its own scan description and spare list.
+     - ``make check-floorplan-final``, ``make scan-sim`` and the spare list
+       in ``make views``, all with ``GRADE=1000``
+   * - 63
+     - The port skew goal's reason did not apply, and there was no expected
+       figure.
+     - Low
+     - The goal is release 1.4's 25 ps with its basis, and the expected
+       figures have a row for it.
+     - Sign-off ``clocks`` and ``goals``
+   * - 64
+     - The plan gave no utilization for the grade on the frozen outline.
+     - Low
+     - About 54% is expected and stated in the release record.
+     - ``make check-floorplan-final GRADE=1000``

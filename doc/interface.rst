@@ -645,7 +645,11 @@ Timing at the ports
 -------------------
 
 Budgets count from the mean clock arrival at the block's registers. Inputs
-are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
+are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. The minimum
+input and output delay is 0 ps on every port, so a hold check counts from
+the same mean arrival. The 1.0 GHz grade (a core period of 1,000 ps) keeps
+the absolute budgets below, while the ports at 40% of their clock follow
+the period, so ``rst_n`` must arrive within 400 ps there.
 
 .. list-table::
    :header-rows: 1

@@ -2030,6 +2030,259 @@ by memory input and output by output. It fails on a patch that leaves out
 one moved pin (``make check-patch-logic-case``). Sign-off's equiv and rtl
 checks then prove the final netlist against the new RTL's netlist and RTL.
 
+1.0 GHz speed grade
+-------------------
+
+The 1.0 GHz grade is the same block for the application processor's faster
+part: the same RTL, macros, outline, bumps and grid, MBIST and planned clock
+tree, laid out from synthesis at a core period of 1,000 ps. Its scan chains
+and spare clusters are built by the same rules from its own placement (16
+chains within 5%, lockups at domain crossings, every gate kind and a flop in
+each cluster within reach), so it hands off its own scan description and
+spare list. ``make GRADE=1000`` builds it under ``build/grade_1000``, and
+``signoff/mccall_ifu_1000.toml`` signs it off, reading a copy of
+``design.json`` with the grade's period so that the testbench, the
+gate-level runs and the workload run at 1,000 ps. The 900 MHz part stays the
+default build and keeps release 1.4's flow settings, so that its layout is
+rebuilt byte for byte.
+
+.. list-table:: Clocks and budgets of the grade
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz part
+     - 1.0 GHz grade
+   * - ``clk`` in func, capture and mbist
+     - 1,111 ps
+     - 1,000 ps (MBIST at core speed)
+   * - ``clk`` in shift, ``ring_clk``, ``tck``
+     - 10 ns, 10 ns, 20 ns
+     - the same
+   * - Writeback, redirect and refill inputs
+     - 610, 500 and 555 ps
+     - the same, as absolute delays
+   * - Issue and refill outputs
+     - 450 and 500 ps
+     - the same
+   * - Ports without a stated budget
+     - 40% of their clock
+     - 40% of their clock
+   * - Setup goal at SS, every mode
+     - +55 ps
+     - +50 ps (5% of the period)
+   * - Workload power goal
+     - 48.0 mW
+     - 54.0 mW
+
+The cluster and L2 drive their outputs as long after the edge in either
+grade, so the port budgets stay absolute and the time left inside the block
+shrinks by the full 111 ps. The ports at 40% of their clock follow the
+period, so ``rst_n`` falls from 444 to 400 ps, which the integration notes
+state for the chip. The workload's power window is the pair of times that
+the workload run prints (``workload_start_ns``, ``workload_end_ns``), so it
+covers the same 2,500 measured cycles at either period.
+
+.. list-table:: Time inside the block at 1,000 ps (estimate)
+   :header-rows: 1
+
+   * - Port group
+     - Budget
+     - Inside
+     - Less derates and the port tree offset
+   * - Writeback inputs
+     - 610 ps
+     - 325 ps
+     - 278 ps
+   * - Redirect inputs
+     - 500 ps
+     - 435 ps
+     - 388 ps
+   * - Refill inputs, ``l2_req_ready`` included
+     - 555 ps
+     - 380 ps
+     - 333 ps
+   * - Issue outputs
+     - 450 ps
+     - 430 ps
+     - 411 ps
+   * - Refill outputs
+     - 500 ps
+     - 380 ps
+     - 361 ps
+   * - ``l2_rsp_valid`` to its clock gate
+     - 555 ps
+     - 124 ps
+     - counted in the inside time
+
+The inside time is the period less the budget, the uncertainty and the
+flop's setup or clock-to-output, as in "Budgets". The last column takes
+about 33 ps of derates at SS and the port tree's offset of about 14 ps
+(early at SS), which costs input paths and helps output paths. Every group
+keeps room for its logic, and ``l2_rsp_valid`` is the tightest, with 74 ps
+past the setup goal for its input buffer and the wire to its gate.
+
+Paths at 1,000 ps
+~~~~~~~~~~~~~~~~~
+
+We timed release 1.4's routed database (commit ``ff90026``) at 1,000 ps
+with its sign-off parasitics (``make paths`` with the grade's constraints,
+``PATHS_SETUP_BELOW_PS=50``). Func, capture and mbist give the same figures,
+since the worst paths are functional in all three.
+
+.. list-table:: Setup at SS on release 1.4's layout at 1,000 ps
+   :header-rows: 1
+
+   * - Group
+     - Worst slack
+     - Endpoints under +50 ps
+     - Worst path
+   * - Input to register
+     - -18.3 ps
+     - 22 (941 ps short in all)
+     - ``wb1_valid`` to ``return1_data_q[5]``, through an HB1xp67 (112 ps)
+       and an HB3xp67 (80 ps)
+   * - Register to register
+     - -0.9 ps
+     - 116 (1,615 ps)
+     - thread 1's window ``read_pointer_q[2]`` to ``head_masks_q[42]``, an
+       RVT AND4x1 of 84 ps
+   * - Register to macro
+     - +7.7 ps
+     - 21 (470 ps)
+     - thread 3's window ``count_q[3]`` to bank 1's BTB address, through the
+       fetch select (an AO221x2 of 123 ps)
+   * - Macro to register
+     - +13.1 ps
+     - 41 (617 ps)
+     - bank 1's BTB ``rd_out[24]`` to ``thread_pc[119]`` (240 ps in the macro)
+   * - Clock gate enable
+     - +59.5 ps
+     - none
+     - ``flush_thread[0]`` to thread 0's window entry gate
+   * - Register to output
+     - +80.9 ps
+     - none
+     - ``l2_req_addr[0]`` to ``l2_req_id``
+
+About 200 endpoints of some 23,000 fall under the goal, and none of them
+needs more than 70 ps. The macro rows rest on the kit's typical-only memory
+views with a 10% derate, so they are estimates. Same-edge hold does not
+depend on the period, and the block has no multicycle, half-period or
+falling-edge path on ``clk``, but the grade's hold is measured on its own
+layout.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Input to register. All 22 endpoints are writeback capture registers
+(``return1_data_q``) behind hold delay cells on ``wb1_valid`` and ``wb1_we``,
+which hold repair placed while the period was 1,111 ps and the paths had
++92 ps. We measured the hold need of every writeback register on release
+1.4's layout: about 36.5 ps of data delay at FF, of which the 5% derates on
+the reference's and the register's clock paths take 24.2 ps (the estimate
+of 17 ps in "Budgets" left out the shared root, which an input path's
+launch does not share), the hold uncertainty 8 ps and the flop the rest.
+The path itself gives about 33 ps, so about 11 ps was needed, yet repair
+put in 32.6 ps on average at FF (80 ps at SS, and 192 ps of HB1xp67 and
+HB3xp67 on the worst path). The excess is the 10 ps aim, the flow's own
+overshoot at the clock tree stage, where most of the cells went in, and the
+step of the delay cells. The fix is in the flow, not the RTL:
+
+* Hold repair first keeps 50 ps of setup (``FLOW_HOLD_SETUP_MARGIN``): it
+  puts no delay on a path that would then fall under +50 ps at SS. A second
+  pass then repairs, at any setup cost, the endpoints that the first one
+  left short, and the ECO stage stops on any hold miss at FF, so hold never
+  gives way silently. ``make input-hold-cells`` names every delay cell on an
+  input path with its setup slack.
+* The constraints are read again after each extraction in the routing and
+  ECO stages (``FLOW_SDC_ON_EXTRACTED``). The reference register that the
+  port budgets count from is picked when the constraints are read, and on
+  estimated wires the pick made input setup read about 14 ps worse and input
+  hold about 1 ps better than sign-off.
+* The hold aim stays at 10 ps. With both corners in one session the flow
+  counts the input budgets from the slow corner's reference register, which
+  arrives about 6 ps later at FF than the fast corner's own, so the flow
+  reads input hold about 8 ps better than sign-off (9.6 ps at worst), which
+  leaves little margin on an input path repaired to exactly the aim. The
+  gap is measured again on each trial layout of the grade, and the record
+  on flow and sign-off slack gives the method.
+
+Register to register. The short paths are the window's head masks and the
+fetch select's credit counts, RVT gates that met 1,111 ps without repair.
+Repair at 1,000 ps resizes them and swaps them to LVT or SLVT. No retiming
+is planned: the RTL stays as frozen.
+
+Macro to register and register to macro. Both sides of the BTB and tag
+macros are short: the BTB read (240 ps, the typical-only view with its 10%
+derate) into the next-PC select, and the fetch select's thread choice into
+the BTB and tag addresses. Moving a macro's clock earlier or later would
+give one side what it takes from the other, so each macro keeps its own
+clock buffer beside its leaf, as in release 1.4, and repair sizes and
+swaps the logic on both sides and buffers the address pins, which lie on
+the macros' left edges. The MBIST paths into the macros pass the wrappers'
+input muxes and have more slack than the functional ones in mbist mode.
+
+Clock tree. The port tree and the main tree keep their structure and
+settings. The port skew goal stays at release 1.4's 25 ps, 5 ps inside
+the specification's 30 ps, since the skew of registers on port paths comes
+from the tree and not from the period. Release 1.4 read 16.5 ps at SS.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 at 900 MHz
+     - Expected at 1.0 GHz
+     - Basis
+   * - SLVT share
+     - 2.05%
+     - about 6%
+     - about 200 short endpoints; a first layout with release 1.4's flow at
+       1,000 ps gave 5.5%
+   * - Standard cells, routed
+     - 50,455
+     - about 51,000
+     - as above (50,887)
+   * - Workload power
+     - 47.96 mW
+     - about 49.5 mW
+     - the memories' 36.0 mW are the specification's fixed figures; the
+       cells' 12.0 mW scale with the clock (13.3 mW) and take the swaps'
+       leakage
+   * - Port skew at SS and FF
+     - 16.5 and 10.1 ps
+     - about the same, at most 25 ps
+     - same tree and settings
+   * - Utilization of the L
+     - 53.6%
+     - about 54%, stated
+     - about 450 more cells on the frozen outline
+   * - Setup at SS, every mode
+     - +93.1 ps
+     - at least +50 ps
+     - repair aims of 70 ps (tree and ECO) and 60 ps (global route)
+   * - Hold at FF, every mode
+     - +2.1 ps
+     - closed, with the hold aim of 10 ps
+     - the measured gap above
+
+The power check reads the typical corner, where the whole block leaks
+about 0.03 mW, so a share of 6% SLVT adds well under 0.1 mW. At SS, where
+leakage is about seven times higher, it would still be small. The
+memories' figures are taken as given at 1 GHz. Scaled with the clock they
+would be 40.0 mW, and the workload about 53.3 mW, still under the 54.0 mW
+goal.
+
+MBIST also runs at 1,000 ps, so both loads grow with the cells: about
+49.4 mW for the workload and 50.8 mW for MBIST at 1.0 times, 63.6 mW at
+1.25 times. MBIST stays the larger load and the memories are 71% of it.
+Since the drop is linear in current, release 1.4's 1.33% (VSS, MBIST)
+becomes at most about 1.5% against 3%. ``make check-ir-mbist`` reads the
+grade's constraints, so it takes the MBIST load at 1,000 ps.
+
 Budgets
 -------
 
