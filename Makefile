@@ -22,19 +22,22 @@ CORE_PERIOD_PS = 1111
 SIGNOFF_NAME = $(DESIGN_TOP)
 FLOW_SDC_ON_EXTRACTED =
 FLOW_HOLD_SETUP_MARGIN =
+FLOW_GATE_LEAF_BYPASS =
 else ifeq ($(GRADE),1000)
 BUILD_DIR = build/grade_1000
 CORE_PERIOD_PS = 1000
 SIGNOFF_NAME = $(DESIGN_TOP)_1000
 # Flow settings of the grade: the constraints are read again on extracted wires,
-# and hold repair keeps 50 ps of setup (specification, "1.0 GHz speed grade").
+# hold repair keeps 50 ps of setup, and a clock gate alone on its leaf takes the
+# leaf's input (specification, "1.0 GHz speed grade").
 FLOW_SDC_ON_EXTRACTED = 1
 FLOW_HOLD_SETUP_MARGIN = 50
+FLOW_GATE_LEAF_BYPASS = 1
 else
 $(error GRADE is empty for the 900 MHz part or 1000 for the 1.0 GHz grade, not '$(GRADE)')
 endif
-export CORE_PERIOD_PS FLOW_SDC_ON_EXTRACTED FLOW_HOLD_SETUP_MARGIN
-GRADE_SETTINGS = $(CORE_PERIOD_PS) $(FLOW_SDC_ON_EXTRACTED) $(FLOW_HOLD_SETUP_MARGIN)
+export CORE_PERIOD_PS FLOW_SDC_ON_EXTRACTED FLOW_HOLD_SETUP_MARGIN FLOW_GATE_LEAF_BYPASS
+GRADE_SETTINGS = $(CORE_PERIOD_PS) $(FLOW_SDC_ON_EXTRACTED) $(FLOW_HOLD_SETUP_MARGIN) $(FLOW_GATE_LEAF_BYPASS)
 
 FLOW_DIR = $(BUILD_DIR)/flow
 LOG_DIR = $(FLOW_DIR)/logs

@@ -815,3 +815,14 @@ TCK periods later. Each fix below is made in release 1.5.
      - Low
      - About 54% is expected and stated in the release record.
      - ``make check-floorplan-final GRADE=1000``
+   * - 65
+     - Found by the grade's first whole run, not by the review: the CTRL
+       gate was the only load of its leaf buffer and clocked its two flops
+       with no buffer between, so its own delay came on top of the leaf's.
+       The CTRL flops, which ``rst_n`` reaches, sat 26.1 ps after all
+       registers' mean at SS, over the 25 ps port skew goal.
+     - Medium
+     - In the grade, a clock gate that is the only load of its leaf and
+       drives its flops directly takes the leaf buffer's input, and the
+       buffer is removed.
+     - Sign-off ``clocks`` and ``goals`` in the grade's release run

@@ -576,6 +576,20 @@ are read with the netlist and its parasitics. The Liberty model has no such
 pin. ``set_driving_cell`` names no library, so that each corner finds its own
 buffer.
 
+The 1.0 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The 1.0 GHz grade (``make GRADE=1000``, views in ``build/grade_1000/views``)
+has the same outline, pins, bump sites, track grid and clock structure as
+the 900 MHz part, and the same budgets in the table above but for the
+ports at 40% of their clock: in func, capture and mbist ``rst_n``,
+``scan_*`` and ``test_mode`` get 400 ps of a 1,000 ps period, so the chip
+must deliver ``rst_n`` within 400 ps of the mean arrival. Its layout is
+built again from synthesis, so its netlist, Liberty models, SPEF, SDC,
+scan description and spare list are its own, and a top reads the grade's
+set as a whole. Its MBIST description gives the run at 1,000 ps (2,695
+cycles, 2,695 ns from start to done).
+
 Resets at the ports
 -------------------
 

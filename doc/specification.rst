@@ -2226,6 +2226,13 @@ Clock tree. The port tree and the main tree keep their structure and
 settings. The port skew goal stays at release 1.4's 25 ps, 5 ps inside
 the specification's 30 ps, since the skew of registers on port paths comes
 from the tree and not from the period. Release 1.4 read 16.5 ps at SS.
+The grade's first whole run found one more case that the 900 MHz layouts
+never showed: the builder takes a clock gate for a flop, and the CTRL gate
+ended alone on a leaf buffer and clocked its two flops with no buffer
+between, so they arrived 26 ps after all registers' mean at SS, the
+worst port register. In the grade a gate that is the only load of its leaf
+and drives its flops directly takes the leaf buffer's input, and the buffer
+is removed (``FLOW_GATE_LEAF_BYPASS``).
 
 Expected figures
 ~~~~~~~~~~~~~~~~

@@ -62,6 +62,49 @@ puts "CTS [llength $port_pins] port registers and gates taken off clk ([dict siz
 
 build_clock_trees -no_timing -sink_clustering_size 24 -sink_clustering_max_diameter 50
 
+# GATES ALONE ON A LEAF
+# The builder takes a clock gate for a flop, so a gate that is the only load
+# of its leaf buffer and clocks its flops with no buffer between adds its
+# own delay to the leaf's. In the 1.0 GHz grade's first whole run the two
+# CTRL flops sat 26 ps after all registers' mean at SS that way, the
+# block's worst port register. With FLOW_GATE_LEAF_BYPASS such a gate takes
+# its leaf buffer's input and the buffer is removed.
+if {[info exists ::env(FLOW_GATE_LEAF_BYPASS)] && $::env(FLOW_GATE_LEAF_BYPASS) eq "1"} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    if {$leaf_net eq "NULL" || [llength [$leaf_net getITerms]] != 2} {
+      continue
+    }
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+      continue
+    }
+    set direct 1
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal] && ![string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set direct 0
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set leaf_name [$leaf getName]
+    set feed_net [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    $clock_pin connect $feed_net
+    puts "CTS [$gate getName] fed from [$feed_net getName] in place of its leaf $leaf_name"
+  }
+}
+
 # Each macro gets a buffer of its own by its clock pins, fed from the input
 # of the nearest leaf buffer of the ungated clk tree, so that it reaches the
 # macro at about the flops' arrival. A clock pin loads 25 fF, too much to
