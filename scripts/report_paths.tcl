@@ -183,4 +183,36 @@ foreach {group arguments} $groups {
   }
 }
 close $stream
+
+# THRESHOLD FLAVOURS BY GROUP
+# With PATHS_VT set, every endpoint's worst setup path is walked from its end
+# back to its start point, and the cells on it are counted once a group by
+# their threshold flavour, so that repair's swaps show by path group.
+if {[info exists ::env(PATHS_VT)] && $check eq "setup"} {
+  foreach {group arguments} $groups {
+    set flavours [dict create R 0 L 0 SL 0]
+    unset -nocomplain seen
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 {*}$arguments]
+    foreach end $ends {
+      set start [get_full_name [get_property $end startpoint]]
+      foreach pin [[$end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+          set name [get_full_name $cell]
+          if {![info exists seen($name)] && [regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> flavour]} {
+            set seen($name) 1
+            dict incr flavours $flavour
+          }
+        }
+        if {[get_full_name $pin] eq $start} {
+          break
+        }
+      }
+    }
+    set total [expr {[dict get $flavours R] + [dict get $flavours L] + [dict get $flavours SL]}]
+    puts [format "PATHS %s %s vt %s: %d endpoints, %d cells on their worst paths, RVT %d, LVT %d, SLVT %d (%.1f%%)" \
+      $mode $path_corner $group [llength $ends] $total [dict get $flavours R] [dict get $flavours L] \
+      [dict get $flavours SL] [expr {$total ? 100.0 * [dict get $flavours SL] / $total : 0.0}]]
+  }
+}
 puts "PATHS DONE $mode $path_corner, details in $detail"
