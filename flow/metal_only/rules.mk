@@ -6,7 +6,7 @@ RELEASE_SUMS ?= $(FLOW_DIR)/base.sha256
 
 .PHONY: base-sums
 base-sums:
-	@tclsh scripts/check_base.tcl -write "commit $$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes'), built by make final THREADS=$(THREADS)" \
+	@tclsh scripts/check_base.tcl -write "commit $$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes'), built by make final $(if $(GRADE),GRADE=$(GRADE) )THREADS=$(THREADS)" \
 		$(RELEASE_SUMS) $(FLOW_DIR)
 
 # METAL-ONLY CHANGE
@@ -40,7 +40,7 @@ eco-settings:
 # The rebuild takes none of this make's settings but the thread count, so a trial
 # WINDOW_DEPTH never reaches the base. Its checksums hold only at the release's thread count.
 BASE_DIR = $(ECO_BUILD)/base
-BASE_FLOW = $(BASE_DIR)/src/build/flow
+BASE_FLOW = $(BASE_DIR)/src/$(BUILD_DIR)/flow
 BASE_SUMS = $(ECO_DIR)/base.sha256
 BASE_FINAL = $(addprefix $(BASE_FLOW)/,final.odb final.def final.v final.gds spare_plan.tsv)
 
@@ -54,7 +54,8 @@ $(BASE_FINAL) &: $(ECO_BUILD)/base.sha
 	rm -rf $(BASE_DIR)
 	mkdir -p $(BASE_DIR)/src
 	git archive $(BASE_HASH) | tar -x -C $(BASE_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u WINDOW_DEPTH make -C $(BASE_DIR)/src --no-print-directory final THREADS=$(THREADS) \
+	env -u MAKEFLAGS -u MFLAGS -u WINDOW_DEPTH -u CORE_PERIOD_PS -u FLOW_SDC_ON_EXTRACTED -u FLOW_HOLD_SETUP_MARGIN \
+		-u FLOW_GATE_LEAF_BYPASS make -C $(BASE_DIR)/src --no-print-directory final THREADS=$(THREADS) $(if $(GRADE),GRADE=$(GRADE)) \
 		> $(BASE_DIR)/make.log 2>&1 || { tail -n 30 $(BASE_DIR)/make.log; echo "BASE FAIL: make final stopped in $(BASE_DIR)/src"; exit 1; }
 	@for file in $(BASE_FINAL); do test -s $$file || { echo "BASE FAIL: $$file is missing"; exit 1; }; done
 
