@@ -126,70 +126,8 @@ if {$sdc_order eq "before"} {
 write_sdc [file join $out_dir constraints.sdc]
 
 # PATH GROUPS
-# As the worst-path report defines them: macros by their masters, registers
-# every other sequential cell, clock gate enables a group of their own.
-set macro_clock_pins {}
-set macro_inputs {}
-foreach inst [get_cells -hierarchical *] {
-  if {![string match fake* [get_property $inst ref_name]]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $inst] {
-    set pin_name [get_property $pin lib_pin_name]
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    if {[string match clk* $pin_name] || $pin_name in {rclk wclk}} {
-      lappend macro_clock_pins $pin
-    } else {
-      lappend macro_inputs $pin
-    }
-  }
-}
-set macro_names [lsort -unique [lmap pin [concat $macro_clock_pins $macro_inputs] {get_full_name [get_cells -of_objects $pin]}]]
-proc off_macros {pins} {
-  global macro_names
-  set kept {}
-  foreach pin $pins {
-    if {[lsearch -exact -sorted $macro_names [get_full_name [get_cells -of_objects $pin]]] < 0} {
-      lappend kept $pin
-    }
-  }
-  return $kept
-}
-set register_clock_pins [off_macros [all_registers -clock_pins]]
-set register_data_pins [off_macros [all_registers -data_pins]]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk ring_clk tck}} {
-    lappend data_inputs $port
-  }
-}
-set gate_enable_pins {}
-foreach inst [get_cells -hierarchical *] {
-  if {[string match ICG* [get_property $inst ref_name]]} {
-    lappend gate_enable_pins {*}[get_pins -of_objects $inst -filter "lib_pin_name == ENA"]
-  }
-}
-if {![llength $gate_enable_pins]} {
-  fail "no clock gate enable found"
-}
-set gate_enable_names [lsort [lmap pin $gate_enable_pins {get_full_name $pin}]]
-set kept {}
-foreach pin $register_data_pins {
-  if {[lsearch -exact -sorted $gate_enable_names [get_full_name $pin]] < 0} {
-    lappend kept $pin
-  }
-}
-set register_data_pins $kept
-
-set groups [list \
-  to_clock_gate_enable [list -to $gate_enable_pins] \
-  input_to_register [list -from $data_inputs -to $register_data_pins] \
-  register_to_register [list -from $register_clock_pins -to $register_data_pins] \
-  register_to_output [list -from $register_clock_pins -to [all_outputs]] \
-  macro_to_register [list -from $macro_clock_pins -to $register_data_pins] \
-  register_to_macro [list -from $register_clock_pins -to $macro_inputs]]
+# As the worst-path report defines them.
+source [file join $repo scripts path_groups.tcl]
 
 # CLOCK REFERENCE
 # Mean arrival of clk and the register that the port budgets count from.
