@@ -264,6 +264,48 @@ while {$worst_distance > $spare_reach * $dbu} {
 }
 puts [format "SPARES %d cluster sites, farthest cell %.1f um from a site" [llength $sites] [expr {$worst_distance / $dbu}]]
 
+# ROOM FOR A CHANGE
+# A change of CTRL's size takes three AOI22, one a cluster, and more two-input
+# gates than two datapath mixes hold, so the issue select and the ring
+# registers, where the spare list checks room for one, need three sites
+# within the reach of their named cells, one of them with the control mix.
+# Where a placement leaves fewer, a control site is added at the free point
+# nearest the unit's centre.
+set room_units {u_backend.u_issue_select.* u_ring.u_regs.*}
+set room_count 3
+set room_sites {}
+foreach pattern $room_units {
+  set unit_points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      set box [$inst getBBox]
+      lappend unit_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {![llength $unit_points]} {
+    error "spares: no cell matches $pattern"
+  }
+  set near 0
+  foreach site $sites {
+    foreach point $unit_points {
+      if {hypot([lindex $site 0] - [lindex $point 0], [lindex $site 1] - [lindex $point 1]) <= $spare_reach * $dbu} {
+        incr near
+        break
+      }
+    }
+  }
+  if {$near < $room_count} {
+    set centre [list [expr {round([tcl::mathop::+ {*}[lmap point $unit_points {lindex $point 0}]] / [llength $unit_points])}] \
+      [expr {round([tcl::mathop::+ {*}[lmap point $unit_points {lindex $point 1}]] / [llength $unit_points])}]]
+    set point [nearest_free {*}$centre]
+    if {$point ne "" && [add_site $point]} {
+      lappend room_sites $point
+    }
+    puts [format "SPARES %s: %d sites within %.0f um of its %d cells, %s" $pattern $near $spare_reach \
+      [llength $unit_points] [expr {$point ne "" && $point in $room_sites ? "control site added" : "no site added"}]]
+  }
+}
+
 # CLUSTERS
 proc count_near {points x y} {
   global spare_control_radius dbu
@@ -289,7 +331,7 @@ foreach site $sites {
   set datapath [count_near $datapath_flops $x $y]
   set kind datapath
   set mix $datapath_mix
-  if {$control >= $spare_control_flops && $control >= $spare_control_share * ($control + $datapath)} {
+  if {$site in $room_sites || ($control >= $spare_control_flops && $control >= $spare_control_share * ($control + $datapath))} {
     set kind control
     set mix $control_mix
     incr control_clusters
