@@ -826,3 +826,14 @@ TCK periods later. Each fix below is made in release 1.5.
        drives its flops directly takes the leaf buffer's input, and the
        buffer is removed.
      - Sign-off ``clocks`` and ``goals`` in the grade's release run
+   * - 66
+     - Found by the grade's first release run, not by the review: sign-off
+       passed, but the spare list failed its room check. The grade's
+       placement left two sites, both of the datapath mix, within reach of
+       the issue select, with 2 AOI22 and 5 NAND2 or their stand-ins free
+       against the CTRL change's 3 and 6.
+     - Medium
+     - The spare plan keeps three sites within reach of the issue select
+       and of the ring registers, adding a control site at the unit's centre
+       where a placement leaves fewer.
+     - Spare list in ``make views`` of the grade's release run

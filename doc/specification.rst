@@ -1735,6 +1735,16 @@ four threads on commit ``d6fb55e``, had 836 spares in 52 clusters.
 The issue select is the tighter of the two. Its NAND2 and its inverters
 are exactly used up by a second change the size of CTRL.
 
+The sites come from the placement, so the room by a unit can change with
+it. The 1.0 GHz grade's first placement left two sites, both of the
+datapath mix, within reach of the issue select, which cannot hold the
+change (three AOI22, one a cluster, and six NAND2). The plan therefore
+keeps three sites within the planned 18 um of the named cells of the issue
+select and of the ring registers, and where a placement leaves fewer it
+adds a site with the control mix at the free point nearest the unit's
+centre. Release 1.4's placement already has three at both, so its plan is
+unchanged.
+
 Cluster *n* names its cells ``spare_n_CELL_i`` (for example
 ``spare_12_nand2x1_0``), its ties ``spare_n_tie_low`` and
 ``spare_n_tie_high`` and their nets ``spare_n_low`` and ``spare_n_high``. A
