@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is func mode at the slow
-corner (SS, 0.63 V, 100 C) against the 1111 ps period. Placement rows are
+corner (SS, 0.63 V, 100 C) against the 1111 ps period, and against 1000 ps
+in the rows of the 1.0 GHz grade. Placement rows are
 before the clock tree, with ideal clocks and estimated wire parasitics.
 
 .. list-table::
@@ -268,3 +269,83 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.6% of the L, 47.96 mW, port skew 16.5 ps, 855 spares
      - `release_1_4.rst <release_1_4.rst>`_
+   * - Flow against sign-off slack, release 1.4's databases
+     - ``ff90026`` build
+     - Timing sessions, no layout
+     - flow 1.1 to 32.8 worse than sign-off (worst 200 per group)
+     - ..
+     - flow 9.0 better on inputs (FF)
+     - ..
+     - ..
+     - 360 input hold cells, half of their delay needed
+     - `flow_correlation_1_5.rst <flow_correlation_1_5.rst>`_
+   * - 1.0 GHz grade, T0 (release 1.4 timed at 1000 ps)
+     - ``ff90026`` build
+     - Timing of the routed database
+     - -18.3
+     - -108.2 (7 endpoints)
+     - +2.9 (FF)
+     - ..
+     - ..
+     - about 200 endpoints under +50 ps
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - 1.0 GHz grade, trials T1 to T4
+     - ``317c1a2`` to ``5c85e7b``
+     - Final files, sign-off slack, electrical, power (clocks on T3, T4 by own estimate)
+     - +72.8 to +78.1
+     - 0
+     - +4.7 to +9.2 (FF)
+     - 0
+     - ..
+     - 49.35 to 49.45 mW, SLVT 2.49% to 5.54%
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - 1.0 GHz grade, first whole run
+     - ``53f39c9``
+     - Every check, record written
+     - +74.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 49.35 mW; port skew 26.1 ps over the 25 ps goal
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - 1.0 GHz grade, first release run (T4)
+     - ``5c85e7b``
+     - SIGNOFF PASS with ``--release``; the views failed the spare list's room check
+     - +75.3
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 49.40 mW, port skew 20.5 ps, 828 spares
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - 1.0 GHz grade, T5 (spare room rule)
+     - ``86d1442``
+     - Final files, own port skew estimate on sign-off's parasitics
+     - +72.6 (``make paths``)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - ..
+     - 847 spares; port skew 23.5 ps (estimate); SLVT 2.33%
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - 1.0 GHz grade, T6 (floor of 855 spares, dropped)
+     - not committed
+     - Final files, own port skew estimate on sign-off's parasitics
+     - +75.6 (``make paths``)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - ..
+     - 855 spares; port skew 27.6 ps (estimate), over the goal
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - Release 1.5 (1.0 GHz grade)
+     - ``bd9dc2f``
+     - SIGNOFF PASS with ``--release``, views, own checks
+     - +75.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.8% of the L, 49.50 mW, port skew 23.5 ps, 847 spares
+     - `release_1_5.rst <release_1_5.rst>`_
