@@ -2286,6 +2286,16 @@ Expected figures
      - closed, with the hold aim of 10 ps
      - the measured gap above
 
+Release 1.5's release run (record *Release 1.5: the 1.0 GHz grade*)
+measured an SLVT share of 2.33% (1,191 cells), 51,155 standard cells,
+49.50 mW, port skew of 23.5 ps at SS and 12.6 ps at FF, 53.8% of the L,
+setup of +75.3 ps and hold of +8.7 ps. The SLVT share came out under the
+expected 6% because the repairs read the constraints again on extracted
+wires, so that the input paths no longer looked 14 ps worse than they are
+(record *1.0 GHz speed grade: trial layouts*). Port skew came out 7 ps
+above release 1.4's, since the port tree is balanced at the tree stage to
+a mean that routing moves by up to 17 ps in the grade's layouts.
+
 The power check reads the typical corner, where the whole block leaks
 about 0.03 mW, so a share of 6% SLVT adds well under 0.1 mW. At SS, where
 leakage is about seven times higher, it would still be small. The
