@@ -319,20 +319,62 @@ proc count_near {points x y} {
 }
 
 set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
+
+# Each site's mix first. The plan holds at least release 1.4's 855 spares, so
+# that each grade keeps the same room for changes: where the sites' own mixes
+# give fewer, the datapath sites with the most control flops near them take
+# the control mix, one at a time.
+set spare_min_count 855
+set site_kinds {}
+set site_flops {}
+foreach site $sites {
+  lassign $site x y
+  set control [count_near $control_flops $x $y]
+  set datapath [count_near $datapath_flops $x $y]
+  lappend site_flops [list $control $datapath]
+  if {$site in $room_sites || ($control >= $spare_control_flops && $control >= $spare_control_share * ($control + $datapath))} {
+    lappend site_kinds control
+  } else {
+    lappend site_kinds datapath
+  }
+}
+proc mix_count {mix} {
+  return [expr {2 + [tcl::mathop::+ {*}[dict values $mix]]}]
+}
+proc planned_count {} {
+  global site_kinds control_mix datapath_mix
+  set total 0
+  foreach kind $site_kinds {
+    incr total [mix_count [expr {$kind eq "control" ? $control_mix : $datapath_mix}]]
+  }
+  return $total
+}
+set upgrades {}
+foreach index [lsort -integer -decreasing -index 1 [lmap flops $site_flops index [lsearch -all $site_kinds *] {list $index [lindex $flops 0]}]] {
+  if {[planned_count] >= $spare_min_count} {
+    break
+  }
+  lassign $index site_index
+  if {[lindex $site_kinds $site_index] eq "datapath"} {
+    lset site_kinds $site_index control
+    lappend upgrades $site_index
+  }
+}
+if {[llength $upgrades]} {
+  puts [format "SPARES %d datapath sites take the control mix to reach %d spares" [llength $upgrades] $spare_min_count]
+}
+
 set plan [open [file join $flow_dir spare_plan.tsv] w]
 puts $plan "# Written by flow/spares.tcl: every planned spare cell with its cluster's site."
 puts $plan "cluster\tkind\tsite_x_um\tsite_y_um\tinstance\tmaster"
 set cluster 0
 set spare_count 0
 set control_clusters 0
-foreach site $sites {
+foreach site $sites kind $site_kinds flops $site_flops {
   lassign $site x y
-  set control [count_near $control_flops $x $y]
-  set datapath [count_near $datapath_flops $x $y]
-  set kind datapath
+  lassign $flops control datapath
   set mix $datapath_mix
-  if {$site in $room_sites || ($control >= $spare_control_flops && $control >= $spare_control_share * ($control + $datapath))} {
-    set kind control
+  if {$kind eq "control"} {
     set mix $control_mix
     incr control_clusters
   }
