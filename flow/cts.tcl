@@ -290,29 +290,50 @@ proc offset_cost {offsets} {
   return [expr {2.0 * abs([dict get $offsets fast]) + abs([dict get $offsets slow])}]
 }
 
-set added 0
-while {[dict get [port_offsets] fast] < -8.0 && $added < 10} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins port_root/A] \
-    -buffer_name port_delay -net_name port_delay
-  estimate_parasitics -placement
-  incr added
-}
-set best_size ""
-set best_cost 1e30
-foreach size {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
-  $port_root swapMaster [[ord::get_db] findMaster $size]
-  estimate_parasitics -placement
-  set cost [offset_cost [port_offsets]]
-  if {$cost < $best_cost} {
-    set best_size $size
-    set best_cost $cost
+proc balance_port_tree {} {
+  global port_root
+  set added 0
+  while {[dict get [port_offsets] fast] < -8.0 && $added < 10} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins port_root/A] \
+      -buffer_name port_delay -net_name port_delay
+    estimate_parasitics -placement
+    incr added
   }
+  set best_size ""
+  set best_cost 1e30
+  foreach size {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+    $port_root swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set cost [offset_cost [port_offsets]]
+    if {$cost < $best_cost} {
+      set best_size $size
+      set best_cost $cost
+    }
+  }
+  $port_root swapMaster [[ord::get_db] findMaster $best_size]
+  estimate_parasitics -placement
+  set offsets [port_offsets]
+  puts [format "CTS port tree: %d delay buffers, root %s, port registers %+.1f ps at slow and %+.1f ps at fast from the mean" \
+    $added $best_size [dict get $offsets slow] [dict get $offsets fast]]
+  return [list $added $offsets]
 }
-$port_root swapMaster [[ord::get_db] findMaster $best_size]
-estimate_parasitics -placement
-set offsets [port_offsets]
-puts [format "CTS port tree: %d delay buffers, root %s, port registers %+.1f ps at slow and %+.1f ps at fast from the mean" \
-  $added $best_size [dict get $offsets slow] [dict get $offsets fast]]
+lassign [balance_port_tree] added offsets
+
+# Padding and sizing only delay the port tree. Where it is still late with
+# no delay buffer and its best root, because the builder made the main tree
+# shorter than the port tree, the port root takes the clock port's net
+# beside the main root, one buffer earlier, and is balanced again. A grade's
+# trial layout ran 26 ps late here and put a refill register 27.6 ps from
+# the mean at sign-off, against the 25 ps goal.
+set port_late_limit 10.0
+if {$added == 0 && [dict get $offsets slow] > $port_late_limit} {
+  set root_input [$port_root findITerm A]
+  $root_input disconnect
+  $root_input connect $clk_net
+  estimate_parasitics -placement
+  puts [format "CTS port tree %.1f ps late at slow: its root now hangs on the clock port's net" [dict get $offsets slow]]
+  lassign [balance_port_tree] added offsets
+}
 detailed_placement
 estimate_parasitics -placement
 
