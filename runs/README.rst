@@ -339,7 +339,7 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - ..
      - 855 spares; port skew 27.6 ps (estimate), over the goal
      - `grade_1000_trials.rst <grade_1000_trials.rst>`_
-   * - Release 1.5 (1.0 GHz grade)
+   * - 1.0 GHz grade, second release run (T5)
      - ``bd9dc2f``
      - SIGNOFF PASS with ``--release``, views, own checks
      - +75.3
@@ -348,4 +348,24 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0
      - 0 (73 of 361 windows)
      - 53.8% of the L, 49.50 mW, port skew 23.5 ps, 847 spares
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - 1.0 GHz grade, T7 (late port tree on the clock port's net)
+     - ``ff25c84``
+     - Final files, own port skew estimate on sign-off's parasitics
+     - +75.3 (``make paths``)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - ..
+     - 855 spares; port skew 22.1 ps (estimate); SLVT 4.39%
+     - `grade_1000_trials.rst <grade_1000_trials.rst>`_
+   * - Release 1.5 (1.0 GHz grade)
+     - ``ff25c84``
+     - SIGNOFF PASS with ``--release``, views, own checks
+     - +75.5
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 53.7% of the L, 49.43 mW, port skew 22.1 ps, 855 spares
      - `release_1_5.rst <release_1_5.rst>`_

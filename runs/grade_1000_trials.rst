@@ -59,7 +59,7 @@ Trials
      - Spare list passed (847 spares in 53 clusters, farthest 17.83 um);
        port skew 23.5 ps at SS and 12.6 ps at FF (own estimate), setup
        +72.6 ps, hold +8.7 ps, SLVT 2.33%
-     - Taken; the release run builds it
+     - Taken; its release run passed every check with 847 spares (below)
    * - T6
      - T5 with a floor of release 1.4's 855 spares: where the sites' own
        mixes give fewer, the datapath sites with the most control flops near
@@ -68,6 +68,16 @@ Trials
        hold +7.0 ps, release 1.4's 900 MHz build unchanged byte for byte;
        port skew 27.6 ps at SS (own estimate), over the 25 ps goal
      - Dropped for the port skew
+   * - T7
+     - T6 with a port tree that is still late after padding and sizing
+       hung on the clock port's net (commits ``19bd46e`` and ``ff25c84``)
+     - 855 spares; port tree -5.7 ps from the mean at the tree stage
+       against T6's +26.1; port skew 22.1 ps at SS and 19.8 ps at FF (own
+       estimate), setup +75.3 ps, hold +7.0 ps, SLVT 4.39%, 345 input hold
+       cells (worst setup through one +85.3 ps); release 1.4's 900 MHz build
+       unchanged byte for byte
+     - Taken; its release run (commit ``ff25c84``) is release 1.5
+       (record `release 1.5 <release_1_5.rst>`_)
 
 Each trial is judged by the flow at the tree stage (``7_cts``), after
 global route and its repair (``8_route``) and after the ECO rounds
@@ -299,8 +309,31 @@ already had three sites at both units, and its build is unchanged by it.
 
 T5 moved the placement around the new site, and the port skew estimate
 rose from 20.5 to 23.5 ps at SS, its worst register again a CTRL flop,
-now early. That is 1.5 ps under the goal; the release run's figure is in
-`release 1.5 <release_1_5.rst>`_.
+now early, 1.5 ps under the goal.
+
+Second release run
+------------------
+
+``make signoff GRADE=1000 SIGNOFF_FLAGS=--release THREADS=8
+SIGNOFF_THREADS=12`` on a clean checkout of commit ``bd9dc2f`` (T5's build
+inputs) passed sign-off (29 checks, goals 7 of 7, record 22 of 22), the
+views and every one of the project's own checks, in 48 minutes:
+
+.. code-block:: text
+
+   figures: power_mw=49.5 period_ns=1 setup_slack_ns=0.075342 hold_slack_ns=0.008697 cell_area_um2=8110.7
+   port_skew/func/SS/clk 0.023524 ns, u_ring.u_regs.ctrl_q[0]$_SDFFE_PP0P_/CLK at 0.3149, mean 0.3384
+   port_skew/func/FF/clk 0.012622 ns, u_ring.u_regs.ctrl_q[0]$_SDFFE_PP0P_/CLK at 0.1626, mean 0.1752
+   SPARES PASS   (847 of 847 planned spares, 53 clusters, farthest cell 17.83 um)
+   SLVT PASS: 1191 of 51155 standard cells are SLVT (2.33%, limit 28%)
+   INPUT HOLD CELLS DONE: 487 cells listed (worst setup through one +72.6 ps)
+
+Its only shortfall against the grade's targets was the spare count, eight
+under release 1.4's 855, with the port skew 1.5 ps under its goal. T6 and
+T7 followed from it, and release 1.5 is T7's build.
+
+Spare count and the port tree (T6, T7)
+--------------------------------------
 
 T6 asked whether the grade can hold release 1.4's spare count. The 900 MHz
 placement gives 15 control sites of 53 and 855 spares; the grade's gives
@@ -309,9 +342,26 @@ the eight spares are the two sites' extra inverters and two-input gates.
 Two more control sites moved the placement, and with it the mean of all
 registers' clock arrival at SS, from 338.5 ps in T5 to 321.2 ps, while the
 port registers stayed where they were: ``u_frontend.u_refill.l2_rsp_ready``
-then arrived 27.6 ps after the mean (22.6 ps at FF). The port tree is
-balanced at the tree stage to a mean that routing then moves by up to
-17 ps, which is the margin the 25 ps goal leaves over a well-balanced
-layout. T5's 847 spares, with every kind in every cluster and room for a
-CTRL-sized change at both named units, stand in the release.
+then arrived 27.6 ps after the mean (22.6 ps at FF).
+
+The record of the tree stage shows where it went wrong: T6's port tree
+stood 26.1 ps late against all registers' mean already there, with no
+delay buffer on its root and BUFx12f its best root size, so the stage
+had nothing left to speed it up; padding and sizing only delay the port
+tree. In T5 it had stood 5.0 ps late after one delay buffer, and in release
+1.4 2.0 ps early. T7 keeps T6's 855 spares and hangs a port tree that is
+still more than 10 ps late with no delay buffer on the clock port's net,
+beside the main root, one buffer earlier; balanced again, it came to -5.7
+ps at SS and +0.8 ps at FF at the tree stage, and the worst port register
+to 22.1 ps at SS after routing (a register file write register, on the
+main tree), 19.8 ps at FF. Release 1.4's tree and T5's do not meet the
+condition, and the 900 MHz build still gives release 1.4's files byte for
+byte. T7 took more SLVT cells than T5 (4.39% against 2.33%). We did not
+trace the swaps; the likely cause is that the port tree's paths to the
+main tree now share only the clock port and not the root buffer, so they
+lose that buffer's share of the derates' pessimism credit.
+
+The release run of commit ``ff25c84`` rebuilt T7's final files byte for
+byte and read the port skew at 22.1 ps at SS and 19.8 ps at FF, as the
+estimate did.
 
