@@ -837,3 +837,24 @@ TCK periods later. Each fix below is made in release 1.5.
        and of the ring registers, adding a control site at the unit's centre
        where a placement leaves fewer.
      - Spare list in ``make views`` of the grade's release run
+   * - 67
+     - Found by the grade's second release run, not by the review: every
+       check passed, but the spare plan gave 847 spares, eight under
+       release 1.4's 855 that the grade's targets name, since the grade's
+       placement put 13 control sites of 53 against 15.
+     - Low
+     - The plan holds at least 855 spares: where the sites' own mixes give
+       fewer, the datapath sites with the most control flops take the
+       control mix.
+     - Spare list in ``make views`` of the grade's release run
+   * - 68
+     - Found by the trial of row 67, not by the review: with two more
+       control sites the builder made the main tree shorter, the port tree
+       came 26.1 ps late at the tree stage with no delay buffer to remove,
+       and a refill register stood 27.6 ps from the mean at sign-off,
+       over the 25 ps goal. The tree stage could only delay the port tree.
+     - Medium
+     - A port tree still more than 10 ps late at the slow corner with no
+       delay buffer and its best root hangs on the clock port's net beside
+       the main root and is balanced again (specification, "Clock tree").
+     - Sign-off ``clocks`` and ``goals`` in the grade's release run

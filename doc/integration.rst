@@ -590,19 +590,21 @@ scan description and spare list are its own, and a top reads the grade's
 set as a whole. Its MBIST description gives the run at 1,000 ps (2,695
 cycles, 2,695 ns from start to done).
 
-In the release run of release 1.5 (commit ``bd9dc2f``) the sign-off
-command's clock check read the mean arrival of ``clk`` at 338.4 ps (SS),
-233.3 ps (TT) and 175.2 ps (FF), about 20 ps, 14 ps and 10 ps later than
-release 1.4's, with the registers on port paths within 23.5, 16.2 and
-12.6 ps of it; ``ring_clk`` at 344.4 ps and ``tck`` at 352.3 ps at SS. A
-top that carries both grades balances each to its own mean.
-``make check-clocks GRADE=1000`` on the same database, with wires
-estimated from placement, read 10,692 registers from 345.9 to 436.5 ps
-(mean 368.9) at SS and 176.6 to 230.2 ps (mean 191.3) at FF, and the 703
-registers of the port tree within 12.2 ps (SS) and 14.6 ps (FF). The
-workload takes 49.50 mW, the abstract is release 1.4's (865 pins, the same
-size and notch), and the static drop stays under 1% at the workload and
-1.33% under MBIST at 1.25 times the load.
+In the release run of release 1.5 (commit ``ff25c84``) the sign-off
+command's clock check read the mean arrival of ``clk`` at 321.7 ps (SS),
+222.4 ps (TT) and 167.6 ps (FF), within 4 ps of release 1.4's, with the
+registers on port paths within 22.1, 20.6 and 19.8 ps of it; ``ring_clk``
+at 313.6 ps and ``tck`` at 320.8 ps at SS. A top that carries both grades
+balances each to its own mean. The grade's port root hangs on the clock
+port's net beside the main root rather than below it (specification,
+"Clock tree"), which a top does not see. ``make check-clocks GRADE=1000``
+on the same database, with wires estimated from placement, read 10,692
+registers from 328.0 to 415.0 ps (mean 348.5) at SS and 166.8 to 219.0 ps
+(mean 181.7) at FF, and the 703 registers of the port tree within 3.4 ps
+(SS) and 13.9 ps (FF). The workload takes 49.43 mW, the abstract is
+release 1.4's (865 pins, the same size and notch), the grade holds 855
+spares as release 1.4 does, and the static drop stays under 1% at the
+workload and at 1.33% under MBIST at 1.25 times the load.
 
 Resets at the ports
 -------------------

@@ -853,6 +853,18 @@ smallest sum of the fast offset counted twice and the slow offset, and the
 root is padded with BUFx4 cells only if the tree is more than 8 ps early at
 the fast corner.
 
+Padding and sizing can only delay the port tree. Where the builder makes
+the main tree shorter than the port tree, so that the port tree is still
+more than 10 ps late at the slow corner with no delay buffer and its best
+root, the port root takes the clock port's net beside the main root, one
+buffer earlier, and is padded and sized again. A trial layout of the
+1.0 GHz grade ran 26.1 ps late at the tree stage and put a refill register
+27.6 ps from the mean at sign-off; hung on the clock port's net its tree
+came to -5.7 ps at the tree stage and the worst port register to 22.1 ps.
+The port tree's paths to the main tree then share only the clock port, not
+the root buffer. Release 1.4's tree is within 2 ps of the mean without
+this step, so its layout is unchanged.
+
 .. list-table:: Tree builder settings
    :header-rows: 1
 
@@ -1745,6 +1757,14 @@ adds a site with the control mix at the free point nearest the unit's
 centre. Release 1.4's placement already has three at both, so its plan is
 unchanged.
 
+The count comes from the placement too, since a site takes the control mix
+by the flops near it. The grade's placement gave 13 control sites of 53
+and 847 spares, eight under release 1.4's 855, so the plan holds at least
+855 spares in every grade: where the sites' own mixes give fewer, the
+datapath sites with the most control flops within 20 um take the control
+mix, one at a time, until the count is reached. Release 1.4's placement
+gives 855 without it.
+
 Cluster *n* names its cells ``spare_n_CELL_i`` (for example
 ``spare_12_nand2x1_0``), its ties ``spare_n_tie_low`` and
 ``spare_n_tie_high`` and their nets ``spare_n_low`` and ``spare_n_high``. A
@@ -2287,14 +2307,15 @@ Expected figures
      - the measured gap above
 
 Release 1.5's release run (record *Release 1.5: the 1.0 GHz grade*)
-measured an SLVT share of 2.33% (1,191 cells), 51,155 standard cells,
-49.50 mW, port skew of 23.5 ps at SS and 12.6 ps at FF, 53.8% of the L,
-setup of +75.3 ps and hold of +8.7 ps. The SLVT share came out under the
+measured an SLVT share of 4.39% (2,238 cells), 51,034 standard cells,
+49.43 mW, port skew of 22.1 ps at SS and 19.8 ps at FF, 53.7% of the L,
+setup of +75.5 ps and hold of +7.7 ps. The SLVT share came out under the
 expected 6% because the repairs read the constraints again on extracted
-wires, so that the input paths no longer looked 14 ps worse than they are
-(record *1.0 GHz speed grade: trial layouts*). Port skew came out 7 ps
-above release 1.4's, since the port tree is balanced at the tree stage to
-a mean that routing moves by up to 17 ps in the grade's layouts.
+wires, so that the input paths no longer looked 14 ps worse than they are;
+a trial that kept the port root below the main root took 2.33% (record
+*1.0 GHz speed grade: trial layouts*). Port skew came out 5.6 ps above
+release 1.4's at SS and 9.7 ps at FF, at a register file write register
+of the main tree, whose spread about its mean is larger in the grade.
 
 The power check reads the typical corner, where the whole block leaks
 about 0.03 mW, so a share of 6% SLVT adds well under 0.1 mW. At SS, where
