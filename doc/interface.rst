@@ -698,3 +698,47 @@ request register's hold logic in the cycle in which it arrives. From release
 gates in front of the registers that capture their fields, and are captured
 there at the same edge, so that the gate's setup, not a flip-flop's, sets
 their timing inside the block.
+
+The 16 KB part
+--------------
+
+The 16 KB part, cell ``mccall_ifu_16k``, has the ports, clocks, resets,
+budgets and behaviour given above, with a 16 KB instruction cache. Only the
+items below differ. Refill requests and responses still carry line address
+PC bits 29:4, and a program sees the larger cache only as fewer misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 8 KB part (``mccall_ifu``)
+     - 16 KB part (``mccall_ifu_16k``)
+   * - Ring register ``ID`` (0x00)
+     - 0x4946_5531
+     - 0x4946_5532
+   * - Cache sets per bank, tag bits
+     - 32 (PC bits 9:5), PC bits 29:10
+     - 64 (PC bits 10:5), PC bits 29:11
+   * - Macros under MBIST
+     - 14
+     - 18
+   * - ``MBIST_STATUS``
+     - 15 bits: bit 14 done, bits 13:0 fail
+     - 19 bits: bit 18 done, bits 17:0 fail
+
+In the 16 KB part fail bits 0 and 1 are the way 0 data macros and bits 2 and
+3 the way 0 tag macros (64x22, depth 64) of banks 0 and 1. Bits 4 to 13 are
+as in the 8 KB part.
+
+.. list-table:: Fail bits added in the 16 KB part
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+     - Depth
+   * - 14, 15
+     - Cache data, way 1, bank 0 and 1 (256x128)
+     - 256
+   * - 16, 17
+     - Cache tags, way 1, bank 0 and 1 (64x22)
+     - 64

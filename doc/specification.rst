@@ -2331,6 +2331,220 @@ Since the drop is linear in current, release 1.4's 1.33% (VSS, MBIST)
 becomes at most about 1.5% against 3%. ``make check-ir-mbist`` reads the
 grade's constraints, so it takes the MBIST load at 1,000 ps.
 
+16 KB part
+----------
+
+The 16 KB part, ``mccall_ifu_16k``, is the same block with an instruction
+cache twice as large, for code that does not fit 8 KB. Ports, clocks, modes,
+port budgets, pipeline, window depth, BTB, register file, ring and TAP are
+those of the 8 KB part, and so are the corners, uncertainty and derates. It is
+built from the same RTL. The top module ``mccall_ifu`` takes one parameter,
+``CACHE_KB``, whose default of 8 builds the 8 KB part, and the 16 KB part's
+top ``mccall_ifu_16k`` holds one instance of it (``u_ifu``) with
+``CACHE_KB`` set to 16. The 8 KB part's netlists of releases 1.4 and 1.5 do
+not change, so the choice is made by loop bounds: the 8 KB part's cache bank
+loop runs twice in the 8 KB part and not at all in the 16 KB part, and the
+16 KB part's loop the other way round. A loop that does not run adds no
+name, so the 8 KB part keeps every instance and net name of release 1.4.
+
+``make PART=16k`` builds it under ``build/part_16k`` at 900 MHz, and
+``signoff/mccall_ifu_16k.toml`` signs it off with its own design
+description, ``design_16k.json``. The ring register ``ID`` reads
+0x4946_5532 in this part and 0x4946_5531 in the 8 KB part. *McCall-IFU
+interface* gives both values and every other difference.
+
+Cache organisation
+~~~~~~~~~~~~~~~~~~
+
+The cache keeps two ways, 64-byte lines and the bank split on PC bit 4. Each
+bank has 64 sets, and each way of a bank has a data macro and a tag macro of
+its own.
+
+.. list-table:: Address split (PC is a word address)
+   :header-rows: 1
+
+   * - PC bits
+     - 8 KB part
+     - 16 KB part
+   * - 0 and 1
+     - Slot within a pair, pair within a row
+     - The same
+   * - 3:2
+     - Row of the line in its bank
+     - The same
+   * - 4
+     - Bank
+     - Bank
+   * - Set
+     - 9:5 (32 sets per bank)
+     - 10:5 (64 sets per bank)
+   * - Tag
+     - 29:10 (20 bits)
+     - 29:11 (19 bits)
+   * - Line address on ``l2_req_addr`` and ``l2_rsp_addr``
+     - 29:4
+     - 29:4
+
+.. list-table:: Memories of the 16 KB part
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Row
+     - Power (mW)
+   * - Cache data, one per way and bank
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.00
+     - ``{set, PC[3:2]}``
+     - 5.0
+   * - Cache tags, one per way and bank
+     - ``fakeram_64x22``
+     - 4
+     - 5.89 x 11.20
+     - Set: ``{2'b00, error mark, tag[18:0]}``
+     - 1.0
+   * - BTB
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - ``{PC[9:5], PC[3:1]}``
+     - 2.0
+   * - Register file
+     - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.00
+     - ``{thread, reg[4:1]}``
+     - 2.5
+
+The 18 macros take 8,457 um2 and 48 mW, with a 64x22 tag macro taken at the
+32x46 tag macro's 1.0 mW. Valid bits (256) and LRU bits (128) stay in
+flip-flops and are cleared by ``rst_n``. The two tag bits left over are
+written as zero and never read.
+
+Lookup
+~~~~~~
+
+F0 reads both tag macros of the thread's bank at the set, together with the
+BTB macro as in the 8 KB part. In F1 each way compares its own tag row with
+PC bits 29:11 and its valid bit, and on a hit the LRU bit of the set is
+updated. F1 drives the address ``{set, PC[3:2]}`` to both data macros of the
+bank but enables only the hit way's, so one data row is still read per bank
+and cycle. A flip-flop holds the hit way for F2, where it selects the row
+of that way. The row of the way that was not enabled is never used.
+
+The error mark is read with the tag of each way, and a hit on a marked line
+writes the fault entry, clears that way's valid bit and halts the thread as in
+the 8 KB part.
+
+Miss, refill and install
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss takes the bank's miss register with the line address and the LRU way
+as the victim, and clears the victim's valid bit at the same edge. The miss
+register no longer holds the other way's tag, because the install writes the
+victim's tag macro alone. Each beat that matches the outstanding miss is
+written into the victim way's data macro at ``{set, l2_rsp_beat}``, and the
+other way's data macro is left alone. In the cycle after the beat mask
+becomes full, the victim's tag macro is written with the tag and the error
+mark, the victim's valid bit is set, the victim becomes the most recently
+used way of the set, the waiting threads are released and the miss register
+is freed.
+
+The rules for a fetch that meets a refill do not change. A beat write
+cancels an F1 of its bank whichever way hits, so the hit way's enable never
+waits on the beat's way, and the install cancels an F0 of its bank, which
+would read both tag macros. A miss on a line that is being refilled waits
+for that refill, a flush or redirect during a refill lets it complete into
+the cache, and beats that match no outstanding miss are dropped.
+
+MBIST
+~~~~~
+
+The controller runs March C- on all 18 macros in parallel, with one sticky
+fail bit per macro. The address counter still walks 0 to 255 and back, and
+each 64x22 tag wrapper drops the march at addresses 64 and above, so a run
+takes the same time as in the 8 KB part, about 3 us. ``MBIST_STATUS`` grows
+to 19 bits: bit 18 is done, bits 13:0 keep their 8 KB meaning with way 0 in
+the cache's bits, and bits 14 to 17 are the way 1 data macros of banks 0
+and 1, then the way 1 tag macros of banks 0 and 1.
+
+Floorplan
+~~~~~~~~~
+
+The outline is an L with the cluster's notch in the north-east corner,
+0.45 W by 0.5 H, and the pins on the same edges as in the 8 KB part. Its size
+is fixed by 53% utilization at this part's RTL freeze, from its first routed
+database, and then frozen.
+
+The four data macros stand in the west arm by the west edge, where the
+refill enters, in two pairs. Bank 0's pair is in the north and bank 1's in the
+south, as in the 8 KB part. In each pair the way 0 macro stands against the
+west edge with its pins east, and the way 1 macro faces it with its pins
+west across a shared channel. The channel holds the write data, which comes
+in over the way 0 macro on M6, and the row select of F2, whose output crosses
+the way 1 macro on M5 to M7 towards the align logic and the fetch queue. Each
+bank's two tag macros stand east of the pair at its address end, next to the
+F1 compare logic. The BTB pair stays against the north edge between the
+cache and the notch, and the register file keeps its two rows of two pairs
+under the notch's south edge, where the operand buses run straight to the
+issue pins.
+
+.. list-table:: Plan estimates at 53%, to be replaced at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - 8 KB part (release 1.4)
+     - 16 KB part (plan estimate)
+   * - Synthesized cells
+     - 44,313 (plan)
+     - about 45,500: 192 more valid and LRU flops, two 19-bit compares per
+       bank, the way select, four more fail bits and wrappers
+   * - Standard cells and taps, routed
+     - 8,215 um2
+     - about 8,450 um2
+   * - Macros
+     - 5,520 um2 (14)
+     - 8,457 um2 (18)
+   * - Core (L) area at 53%
+     - 25,544 um2
+     - about 31,900 um2
+   * - Bounding box
+     - 187.056 x 187.920 um
+     - about 210 x 210 um
+   * - Workload power
+     - 47.96 mW
+     - about 60.5 mW (48 mW of memories)
+   * - MBIST load at 1.25 times
+     - 61.7 mW
+     - about 76 mW
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The bumps keep their 50 um pitch over the whole L, so the larger die has
+more of them, and the drop is again budgeted per bump cell. The register file
+stays the densest load (20 mW in the south arm), and the four data macros
+add a second one in the west arm: 20 mW in about 5,600 um2 of macros. The
+grid straps over the macros and the via arrays at the bumps are those of the
+8 KB part. Scaled by the load per bump cell from release 1.4's 1.33% at
+61.7 mW, the MBIST load at 1.25 times is expected near 1.6% on the worst
+rail against the 3% limit, and the workload near 1.0% against 2.4%.
+
+Timing
+~~~~~~
+
+The paths that change are those of the cache. The hit of each way drives
+its data macro's enable rather than an address bit, through the same depth of
+logic as the 8 KB part's hit way, and the test mux in front of each of the
+four more macros adds the same delay as the 8 KB part's. The F2 row select
+adds one 2-to-1 mux after the data macros' clock-to-output, about 20 ps at
+the slow corner, in F2's 800 ps of logic after a macro. The wider die
+lengthens the wires from the west arm to the notch edges by about 20 um, so
+the refill and issue ports are the first to check at placement.
+
 Budgets
 -------
 
