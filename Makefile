@@ -1,4 +1,3 @@
-DESIGN_TOP = mccall_ifu
 THREADS ?= 8
 
 # Empty builds the RTL's own window depth, which sign-off also reads. Set it only for trials.
@@ -16,7 +15,35 @@ SHELL = /bin/bash
 # Empty builds the 900 MHz part in build/. GRADE=1000 builds the 1.0 GHz grade from the
 # same sources in a folder of its own, with its own sign-off configuration.
 GRADE ?=
-ifeq ($(GRADE),)
+
+# PART
+# Empty builds the 8 KB part. PART=16k builds the 16 KB part, mccall_ifu_16k, from the
+# same RTL in a folder of its own, with its own design description, macros and sign-off
+# configuration, at 900 MHz.
+PART ?=
+ifeq ($(PART),)
+DESIGN_TOP = mccall_ifu
+TAG_MACRO = fakeram_32x46
+else ifeq ($(PART),16k)
+ifneq ($(GRADE),)
+$(error the 16 KB part has no speed grade: set PART or GRADE, not both)
+endif
+DESIGN_TOP = mccall_ifu_16k
+TAG_MACRO = fakeram_64x22
+else
+$(error PART is empty for the 8 KB part or 16k for the 16 KB part, not '$(PART)')
+endif
+
+ifneq ($(PART),)
+BUILD_DIR = build/part_$(PART)
+CORE_PERIOD_PS = 1111
+SIGNOFF_NAME = $(DESIGN_TOP)
+# The 16 KB part takes the flow corrections of the 1.0 GHz grade: the constraints are
+# read again on extracted wires and hold repair keeps 55 ps of setup (5% of the period).
+FLOW_SDC_ON_EXTRACTED = 1
+FLOW_HOLD_SETUP_MARGIN = 55
+FLOW_GATE_LEAF_BYPASS =
+else ifeq ($(GRADE),)
 BUILD_DIR = build
 CORE_PERIOD_PS = 1111
 SIGNOFF_NAME = $(DESIGN_TOP)
@@ -60,7 +87,7 @@ cell_libs = $(foreach vt,$(THRESHOLDS), \
 CELL_LIBS = $(strip $(call cell_libs,SS))
 CELL_LIBS_FAST = $(strip $(call cell_libs,FF))
 
-MACROS = fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_256x32
+MACROS = fakeram_256x128 $(TAG_MACRO) fakeregfile_64x64 fakeram7_256x32
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -71,7 +98,7 @@ CELL_LEFS = $(foreach tag,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef
 # stay barred as on the stock platform.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
-export PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS THREADS
+export PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS THREADS DESIGN_TOP PART
 
 include tools/flow.mk
 include tools/checks.mk
@@ -491,6 +518,6 @@ check-floorplan-final: $(FINAL_FILES)
 	$(final_floorplan_check_command)
 
 clean:
-	rm -rf $(FLOW_DIR) $(EQUIVALENCE_DIR) build/signoff_bench
+	rm -rf $(FLOW_DIR) $(EQUIVALENCE_DIR) $(BUILD_DIR)/signoff_bench
 
 FORCE:
