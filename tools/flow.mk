@@ -156,7 +156,7 @@ spare_used_case_command = @$(call spare_checks_command,empty,,tests/cases/spare_
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 early_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(FLOW_DIR)/5_place.def
-bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench
+bench_command = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD_DIR)/signoff_bench
 # The bench alone on each faulty copy that scripts/bench_faults.py wrote; each must fail with
 # a BENCH FAIL line in one of its runs' logs.
 bench_case_command = @failed=0; for case in $$(grep -v '^\#' $(BENCH_FAULTS) | cut -f1); do \
