@@ -7,15 +7,13 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib NLDM]
 
-set design_top mccall_ifu
+source [file join [file dirname [info script]] part.tcl]
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir
 
 # Every flavour that synthesis may map to is read, so that a netlist with mixed Vt links.
 set vt_flavours {R L SL}
 set vt_names {R RVT L LVT SL SLVT}
-
-set macro_masters {fakeram_256x128 fakeram_32x46 fakeram7_256x32 fakeregfile_64x64}
 
 # LEF
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
@@ -213,7 +211,7 @@ proc write_timing_summary {report} {
 
 # CLOCK TREES
 # The macros' clock pins come off clk before the tree is built, or the tree
-# builder gives the 14 macros a tree of their own that arrives well before
+# builder gives the macros a tree of their own that arrives well before
 # the flops. The caller hangs them on the register tree afterwards.
 proc detach_macro_clock_pins {} {
   set pins {}

@@ -6,13 +6,13 @@ read_db $::env(FLOW_IN)
 # The port budgets refer to the mean clock arrival at the registers, so the
 # extracted wires of both corners are read before the constraints.
 foreach corner $corners {
-  read_spef -corner $corner [file join $::env(VIEW_DIR) mccall_ifu_$corner.spef]
+  read_spef -corner $corner [file join $::env(VIEW_DIR) ${design_top}_$corner.spef]
 }
 
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-set sdc [file join $::env(VIEW_DIR) mccall_ifu_$::env(VIEW_MODE).sdc]
+set sdc [file join $::env(VIEW_DIR) ${design_top}_$::env(VIEW_MODE).sdc]
 write_sdc -digits 4 $sdc
 
 # The writer names the slow library in set_driving_cell. That option is taken

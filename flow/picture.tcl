@@ -3,9 +3,10 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 } else {
   set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
 }
+source [file join [file dirname [info script]] part.tcl]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-              fakeram_256x128 fakeram_32x46 fakeram7_256x32 fakeregfile_64x64} {
+foreach name [list asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+              {*}$macro_masters] {
   read_lef [file join $lef_dir $name.lef]
 }
 read_def $::env(PICTURE_DEF)

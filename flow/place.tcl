@@ -89,7 +89,6 @@ exec openroad -no_init -exit [file join [file dirname [info script]] picture.tcl
 # slow corner, and each macro at the power of its kind in the specification.
 source [file join $flow_dir bumps.tcl]
 file delete [file join $flow_dir 5_place_ir.rpt]
-set macro_power {fakeram_256x128 5.0e-3 fakeregfile_64x64 2.5e-3 fakeram7_256x32 2.0e-3 fakeram_32x46 1.0e-3}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {

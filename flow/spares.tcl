@@ -271,7 +271,7 @@ puts [format "SPARES %d cluster sites, farthest cell %.1f um from a site" [lleng
 # within the reach of their named cells, one of them with the control mix.
 # Where a placement leaves fewer, a control site is added at the free point
 # nearest the unit's centre.
-set room_units {u_backend.u_issue_select.* u_ring.u_regs.*}
+set room_units [list ${instance_prefix}u_backend.u_issue_select.* ${instance_prefix}u_ring.u_regs.*]
 set room_count 3
 set room_sites {}
 foreach pattern $room_units {

@@ -15,12 +15,12 @@ read_sdc $::env(VIEW_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # PARASITICS
-set spef [file join $::env(VIEW_DIR) mccall_ifu_$::env(VIEW_CORNER).spef]
+set spef [file join $::env(VIEW_DIR) ${design_top}_$::env(VIEW_CORNER).spef]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $spef
 read_spef -corner $::env(VIEW_CORNER) $spef
 
 # TIMING MODEL
 report_checks -path_delay min_max -digits 1
-write_timing_model -corner $::env(VIEW_CORNER) -library_name mccall_ifu_$::env(VIEW_CORNER) \
-  -cell_name $design_top [file join $::env(VIEW_DIR) mccall_ifu_$::env(VIEW_CORNER).lib]
+write_timing_model -corner $::env(VIEW_CORNER) -library_name ${design_top}_$::env(VIEW_CORNER) \
+  -cell_name $design_top [file join $::env(VIEW_DIR) ${design_top}_$::env(VIEW_CORNER).lib]

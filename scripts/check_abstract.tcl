@@ -1,4 +1,5 @@
 # INPUT
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow part.tcl]
 set lef_file $::env(VIEW_LEF)
 set def_file $::env(VIEW_DEF)
 set lef_dir [file join $::env(PLATFORM_DIR) lef]
@@ -72,9 +73,9 @@ puts [format "ABSTRACT layout: %.3f x %.3f um, notch from x %.3f and y %.3f, %d 
 # ABSTRACT
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 read_lef $lef_file
-set master [[ord::get_db] findMaster mccall_ifu]
+set master [[ord::get_db] findMaster $design_top]
 if {$master eq "NULL"} {
-  puts "ABSTRACT FAIL the LEF holds no macro mccall_ifu"
+  puts "ABSTRACT FAIL the LEF holds no macro $design_top"
   exit 1
 }
 set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]

@@ -43,8 +43,7 @@ set block [ord::get_db_block]
 # branches take the activity of their enables.
 set scale 1.25
 set limit_pct 3.0
-set macro_power {fakeram_256x128 5.0e-3 fakeregfile_64x64 2.5e-3 fakeram7_256x32 2.0e-3 fakeram_32x46 1.0e-3}
-set march_patterns {u_mbist.* *.u_data.* *.u_tags.* *.u_targets.* *.u_register_file.u_rf_*}
+set march_patterns [list ${instance_prefix}u_mbist.* *.u_data.* *.u_tags.* *.u_targets.* *.u_register_file.u_rf_*]
 set march_activity 0.5
 
 set_power_activity -input -activity 0.0
@@ -86,8 +85,9 @@ foreach cell [get_cells *] {
   }
   set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}] -corner slow
 }
-if {$macro_count != 14} {
-  fail "$macro_count macros found in $database, not 14"
+set expected_count [tcl::mathop::+ {*}[dict values $macro_counts]]
+if {$macro_count != $expected_count} {
+  fail "$macro_count macros found in $database, not $expected_count"
 }
 puts [format "IR MBIST load at %.2f times: macros %.2f mW, logic %.2f mW (%d flops at activity %.1f), in all %.2f mW" \
   $scale [expr {1e3 * $scale * $macro_total}] [expr {1e3 * $scale * $logic_power}] \

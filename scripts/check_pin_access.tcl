@@ -2,7 +2,8 @@
 set lef_file $::env(VIEW_LEF)
 set lef_dir [file join $::env(PLATFORM_DIR) lef]
 set work_dir $::env(ACCESS_DIR)
-set block_name mccall_ifu
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow part.tcl]
+set block_name $design_top
 file mkdir $work_dir
 
 if {![file exists $lef_file]} {

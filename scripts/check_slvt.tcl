@@ -1,7 +1,8 @@
 # Share of SLVT cells among the standard cells of a netlist: check_slvt.tcl NETLIST LIMIT_PCT
 lassign $argv netlist limit
 
-set macros {fakeram_256x128 fakeram_32x46 fakeram7_256x32 fakeregfile_64x64}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow part.tcl]
+set macros $macro_masters
 set physical {TAPCELL* FILLER* DECAP*}
 set keywords {module endmodule input output inout wire reg assign supply0 supply1 tri}
 

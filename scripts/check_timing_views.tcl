@@ -1,4 +1,5 @@
 # INPUT
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow part.tcl]
 set corner $::env(VIEW_CORNER)
 set netlist $::env(VIEW_NETLIST)
 set model $::env(VIEW_LIB)
@@ -23,7 +24,7 @@ foreach library $::env(VIEW_CELL_LIBS) {
   read_liberty $library
 }
 read_verilog $netlist
-link_design mccall_ifu
+link_design $design_top
 
 proc load_count {net} {
   llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
@@ -79,9 +80,9 @@ puts [format "TIMING VIEWS %s parasitics: %d nets, %d drivers without loads and 
 
 # TIMING MODEL
 read_liberty $model
-set cell [get_lib_cells -quiet */mccall_ifu]
+set cell [get_lib_cells -quiet */$design_top]
 if {[llength $cell] != 1} {
-  puts "TIMING VIEWS FAIL $corner the model holds no single cell mccall_ifu"
+  puts "TIMING VIEWS FAIL $corner the model holds no single cell $design_top"
   exit 1
 }
 set arc_pins {}

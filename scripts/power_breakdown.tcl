@@ -1,4 +1,5 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
+source [file join $repo flow part.tcl]
 
 proc fail {message} {
   puts "POWER BREAKDOWN FAIL: $message"
@@ -87,7 +88,7 @@ proc duty {pin} {
 # The check adds a fixed figure to every instance of a macro named under
 # [power] macro_mw, on top of what the macro's Liberty gives.
 set added_mw {}
-foreach file [list [file join $repo signoff mccall_ifu.limits.toml] [file join $repo signoff mccall_ifu.shared.toml]] {
+foreach file [list [file join $repo signoff $design_top.limits.toml] [file join $repo signoff $design_top.shared.toml]] {
   if {![file exists $file]} {
     fail "$file does not exist"
   }
@@ -119,7 +120,12 @@ proc pin_name {iterm} {
   return "[plain [$iterm getInst]].[[$iterm getMTerm] getName]"
 }
 
+# A unit is named by its first two levels below the block, the 16 KB part's
+# u_ifu not counted.
+set unit_levels [expr {2 + [regexp -all {\.} $instance_prefix]}]
+
 proc unit_name {name} {
+  global unit_levels
   set parts [split $name .]
   if {[llength $parts] < 2} {
     return ""
@@ -128,7 +134,7 @@ proc unit_name {name} {
   set depth 0
   foreach part [lrange $parts 0 end-1] {
     lappend kept $part
-    if {[string match u_* $part] && [incr depth] == 2} {
+    if {[string match u_* $part] && [incr depth] == $unit_levels} {
       break
     }
   }

@@ -1,4 +1,5 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
+source [file join $repo flow part.tcl]
 
 # LIMITS
 set site_limit 5.0
@@ -517,7 +518,8 @@ dict for {instance inst} $found {
 set capacity_faults {}
 set capacity_figures {}
 set limit_square [expr {($reach_limit * $dbu) ** 2}]
-foreach {unit pattern} {issue_select u_backend.u_issue_select.* ring_registers u_ring.u_regs.*} {
+foreach {unit pattern} [list issue_select ${instance_prefix}u_backend.u_issue_select.* \
+    ring_registers ${instance_prefix}u_ring.u_regs.*] {
   set unit_points {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] in $standard_types && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
@@ -714,7 +716,7 @@ foreach layer $window_layers {
 
 # SPARE LIST
 set database_name [file tail $::env(SPARE_DB)]
-set list_file [file join $::env(SPARE_DIR) mccall_ifu_spares.tsv]
+set list_file [file join $::env(SPARE_DIR) ${design_top}_spares.tsv]
 set stream [open $list_file w]
 puts $stream [format "# Written by scripts/spare_list.tcl from the final database (%s) and %s." $database_name \
   [expr {$used_file eq "" ? "no list of used spares" : "the list of used spares ([file tail $used_file])"}]]
@@ -769,7 +771,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
 close $stream
 
 # CLUSTER TABLE
-set cluster_file [file join $::env(SPARE_DIR) mccall_ifu_spare_clusters.tsv]
+set cluster_file [file join $::env(SPARE_DIR) ${design_top}_spare_clusters.tsv]
 set stream [open $cluster_file w]
 puts $stream [format "# Written by scripts/spare_list.tcl from the final database (%s). Track use is the share of a %.2f um window's tracks taken by routed signal and clock wires, and free tracks are counted across the window." \
   $database_name [expr {$side / $dbu}]]
