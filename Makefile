@@ -24,12 +24,22 @@ PART ?=
 ifeq ($(PART),)
 DESIGN_TOP = mccall_ifu
 TAG_MACRO = fakeram_32x46
+DESIGN_FILE = design.json
+MBIST_SOURCE = dft/mbist.json
+MBIST_INCLUDE = tb/ifu_mbist_codes.svh
+MBIST_FLAGS =
 else ifeq ($(PART),16k)
 ifneq ($(GRADE),)
 $(error the 16 KB part has no speed grade: set PART or GRADE, not both)
 endif
 DESIGN_TOP = mccall_ifu_16k
 TAG_MACRO = fakeram_64x22
+DESIGN_FILE = design_16k.json
+# The MBIST description of the part is checked against the interface document's
+# TAP section as the section on the part amends it.
+MBIST_SOURCE = dft/mbist_16k.json
+MBIST_INCLUDE = tb/ifu_mbist_codes_16k.svh
+MBIST_FLAGS = -source $(MBIST_SOURCE) -include $(MBIST_INCLUDE) -design $(DESIGN_FILE) -part 'The 16 KB part'
 else
 $(error PART is empty for the 8 KB part or 16k for the 16 KB part, not '$(PART)')
 endif
@@ -300,14 +310,14 @@ check-spare-used-case: $(SPARE_CASE_DB)
 
 # The MBIST description comes from its source in dft/, after the source is checked against
 # the interface document, the testbench's codes and the final netlist's macro instances.
-$(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: dft/mbist.json scripts/mbist_description.tcl tb/ifu_mbist_codes.svh \
-		doc/interface.rst design.json $(FLOW_DIR)/final.v
+$(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: $(MBIST_SOURCE) scripts/mbist_description.tcl $(MBIST_INCLUDE) \
+		doc/interface.rst $(DESIGN_FILE) $(FLOW_DIR)/final.v
 	@mkdir -p $(@D)
-	tclsh scripts/mbist_description.tcl -view $@ -netlist $(FLOW_DIR)/final.v $(if $(GRADE),-period-ps $(CORE_PERIOD_PS))
+	tclsh scripts/mbist_description.tcl $(MBIST_FLAGS) -view $@ -netlist $(FLOW_DIR)/final.v $(if $(GRADE),-period-ps $(CORE_PERIOD_PS))
 
 .PHONY: check-mbist-description
 check-mbist-description:
-	tclsh scripts/mbist_description.tcl
+	tclsh scripts/mbist_description.tcl $(MBIST_FLAGS)
 
 # The timing views read a copy of the constraints without set_driving_cell.
 $(VIEW_DIR)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)

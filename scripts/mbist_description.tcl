@@ -10,7 +10,8 @@ set view_file ""
 set netlist_file ""
 set write_include 0
 set period_ps ""
-set usage "usage: mbist_description.tcl ?-source JSON? ?-include SVH? ?-doc RST? ?-design JSON? ?-view OUTPUT? ?-netlist VERILOG? ?-period-ps PS? ?-write?"
+set part_title ""
+set usage "usage: mbist_description.tcl ?-source JSON? ?-include SVH? ?-doc RST? ?-part TITLE? ?-design JSON? ?-view OUTPUT? ?-netlist VERILOG? ?-period-ps PS? ?-write?"
 set arguments $argv
 while {[llength $arguments] > 0} {
   set arguments [lassign $arguments option]
@@ -18,6 +19,7 @@ while {[llength $arguments] > 0} {
     -source  { set arguments [lassign $arguments source_file] }
     -include { set arguments [lassign $arguments include_file] }
     -doc     { set arguments [lassign $arguments interface_file] }
+    -part    { set arguments [lassign $arguments part_title] }
     -design  { set arguments [lassign $arguments design_file] }
     -view    { set arguments [lassign $arguments view_file] }
     -netlist { set arguments [lassign $arguments netlist_file] }
@@ -198,6 +200,9 @@ foreach entry [get $mbist fail_bits] {
   need_integer [dict get $entry index] "the index of fail bit $bit"
   set words [need_integer [dict get $entry words] "the words of fail bit $bit"]
   need_integer [dict get $entry width] "the width of fail bit $bit"
+  if {[dict exists $entry way]} {
+    need_integer [dict get $entry way] "the way of fail bit $bit"
+  }
   dict set fail_bits $bit $entry
   set deepest [expr {max($deepest, $words)}]
 }
@@ -507,28 +512,48 @@ foreach run $plusargs {
 # The TAP section's instruction and fail-bit tables, its IR length, Capture-IR value,
 # IDCODE, status fields and March elements are compared with the description.
 set lines [split [read_text $interface_file] "\n"]
-set section {}
-set inside 0
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  set next [lindex $lines [expr {$index + 1}]]
-  if {[regexp {^-{3,}$} $next] && [string trim $line] ne ""} {
-    set inside [string match "TAP (*" $line]
+
+# document_section PATTERN: the lines of the section whose title matches PATTERN
+proc document_section {pattern} {
+  set section {}
+  set inside 0
+  for {set index 0} {$index < [llength $::lines]} {incr index} {
+    set line [lindex $::lines $index]
+    set next [lindex $::lines [expr {$index + 1}]]
+    if {[regexp {^-{3,}$} $next] && [string trim $line] ne ""} {
+      set inside [string match $pattern $line]
+    }
+    if {$inside} {
+      lappend section $line
+    }
   }
-  if {$inside} {
-    lappend section $line
-  }
+  return $section
 }
+set section [document_section "TAP (*"]
 if {[llength $section] == 0} {
   fail "$interface_file has no TAP section"
 }
 set section_text [regsub -all {\s+} [join $section " "] " "]
 
-# table_rows TITLE: the body rows of the list-table TITLE, each a list of cell texts
-proc table_rows {title} {
+# A part's own section restates MBIST_STATUS, moves fail bits of the TAP
+# section's table to a way and adds the fail bits of its other macros.
+set part_section {}
+if {$part_title ne ""} {
+  set part_section [document_section $part_title]
+  if {[llength $part_section] == 0} {
+    fail "$interface_file has no section '$part_title'"
+  }
+}
+set part_text [regsub -all {\s+} [join $part_section " "] " "]
+
+# table_rows TITLE ?SECTION?: the body rows of the list-table TITLE, each a list of cell texts
+proc table_rows {title {section ""}} {
+  if {$section eq ""} {
+    set section $::section
+  }
   set rows {}
   set found 0
-  foreach line $::section {
+  foreach line $section {
     if {[regexp {^\.\. list-table::\s*(.*)$} $line -> name]} {
       set found [expr {[string trim $name] eq $title}]
       continue
@@ -549,7 +574,7 @@ proc table_rows {title} {
     }
   }
   if {!$found || [llength $rows] < 2} {
-    fail "$::interface_file has no list-table '$title' in its TAP section"
+    fail "$::interface_file has no list-table '$title' in the section that it was looked for in"
   }
   return [lrange $rows 1 end]
 }
@@ -570,6 +595,15 @@ foreach row [table_rows Instructions] {
   lassign $row code_cell name_cell register_cell
   if {![regexp {^([01]+)} $code_cell -> code] || ![regexp {``(\w+)``} $name_cell -> name]} {
     doc_fail "an instruction row reads '$row'"
+  }
+  # A part's section gives its own MBIST_STATUS in the third column of its table.
+  if {$name eq "MBIST_STATUS" && $part_title ne ""} {
+    set register_cell ""
+    foreach part_row [table_rows "" $part_section] {
+      if {[string match *MBIST_STATUS* [lindex $part_row 0]]} {
+        set register_cell [lindex $part_row 2]
+      }
+    }
   }
   if {![regexp {^(\d+) bits?\M} $register_cell -> length]} {
     doc_fail "the instruction $name has no register length"
@@ -605,8 +639,26 @@ foreach name [dict keys $instruction_code] {
   }
 }
 
+# The part's prose gives the way of fail bits that the TAP section's table
+# lists by bank, and the size of any macro that differs from that table.
+set prose_way [dict create]
+set prose_size [dict create]
+foreach {-> first second way words width depth} [regexp -all -inline \
+    {bits (\d+) and (\d+) (?:are )?the way (\d+) (?:data|tag) macros(?: \((\d+)x(\d+), depth (\d+)\))?} $part_text] {
+  foreach bit [list $first $second] {
+    dict set prose_way $bit $way
+    if {$words ne ""} {
+      dict set prose_size $bit [list $words $width $depth]
+    }
+  }
+}
+
+set fail_rows [table_rows "Fail bits"]
+if {$part_title ne ""} {
+  lappend fail_rows {*}[table_rows "Fail bits added in [string tolower $part_title 0 0]" $part_section]
+}
 set documented_bits {}
-foreach row [table_rows "Fail bits"] {
+foreach row $fail_rows {
   lassign $row bits_cell macro_cell depth_cell
   if {[regexp {^(\d+) to (\d+)$} $bits_cell -> first last]} {
     set bits {}
@@ -616,7 +668,7 @@ foreach row [table_rows "Fail bits"] {
   } else {
     set bits [regexp -all -inline {\d+} $bits_cell]
   }
-  if {![regexp {^([^,(]+),([^(]*)\((\d+)x(\d+)\)} $macro_cell -> unit copies words width]} {
+  if {![regexp {^([^,(]+),(?:\s*way (\d+),)?([^(]*)\((\d+)x(\d+)\)} $macro_cell -> unit row_way copies row_words row_width]} {
     doc_fail "a fail-bit row reads '$row'"
   }
   if {[regexp {(\d+) to (\d+)} $copies -> first last]} {
@@ -627,17 +679,29 @@ foreach row [table_rows "Fail bits"] {
   } else {
     set indexes [regexp -all -inline {\d+} $copies]
   }
-  if {[llength $bits] != [llength $indexes] || [string trim $depth_cell] != $words} {
-    doc_fail "the fail-bit row '$bits_cell' names [llength $bits] bits for [llength $indexes] macros, or a depth other than its size"
+  if {[llength $bits] != [llength $indexes]} {
+    doc_fail "the fail-bit row '$bits_cell' names [llength $bits] bits for [llength $indexes] macros"
   }
   foreach bit $bits index $indexes {
+    set way $row_way
+    lassign [list $row_words $row_width [string trim $depth_cell]] words width depth
+    if {[dict exists $prose_way $bit]} {
+      set way [dict get $prose_way $bit]
+    }
+    if {[dict exists $prose_size $bit]} {
+      lassign [dict get $prose_size $bit] words width depth
+    }
+    if {$depth != $words} {
+      doc_fail "fail bit $bit has a depth of $depth for a macro of ${words}x$width"
+    }
     if {![dict exists $fail_bits $bit] || $bit in $documented_bits} {
       doc_fail "fail bit $bit is documented twice or is not described"
     }
     set entry [dict get $fail_bits $bit]
+    set entry_way [expr {[dict exists $entry way] ? [dict get $entry way] : ""}]
     if {![string equal -nocase [string trim $unit] [dict get $entry unit]] || $index != [dict get $entry index]
-        || $words != [dict get $entry words] || $width != [dict get $entry width]} {
-      doc_fail "fail bit $bit is $unit $index (${words}x$width) in the document, [dict get $entry unit] [dict get $entry index] ([dict get $entry words]x[dict get $entry width]) here"
+        || $words != [dict get $entry words] || $width != [dict get $entry width] || $way ne $entry_way} {
+      doc_fail "fail bit $bit is $unit $index[expr {$way eq "" ? "" : " way $way"}] (${words}x$width) in the document, [dict get $entry unit] [dict get $entry index][expr {$entry_way eq "" ? "" : " way $entry_way"}] ([dict get $entry words]x[dict get $entry width]) here"
     }
     lappend documented_bits $bit
   }
