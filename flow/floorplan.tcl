@@ -42,29 +42,62 @@ set l_area [expr {($planned_cells + $macro_area) / ($utilization - $tap_share)}]
 
 # OUTLINE
 # The L is the bounding box less the execution cluster's notch, 0.45 W by
-# 0.5 H in the north-east corner. The bounding box was fixed at RTL freeze,
-# where the area budget above gave 187.056 x 187.920 um for 53% of the L,
-# and later netlists keep it, so that the outline, pins and bump array stay
-# as integration has them. The core keeps a margin inside every edge of the
-# die, the notch's too. The notch, 0.45 W by 0.5 H rounded up to 195 sites
-# (0.432 um) across and 44 rows (2.16 um) up, keeps every edge on the site,
-# row and lower track grids.
+# 0.5 H in the north-east corner. The core keeps a margin inside every edge
+# of the die, the notch's too. Widths are whole steps of 0.432 um (eight
+# sites) and heights of 2.16 um (eight rows), rounded up, so that every edge
+# lies on the site, row and lower track grids.
 set margin 2.16
-set die_width 187.056
-set die_height 187.920
-set notch_width 84.240
-set notch_height 95.040
+set width_step 0.432
+set height_step 2.16
+set notch_width_share 0.45
+set notch_height_share 0.5
+
+proc core_l_area {die_width die_height notch_width notch_height} {
+  global margin
+  return [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $notch_width * $notch_height}]
+}
+
+proc grid_up {value step} {
+  return [format %.3f [expr {$step * ceil($value / $step - 1e-9)}]]
+}
+
+# The 8 KB part's bounding box was fixed at its RTL freeze, where the area
+# budget above gave 187.056 x 187.920 um for 53% of the L, and later
+# netlists keep it, so that the outline, pins and bump array stay as
+# integration has them. The 16 KB part is sized from its own netlist until
+# its RTL freeze: the smallest square box on the grids whose L holds the
+# budget.
+if {$cache_kb == 8} {
+  set die_width 187.056
+  set die_height 187.920
+  set notch_width 84.240
+  set notch_height 95.040
+  set sizing frozen
+} else {
+  set side [expr {sqrt($l_area / (1.0 - $notch_width_share * $notch_height_share))}]
+  while 1 {
+    set die_width [grid_up $side $width_step]
+    set die_height [grid_up $side $height_step]
+    set notch_width [grid_up [expr {$notch_width_share * $die_width}] $width_step]
+    set notch_height [grid_up [expr {$notch_height_share * $die_height}] $height_step]
+    if {[core_l_area $die_width $die_height $notch_width $notch_height] >= $l_area} {
+      break
+    }
+    set side [expr {$side + $width_step}]
+  }
+  set sizing "from the budget"
+}
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
-set core_l_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $notch_width * $notch_height}]
+set core_l_area [core_l_area $die_width $die_height $notch_width $notch_height]
 if {$l_area > $core_l_area} {
   error [format "floorplan: the netlist plans %.1f um2 of L for 53%%, more than the frozen %.1f um2" $l_area $core_l_area]
 }
 
 puts [format "AREA cells %.1f um2, scan growth %.1f, repair allowance %.1f, macros %.1f" \
   $cell_area $scan_growth [expr {$cell_area * $repair_share}] $macro_area]
-puts [format "OUTLINE L area %.1f um2 planned, %.1f um2 frozen, die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
-  $l_area $core_l_area $die_width $die_height $notch_width $notch_height $notch_x $notch_y]
+puts [format "OUTLINE L area %.1f um2 planned, %.1f um2 %s, die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
+  $l_area $core_l_area $sizing $die_width $die_height $notch_width $notch_height $notch_x $notch_y]
 
 # The die is the L polygon itself, so the notch holds no rows and no
 # resources for the placer or the router.
@@ -105,43 +138,89 @@ proc expect_count {names count what} {
 }
 
 set data_macros [macros_of fakeram_256x128]
-set tag_macros [macros_of fakeram_32x46]
+set tag_macros [macros_of $tag_master]
 set btb_macros [macros_of fakeram7_256x32]
 set rf_macros [macros_of fakeregfile_64x64]
-expect_count $data_macros 2 "cache data macros"
-expect_count $tag_macros 2 "cache tag macros"
-expect_count $btb_macros 2 "BTB macros"
-expect_count $rf_macros 8 "register file macros"
+expect_count $data_macros [dict get $macro_counts fakeram_256x128] "cache data macros"
+expect_count $tag_macros [dict get $macro_counts $tag_master] "cache tag macros"
+expect_count $btb_macros [dict get $macro_counts fakeram7_256x32] "BTB macros"
+expect_count $rf_macros [dict get $macro_counts fakeregfile_64x64] "register file macros"
 
 lassign [macro_size fakeram_256x128] data_width data_height
-lassign [macro_size fakeram_32x46] tag_width tag_height
+lassign [macro_size $tag_master] tag_width tag_height
 lassign [macro_size fakeram7_256x32] btb_width btb_height
 lassign [macro_size fakeregfile_64x64] rf_width rf_height
 
-# Cache column. Bank 0 data stands in the north-west corner and bank 1 in
-# the south-west corner, both flush with the west core edge and mirrored so
-# that their pins face the fetch logic. The refill bus crosses them on M6.
+# Both banks of the cache need the core's height.
 set data_gap [expr {$core_top - $margin - 2 * $data_height}]
 if {$data_gap < 0} {
   error "floorplan: the cache column needs a core [expr {2 * $data_height}] um tall"
 }
-place_macro -macro_name [lindex $data_macros 0] -orientation MY \
-  -location [list $margin [expr {$core_top - $data_height}]]
-place_macro -macro_name [lindex $data_macros 1] -orientation MY \
-  -location [list $margin $margin]
-
-# Each tag macro stands in front of the address and control pins at the top
-# of its data macro, beyond a channel for the data pins.
-set pin_channel 10.8
-set tag_x [expr {$margin + $data_width + $pin_channel}]
-place_macro -macro_name [lindex $tag_macros 0] -orientation MY \
-  -location [list $tag_x [expr {$core_top - $tag_height}]]
-place_macro -macro_name [lindex $tag_macros 1] -orientation MY \
-  -location [list $tag_x [expr {$margin + $data_height - $tag_height}]]
 
 # Macros placed back to back keep a small gap, because abutting ones bring
 # their edge obstructions within spacing of each other.
 set back_gap 0.54
+
+if {$cache_kb == 8} {
+  # Cache column. Bank 0 data stands in the north-west corner and bank 1 in
+  # the south-west corner, both flush with the west core edge and mirrored so
+  # that their pins face the fetch logic. The refill bus crosses them on M6.
+  place_macro -macro_name [lindex $data_macros 0] -orientation MY \
+    -location [list $margin [expr {$core_top - $data_height}]]
+  place_macro -macro_name [lindex $data_macros 1] -orientation MY \
+    -location [list $margin $margin]
+
+  # Each tag macro stands in front of the address and control pins at the top
+  # of its data macro, beyond a channel for the data pins.
+  set pin_channel 10.8
+  set tag_x [expr {$margin + $data_width + $pin_channel}]
+  place_macro -macro_name [lindex $tag_macros 0] -orientation MY \
+    -location [list $tag_x [expr {$core_top - $tag_height}]]
+  place_macro -macro_name [lindex $tag_macros 1] -orientation MY \
+    -location [list $tag_x [expr {$margin + $data_height - $tag_height}]]
+} else {
+  # Cache pairs. Each bank's way 0 data macro stands against the west core
+  # edge with its pins east, and its way 1 macro faces it with its pins
+  # west, so that both share one channel. The refill's write data crosses
+  # way 0 on M6 into the channel, and the row select of F2 drives its
+  # output across way 1. Bank 0's pair is flush with the north core edge
+  # and bank 1's with the south.
+  foreach name [concat $data_macros $tag_macros] {
+    set plain [string map {\\ ""} $name]
+    if {![regexp {bank\w*\[(\d)\].*way\[(\d)\]\.u_(data|tags)\.} $plain -> bank way kind]} {
+      error "floorplan: cannot tell bank and way of cache macro $name"
+    }
+    if {[info exists cache_macro($kind,$bank,$way)] || $bank > 1 || $way > 1} {
+      error "floorplan: cache macro $name repeats or exceeds bank 1 way 1"
+    }
+    set cache_macro($kind,$bank,$way) $name
+  }
+
+  # The channel takes both macros' pins, their test muxes and the row select.
+  set pair_channel 12.96
+  set way_x [list $margin [expr {$margin + $data_width + $pair_channel}]]
+  set way_orientation {MY R0}
+  set bank_y [list [expr {$core_top - $data_height}] $margin]
+  foreach bank {0 1} y $bank_y {
+    foreach way {0 1} x $way_x orientation $way_orientation {
+      place_macro -macro_name $cache_macro(data,$bank,$way) -orientation $orientation -location [list $x $y]
+    }
+  }
+
+  # Each bank's two tag macros stand back to back with its way 1 macro, at
+  # the pair's address and control pins, one above the other with their pins
+  # east, where the F1 compare takes their rows and drives the way enables
+  # back across the pair.
+  set tag_x [expr {[lindex $way_x 1] + $data_width + $back_gap}]
+  set tag_gap 1.08
+  foreach bank {0 1} y $bank_y {
+    set top [expr {$y + $data_height}]
+    foreach way {0 1} {
+      place_macro -macro_name $cache_macro(tags,$bank,$way) -orientation MY \
+        -location [list $tag_x [expr {$top - ($way + 1) * $tag_height - $way * $tag_gap}]]
+    }
+  }
+}
 
 # BTB pair, back to back against the north core edge halfway between the tag
 # column and the notch, with bank 0 facing west and bank 1 facing east.

@@ -148,15 +148,35 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# SOUTH ARM
+# HOT SPOTS
 # The register file puts 20 mW into the south arm, which is fed only from
 # its own bumps and from the west. Its M8 straps, and the M9 straps east of
 # the notch's inner corner, which run in this arm alone, are widened to the
 # layers' 2 um limit after the grid is built. The vias stay inside them.
+# The 16 KB part's four data macros put another 20 mW into the west arm, so
+# the M8 straps over them and the M9 straps over the cache pairs are
+# widened too. A strap is widened where it lies within a hot spot's span
+# across its direction: M8 in y, M9 in x.
 set arm_width 2.0
 set dbu [$block getDbUnitsPerMicron]
-set arm_top [expr {round(($notch_y - $margin) * $dbu)}]
-set arm_west [expr {round($notch_x * $dbu)}]
+set hot_spots [list [list "south arm" [expr {round($notch_x * $dbu)}] [expr {round($die_width * $dbu)}] \
+  0 [expr {round(($notch_y - $margin) * $dbu)}]]]
+if {$cache_kb == 16} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set box [$inst getBBox]
+      set row [$box yMin]
+      if {![info exists pair_box($row)]} {
+        set pair_box($row) [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+      lassign $pair_box($row) x0 x1 y0 y1
+      set pair_box($row) [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}] $y0 $y1]
+    }
+  }
+  foreach row [lsort -integer [array names pair_box]] {
+    lappend hot_spots [list "cache pair at y [expr {$row / double($dbu)}]" {*}$pair_box($row)]
+  }
+}
 set grow [expr {round(($arm_width - $top_width) * $dbu / 2)}]
 set widened 0
 foreach net [list $power_net $ground_net] {
@@ -166,21 +186,31 @@ foreach net [list $power_net $ground_net] {
         continue
       }
       set layer [$box getTechLayer]
-      if {[$layer getName] eq "M8" && [$box yMax] <= $arm_top} {
+      set hot 0
+      foreach spot $hot_spots {
+        lassign $spot name x0 x1 y0 y1
+        if {([$layer getName] eq "M8" && [$box yMin] >= $y0 && [$box yMax] <= $y1) ||
+            ([$layer getName] eq "M9" && [$box xMin] >= $x0 && [$box xMax] <= $x1)} {
+          set hot 1
+          break
+        }
+      }
+      if {!$hot} {
+        continue
+      }
+      if {[$layer getName] eq "M8"} {
         odb::dbSBox_create $swire $layer [$box xMin] [expr {[$box yMin] - $grow}] \
           [$box xMax] [expr {[$box yMax] + $grow}] STRIPE
-      } elseif {[$layer getName] eq "M9" && [$box xMin] >= $arm_west} {
+      } else {
         odb::dbSBox_create $swire $layer [expr {[$box xMin] - $grow}] [$box yMin] \
           [expr {[$box xMax] + $grow}] [$box yMax] STRIPE
-      } else {
-        continue
       }
       odb::dbSBox_destroy $box
       incr widened
     }
   }
 }
-puts "SOUTH ARM $widened straps widened to $arm_width um"
+puts "HOT SPOTS $widened straps widened to $arm_width um over [join [lmap spot $hot_spots {lindex $spot 0}] { and }]"
 
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -floorplanning

@@ -1,4 +1,5 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
+source [file join $repo flow part.tcl]
 
 # PLAN
 set planned_utilization 0.53
@@ -22,7 +23,13 @@ set pin_sides {
   notch_west  {redir_*}
   south       {ring_* tck tms tdi tdo trst_n scan_* test_mode clk rst_n}
 }
-set east_facing_masters {fakeram_256x128 fakeram_32x46}
+# Pin edges of the cache macros, by instance. The 16 KB part's way 1 data
+# macros face their way 0 macros across the pair's channel.
+if {$cache_kb == 8} {
+  set facing {*.u_data.u_macro east *.u_tags.u_macro east}
+} else {
+  set facing {{*.way\[0\].u_data.u_macro} east {*.way\[1\].u_data.u_macro} west *.u_tags.u_macro east}
+}
 set unrotated {R0 MX MY R180}
 
 # INPUT
@@ -43,8 +50,8 @@ if {[string match *.def $database]} {
     set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
   }
   read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-  foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-                fakeram_256x128 fakeram_32x46 fakeram7_256x32 fakeregfile_64x64} {
+  foreach name [list asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                {*}$macro_masters] {
     read_lef [file join $lef_dir $name.lef]
   }
   read_def $database
@@ -303,6 +310,23 @@ result pin_sides [expr {[llength $misplaced] == 0 && [llength $unassigned] == 0}
   "$placed_count ports on their interface's edge, [llength $misplaced] off it, [llength $unassigned] of no interface" \
   "[lrange [concat $misplaced $unassigned] 0 9]"
 
+# MACROS
+set found_counts [dict create]
+foreach macro $macros {
+  dict incr found_counts [[$macro getMaster] getName]
+}
+set count_faults {}
+foreach master [lsort -unique [concat [dict keys $macro_counts] [dict keys $found_counts]]] {
+  set planned [expr {[dict exists $macro_counts $master] ? [dict get $macro_counts $master] : 0}]
+  set found [expr {[dict exists $found_counts $master] ? [dict get $found_counts $master] : 0}]
+  if {$found != $planned} {
+    lappend count_faults "$found $master against $planned"
+  }
+}
+result macros [expr {[llength $count_faults] == 0}] \
+  "[llength $macros] macros of $design_top ([join [lmap {master count} $macro_counts {format "%d %s" $count $master}] {, }])" \
+  "[join $count_faults {, }]"
+
 # MACRO ORIENTATION
 set wrong {}
 foreach macro $macros {
@@ -311,7 +335,14 @@ foreach macro $macros {
     lappend wrong "[$macro getName] turned $orient"
     continue
   }
-  if {[[$macro getMaster] getName] ni $east_facing_masters} {
+  set side ""
+  foreach {pattern facing_side} $facing {
+    if {[string match $pattern [string map {\\ ""} [$macro getName]]]} {
+      set side $facing_side
+      break
+    }
+  }
+  if {$side eq ""} {
     continue
   }
   set centre [expr {([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2}]
@@ -319,8 +350,9 @@ foreach macro $macros {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[[$iterm getBBox] xMin] < $centre} {
-      lappend wrong "[$macro getName] pins not facing east"
+    set box [$iterm getBBox]
+    if {($side eq "east" && [$box xMin] < $centre) || ($side eq "west" && [$box xMax] > $centre)} {
+      lappend wrong "[$macro getName] pins not facing $side"
       break
     }
   }
