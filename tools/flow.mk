@@ -195,13 +195,17 @@ tools-check:
 
 # WORST PATHS
 # The worst path of each group, setup at the slow corner and hold at the fast one, in every
-# mode, on the final database with the sign-off run's parasitics (PATHS_SIGNOFF).
+# mode, on the final database with the sign-off run's parasitics (PATHS_SIGNOFF), or on a
+# stage's database (PATHS_DB) with the flow's estimate (PATHS_PARASITICS=placement or global_route).
 PATHS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
-PATHS_DIR = $(BUILD_DIR)/paths
+PATHS_DB ?= $(FLOW_DIR)/final.odb
+PATHS_PARASITICS ?=
+PATHS_DIR ?= $(BUILD_DIR)/paths
 paths_command = @mkdir -p $(PATHS_DIR); failed=0; for mode in $(MODES); do for corner in slow fast; do \
 	if [ $$corner = slow ]; then spef=SS.spef; else spef=FF.spef; fi; \
 	log=$(PATHS_DIR)/$${mode}_$$corner.log; \
-	PATHS_DB=$(abspath $(FLOW_DIR)/final.odb) PATHS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/$$spef) \
+	PATHS_DB=$(abspath $(PATHS_DB)) \
+	PATHS_SPEF=$(if $(PATHS_PARASITICS),$(PATHS_PARASITICS),$(abspath $(PATHS_SIGNOFF)/parasitics/$$spef)) \
 		PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR=$(abspath $(PATHS_DIR)) \
 		laypnr -exit -no_splash -threads $(THREADS) scripts/report_paths.tcl > $$log 2>&1 || failed=1; \
 	grep '^PATHS' $$log | grep -v '^PATHS DONE' || failed=1; \
