@@ -349,7 +349,7 @@ congestion: $(FLOW_DIR)/final.odb
 
 # WORST PATHS OF THE SIGN-OFF RUN
 .PHONY: paths
-paths: $(FLOW_DIR)/final.odb
+paths: $(PATHS_DB)
 	$(paths_command)
 
 # HOLD CELLS ON THE INPUT PATHS

@@ -16,7 +16,12 @@ set path_corner $::env(PATHS_CORNER)
 if {$path_corner ni {slow fast}} {
   fail "no corner named '$path_corner'"
 }
-foreach file [list $::env(PATHS_DB) $::env(PATHS_SPEF) [file join $repo constraints $mode.sdc]] {
+# PATHS_SPEF is a parasitics file, or placement or global_route for the
+# flow's own estimate on a placed or clock-tree database.
+set parasitics $::env(PATHS_SPEF)
+set estimated [expr {$parasitics in {placement global_route}}]
+foreach file [concat [list $::env(PATHS_DB) [file join $repo constraints $mode.sdc]] \
+    [expr {$estimated ? {} : [list $parasitics]}]] {
   if {![file exists $file]} {
     fail "$file does not exist"
   }
@@ -27,12 +32,29 @@ set corners [list $path_corner]
 set ::env(FLOW_DIR) $::env(PATHS_DIR)
 source [file join $repo flow common.tcl]
 read_db $::env(PATHS_DB)
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
+# A placed database has no clock tree, so its clocks stay ideal.
+set ::clock_tree_built [expr {$parasitics ne "placement"}]
+if {$estimated} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+switch -- $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    global_route -congestion_report_file [file join $::env(PATHS_DIR) congestion_${mode}_${path_corner}.rpt]
+    estimate_parasitics -global_routing
+  }
+  default {
+    read_spef $parasitics
+  }
+}
 read_sdc [file join $repo constraints $mode.sdc]
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
+if {$::clock_tree_built} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
   }
 }
 set_operating_conditions -analysis_type on_chip_variation
