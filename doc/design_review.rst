@@ -6,7 +6,8 @@ release 1.1 once before its RTL, the spare-cell and decap plan of
 release 1.2 once before its layout, the CTRL metal-only change of
 release 1.3 once on its patched layout, the planned clock tree of
 release 1.4 once before its trial layouts were judged, and the 1.0 GHz
-speed grade of release 1.5 once before its trials. Each review worked concrete
+speed grade of release 1.5 once before its trials, and the 16 KB part once
+before its RTL. Each review worked concrete
 cases through it and kept only the faults that a case could show. Every fault
 is listed below with its failing case, its severity, the fix now in
 *McCall-IFU specification* and *McCall-IFU interface* (or the reason for
@@ -858,3 +859,141 @@ TCK periods later. Each fix below is made in release 1.5.
        delay buffer and its best root hangs on the clock port's net beside
        the main root and is balanced again (specification, "Clock tree").
      - Sign-off ``clocks`` and ``goals`` in the grade's release run
+
+Review of the 16 KB part
+------------------------
+
+One review worked the plan for ``mccall_ifu_16k`` (specification, "16 KB
+part") before its RTL, with the requirements, the specification and the
+interface document. It worked two threads missing in one set during an
+install, a flush and a redirect during a refill of each way, a hit in one
+way during a beat write, an error line in each way, MBIST with a stuck bit in
+each macro kind, IR under MBIST with 18 macros at 1.25 times, the test muxes
+against the access time, and the notch and west edges' pin density. The
+address split, the reset PCs, the refill and flush cases, MBIST's run time
+and depth handling, the access time and the notch edge density showed no
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - An F1 hit on the other way of a set and the install of a new line in that set
+       fall in one cycle, and the hit's LRU write makes the new line the
+       victim. A thread that waited on the set misses, evicts the new line
+       before the first thread fetched it, and with a third thread hitting in
+       each install cycle two threads could evict each other's line without
+       end.
+     - Medium
+     - In the 16 KB part the install's LRU write wins over a hit in the same set and
+       cycle. The 8 KB part lets the hit win, and its netlist is kept as
+       released, so the hazard is listed there.
+     - 16 KB bench: miss and install runs with three threads in one set; README known
+       limits for the 8 KB part
+   * - 70
+     - Both parts answered the same ``IDCODE`` while ``MBIST_STATUS`` is 15 bits in
+       one and 19 in the other. A tester that knows the core by ``IDCODE``
+       reads bit 14 of the 16 KB part (a fail bit) as done and never sees bits
+       15 to 17.
+     - Medium
+     - The 16 KB part's ``IDCODE`` is 0x1C0A_2001 (*McCall-IFU interface*, "The 16 KB
+       part").
+     - 16 KB bench: ``IDCODE`` and ``MBIST_STATUS`` length read through the TAP
+   * - 71
+     - The interface gave no property by which a bench could tell a 16 KB cache from
+       an 8 KB one: ways, victim choice and the install rule were unstated, so
+       the requests to L2 could not be predicted.
+     - Medium
+     - The interface states the two ways, the LRU victim, the install as most
+       recently used, the error line as next victim, and that a loop over a
+       contiguous 16 KB range requests each of its 256 lines once in the 16 KB
+       part.
+     - 16 KB bench: aliasing program with the refill count after warm-up, on both
+       parts
+   * - 72
+     - Every instance of the 16 KB part lies under ``u_ifu``, so queries anchored at
+       ``u_backend.u_issue_select.*`` or ``u_ring.u_regs.*`` (the spare list's
+       room check) find nothing and pass or fail by accident.
+     - Medium
+     - Scripts and sign-off entries that name instances take the ``u_ifu.`` prefix in
+       the 16 KB part; the constraints name only ports and clocks.
+     - ``make views PART=16k`` (spare list with its counted cells), sign-off
+       ``crossings`` on ``mccall_ifu_16k``
+   * - 73
+     - The plan said that a hit updates the LRU bit, so a fault hit on an error line
+       would make its own, now invalid, way the most recently used, and the
+       refill after the handler would evict the good line in the other way.
+     - Low
+     - The specification states what the RTL of both parts does: a hit on an error
+       line makes its own way the next victim.
+     - 16 KB bench: error line in each way (``+test=miss``)
+   * - 74
+     - The IR estimate scaled the whole MBIST load at the 8 KB part's bump count
+       (1.64%), which contradicts the larger die's added bumps; per bump cell
+       the load is unchanged and the worst node stays at the register file.
+     - Low
+     - The estimate is made per bump cell (near 1.33%, at most 1.64%), with the
+       register file as the worst node and the data pairs at the 8 KB part's
+       density.
+     - ``make check-ir-mbist PART=16k`` and sign-off ``ir`` on the first routed
+       database
+   * - 75
+     - The floorplan paragraph kept the BTB pair above the data macros, but two pairs
+       of 84 um and a BTB of 42 um exceed the core height; it gave no channel
+       width and no place for the refill beat register and port registers.
+     - Low
+     - The BTB pair moves east along the north edge; the pair channel is about 10 um;
+       the beat register stands between the pairs; a 10 um refill strip stays
+       along the west edge.
+     - ``make check-floorplan PART=16k`` and global route overflow at the first
+       placement
+   * - 76
+     - West edge pins in front of the way 0 macros cannot use M4 (inside the macros'
+       obstruction) or M5 and M7 (along the edge).
+     - Low
+     - West edge pins in front of a macro are on M6, elsewhere on M4 and M6.
+     - ``make check-floorplan PART=16k`` (pin sides and layers), pin access in ``make
+       views PART=16k``
+   * - 77
+     - The timing paragraph left out the F0 path from the fetch select's counts to
+       the tag and BTB addresses, the 8 KB part's worst path into a macro,
+       which in this part drives two tag wrappers per bank at a greater
+       distance.
+     - Low
+     - The path is named with the refill and issue ports as the first to check at
+       placement.
+     - ``make paths PART=16k`` on the first placement (runs/part_16k_first.rst)
+   * - 78
+     - The claim that the 8 KB part's netlists do not change rested on the loop
+       bounds alone, while widths, the ring ID and the ``MBIST_STATUS`` length
+       also take the parameter.
+     - Low
+     - Release 1.4's and 1.5's final files are rebuilt at the head and compared with
+       their checksums.
+     - ``make final THREADS=8`` against ``eco/release_1_4.sha256`` and ``make final
+       GRADE=1000 THREADS=8`` against ``eco/release_1_5.sha256``
+       (``scripts/check_base.tcl``)
+   * - 79
+     - The plan had no verification or CI plan for the part: MBIST stuck bits only at
+       the deepest macro's last address never reach a 64x22 wrapper's depth
+       check at address 63, and CI would not see a fault that breaks only the
+       16 KB loop.
+     - Low
+     - The specification lists the 16 KB runs (a bit stuck at address 63 of a way 1
+       tag macro among them) and CI runs both parts' lock, design, bench,
+       coverage and mutant checks.
+     - ``design_16k.json`` bench runs, ``make ci``
+   * - 80
+     - The plan listed no 16 KB wrapper or signal widths, set no power goal, and gave
+       the 64x22 tag macro's power as if the requirements stated it.
+     - Low
+     - The wrapper ``ifu_sram_64x22`` and the 18-bit fail vectors are stated; no
+       power goal is set before closure (about 60.5 mW expected); the 1.0 mW
+       is marked as taken from the 32x46 tag macro.
+     - Sign-off ``power`` on ``mccall_ifu_16k``

@@ -716,6 +716,9 @@ PC bits 29:4, and a program sees the larger cache only as fewer misses.
    * - Ring register ``ID`` (0x00)
      - 0x4946_5531
      - 0x4946_5532
+   * - TAP ``IDCODE``
+     - 0x1C0A_1001
+     - 0x1C0A_2001
    * - Cache sets per bank, tag bits
      - 32 (PC bits 9:5), PC bits 29:10
      - 64 (PC bits 10:5), PC bits 29:11
@@ -725,6 +728,17 @@ PC bits 29:4, and a program sees the larger cache only as fewer misses.
    * - ``MBIST_STATUS``
      - 15 bits: bit 14 done, bits 13:0 fail
      - 19 bits: bit 18 done, bits 17:0 fail
+
+Both parts' caches have two ways with 64-byte lines split between two
+banks on PC bit 4. A miss takes the least recently used way of its set as
+the victim, a hit makes its way the most recently used, and a hit on a line
+with the error mark makes its way the next victim. An installed line
+becomes the most recently used way of its set. In the 16 KB part that
+install wins over a hit on the same set in the same cycle; in the 8 KB part
+the hit wins. So, after a core reset, with no error line and no other code
+fetched, a loop over any contiguous 16 KB range requests each of its 256
+lines once in the 16 KB part, and a loop over 8 KB requests each of its 128
+lines once in either part.
 
 In the 16 KB part fail bits 0 and 1 are the way 0 data macros and bits 2 and
 3 the way 0 tag macros (64x22, depth 64) of banks 0 and 1. Bits 4 to 13 are

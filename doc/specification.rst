@@ -2350,8 +2350,19 @@ name, so the 8 KB part keeps every instance and net name of release 1.4.
 ``make PART=16k`` builds it under ``build/part_16k`` at 900 MHz, and
 ``signoff/mccall_ifu_16k.toml`` signs it off with its own design
 description, ``design_16k.json``. The ring register ``ID`` reads
-0x4946_5532 in this part and 0x4946_5531 in the 8 KB part. *McCall-IFU
-interface* gives both values and every other difference.
+0x4946_5532 in this part and 0x4946_5531 in the 8 KB part, and the TAP's
+``IDCODE`` 0x1C0A_2001 and 0x1C0A_1001, so that a tester knows the length
+of ``MBIST_STATUS`` from the TAP alone. *McCall-IFU interface* gives both
+values and every other difference.
+
+Every instance of the 16 KB part lies under ``u_ifu``, so scripts and
+sign-off entries that name instances take that prefix in this part
+(``u_ifu.u_mbist.result`` for ``u_mbist.result``). The constraints name
+ports and clocks only and serve both parts.
+
+The wrapper ``ifu_sram_64x22`` holds a tag macro of this part with its
+MBIST input mux and fail compare, as ``ifu_sram_32x46`` does in the 8 KB
+part. ``mbist_fail`` and ``mbist_result`` are 18 bits wide in this part.
 
 Cache organisation
 ~~~~~~~~~~~~~~~~~~
@@ -2430,7 +2441,9 @@ Lookup
 F0 reads both tag macros of the thread's bank at the set, together with the
 BTB macro as in the 8 KB part. In F1 each way compares its own tag row with
 PC bits 29:11 and its valid bit, and on a hit the LRU bit of the set is
-updated. F1 drives the address ``{set, PC[3:2]}`` to both data macros of the
+updated. A hit on a line with the error mark makes its own way the next
+victim, as in the 8 KB part, so the line is refilled in place and the other
+way's line stays. F1 drives the address ``{set, PC[3:2]}`` to both data macros of the
 bank but enables only the hit way's, so one data row is still read per bank
 and cycle. A flip-flop holds the hit way for F2, where it selects the row
 of that way. The row of the way that was not enabled is never used.
@@ -2452,6 +2465,14 @@ becomes full, the victim's tag macro is written with the tag and the error
 mark, the victim's valid bit is set, the victim becomes the most recently
 used way of the set, the waiting threads are released and the miss register
 is freed.
+
+When an F1 hit and the install fall on the same set in one cycle, the
+install's LRU write wins, so the new line is the most recently used way
+until a later hit. Without this, a third thread that hits the set's other
+way in each install cycle would make the new line the victim again, and two
+threads missing in the set could evict each other's line without end. The
+8 KB part's bank lets the hit win in that cycle, and its netlist is kept as
+released, so the hazard stays listed there.
 
 The rules for a fetch that meets a refill do not change. A beat write
 cancels an F1 of its bank whichever way hits, so the hit way's enable never
@@ -2481,16 +2502,27 @@ database, and then frozen.
 
 The four data macros stand in the west arm by the west edge, where the
 refill enters, in two pairs. Bank 0's pair is in the north and bank 1's in the
-south, as in the 8 KB part. In each pair the way 0 macro stands against the
-west edge with its pins east, and the way 1 macro faces it with its pins
-west across a shared channel. The channel holds the write data, which comes
-in over the way 0 macro on M6, and the row select of F2, whose output crosses
-the way 1 macro on M5 to M7 towards the align logic and the fetch queue. Each
-bank's two tag macros stand east of the pair at its address end, next to the
-F1 compare logic. The BTB pair stays against the north edge between the
-cache and the notch, and the register file keeps its two rows of two pairs
-under the notch's south edge, where the operand buses run straight to the
-issue pins.
+south, as the 8 KB part's floorplan stage places its two data macros. In
+each pair the way 0 macro stands near the west edge with its pins east, and
+the way 1 macro faces it with its pins west across a shared channel of
+about 10 um. The channel holds both macros' pins (about 534), their
+wrappers' input muxes and fail compares and the F2 row select, about
+140 um2 of cells. The row select's output crosses the way 1 macro on M6
+towards the align logic and the fetch queue. The refill beat register
+stands between the two pairs, so that its 128 bits reach the north channel
+and the south channel about equally. A strip of about 10 um along the west
+edge, as in the 8 KB part, holds the refill port registers and their gates.
+West edge pins in front of a macro are on M6, since M4 lies inside the
+macros' obstruction and M5 and M7 run along the edge; elsewhere they use M4
+and M6.
+
+Each bank's two tag macros stand east of its pair at the address end, next
+to the F1 compare logic. The BTB pair cannot stay above the data macros,
+since two pairs of 84 um and a BTB of 42 um need more than the core's
+height, so it moves east along the north edge, between bank 0's tags and
+the notch, beside the fetch select. The register file keeps its two rows of
+two pairs under the notch's south edge, where the operand buses run
+straight to the issue pins.
 
 .. list-table:: Plan estimates at 53%, to be replaced at RTL freeze
    :header-rows: 1
@@ -2525,13 +2557,19 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The bumps keep their 50 um pitch over the whole L, so the larger die has
-more of them, and the drop is again budgeted per bump cell. The register file
-stays the densest load (20 mW in the south arm), and the four data macros
-add a second one in the west arm: 20 mW in about 5,600 um2 of macros. The
-grid straps over the macros and the via arrays at the bumps are those of the
-8 KB part. Scaled by the load per bump cell from release 1.4's 1.33% at
-61.7 mW, the MBIST load at 1.25 times is expected near 1.6% on the worst
-rail against the 3% limit, and the workload near 1.0% against 2.4%.
+more of them (about 13.7 bump cells of 2,500 um2 against 10.9), and the
+drop is budgeted per bump cell. The worst node stays under the register
+file, whose load per bump cell does not change (25 mW at 1.25 times in
+about 47 x 62 um). Each data pair in the west arm carries 12.5 mW at 1.25
+times in about 43 x 84 um, the same density as the 8 KB part's data macro
+with its neighbours, and less than half the register file's. The grid
+straps over the macros and the via arrays at the bumps are those of the
+8 KB part. Per bump cell the MBIST load at 1.25 times (about 76 mW over
+13.7 cells) equals release 1.4's (61.7 mW over 10.9), so the drop is
+expected near release 1.4's 1.33% on the worst rail, with 1.64% as the upper
+bound that scales the whole load at release 1.4's bump count, against the
+3% limit. The workload is expected near 0.9%, at most 1.15%, against
+2.4%.
 
 Timing
 ~~~~~~
@@ -2543,7 +2581,31 @@ four more macros adds the same delay as the 8 KB part's. The F2 row select
 adds one 2-to-1 mux after the data macros' clock-to-output, about 20 ps at
 the slow corner, in F2's 800 ps of logic after a macro. The wider die
 lengthens the wires from the west arm to the notch edges by about 20 um, so
-the refill and issue ports are the first to check at placement.
+the refill and issue ports are the first to check at placement, with the
+F0 path from the fetch select's counts to the tag and BTB addresses. That
+path was the 8 KB part's worst into a macro (release 1.5's grade read
++7.7 ps on it at 1,000 ps), and in this part each bank's set drives two tag
+wrappers and a BTB macro, with bank 1's tags at the south pair and the BTB
+pair on the north edge.
+
+No power goal is set for this part before its closure. The plan expects
+about 60.5 mW on the workload, of which 48 mW are the memories' figures. The
+64x22 tag macro's 1.0 mW is taken from the 32x46 tag macro's figure, since
+the requirements give none for it.
+
+Verification
+~~~~~~~~~~~~
+
+The 16 KB part runs every bench case of the 8 KB part, folded into its own
+twelve runs, and adds: a program whose lines alias in 8 KB and not in
+16 KB, with the refill count checked after warm-up; lines installed in each
+way of a set of each bank and fetched again, so that each way's data and
+tag macros are written and read back through fetch; MBIST on all 18 macros
+with a clean pass, with a bit stuck at address 63 of a way 1 tag macro
+reported in its own fail bit, and with a bit stuck in each macro reported in
+each bit; and reads of ``ID`` and ``IDCODE`` with the ``MBIST_STATUS``
+length. CI runs the lock, design, bench, coverage and mutant checks of both
+parts.
 
 Budgets
 -------
