@@ -25,6 +25,7 @@ module ifu_fe_fetch_select #(
   output     [1:0]   f0_read,
   output     [1:0]   f0_valid,
   output     [15:0]  f0_index,
+  output     [1:0]   f0_set_top,          // PC bit 10, the top set bit of a 16 KB part bank
 
   // F1
   output     [1:0]   f1_live,
@@ -244,7 +245,8 @@ module ifu_fe_fetch_select #(
   assign pick_thread0 = {best0[3] | best0[2], best0[3] | best0[1]};
   assign pick_thread1 = {best1[3] | best1[2], best1[3] | best1[1]};
 
-  assign f0_index = {pick_pc1[8:4], pick_pc1[3:1], pick_pc0[8:4], pick_pc0[3:1]};
+  assign f0_index   = {pick_pc1[8:4], pick_pc1[3:1], pick_pc0[8:4], pick_pc0[3:1]};
+  assign f0_set_top = {pick_pc1[9], pick_pc0[9]};
 
   // F1 LIVE
   // The flushed thread's F1 group is dropped.

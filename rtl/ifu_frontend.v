@@ -1,6 +1,8 @@
 // Fetch side of the block: fetch select, instruction cache, BTB and fetch queue.
 module ifu_frontend #(
-  parameter WINDOW_DEPTH = 8
+  parameter WINDOW_DEPTH = 8,
+  parameter CACHE_KB     = 8,
+  parameter FAIL_BITS    = (CACHE_KB == 16) ? 10 : 6
 ) (
   input          clk,
   input          rst_n,
@@ -44,7 +46,7 @@ module ifu_frontend #(
   input  [7:0]   mbist_addr,
   input          mbist_data,
   input          mbist_expect,
-  output [5:0]   mbist_fail,
+  output [FAIL_BITS-1:0] mbist_fail,     // 16 KB part: way 1 macros in bits 9:6
 
   // FLUSH AND EVENTS
   output         flush_valid,
@@ -156,6 +158,10 @@ module ifu_frontend #(
   wire [1:0]   f0_read;
   wire [1:0]   f0_valid;
   wire [15:0]  f0_index;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the 16 KB part's banks have a sixth set bit.
+  wire [1:0]   f0_set_top;
+  // verilator lint_on UNUSEDSIGNAL
   wire [1:0]   f1_live;
   wire [3:0]   f1_thread;
   wire [59:0]  f1_pc;
@@ -182,6 +188,7 @@ module ifu_frontend #(
     .f0_read         (f0_read),
     .f0_valid        (f0_valid),
     .f0_index        (f0_index),
+    .f0_set_top      (f0_set_top),
     .f1_live         (f1_live),
     .f1_thread       (f1_thread),
     .f1_pc           (f1_pc),
@@ -203,9 +210,14 @@ module ifu_frontend #(
   wire [59:0]  write_target;
   wire [3:0]   write_fault;
 
+  // Each part builds its banks in a loop of its own, and the loop of the other part runs
+  // no times and adds no name, so the 8 KB part keeps every name of its netlist.
+  localparam BANKS_16K = (CACHE_KB == 16) ? 2 : 0;
+  localparam BANKS_8K  = 2 - BANKS_16K;
+
   genvar b;
   generate
-    for (b = 0; b < 2; b = b + 1) begin : bank
+    for (b = 0; b < BANKS_8K; b = b + 1) begin : bank
       localparam [0:0] BANK = b;
       wire         hit;
       wire         error;
@@ -253,6 +265,116 @@ module ifu_frontend #(
         .mbist_expect    (mbist_expect),
         .mbist_fail_data (mbist_fail[b]),
         .mbist_fail_tag  (mbist_fail[2 + b])
+      );
+
+      ifu_fe_btb u_btb (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .f0_read      (f0_read[b]),
+        .f0_valid     (f0_valid[b]),
+        .f0_index     (f0_index[8*b +: 8]),
+        .no_predict   (no_predict),
+        .train_valid  (train_valid & (train_bank == BANK)),
+        .train_index  (train_index),
+        .train_entry  (train_entry),
+        .f1_thread    (f1_thread[2*b +: 2]),
+        .f1_tag       (pc[21:10]),
+        .f1_slot      (pc[0]),
+        .hit          (btb_hit),
+        .counter      (btb_counter),
+        .slot         (btb_slot),
+        .target       (btb_target),
+        .mbist_en     (mbist_en),
+        .mbist_ce     (mbist_ce),
+        .mbist_we     (mbist_we),
+        .mbist_addr   (mbist_addr),
+        .mbist_data   (mbist_data),
+        .mbist_expect (mbist_expect),
+        .mbist_fail   (mbist_fail[4 + b])
+      );
+
+      ifu_fe_align #(
+        .BANK (BANK)
+      ) u_align (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .f1_live           (f1_live[b]),
+        .f1_thread         (f1_thread[2*b +: 2]),
+        .f1_pc             (pc),
+        .cancel            (beat_write),
+        .hit               (hit),
+        .error             (error),
+        .btb_hit           (btb_hit),
+        .btb_counter       (btb_counter),
+        .btb_slot          (btb_slot),
+        .btb_target        (btb_target),
+        .pc_write          (pc_write[b]),
+        .wait_set          (wait_set[b]),
+        .halt_set          (halt_set[b]),
+        .next_pc           (next_pc[30*b +: 30]),
+        .row               (row),
+        .entry_valid       (write_valid[2*b +: 2]),
+        .entry_thread      (write_thread[4*b +: 4]),
+        .entry_pc          (write_pc[60*b +: 60]),
+        .entry_instr       (write_instr[64*b +: 64]),
+        .entry_btb_hit     (write_btb_hit[2*b +: 2]),
+        .entry_btb_counter (write_btb_counter[4*b +: 4]),
+        .entry_pred_taken  (write_pred_taken[2*b +: 2]),
+        .entry_target      (write_target[30*b +: 30]),
+        .entry_fault       (write_fault[2*b +: 2])
+      );
+    end
+
+    for (b = 0; b < BANKS_16K; b = b + 1) begin : bank_16k
+      localparam [0:0] BANK = b;
+      wire         hit;
+      wire         error;
+      wire         beat_write;
+      wire [127:0] row;
+      wire         btb_hit;
+      wire [1:0]   btb_counter;
+      wire         btb_slot;
+      wire [14:0]  btb_target;
+      wire [29:0]  pc;
+
+      assign pc = f1_pc[30*b +: 30];
+
+      ifu_fe_cache_ways #(
+        .BANK (BANK)
+      ) u_cache (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .f0_read         (f0_read[b]),
+        .f0_set          ({f0_set_top[b], f0_index[8*b + 3 +: 5]}),
+        .f1_live         (f1_live[b]),
+        .f1_line         (pc[29:5]),
+        .f1_beat         (pc[3:2]),
+        .hit             (hit),
+        .error           (error),
+        .beat_write      (beat_write),
+        .row             (row),
+        .beat_valid      (beat_valid),
+        .beat_bank       (beat_bank),
+        .beat_line       (beat_line),
+        .beat_number     (beat_number),
+        .beat_data       (beat_data),
+        .beat_error      (beat_error),
+        .request_load    (request_load[b]),
+        .request_held    (request_held[b]),
+        .request_pending (request_pending[b]),
+        .miss_line       (miss_line[26*b +: 26]),
+        .tag_write       (tag_write[b]),
+        .mbist_en        (mbist_en),
+        .mbist_ce        (mbist_ce),
+        .mbist_we        (mbist_we),
+        .mbist_addr      (mbist_addr),
+        .mbist_data      (mbist_data),
+        .mbist_expect    (mbist_expect),
+        .mbist_fail_data ({mbist_fail[6 + b], mbist_fail[b]}),
+        .mbist_fail_tag  ({mbist_fail[8 + b], mbist_fail[2 + b]})
       );
 
       ifu_fe_btb u_btb (

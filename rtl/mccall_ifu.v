@@ -1,6 +1,7 @@
 // Fetch, decode and issue block of a four-thread dual-issue RV32IM core.
 module mccall_ifu #(
-  parameter WINDOW_DEPTH = 12
+  parameter WINDOW_DEPTH = 12,
+  parameter CACHE_KB     = 8              // 8 or 16
 ) (
   // CORE CLOCK AND RESET
   input          clk,
@@ -107,6 +108,10 @@ module mccall_ifu #(
   output [15:0]  scan_out
 );
 
+  // PART
+  // The 16 KB part has a tag and a data macro for each way of a bank, four macros more.
+  localparam        MACROS   = (CACHE_KB == 16) ? 18 : 14;
+
   // FETCH QUEUE HEAD TO DECODE
   wire         dec0_valid;
   wire [1:0]   dec0_thread;
@@ -147,6 +152,7 @@ module mccall_ifu #(
   wire         mbist_done;
   wire [13:0]  mbist_result;
   wire [13:0]  mbist_fail;
+  wire [MACROS-9:0] frontend_fail;        // fail bits 5:0, then 17:14 in the 16 KB part
   wire         mbist_en;
   wire         mbist_ce;
   wire         mbist_we;
@@ -155,7 +161,8 @@ module mccall_ifu #(
   wire         mbist_expect;
 
   ifu_frontend #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH (WINDOW_DEPTH),
+    .CACHE_KB     (CACHE_KB)
   ) u_frontend (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -191,7 +198,7 @@ module mccall_ifu #(
     .mbist_addr        (mbist_addr),
     .mbist_data        (mbist_data),
     .mbist_expect      (mbist_expect),
-    .mbist_fail        (mbist_fail[5:0]),
+    .mbist_fail        (frontend_fail),
     .flush_valid       (flush_valid),
     .flush_thread      (flush_thread),
     .thread_pc         (thread_pc),
@@ -352,6 +359,9 @@ module mccall_ifu #(
     .mbist_expect (mbist_expect),
     .mbist_fail   (mbist_fail)
   );
+
+  // FAIL BITS
+  assign mbist_fail[5:0] = frontend_fail[5:0];
 
   // Chains are stitched after placement, so the RTL only reserves the pins.
   assign scan_out = 16'b0;
