@@ -1,5 +1,7 @@
 // March C- controller that tests all macros of the block in parallel.
-module ifu_mbist (
+module ifu_mbist #(
+  parameter MACROS = 14
+) (
   input             clk,
   input             rst_n,
   input             test_mode,
@@ -7,7 +9,7 @@ module ifu_mbist (
   input             start_tck,
   output reg        active,
   output            done,
-  output reg [13:0] result,
+  output reg [MACROS-1:0] result,
 
   // MACRO TEST BUS
   output            mbist_en,
@@ -16,7 +18,7 @@ module ifu_mbist (
   output reg [7:0]  mbist_addr,
   output reg        mbist_data,
   output reg        mbist_expect,
-  input      [13:0] mbist_fail
+  input      [MACROS-1:0] mbist_fail
 );
 
   localparam [2:0] READ_ONLY_ELEMENT = 3'd5;
@@ -164,9 +166,9 @@ module ifu_mbist (
 
   always @(posedge run_clock) begin
     if (!rst_n)
-      result <= 14'd0;
+      result <= {MACROS{1'b0}};
     else if (clear_result)
-      result <= 14'd0;
+      result <= {MACROS{1'b0}};
     else if (active)
       result <= result | mbist_fail;
   end

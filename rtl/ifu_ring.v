@@ -1,5 +1,7 @@
 // Register ring access: the node on ring_clk and the registers on clk.
-module ifu_ring (
+module ifu_ring #(
+  parameter [31:0] BLOCK_ID = 32'h4946_5531
+) (
   input          clk,
   input          rst_n,
   input          test_mode,
@@ -70,7 +72,9 @@ module ifu_ring (
     .core_down      (core_down)
   );
 
-  ifu_ring_regs u_regs (
+  ifu_ring_regs #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_regs (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),

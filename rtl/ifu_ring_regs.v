@@ -1,5 +1,7 @@
 // Core-domain ring registers and the core side of the ring access handshake.
-module ifu_ring_regs (
+module ifu_ring_regs #(
+  parameter [31:0] BLOCK_ID = 32'h4946_5531
+) (
   input              clk,
   input              rst_n,
   input              test_mode,
@@ -24,8 +26,6 @@ module ifu_ring_regs (
   input              ev_redirect,
   input              ev_miss
 );
-
-  localparam [31:0] BLOCK_ID = 32'h4946_5531;
 
   localparam [7:0] ADDR_ID        = 8'h00;
   localparam [7:0] ADDR_THREAD_EN = 8'h01;

@@ -1,5 +1,7 @@
 // IEEE 1149.1 TAP controller with the block's IDCODE and MBIST registers.
-module ifu_tap (
+module ifu_tap #(
+  parameter MACROS = 14
+) (
   input             tck,
   input             trst_n,
   input             tms,
@@ -9,7 +11,7 @@ module ifu_tap (
   // MBIST
   output reg        mbist_start,
   input             mbist_done,
-  input      [13:0] mbist_result
+  input      [MACROS-1:0] mbist_result
 );
 
   localparam [31:0] IDCODE_VALUE = 32'h1c0a_1001;
@@ -95,7 +97,7 @@ module ifu_tap (
   // Done rises long after the last fail-bit update, so the fail bits are taken
   // only while the synchronised done is high.
   wire        done_sync;
-  wire [14:0] status;
+  wire [MACROS:0] status;
 
   ifu_sync u_done_sync (
     .clk   (tck),
@@ -104,7 +106,7 @@ module ifu_tap (
     .q     (done_sync)
   );
 
-  assign status = {done_sync, mbist_result & {14{done_sync}}};
+  assign status = {done_sync, mbist_result & {MACROS{done_sync}}};
 
   // DATA REGISTERS
   reg [31:0] dr;
@@ -116,13 +118,13 @@ module ifu_tap (
       case (ir)
         IR_IDCODE:       dr_next = IDCODE_VALUE;
         IR_MBIST_CTRL:   dr_next = {31'd0, mbist_start};
-        IR_MBIST_STATUS: dr_next = {17'd0, status};
+        IR_MBIST_STATUS: dr_next = {{(31 - MACROS){1'b0}}, status};
         default:         dr_next = 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
       case (ir)
         IR_IDCODE:       dr_next = {tdi, dr[31:1]};
-        IR_MBIST_STATUS: dr_next = {17'd0, tdi, dr[14:1]};
+        IR_MBIST_STATUS: dr_next = {{(31 - MACROS){1'b0}}, tdi, dr[MACROS:1]};
         default:         dr_next = {31'd0, tdi};
       endcase
     end

@@ -111,6 +111,7 @@ module mccall_ifu #(
   // PART
   // The 16 KB part has a tag and a data macro for each way of a bank, four macros more.
   localparam        MACROS   = (CACHE_KB == 16) ? 18 : 14;
+  localparam [31:0] BLOCK_ID = (CACHE_KB == 16) ? 32'h4946_5532 : 32'h4946_5531;
 
   // FETCH QUEUE HEAD TO DECODE
   wire         dec0_valid;
@@ -150,8 +151,8 @@ module mccall_ifu #(
   wire         mbist_start_tck;
   wire         mbist_active;
   wire         mbist_done;
-  wire [13:0]  mbist_result;
-  wire [13:0]  mbist_fail;
+  wire [MACROS-1:0] mbist_result;
+  wire [MACROS-1:0] mbist_fail;
   wire [MACROS-9:0] frontend_fail;        // fail bits 5:0, then 17:14 in the 16 KB part
   wire         mbist_en;
   wire         mbist_ce;
@@ -301,7 +302,9 @@ module mccall_ifu #(
     .iss1_pred_target  (iss1_pred_target)
   );
 
-  ifu_ring u_ring (
+  ifu_ring #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_ring (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
@@ -331,7 +334,9 @@ module mccall_ifu #(
     .ev_miss        (ev_miss)
   );
 
-  ifu_tap u_tap (
+  ifu_tap #(
+    .MACROS (MACROS)
+  ) u_tap (
     .tck          (tck),
     .trst_n       (trst_n),
     .tms          (tms),
@@ -342,7 +347,9 @@ module mccall_ifu #(
     .mbist_result (mbist_result)
   );
 
-  ifu_mbist u_mbist (
+  ifu_mbist #(
+    .MACROS (MACROS)
+  ) u_mbist (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -361,7 +368,16 @@ module mccall_ifu #(
   );
 
   // FAIL BITS
+  // The backend's register file copies keep bits 13:6 in both parts, so the frontend's
+  // way 1 macros of the 16 KB part follow them.
   assign mbist_fail[5:0] = frontend_fail[5:0];
+
+  genvar fail_bit;
+  generate
+    for (fail_bit = 14; fail_bit < MACROS; fail_bit = fail_bit + 1) begin : way1_fail
+      assign mbist_fail[fail_bit] = frontend_fail[fail_bit - 8];
+    end
+  endgenerate
 
   // Chains are stitched after placement, so the RTL only reserves the pins.
   assign scan_out = 16'b0;
