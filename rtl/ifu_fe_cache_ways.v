@@ -142,11 +142,16 @@ module ifu_fe_cache_ways #(
   wire [63:0] set_bit;
   wire [63:0] miss_set_bit;
   wire [63:0] lru_filled;
+  wire [63:0] hit_set_bit;
   wire        lru_value;
 
   assign set_bit      = 64'd1 << set;
   assign miss_set_bit = 64'd1 << miss_line[6:1];
   assign lru_filled   = tag_write ? ((lru & ~miss_set_bit) | ({64{!miss_victim}} & miss_set_bit)) : lru;
+
+  // The install's write wins over a hit on the same set in the same cycle, so that the new
+  // line is not the victim again before the thread that missed on it has fetched it.
+  assign hit_set_bit = set_bit & ~({64{tag_write}} & miss_set_bit);
 
   // A line invalidated for an error becomes the next victim.
   assign lru_value = error ? hit_way[1] : !hit_way[1];
@@ -176,7 +181,7 @@ module ifu_fe_cache_ways #(
     if (!rst_n) begin
       lru <= 64'd0;
     end else if (lookup & hit) begin
-      lru <= (lru_filled & ~set_bit) | ({64{lru_value}} & set_bit);
+      lru <= (lru_filled & ~hit_set_bit) | ({64{lru_value}} & hit_set_bit);
     end else begin
       lru <= lru_filled;
     end

@@ -1,6 +1,7 @@
 // IEEE 1149.1 TAP controller with the block's IDCODE and MBIST registers.
 module ifu_tap #(
-  parameter MACROS = 14
+  parameter        MACROS = 14,
+  parameter [31:0] IDCODE = 32'h1c0a_1001
 ) (
   input             tck,
   input             trst_n,
@@ -13,8 +14,6 @@ module ifu_tap #(
   input             mbist_done,
   input      [MACROS-1:0] mbist_result
 );
-
-  localparam [31:0] IDCODE_VALUE = 32'h1c0a_1001;
 
   localparam [3:0] IR_IDCODE       = 4'b0001;
   localparam [3:0] IR_MBIST_CTRL   = 4'b0010;
@@ -116,7 +115,7 @@ module ifu_tap #(
     dr_next = dr;
     if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE:       dr_next = IDCODE_VALUE;
+        IR_IDCODE:       dr_next = IDCODE;
         IR_MBIST_CTRL:   dr_next = {31'd0, mbist_start};
         IR_MBIST_STATUS: dr_next = {{(31 - MACROS){1'b0}}, status};
         default:         dr_next = 32'd0;

@@ -112,6 +112,7 @@ module mccall_ifu #(
   // The 16 KB part has a tag and a data macro for each way of a bank, four macros more.
   localparam        MACROS   = (CACHE_KB == 16) ? 18 : 14;
   localparam [31:0] BLOCK_ID = (CACHE_KB == 16) ? 32'h4946_5532 : 32'h4946_5531;
+  localparam [31:0] IDCODE   = (CACHE_KB == 16) ? 32'h1c0a_2001 : 32'h1c0a_1001;
 
   // FETCH QUEUE HEAD TO DECODE
   wire         dec0_valid;
@@ -335,7 +336,8 @@ module mccall_ifu #(
   );
 
   ifu_tap #(
-    .MACROS (MACROS)
+    .MACROS (MACROS),
+    .IDCODE (IDCODE)
   ) u_tap (
     .tck          (tck),
     .trst_n       (trst_n),
