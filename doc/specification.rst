@@ -35,7 +35,9 @@ Units
      - Contents
    * - ``mccall_ifu``
      - Top level. Connects the units and reserves the scan pins, which are
-       stitched after placement
+       stitched after placement. ``CACHE_KB`` (8 or 16) sets the cache size
+   * - ``mccall_ifu_16k``
+     - Top level of the 16 KB part: ``mccall_ifu`` with ``CACHE_KB`` at 16
    * - ``ifu_frontend``
      - Thread PCs and state, fetch select, cache tags and data, BTB, miss and
        refill logic, redirect port register and BTB training, fetch queue
@@ -60,9 +62,11 @@ wrappers below, and nowhere else.
 
    * - Wrapper
      - Holds
-   * - ``ifu_sram_256x128``, ``ifu_sram_32x46``, ``ifu_sram_256x32``
-     - The cache data, cache tag and BTB macro (``u_macro``), its MBIST input
-       mux and its fail compare
+   * - ``ifu_sram_256x128``, ``ifu_sram_32x46``, ``ifu_sram_64x22``,
+       ``ifu_sram_256x32``
+     - The cache data, cache tag (32x46 in the 8 KB part, 64x22 in the 16 KB
+       part) and BTB macro (``u_macro``), its MBIST input mux and its fail
+       compare
    * - ``ifu_regfile_64x64``
      - One register file copy (``u_macro``) with its MBIST input mux and fail
        compare
@@ -127,7 +131,8 @@ Signals between units
    * - ``mbist_start_tck``
      - tap, mbist
      - The MBIST start bit, in the TCK domain
-   * - ``mbist_done``, ``mbist_result[13:0]``
+   * - ``mbist_done``, ``mbist_result[13:0]`` (``[17:0]`` in the 16 KB
+       part)
      - mbist, tap
      - Status in the core domain
    * - ``mbist_active``
@@ -137,7 +142,7 @@ Signals between units
        ``mbist_data``, ``mbist_expect``
      - mbist, all wrappers
      - The march operation
-   * - ``mbist_fail[13:0]``
+   * - ``mbist_fail[13:0]`` (``[17:0]`` in the 16 KB part)
      - wrappers, mbist
      - Fail pulse of each macro, in the order of the fail bits in *McCall-IFU
        interface*, section "TAP"
