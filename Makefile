@@ -501,12 +501,19 @@ bench: $(MACRO_VIEWS) $(if $(GRADE),$(GRADE_DESIGN))
 # so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
+# The proofs against releases 1.2 and 1.3 and the CTRL bench case belong to the 8 KB
+# part's history; the 16 KB part has none.
+OWN_CHECKS = reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
+	check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case input-hold-cells
+ifeq ($(PART),)
+OWN_CHECKS += equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case \
+	check-ctrl-bench-case
+endif
+
 signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(if $(GRADE),$(GRADE_DESIGN))
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
-		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
-		input-hold-cells equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
