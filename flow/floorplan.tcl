@@ -179,12 +179,13 @@ if {$cache_kb == 8} {
   place_macro -macro_name [lindex $tag_macros 1] -orientation MY \
     -location [list $tag_x [expr {$margin + $data_height - $tag_height}]]
 } else {
-  # Cache pairs. Each bank's way 0 data macro stands against the west core
-  # edge with its pins east, and its way 1 macro faces it with its pins
-  # west, so that both share one channel. The refill's write data crosses
-  # way 0 on M6 into the channel, and the row select of F2 drives its
-  # output across way 1. Bank 0's pair is flush with the north core edge
-  # and bank 1's with the south.
+  # Cache pairs. Each bank's way 0 data macro stands beyond the refill
+  # strip along the west edge with its pins east, and its way 1 macro faces
+  # it with its pins west, so that both share one channel of pins, input
+  # muxes, fail compares and the F2 row select. The row select's output
+  # crosses way 1 on M6. Bank 0's pair is flush with the north core edge and
+  # bank 1's with the south, which leaves the refill beat register between
+  # them, about as far from either channel.
   foreach name [concat $data_macros $tag_macros] {
     set plain [string map {\\ ""} $name]
     if {![regexp {bank\w*\[(\d)\].*way\[(\d)\]\.u_(data|tags)\.} $plain -> bank way kind]} {
@@ -196,9 +197,9 @@ if {$cache_kb == 8} {
     set cache_macro($kind,$bank,$way) $name
   }
 
-  # The channel takes both macros' pins, their test muxes and the row select.
-  set pair_channel 12.96
-  set way_x [list $margin [expr {$margin + $data_width + $pair_channel}]]
+  set refill_strip 10.8
+  set pair_channel 10.8
+  set way_x [list [expr {$margin + $refill_strip}] [expr {$margin + $refill_strip + $data_width + $pair_channel}]]
   set way_orientation {MY R0}
   set bank_y [list [expr {$core_top - $data_height}] $margin]
   foreach bank {0 1} y $bank_y {
@@ -299,7 +300,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 set pin_length 0.2
 set notch_clearance 0.1
 
-proc place_edge_pins {pins side from to layers} {
+proc place_edge_pins {pins side from to layers {covered {}}} {
   global notch_x notch_y pin_length notch_clearance
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -307,7 +308,14 @@ proc place_edge_pins {pins side from to layers} {
   set step [expr {($to - $from) / double([llength $pins])}]
   set index 0
   foreach pin $pins {
+    set position [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    foreach span $covered {
+      lassign $span low high covered_layer
+      if {$position >= $low && $position <= $high} {
+        set layer $covered_layer
+      }
+    }
     set tech_layer [$tech findLayer $layer]
     set grid [$block findTrackGrid $tech_layer]
     if {$side in {south notch_south}} {
@@ -315,7 +323,7 @@ proc place_edge_pins {pins side from to layers} {
     } else {
       lassign [$grid getGridPatternY 0] origin tracks pitch
     }
-    set along [expr {($from + ($index + 0.5) * $step) * $dbu}]
+    set along [expr {$position * $dbu}]
     set along [um [expr {$origin + $pitch * round(($along - $origin) / $pitch)}]]
     set width [um [$tech_layer getWidth]]
     switch $side {
@@ -353,11 +361,23 @@ proc port_names {pattern {except ""}} {
   return [lsort -dictionary $names]
 }
 
-# Refill on the west edge, on M6 so that it crosses the cache column.
+# Refill on the west edge, on M6 so that it crosses the cache column. In
+# the 16 KB part the pins in front of the way 0 data macros stay on M6, since
+# M4 lies inside the macros' obstruction, and the others alternate on M4
+# and M6.
 set refill_pins [concat [port_names l2_req_*] [port_names l2_rsp_valid] [port_names l2_rsp_ready] \
   [port_names l2_rsp_id] [port_names l2_rsp_addr*] [port_names l2_rsp_beat*] \
   [port_names l2_rsp_error] [port_names l2_rsp_data*]]
-place_edge_pins $refill_pins west $margin $core_top {M6}
+if {$cache_kb == 8} {
+  place_edge_pins $refill_pins west $margin $core_top {M6}
+} else {
+  set covered {}
+  foreach bank {0 1} {
+    set box [[$block findInst $cache_macro(data,$bank,0)] getBBox]
+    lappend covered [list [um [$box yMin]] [um [$box yMax]] M6]
+  }
+  place_edge_pins $refill_pins west $margin $core_top {M4 M6} $covered
+}
 
 # Issue and writeback on the notch's south edge, above the register file.
 # Issue slot 0 takes the west part, its operands over its own read copies,

@@ -31,6 +31,8 @@ if {$cache_kb == 8} {
   set facing {{*.way\[0\].u_data.u_macro} east {*.way\[1\].u_data.u_macro} west *.u_tags.u_macro east}
 }
 set unrotated {R0 MX MY R180}
+set west_macro_reach 15.0
+set front_layer M6
 
 # INPUT
 # The placed database by default; a DEF serves too, for a session without it.
@@ -309,6 +311,41 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {[llength $misplaced] == 0 && [llength $unassigned] == 0}] \
   "$placed_count ports on their interface's edge, [llength $misplaced] off it, [llength $unassigned] of no interface" \
   "[lrange [concat $misplaced $unassigned] 0 9]"
+
+# West edge pins in front of a macro by that edge must cross it on M6, since
+# M4 lies inside the macro's obstruction and M5 and M7 run along the edge.
+set front_spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [um [expr {[$box xMin] - [$die xMin]}]] <= $west_macro_reach} {
+    lappend front_spans [list [$box yMin] [$box yMax]]
+  }
+}
+set front_pins 0
+set wrong_layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {![on_side $box west]} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach span $front_spans {
+        lassign $span low high
+        if {$y >= $low && $y <= $high} {
+          incr front_pins
+          if {[[$box getTechLayer] getName] ne $front_layer} {
+            lappend wrong_layers "[$bterm getName] on [[$box getTechLayer] getName]"
+          }
+          break
+        }
+      }
+    }
+  }
+}
+result pin_layers [expr {[llength $wrong_layers] == 0}] \
+  "$front_pins west pins in front of [llength $front_spans] macros by the west edge, [llength $wrong_layers] off $front_layer" \
+  "[lrange $wrong_layers 0 9]"
 
 # MACROS
 set found_counts [dict create]
