@@ -596,13 +596,18 @@ foreach row [table_rows Instructions] {
   if {![regexp {^([01]+)} $code_cell -> code] || ![regexp {``(\w+)``} $name_cell -> name]} {
     doc_fail "an instruction row reads '$row'"
   }
-  # A part's section gives its own MBIST_STATUS in the third column of its table.
-  if {$name eq "MBIST_STATUS" && $part_title ne ""} {
-    set register_cell ""
+  # A part's section gives its own IDCODE and MBIST_STATUS in the third column of its table.
+  if {$name in {IDCODE MBIST_STATUS} && $part_title ne ""} {
+    set part_cell ""
     foreach part_row [table_rows "" $part_section] {
-      if {[string match *MBIST_STATUS* [lindex $part_row 0]]} {
-        set register_cell [lindex $part_row 2]
+      if {[string match *$name* [lindex $part_row 0]]} {
+        set part_cell [lindex $part_row 2]
       }
+    }
+    if {$name eq "MBIST_STATUS"} {
+      set register_cell $part_cell
+    } else {
+      set register_cell "[dict get $register_length IDCODE] bits, $part_cell"
     }
   }
   if {![regexp {^(\d+) bits?\M} $register_cell -> length]} {
