@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] dont_touch.tcl]
 
 # FETCH QUEUE BITS
-set entry_0 [$block findInst {u_frontend.u_queue.entry\[0\].word\[19\]$_DFF_P_}]
-set entry_1 [$block findInst {u_frontend.u_queue.entry\[1\].word\[19\]$_DFF_P_}]
+set entry_0 [$block findInst [string cat $instance_prefix {u_frontend.u_queue.entry\[0\].word\[19\]$_DFF_P_}]]
+set entry_1 [$block findInst [string cat $instance_prefix {u_frontend.u_queue.entry\[1\].word\[19\]$_DFF_P_}]]
 if {$entry_0 eq "NULL" || $entry_1 eq "NULL"} {
   error "spare_unlisted: no flop of word 19 in fetch queue entries 0 and 1"
 }

@@ -29,7 +29,7 @@ proc centre {inst} {
 # FETCH QUEUE BITS
 set data {}
 foreach entry {0 1 2 3} {
-  set flop [$block findInst [format {u_frontend.u_queue.entry\[%d\].word\[19\]$_DFF_P_} $entry]]
+  set flop [$block findInst [format {%su_frontend.u_queue.entry\[%d\].word\[19\]$_DFF_P_} $instance_prefix $entry]]
   if {$flop eq "NULL"} {
     error "spare_used: no flop of word 19 in fetch queue entry $entry"
   }
