@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// The 16 KB part's top comes in through IFU_TOP.
+`ifndef IFU_TOP
+`define IFU_TOP mccall_ifu
+`endif
+
 // Four-state check that no control output is unknown after each reset.
 module reset_sim_tb;
 
@@ -117,7 +122,7 @@ module reset_sim_tb;
   logic [15:0]   scan_in = '0;
   wire  [15:0]   scan_out;
 
-  mccall_ifu dut (.*);
+  `IFU_TOP dut (.*);
 
   // L2 MODEL
   // Requests are answered in order, each with four beats of NOPs after a short gap. The L2

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// The 16 KB part's top comes in through IFU_TOP.
+`ifndef IFU_TOP
+`define IFU_TOP mccall_ifu
+`endif
+
 // Shift through every scan chain of a netlist, checked against the scan description.
 module scan_sim_tb;
 
@@ -101,7 +106,7 @@ module scan_sim_tb;
   logic [15:0]   scan_in = '0;
   wire  [15:0]   scan_out;
 
-  mccall_ifu dut (
+  `IFU_TOP dut (
     .clk      (tester_clock & shift_clocks[0]),
     .ring_clk (tester_clock & shift_clocks[1]),
     .tck      (tester_clock & shift_clocks[2]),
