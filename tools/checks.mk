@@ -38,7 +38,7 @@ reset-sim: reset-sim-rtl reset-sim-synth reset-sim-final
 reset-sim-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset_sim
 	@echo "reset-sim on the RTL"
-	@timeout $(SIM_TIMEOUT) poppy sim --timescale 1ns/1ps $(RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) \
+	@timeout $(SIM_TIMEOUT) poppy sim --timescale 1ns/1ps -D IFU_TOP=$(DESIGN_TOP) $(RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) \
 		tests/reset_sim_tb.sv --top reset_sim_tb --threads $(CHECK_THREADS) > $(CHECKS_DIR)/reset_sim/rtl.log 2>&1; \
 		$(call sim_result,$(CHECKS_DIR)/reset_sim/rtl.log,RESET SIM)
 
@@ -52,7 +52,7 @@ reset-sim-netlist: cell-models
 	@mkdir -p $(CHECKS_DIR)/reset_sim
 	@test -f "$(NETLIST)" || { echo "RESET SIM FAIL: netlist '$(NETLIST)' does not exist"; exit 1; }
 	@echo "reset-sim on $(NETLIST)"
-	@timeout $(SIM_TIMEOUT) poppy sim -nospecify $(CELL_MODEL_DIR)/*.v $(MACRO_MODELS) $(NETLIST) \
+	@timeout $(SIM_TIMEOUT) poppy sim -nospecify -D IFU_TOP=$(DESIGN_TOP) $(CELL_MODEL_DIR)/*.v $(MACRO_MODELS) $(NETLIST) \
 		tests/reset_sim_tb.sv --top reset_sim_tb --threads $(CHECK_THREADS) \
 		> $(CHECKS_DIR)/reset_sim/$(RESET_SIM_NAME).log 2>&1; \
 		$(call sim_result,$(CHECKS_DIR)/reset_sim/$(RESET_SIM_NAME).log,RESET SIM)
@@ -67,7 +67,7 @@ scan-sim: cell-models
 	@test -n "$(SCAN_NETLIST)" || { echo "SCAN SIM FAIL: no stitched netlist in $(FLOW_DIR)"; exit 1; }
 	@echo "scan-sim on $(SCAN_NETLIST) with $(SCAN_DESCRIPTION)"
 	@tclsh scripts/scan_plusargs.tcl $(SCAN_DESCRIPTION) $(CHECKS_DIR)/scan_sim/plusargs.f
-	@timeout $(SIM_TIMEOUT) poppy sim -nospecify $(CELL_MODEL_DIR)/*.v $(MACRO_MODELS) $(SCAN_NETLIST) \
+	@timeout $(SIM_TIMEOUT) poppy sim -nospecify -D IFU_TOP=$(DESIGN_TOP) $(CELL_MODEL_DIR)/*.v $(MACRO_MODELS) $(SCAN_NETLIST) \
 		tests/scan_sim_tb.sv --top scan_sim_tb --threads $(CHECK_THREADS) -f $(CHECKS_DIR)/scan_sim/plusargs.f \
 		> $(CHECKS_DIR)/scan_sim/scan_sim.log 2>&1; \
 		$(call sim_result,$(CHECKS_DIR)/scan_sim/scan_sim.log,SCAN SIM)
