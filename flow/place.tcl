@@ -43,6 +43,48 @@ foreach inst [$block getInsts] {
 }
 puts "PLACE $moved_gates clock gates moved to the centre of their flops"
 
+# REFILL BEAT REGISTER
+# In the 16 KB part the beat register writes all four data macros. Global
+# placement leaves it along the refill pins by the north pair, so it is
+# moved into the gap between the two pairs, which reaches both channels
+# about equally. Its flops start in rows at the gap's centre, and
+# legalization spreads them.
+if {$cache_kb == 16} {
+  set pair_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      lappend pair_boxes [$inst getBBox]
+    }
+  }
+  set gap_bottom [tcl::mathfunc::min {*}[lmap box $pair_boxes {$box yMax}]]
+  set gap_top [tcl::mathfunc::max {*}[lmap box $pair_boxes {$box yMin}]]
+  set gap_left [tcl::mathfunc::min {*}[lmap box $pair_boxes {$box xMin}]]
+  set gap_right [tcl::mathfunc::max {*}[lmap box $pair_boxes {$box xMax}]]
+  set beat_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match ${instance_prefix}u_frontend.u_refill.beat_data* [string map {\\ ""} [$inst getName]]]} {
+      lappend beat_flops $inst
+    }
+  }
+  if {[llength $beat_flops] != 128} {
+    error "place: found [llength $beat_flops] flops of the refill beat register, not 128"
+  }
+  set flop_width [[[lindex $beat_flops 0] getMaster] getWidth]
+  set row_height [[[lindex $beat_flops 0] getMaster] getHeight]
+  set per_row [expr {($gap_right - $gap_left) / $flop_width}]
+  set rows [expr {int(ceil([llength $beat_flops] / double($per_row)))}]
+  set start_y [expr {($gap_bottom + $gap_top) / 2 - $rows * $row_height / 2}]
+  set index 0
+  foreach entry [lsort -dictionary -index 0 [lmap inst $beat_flops {list [$inst getName] $inst}]] {
+    set inst [lindex $entry 1]
+    $inst setLocation [expr {$gap_left + ($index % $per_row) * $flop_width}] \
+      [expr {$start_y + ($index / $per_row) * $row_height}]
+    incr index
+  }
+  puts [format "PLACE %d beat register flops moved between the cache pairs, y %.1f to %.1f um" [llength $beat_flops] \
+    [expr {$gap_bottom / double([$block getDbUnitsPerMicron])}] [expr {$gap_top / double([$block getDbUnitsPerMicron])}]]
+}
+
 # SPARE CELLS
 source [file join [file dirname [info script]] spares.tcl]
 
