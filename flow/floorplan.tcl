@@ -42,51 +42,34 @@ set l_area [expr {($planned_cells + $macro_area) / ($utilization - $tap_share)}]
 
 # OUTLINE
 # The L is the bounding box less the execution cluster's notch, 0.45 W by
-# 0.5 H in the north-east corner. The core keeps a margin inside every edge
-# of the die, the notch's too. Widths are whole steps of 0.432 um (eight
-# sites) and heights of 2.16 um (eight rows), rounded up, so that every edge
-# lies on the site, row and lower track grids.
+# 0.5 H in the north-east corner, rounded up to whole steps of 0.432 um
+# (eight sites) across and 2.16 um (eight rows) up, so that every edge lies
+# on the site, row and lower track grids. The core keeps a margin inside
+# every edge of the die, the notch's too.
 set margin 2.16
-set width_step 0.432
-set height_step 2.16
-set notch_width_share 0.45
-set notch_height_share 0.5
 
 proc core_l_area {die_width die_height notch_width notch_height} {
   global margin
   return [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $notch_width * $notch_height}]
 }
 
-proc grid_up {value step} {
-  return [format %.3f [expr {$step * ceil($value / $step - 1e-9)}]]
-}
-
-# The 8 KB part's bounding box was fixed at its RTL freeze, where the area
-# budget above gave 187.056 x 187.920 um for 53% of the L, and later
-# netlists keep it, so that the outline, pins and bump array stay as
-# integration has them. The 16 KB part is sized from its own netlist until
-# its RTL freeze: the smallest square box on the grids whose L holds the
-# budget.
+# Each part's bounding box was fixed at its RTL freeze, where the area budget
+# above gave 53% of the L, and later netlists keep it, so that the outline,
+# pins and bump array stay as integration has them. The 16 KB part's was the
+# smallest square box on the grids whose L held the budget of its first
+# full pass.
 if {$cache_kb == 8} {
   set die_width 187.056
   set die_height 187.920
   set notch_width 84.240
   set notch_height 95.040
-  set sizing frozen
 } else {
-  set side [expr {sqrt($l_area / (1.0 - $notch_width_share * $notch_height_share))}]
-  while 1 {
-    set die_width [grid_up $side $width_step]
-    set die_height [grid_up $side $height_step]
-    set notch_width [grid_up [expr {$notch_width_share * $die_width}] $width_step]
-    set notch_height [grid_up [expr {$notch_height_share * $die_height}] $height_step]
-    if {[core_l_area $die_width $die_height $notch_width $notch_height] >= $l_area} {
-      break
-    }
-    set side [expr {$side + $width_step}]
-  }
-  set sizing "from the budget"
+  set die_width 206.928
+  set die_height 207.360
+  set notch_width 93.312
+  set notch_height 103.680
 }
+set sizing frozen
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 set core_l_area [core_l_area $die_width $die_height $notch_width $notch_height]

@@ -26,3 +26,10 @@ vars = { CORE_PERIOD_PS = "1111" }
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { CORE_PERIOD_PS = "1111" }
+
+# GOALS
+# Outline fixed at the 16 KB part's RTL freeze: 53% utilization of the L gives a
+# 206.928 x 207.360 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 42909
