@@ -44,6 +44,16 @@ set block [ord::get_db_block]
 set scale 1.25
 set limit_pct 3.0
 set macro_power {fakeram_256x128 5.0e-3 fakeregfile_64x64 2.5e-3 fakeram7_256x32 2.0e-3 fakeram_32x46 1.0e-3}
+
+# The macro figures hold at the 900 MHz part's period. Another period of clk
+# in the constraints scales them with its frequency, since MBIST runs at core
+# speed.
+set macro_period_ps 1111.0
+set clock_period_ps [get_property [get_clocks clk] period]
+if {![string is double -strict $clock_period_ps] || $clock_period_ps <= 0} {
+  fail "the constraints give clk no period"
+}
+set macro_scale [expr {$macro_period_ps / $clock_period_ps}]
 set march_patterns {u_mbist.* *.u_data.* *.u_tags.* *.u_targets.* *.u_register_file.u_rf_*}
 set march_activity 0.5
 
@@ -77,7 +87,7 @@ foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   set name [get_full_name $cell]
   if {[dict exists $macro_power $master]} {
-    set power [dict get $macro_power $master]
+    set power [expr {$macro_scale * [dict get $macro_power $master]}]
     set macro_total [expr {$macro_total + $power}]
     incr macro_count
   } else {
@@ -89,8 +99,8 @@ foreach cell [get_cells *] {
 if {$macro_count != 14} {
   fail "$macro_count macros found in $database, not 14"
 }
-puts [format "IR MBIST load at %.2f times: macros %.2f mW, logic %.2f mW (%d flops at activity %.1f), in all %.2f mW" \
-  $scale [expr {1e3 * $scale * $macro_total}] [expr {1e3 * $scale * $logic_power}] \
+puts [format "IR MBIST load at %.2f times: macros %.2f mW (%.4f times the spec's figures, clk at %.0f ps), logic %.2f mW (%d flops at activity %.1f), in all %.2f mW" \
+  $scale [expr {1e3 * $scale * $macro_total}] $macro_scale $clock_period_ps [expr {1e3 * $scale * $logic_power}] \
   [llength $march_pins] $march_activity [expr {1e3 * $scale * ($macro_total + $logic_power)}]]
 
 # SOURCES

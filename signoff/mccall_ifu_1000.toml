@@ -47,3 +47,13 @@ max = 54.0
 [[goal]]
 figure = "port_skew_ns"
 max = 0.025
+
+# The power check gives each memory the specification's figure, which holds at
+# the 900 MHz part's 1.111 ns. With the memories scaled to clk's period the
+# workload must stay under the same ceiling. macro_power_mw also holds the
+# switching of the nets that the memories drive, measured at the grade's clock,
+# and the formula scales that share a second time (about 0.02 mW).
+[[goal]]
+figure = "power_scaled_memories_mw"
+value = "power_mw + macro_power_mw * (1.111 / period_clk_ns - 1)"
+max = 54.0
