@@ -278,9 +278,21 @@ $(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: dft/mbist.json scripts/mbist_description.t
 	@mkdir -p $(@D)
 	tclsh scripts/mbist_description.tcl -view $@ -netlist $(FLOW_DIR)/final.v $(if $(GRADE),-period-ps $(CORE_PERIOD_PS))
 
-.PHONY: check-mbist-description
+# The check judges the status read's wait at the build's core period.
+.PHONY: check-mbist-description check-mbist-description-case
 check-mbist-description:
-	tclsh scripts/mbist_description.tcl
+	tclsh scripts/mbist_description.tcl -period-ps $(CORE_PERIOD_PS)
+
+# At 1,250 ps a run of 2,695 cycles outlasts the wait before the status read
+# (161 TCK, 3,220 ns), so the check must fail on its timing and on nothing else.
+MBIST_CASE_PERIOD_PS = 1250
+check-mbist-description-case:
+	@mkdir -p $(BUILD_DIR)
+	@$(MAKE) --no-print-directory check-mbist-description CORE_PERIOD_PS=$(MBIST_CASE_PERIOD_PS) > $(BUILD_DIR)/mbist_description_case.log 2>&1; \
+	status=$$?; cat $(BUILD_DIR)/mbist_description_case.log; [ $$status -ne 0 ] \
+	&& grep -q '^MBIST DESCRIPTION FAIL: the status read samples done 3220 ns after the start, before the [0-9]* ns' \
+		$(BUILD_DIR)/mbist_description_case.log \
+	|| { echo "check-mbist-description-case: the check did not fail on the run's length at $(MBIST_CASE_PERIOD_PS) ps"; exit 1; }
 
 # The timing views read a copy of the constraints without set_driving_cell.
 $(VIEW_DIR)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
@@ -477,7 +489,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(if $(GRADE),$(GRADE_DESIGN))
 	$(signoff_command)
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
+	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-mbist-description-case check-bump-sources check-slvt \
 		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
 		input-hold-cells equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
 
