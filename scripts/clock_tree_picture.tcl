@@ -65,22 +65,35 @@ if {[llength $port_leaves] == 0 || [llength $main_cells] == 0} {
 set die [$block getDieArea]
 set resolution [expr {[$die dx] / $dbu / 900}]
 
+# The GUI's highlight groups are green, yellow, cyan, magenta and red, from 0.
+# A buffer is a pixel or two at this scale, so each tree cell also gets a
+# mark of its own, and each leaf a circle.
+set highlight_group {main 1 register 2 port 3 leaf 4}
+
+# mark NAME TEXT COLOR SIZE: a label centred on the instance NAME, one of each colour
+proc mark {name text color size} {
+  global dbu
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  gui::add_label [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}] \
+    $text center $color $size ${color}_$name
+}
+
 proc mark_trees {} {
-  global main_cells port_cells port_leaves port_flops port_root die dbu resolution
-  foreach name $main_cells {
-    gui::highlight_inst $name 4
-  }
+  global main_cells port_cells port_leaves port_flops port_root die dbu resolution highlight_group
   foreach name $port_flops {
-    gui::highlight_inst $name 2
+    gui::highlight_inst $name [dict get $highlight_group register]
   }
   foreach name [concat $port_cells [list [$port_root getName]]] {
-    gui::highlight_inst $name 3
+    gui::highlight_inst $name [dict get $highlight_group port]
+    mark $name "\u25c6" magenta 12
+  }
+  foreach name $main_cells {
+    gui::highlight_inst $name [dict get $highlight_group main]
+    mark $name "\u25c6" yellow 14
   }
   foreach name $port_leaves {
-    gui::highlight_inst $name 0
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    gui::add_label [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}] \
-      "\u25cb" center red 28 leaf_$name
+    gui::highlight_inst $name [dict get $highlight_group leaf]
+    mark $name "\u25cb" red 28
   }
   set legend_x [expr {[$die xMax] / $dbu - 42}]
   set legend_y [expr {[$die yMax] / $dbu - 10}]
