@@ -330,10 +330,20 @@ paths: $(FLOW_DIR)/final.odb
 # HOLD CELLS ON THE INPUT PATHS
 # Every hold delay cell on a writeback, redirect or refill input path, with the
 # worst setup slack through it, on the final database with the sign-off run's
-# slow-corner parasitics (PATHS_SIGNOFF).
-.PHONY: input-hold-cells
+# slow-corner parasitics (PATHS_SIGNOFF). A cell under the setup bar fails
+# unless INPUT_HOLD_NAMED gives its need.
+INPUT_HOLD_SETUP_PS = 50
+INPUT_HOLD_NAMED = flow/input_hold_named.tsv
+
+.PHONY: input-hold-cells check-input-hold-case
 input-hold-cells: $(FLOW_DIR)/final.odb
-	$(input_hold_cells_command)
+	$(call input_hold_cells_command,$(INPUT_HOLD_SETUP_PS),$(INPUT_HOLD_NAMED))
+
+# The case moves the bar above the five worst cells and names the worst with a
+# need, the best and a cell that does not exist. Each cell under the bar but the
+# worst must fail with its slack, and so must the best and the missing cell.
+check-input-hold-case: $(FLOW_DIR)/final.odb
+	$(input_hold_case_command)
 
 # CI
 ci:
@@ -491,7 +501,7 @@ signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(if $(GRADE),$(GRA
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-sim scan-sim check-mbist-description check-mbist-description-case check-bump-sources check-slvt \
 		check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
-		input-hold-cells equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
+		input-hold-cells check-input-hold-case equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case check-ctrl-bench-case
 
 # The sign-off configuration's drop sources are the bump points that the power grid stage wrote.
 .PHONY: check-bump-sources
