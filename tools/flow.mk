@@ -209,12 +209,37 @@ paths_command = @mkdir -p $(PATHS_DIR); failed=0; for mode in $(MODES); do for c
 	done; done; exit $$failed
 
 # HOLD CELLS ON THE INPUT PATHS
-input_hold_cells_command = @mkdir -p $(PATHS_DIR); HOLD_CELLS_DB=$(abspath $(FLOW_DIR)/final.odb) \
-	HOLD_CELLS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/SS.spef) HOLD_CELLS_DIR=$(abspath $(PATHS_DIR)) \
-	laypnr -exit -no_splash -threads $(THREADS) scripts/report_input_hold_cells.tcl > $(PATHS_DIR)/input_hold_cells.log 2>&1; \
+# input_hold_session FOLDER,BAR,NAMED,[CASE]: one session of the check, logged in FOLDER/input_hold_cells.log
+input_hold_session = mkdir -p $(1); HOLD_CELLS_DB=$(abspath $(FLOW_DIR)/final.odb) \
+	HOLD_CELLS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/SS.spef) HOLD_CELLS_DIR=$(abspath $(1)) \
+	HOLD_CELLS_SETUP_PS=$(2) HOLD_CELLS_NAMED=$(abspath $(3)) HOLD_CELLS_DESIGN=$(SIGNOFF_NAME) HOLD_CELLS_CASE=$(4) \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/report_input_hold_cells.tcl > $(1)/input_hold_cells.log 2>&1
+
+# input_hold_cells_command BAR,NAMED
+input_hold_cells_command = @$(call input_hold_session,$(PATHS_DIR),$(1),$(2)); \
 	status=$$?; grep '^INPUT HOLD CELLS' $(PATHS_DIR)/input_hold_cells.log; \
-	grep -q '^INPUT HOLD CELLS DONE' $(PATHS_DIR)/input_hold_cells.log && exit $$status; \
-	tail -n 5 $(PATHS_DIR)/input_hold_cells.log; exit 1
+	grep -q '^INPUT HOLD CELLS PASS' $(PATHS_DIR)/input_hold_cells.log && exit $$status; \
+	grep -q '^INPUT HOLD CELLS FAIL' $(PATHS_DIR)/input_hold_cells.log || tail -n 5 $(PATHS_DIR)/input_hold_cells.log; exit 1
+
+# The case must end in a failure that names every expected cell with its slack,
+# the named cell over the bar and the missing cell, and no other fault, while
+# its named cell under the bar passes.
+INPUT_HOLD_CASE_DIR = $(PATHS_DIR)/input_hold_case
+input_hold_case_command = @$(call input_hold_session,$(INPUT_HOLD_CASE_DIR),$(INPUT_HOLD_SETUP_PS),$(INPUT_HOLD_NAMED),$(abspath tests/cases/input_hold_bar.tcl)); \
+	status=$$?; log=$(INPUT_HOLD_CASE_DIR)/input_hold_cells.log; grep -E '^(CASE|INPUT HOLD CELLS (FAIL|NAMED|PASS))' $$log; \
+	named=$$(sed -n 's/^CASE named //p' $$log); over=$$(sed -n 's/^CASE over //p' $$log); \
+	unknown=$$(sed -n 's/^CASE unknown //p' $$log); expected=$$(grep -c '^CASE expect ' $$log); \
+	[ $$status -eq 1 ] && [ -n "$$named" ] && [ -n "$$over" ] && [ -n "$$unknown" ] && [ $$expected -ge 1 ] \
+	&& grep -qF "INPUT HOLD CELLS NAMED: $$named (" $$log \
+	&& ! grep '^INPUT HOLD CELLS FAIL: ' $$log | grep -qF "$$named (" \
+	&& grep '^INPUT HOLD CELLS FAIL: ' $$log | grep -F "$$over (" | grep -qF 'is named, but has' \
+	&& grep -qF "INPUT HOLD CELLS FAIL: $$unknown is named, but is no hold cell" $$log \
+	&& tail -n 1 $$log | grep -q "^INPUT HOLD CELLS FAIL: $$((expected + 2)) faults; " \
+	&& while read -r cell slack; do \
+		grep -F "INPUT HOLD CELLS FAIL: $$cell (" $$log | grep -qF "$$slack ps of setup through it" \
+			|| { echo "no failure of $$cell at $$slack ps"; exit 1; }; \
+	done < <(sed -n 's/^CASE expect //p' $$log) \
+	|| { echo "check-input-hold-case: the check did not fail as expected, see $$log"; exit 1; }
 
 # ROUTED TRACK USE
 congestion_command = @mkdir -p $(REPORT_DIR)/congestion; CONGESTION_DB=$(abspath $(FLOW_DIR)/final.odb) \
