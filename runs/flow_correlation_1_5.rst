@@ -246,7 +246,7 @@ register's late arrival in the hold check (required 180.7 ps on
 ``iss0_rd[4]``, against 160.2 ps from the early arrival in sign-off), which
 makes output hold 17.7 ps pessimistic on average. Output setup also reads
 42.8 ps worse than sign-off once the constraints are read on loaded wires
-(cause not traced). On
+(traced on release 1.5 below, "Output setup and the reference register"). On
 macro_to_register hold it picks another macro output as the worst start
 (``rd_out[1]`` against ``rd_out[24]``) and reads 4.4 ps worse. Neither hides
 a failure, but they cost repair on the issue outputs.
@@ -284,6 +284,102 @@ needs 2.9 ps. The eco hold aim of 10 ps therefore stays as it is, and it is
 justified by the input paths alone. For register paths 3 ps would be enough,
 but one ``-hold_margin`` serves all paths.
 
+Output setup and the reference register
+---------------------------------------
+
+We timed sign-off's worst output path of release 1.5 (the 1.0 GHz grade,
+``l2_req_addr[0]`` to ``l2_req_id``, func at SS and 1,000 ps) in both timers
+on the same parasitics. The flow's timer read the flow's ``final.odb`` of a
+rebuild of the grade that gave release 1.5's checksums, OpenROAD read the
+sign-off run's own ``layout/final.odb``, and both took the SS SPEF of the
+sign-off run ``build/signoff_grade_goals`` (record of release 1.5, addendum)
+with the constraints read after it. Each session ran ``report_checks -to
+l2_req_id -format full_clock_expanded`` and ``report_arrival`` on both
+reference registers. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Flow's timer
+     - Sign-off (OpenROAD)
+   * - Data arrival at ``l2_req_id``
+     - 657.4
+     - 657.3
+   * - Output delay, setup uncertainty, reconvergence credit
+     - 500, 30, 0
+     - 500, 30, 0
+   * - Reference register (nearest the mean at SS)
+     - ``landed0_data_q[23]``
+     - ``write0_data_q[30]``
+   * - Its clock arrival, early and late
+     - 293.7 and 349.7
+     - 293.8 and 349.6
+   * - Arrival taken for the output's capture edge
+     - 293.7, the early one
+     - 349.6, the late one
+   * - Required time
+     - 763.7
+     - 819.6
+   * - Slack
+     - +106.3
+     - +162.3
+
+Both timers give each reference register the same arrivals within 0.2 ps,
+and the launch, the derates, the wires, the load and the output delay
+agree. The two choices of reference differ by 0.2 ps. The 56.0 ps gap is
+the reference register's spread between its early and its late arrival,
+because the timers put the opposite arrival on the output's capture edge:
+the flow's timer takes the early arrival in setup and the late one in hold,
+while sign-off takes the late arrival in setup and the early one in hold.
+Hold at FF shows the same term. On ``iss1_pred_target[26]``, sign-off's
+worst output hold, the flow requires 190.0 ps from the late arrival of its
+reference (182.0 ps) and sign-off 162.3 ps from the early arrival of its
+own (154.3 ps), so the flow reads +24.8 ps and sign-off +52.5 ps. The spread
+there is 26.5 ps and the other choice of reference 1.1 ps. Inputs with a
+reference pin do not show it, since both timers launch ``wb1_valid`` at the
+late arrival in setup (+87.8 and +88.1 ps) and at the early one in hold.
+Release 1.4's databases were not timed again, so its 42.8 ps at SS and
+17.7 ps at FF are taken to be this term on its own tree, without proof.
+
+Of the two, the flow's reading is the safe one: the output's budget is met
+even if the receiving register's clock comes as early as the reference's
+earliest arrival. Sign-off reads the output paths better by the whole
+spread, 56 ps at SS and 26.5 ps at FF in the grade. The specification's
+port budgets count from the mean, halfway between.
+
+For repair on the issue and refill outputs this means:
+
+- Every output path stands 56 ps worse at SS and 26.5 ps worse at FF in
+  the flow than in sign-off, so the flow repairs an output path that sign-off
+  would pass with up to that much over the aims (70 ps at the tree and ECO
+  stages, 60 ps at global route, 10 ps of hold).
+- In release 1.5 it cost nothing. Before the tree stage's repair, the
+  flow's worst output stood at +96.8 ps on the issue outputs and +88.9 ps
+  on refill (a copy of ``flow/cts.tcl`` with a report before the repair, run
+  on the head's ``6_stitch.odb``), none under 70 ps. Eleven issue and twelve
+  refill outputs lay within 56 ps over the aim, where the two readings would
+  part at a shorter period. After routing the flow reads +106.3 ps and
+  sign-off +162.3 ps, and the flow's worst output hold, +24.8 ps at FF, is
+  over its 10 ps aim, so no hold cell went onto an output path for this
+  term. Release 1.4's worst output stood at +191.9 ps in the flow's reading
+  after routing. Its tree stage was not probed.
+- The register to output row of ``make paths`` (+106.3 ps in the release
+  1.5 record) is the flow's timer's figure. Sign-off reads +162.3 ps on the
+  same path.
+
+No flow change was made. The flow's reading is the safe side, and it left
+release 1.5's outputs untouched. Should a later closure bring an
+output path near the aims, we keep the flow's reading as the bound and quote
+it beside sign-off's in the record. A flow that repairs only what sign-off
+needs would give the output delays of its own constraints the reference
+register's spread (``-max`` less the SS spread, ``-min`` plus the FF
+spread, from ``report_arrival`` on the reference after each reading of the
+constraints). We do not advise it, because it puts the repair on sign-off's
+optimistic side. That side is a property of the sign-off timer, and no
+output check of release 1.5 depends on it, since the flow's own +106.3 ps
+already clears the 50 ps goal.
+
 What was not run
 ----------------
 
@@ -294,6 +390,8 @@ What was not run
   setup aims were not lowered to 56 ps, since the grade keeps room over its
   goal, and the 900 MHz part keeps release 1.4's settings.
 - Capture and shift were not compared, nor setup in mbist.
+- The reference register term was traced on one output path at SS and one
+  at FF, on release 1.5 only.
 - TT was not used.
 - Moving the flow's ``-min`` input delays to the register nearest the FF
   mean, which would remove the corner term, was not tried. The sign-off
