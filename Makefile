@@ -289,7 +289,7 @@ MBIST_CASE_PERIOD_PS = 1250
 check-mbist-description-case:
 	@mkdir -p $(BUILD_DIR)
 	@$(MAKE) --no-print-directory check-mbist-description CORE_PERIOD_PS=$(MBIST_CASE_PERIOD_PS) > $(BUILD_DIR)/mbist_description_case.log 2>&1; \
-	status=$$?; cat $(BUILD_DIR)/mbist_description_case.log; [ $$status -ne 0 ] \
+	status=$$?; grep '^MBIST DESCRIPTION' $(BUILD_DIR)/mbist_description_case.log; [ $$status -ne 0 ] \
 	&& grep -q '^MBIST DESCRIPTION FAIL: the status read samples done 3220 ns after the start, before the [0-9]* ns' \
 		$(BUILD_DIR)/mbist_description_case.log \
 	|| { echo "check-mbist-description-case: the check did not fail on the run's length at $(MBIST_CASE_PERIOD_PS) ps"; exit 1; }
