@@ -369,3 +369,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 53.7% of the L, 49.43 mW, port skew 22.1 ps, 855 spares
      - `release_1_5.rst <release_1_5.rst>`_
+   * - Release 1.5, memories scaled to 1,000 ps (``build/signoff_grade_goals``)
+     - ``489766f``
+     - SIGNOFF PARTIAL (``--only bench,placement,slack,power,clocks,goals``, all passed), ``check-ir-mbist``
+     - +75.5
+     - 0
+     - +7.7 (FF)
+     - 0
+     - not run
+     - 53.44 mW with the memories scaled (goal 54.0 mW); MBIST 69.10 mW at 1.25 times, IR 1.31% and 1.48%
+     - `release_1_5.rst <release_1_5.rst>`_

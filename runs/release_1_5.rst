@@ -337,3 +337,110 @@ out (timing corners other than typical, the memories' layout and power,
 which stay the specification's 900 MHz figures), the decaps' capacitance
 and leakage, which no view of the kit gives, and a whole sign-off run of a
 metal-only change on the grade, which has none.
+
+Addendum: memories at the grade's clock
+---------------------------------------
+
+The release run gave each memory the specification's figure, which holds at
+900 MHz, in the workload power and in the MBIST load. Both are now also
+judged with the memories scaled to ``clk``'s period. The layout is
+unchanged: at commit ``18d8d76`` ``make final GRADE=1000 THREADS=4`` gave
+``eco/release_1_5.sha256`` byte for byte and ``make final THREADS=4``
+gave ``eco/release_1_4.sha256`` (``scripts/check_base.tcl``: BASE PASS on
+the netlist, DEF and GDS of both).
+
+The power check's ``macro_power_mw`` is 36.141 mW: the specification's
+36.0 mW and 0.141 mW of switching on the nets that the memories drive (the
+memory rows of the check's ``instances.tsv``). No figure of the run holds
+the 36.0 mW alone, so the goal ``power_scaled_memories_mw`` scales the
+whole of ``macro_power_mw`` by the 900 MHz part's period over ``clk``'s:
+
+.. code-block:: text
+
+   power_mw + macro_power_mw * (1.111 / period_clk_ns - 1)     at most 54.0 mW
+
+The factor is 1.111 at 1,000 ps, 0.01% under 1000/900, and the net share,
+already at the grade's clock, is counted 0.016 mW high. ``signoff run
+signoff/mccall_ifu_1000.toml -j 4 --only
+bench,placement,slack,power,clocks,goals --out build/signoff_grade_goals``
+on commit ``489766f`` (the configuration of the head) gave:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  bench        17 of 17 items passed, 226 s
+   PASS  power        5 of 5 items passed, 352 s
+   PASS  slack        72 of 72 items passed, 730 s
+   PASS  clocks       44 of 44 items passed, 5439 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... power_mw=49.427 period_ns=1 setup_slack_ns=0.07546 hold_slack_ns=0.007706 power_scaled_memories_mw=53.439
+   SIGNOFF PARTIAL mccall_ifu_1000 (not signed off): 6 passed; not run: lock, design, ...
+     power_mw                   49.427 (at most 54)
+     port_skew_ns               0.022097 (at most 0.025)
+     power_scaled_memories_mw   53.439 (at most 54)
+
+The formula's figure is recorded, so ``runs/signoff.csv`` holds it from
+this run (53.439 mW) for the record check of the next whole run.
+
+``make check-ir-mbist`` now scales the memories' figures by 1,111 ps over
+the period that its constraints give ``clk``, so the grade's run takes the
+memories at 1,000 ps and the 900 MHz part's run is unchanged (61.80 mW,
+1.19% and 1.33%). On the head's grade build:
+
+.. code-block:: text
+
+   IR MBIST load at 1.25 times: macros 49.99 mW (1.1110 times the spec's figures, clk at 1000 ps), logic 19.10 mW (67 flops at activity 0.5), in all 69.10 mW
+   IR MBIST PASS: VDD worst drop 8.26 mV, 1.31% of 0.63 V at the slow corner (limit 3.0%), 69.10 mW from 11 bump sites
+   IR MBIST PASS: VSS worst drop 9.32 mV, 1.48% of 0.63 V at the slow corner (limit 3.0%), 69.10 mW from 11 bump sites
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Memories at the specification's figures (release run)
+     - Memories scaled to 1,000 ps
+   * - Workload power (goal at most 54.0 mW)
+     - 49.43 mW
+     - 53.44 mW
+   * - MBIST load at 1.25 times
+     - 64.10 mW
+     - 69.10 mW
+   * - IR drop under MBIST, VDD and VSS (limit 3%)
+     - 1.18%, 1.33%
+     - 1.31%, 1.48%
+
+Both stay inside their limits, with 0.56 mW to spare on the power goal.
+
+Checks added after the release
+------------------------------
+
+On the same build and the parasitics of ``build/signoff_grade_goals``:
+
+.. code-block:: text
+
+   MBIST DESCRIPTION PASS: ... done in 2695 cycles (2695 ns), sampled 161 TCK (3220 ns, 19.4% margin) after the start
+   MBIST DESCRIPTION FAIL: the status read samples done 3220 ns after the start, before the 3370 ns that a run can take   (check-mbist-description-case, at 1,250 ps)
+   INPUT HOLD CELLS PASS: 345 cells listed in .../input_hold_cells.tsv, bar +50.0 ps of setup, 0 named under it
+   INPUT HOLD CELLS FAIL: 7 faults; 345 cells listed in ..., bar +85.8 ps of setup, 1 named under it   (check-input-hold-case)
+
+``make check-mbist-description`` now checks the description at the
+build's core period, 1,000 ps for the grade, where the release run's line
+gave 2,994 ns at 1,111 ps. ``make input-hold-cells`` fails on a hold delay
+cell on an input path with less than +50 ps of setup through it unless
+``flow/input_hold_named.tsv`` names it with its need (no row). Its case
+moves the bar just over the five worst cells (+85.3 to +85.7 ps, all on
+writeback paths) and names three cells, and the check failed on the
+four unnamed cells under the bar, on the named cell over it and on the named
+cell that does not exist, and passed the named one.
+
+The clock tree picture showed none of the main tree buffers that its legend
+names: they were drawn in the GUI's red highlight group under a yellow
+legend, a pixel or two each. They now carry a yellow mark each and the port
+tree cells a magenta one. ``clock_tree_1000.png`` and release 1.4's
+``clock_tree.png`` were drawn again from the rebuilds above (107 main tree
+buffers, 84 port tree cells, 58 port-path leaves, and 135, 63 and 45 for
+release 1.4), and the older pictures had the same fault.
+
+Not run: the whole sign-off run on the head, which would also run the
+record check, and ``make input-hold-cells`` on the 900 MHz build, for want
+of release 1.4's parasitics in this build folder.

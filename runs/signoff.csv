@@ -35,6 +35,7 @@ mccall_ifu_1000,hold_slack_ns,0.009137
 mccall_ifu_1000,max_delays_ns,1
 mccall_ifu_1000,period_ns,1
 mccall_ifu_1000,power_mw,49.3523
+mccall_ifu_1000,power_scaled_memories_mw,53.439
 mccall_ifu_1000,setup_slack_ns,0.07445
 mccall_ifu_1000,synth_cells,42439
 mccall_ifu_1000,timed_endpoints,95754
