@@ -601,10 +601,12 @@ port's net beside the main root rather than below it (specification,
 on the same database, with wires estimated from placement, read 10,692
 registers from 328.0 to 415.0 ps (mean 348.5) at SS and 166.8 to 219.0 ps
 (mean 181.7) at FF, and the 703 registers of the port tree within 3.4 ps
-(SS) and 13.9 ps (FF). The workload takes 49.43 mW, the abstract is
-release 1.4's (865 pins, the same size and notch), the grade holds 855
-spares as release 1.4 does, and the static drop stays under 1% at the
-workload and at 1.33% under MBIST at 1.25 times the load.
+(SS) and 13.9 ps (FF). The workload takes 49.43 mW with the memories at
+the requirements' figures and 53.44 mW with them scaled to 1,000 ps (record
+*Release 1.5: the 1.0 GHz grade*, addendum). The abstract is release 1.4's
+(865 pins, the same size and notch), the grade holds 855 spares as release
+1.4 does, and the static drop stays under 1% at the workload and at 1.48%
+under MBIST at 1.25 times the load with the memories scaled (69.10 mW).
 
 Resets at the ports
 -------------------
