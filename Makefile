@@ -315,9 +315,21 @@ $(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: $(MBIST_SOURCE) scripts/mbist_description.
 	@mkdir -p $(@D)
 	tclsh scripts/mbist_description.tcl $(MBIST_FLAGS) -view $@ -netlist $(FLOW_DIR)/final.v $(if $(GRADE),-period-ps $(CORE_PERIOD_PS))
 
-.PHONY: check-mbist-description
+# The check judges the status read's wait at the build's core period.
+.PHONY: check-mbist-description check-mbist-description-case
 check-mbist-description:
-	tclsh scripts/mbist_description.tcl $(MBIST_FLAGS)
+	tclsh scripts/mbist_description.tcl $(MBIST_FLAGS) -period-ps $(CORE_PERIOD_PS)
+
+# At 1,250 ps a run of 2,695 cycles outlasts the wait before the status read
+# (161 TCK, 3,220 ns), so the check must fail on its timing and on nothing else.
+MBIST_CASE_PERIOD_PS = 1250
+check-mbist-description-case:
+	@mkdir -p $(BUILD_DIR)
+	@$(MAKE) --no-print-directory check-mbist-description CORE_PERIOD_PS=$(MBIST_CASE_PERIOD_PS) > $(BUILD_DIR)/mbist_description_case.log 2>&1; \
+	status=$$?; grep '^MBIST DESCRIPTION' $(BUILD_DIR)/mbist_description_case.log; [ $$status -ne 0 ] \
+	&& grep -q '^MBIST DESCRIPTION FAIL: the status read samples done 3220 ns after the start, before the [0-9]* ns' \
+		$(BUILD_DIR)/mbist_description_case.log \
+	|| { echo "check-mbist-description-case: the check did not fail on the run's length at $(MBIST_CASE_PERIOD_PS) ps"; exit 1; }
 
 # The timing views read a copy of the constraints without set_driving_cell.
 $(VIEW_DIR)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
@@ -355,10 +367,20 @@ paths: $(PATHS_DB)
 # HOLD CELLS ON THE INPUT PATHS
 # Every hold delay cell on a writeback, redirect or refill input path, with the
 # worst setup slack through it, on the final database with the sign-off run's
-# slow-corner parasitics (PATHS_SIGNOFF).
-.PHONY: input-hold-cells
+# slow-corner parasitics (PATHS_SIGNOFF). A cell under the setup bar fails
+# unless INPUT_HOLD_NAMED gives its need.
+INPUT_HOLD_SETUP_PS = 50
+INPUT_HOLD_NAMED = flow/input_hold_named.tsv
+
+.PHONY: input-hold-cells check-input-hold-case
 input-hold-cells: $(FLOW_DIR)/final.odb
-	$(input_hold_cells_command)
+	$(call input_hold_cells_command,$(INPUT_HOLD_SETUP_PS),$(INPUT_HOLD_NAMED))
+
+# The case moves the bar above the five worst cells and names the worst with a
+# need, the best and a cell that does not exist. Each cell under the bar but the
+# worst must fail with its slack, and so must the best and the missing cell.
+check-input-hold-case: $(FLOW_DIR)/final.odb
+	$(input_hold_case_command)
 
 # CI
 ci:
@@ -513,8 +535,9 @@ SIGNOFF_FLAGS ?=
 
 # The proofs against releases 1.2 and 1.3 and the CTRL bench case belong to the 8 KB
 # part's history; the 16 KB part has none.
-OWN_CHECKS = reset-sim scan-sim check-mbist-description check-bump-sources check-slvt \
-	check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case input-hold-cells
+OWN_CHECKS = reset-sim scan-sim check-mbist-description check-mbist-description-case check-bump-sources check-slvt \
+	check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
+	input-hold-cells check-input-hold-case
 ifeq ($(PART),)
 OWN_CHECKS += equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case \
 	check-ctrl-bench-case
