@@ -379,3 +379,23 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - not run
      - 53.44 mW with the memories scaled (goal 54.0 mW); MBIST 69.10 mW at 1.25 times, IR 1.31% and 1.48%
      - `release_1_5.rst <release_1_5.rst>`_
+   * - 16 KB part, first placement (refill beat register where the placer put it)
+     - ``d23675d``
+     - Routed, final files
+     - +96.6 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0 router violations
+     - 52.9% of the L placed, 53,765 cells
+     - `part_16k_first.rst <part_16k_first.rst>`_
+   * - 16 KB part, first full pass and RTL freeze
+     - ``458bd4b``
+     - SIGNOFF FAIL (bench, gatesim, coverage, mutants on a testbench with no 16 KB case), views, own checks
+     - +80.0
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (89 of 441 windows)
+     - 52.9% of the L placed, 54.0% routed, 60.52 mW, 52,934 cells
+     - `part_16k_first.rst <part_16k_first.rst>`_

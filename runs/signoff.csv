@@ -40,3 +40,22 @@ mccall_ifu_1000,setup_slack_ns,0.07445
 mccall_ifu_1000,synth_cells,42439
 mccall_ifu_1000,timed_endpoints,95754
 mccall_ifu_1000,wire_length_um,484298
+mccall_ifu_16k,bench_cycles,4013
+mccall_ifu_16k,bench_issue_ipc,2
+mccall_ifu_16k,bench_redirect_cycles,8
+mccall_ifu_16k,bench_single_thread_ipc,0.837
+mccall_ifu_16k,bench_workload_end_ns,4459
+mccall_ifu_16k,bench_workload_start_ns,1681
+mccall_ifu_16k,cell_area_um2,8322.09
+mccall_ifu_16k,core_area_um2,41137.5
+mccall_ifu_16k,die_area_um2,42908.6
+mccall_ifu_16k,excepted_endpoints,894
+mccall_ifu_16k,exceptions,16
+mccall_ifu_16k,hold_slack_ns,0.00829
+mccall_ifu_16k,max_delays_ns,1.111
+mccall_ifu_16k,period_ns,1.111
+mccall_ifu_16k,power_mw,60.5166
+mccall_ifu_16k,setup_slack_ns,0.08001
+mccall_ifu_16k,synth_cells,44962
+mccall_ifu_16k,timed_endpoints,98242
+mccall_ifu_16k,wire_length_um,521855
