@@ -1258,3 +1258,30 @@ The four memory models in ``models/`` are thin modules under the kit's
 memory names over one behavioural memory (``models/macro_memory.v``), which
 is compiled with them. They take the stuck-bit plusargs that the MBIST runs
 use.
+
+The 16 KB part
+--------------
+
+The 16 KB part, cell ``mccall_ifu_16k`` (``make PART=16k``, views in
+``build/part_16k/views`` under that name), has the 8 KB part's ports, pin
+edges and layers, clocks, budgets, resets and modes, with 18 memories. It
+is not signed off, and its views are those of its first full pass, for
+early floorplanning of the chip only. Its outline is fixed: a bounding box of
+206.928 x 207.360 um with the cluster's notch of 93.312 x 103.680 um in the
+north-east corner, and the same 50 um bump pitch over the whole L (12 sites
+a rail, listed in ``signoff/mccall_ifu_16k.shared.toml``). West edge pins in
+front of the two way 0 data macros are on M6; the other west pins alternate
+M4 and M6, as in the 8 KB part.
+
+A tester tells the parts apart by ``IDCODE`` (0x1C0A_2001 in this part)
+before it reads ``MBIST_STATUS``, which is 19 bits here: bit 18 is done and
+bits 17 to 0 the fail bits (*McCall-IFU interface*, "The 16 KB part"). A
+clean run reads 0x40000 and the wait before the status read is the 8 KB
+part's, since the march walks the same 256 addresses. The ring's ``ID``
+reads 0x4946_5532. Its MBIST description is ``dft/mbist_16k.json``.
+
+On its first full pass (commit ``458bd4b``) the workload took 60.52 mW, of
+which 48.13 mW is the memories' figures (estimate), the static drop was
+1.01% at the workload and 1.53% under MBIST at 1.25 times (77.10 mW), and
+the mean arrival of ``clk`` read 324.8 ps at SS and 169.6 ps at FF, with
+the registers on port paths within 18.5 ps of it.
