@@ -23,7 +23,10 @@ module macro_memory #(
   // take the place of +stuck_addr and +stuck_bit (u_rf_b3, or u_data:129:64,u_rf_:40:0).
   // The first text found in the instance path sticks one read bit of one word at
   // +stuck_val. Netlist paths are escaped flat names, so a substring is matched.
-  reg [8*128-1:0]        stuck_list;
+  // The fault holds from +stuck_from_ns until +stuck_until_ns (0 for no end), or for
+  // the times given after the bit (u_tags:63:21:17000:22000), so that one simulation
+  // can run MBIST with a fault that appears or goes away between two reads.
+  reg [8*256-1:0]        stuck_list;
   reg [8*256-1:0]        stuck_path;
   reg [8*64-1:0]         item_text;
   reg [7:0]              character;
@@ -37,6 +40,12 @@ module macro_memory #(
   integer                stuck_addr;
   integer                stuck_bit;
   integer                stuck_val;
+  integer                default_from;
+  integer                default_until;
+  integer                item_from;
+  integer                item_until;
+  integer                stuck_from;
+  integer                stuck_until;
   reg [WIDTH-1:0]        stuck_mask;
   reg [ADDRESS_BITS-1:0] stuck_row;
 
@@ -83,16 +92,24 @@ module macro_memory #(
       default_bit = 0;
     if (!$value$plusargs("stuck_val=%d", stuck_val))
       stuck_val = 0;
+    if (!$value$plusargs("stuck_from_ns=%d", default_from))
+      default_from = 0;
+    if (!$value$plusargs("stuck_until_ns=%d", default_until))
+      default_until = 0;
+    stuck_from  = 0;
+    stuck_until = 0;
     if ($value$plusargs("stuck_inst=%s", stuck_list)) begin
       $sformat(stuck_path, "%m");
       item_text  = 0;
       item_addr  = default_addr;
       item_bit   = default_bit;
+      item_from  = default_from;
+      item_until = default_until;
       item_field = 0;
 
       // The text is stored with its first character in the highest nonzero byte. The
       // walk goes one step past the last byte, which ends the last item like a comma.
-      for (position = 127; position >= -1; position = position - 1) begin
+      for (position = 255; position >= -1; position = position - 1) begin
         character = (position >= 0) ? stuck_list[8*position +: 8] : ",";
         if (character == ",") begin
           if (!stuck_on && contains(stuck_path, item_text)) begin
@@ -103,11 +120,18 @@ module macro_memory #(
             stuck_bit  = item_bit;
             stuck_row  = item_addr[ADDRESS_BITS-1:0];
             stuck_mask = {{(WIDTH-1){1'b0}}, 1'b1} << item_bit;
-            $display("%m: bit %0d of word %0d reads %0d", stuck_bit, stuck_addr, stuck_val);
+            stuck_from  = item_from;
+            stuck_until = item_until;
+            if (stuck_until != 0 && stuck_until <= stuck_from)
+              $fatal(1, "%m: stuck bit released at %0d ns, not after it is set at %0d ns", stuck_until, stuck_from);
+            $display("%m: bit %0d of word %0d reads %0d from %0d ns to %0d ns (0: no end)", stuck_bit, stuck_addr,
+                     stuck_val, stuck_from, stuck_until);
           end
           item_text  = 0;
           item_addr  = default_addr;
           item_bit   = default_bit;
+          item_from  = default_from;
+          item_until = default_until;
           item_field = 0;
         end else if (character == ":") begin
           item_field = item_field + 1;
@@ -115,8 +139,12 @@ module macro_memory #(
             item_addr = 0;
           else if (item_field == 2)
             item_bit = 0;
+          else if (item_field == 3)
+            item_from = 0;
+          else if (item_field == 4)
+            item_until = 0;
           else
-            $fatal(1, "%m: +stuck_inst item with more than a word and a bit");
+            $fatal(1, "%m: +stuck_inst item with more than a word, a bit and two times");
         end else if (character != 8'd0) begin
           if (item_field == 0) begin
             item_text = {item_text[8*63-1:0], character};
@@ -124,8 +152,12 @@ module macro_memory #(
             $fatal(1, "%m: +stuck_inst holds a word or bit that is not a decimal number");
           end else if (item_field == 1) begin
             item_addr = item_addr * 10 + (character - "0");
-          end else begin
+          end else if (item_field == 2) begin
             item_bit = item_bit * 10 + (character - "0");
+          end else if (item_field == 3) begin
+            item_from = item_from * 10 + (character - "0");
+          end else begin
+            item_until = item_until * 10 + (character - "0");
           end
         end
       end
@@ -137,15 +169,17 @@ module macro_memory #(
   // write lands in the nonblocking update.
   wire [WIDTH-1:0] stored;
   wire [WIDTH-1:0] stuck_word;
-  wire [WIDTH-1:0] read_word;
+  reg              stuck_now;
 
   assign stored     = mem[read_address];
   assign stuck_word = (stuck_val != 0) ? (stored | stuck_mask) : (stored & ~stuck_mask);
-  assign read_word  = (stuck_on && read_address == stuck_row) ? stuck_word : stored;
 
   always @(posedge read_clk)
-    if (read_enable)
-      read_data <= read_word;
+    if (read_enable) begin
+      stuck_now = stuck_on && read_address == stuck_row && $realtime >= stuck_from &&
+                  (stuck_until == 0 || $realtime < stuck_until);
+      read_data <= stuck_now ? stuck_word : stored;
+    end
 
   // WRITE PORT
   // Without a mask the word is stored as driven, so an undriven bit stays Z
