@@ -90,7 +90,7 @@
       "+test=mbist",
       "+test=mbist_stuck +stuck_inst=u_rf_b3 +stuck_addr=63 +stuck_bit=5 +stuck_val=1 +stuck_fail_bit=13",
       "+test=mbist_stuck +stuck_inst=u_data:129:64,u_tags:31:45,u_btb:0:31,u_rf_:40:0 +stuck_val=0",
-      "+test=review"
+      "+test=review +then=mbist_windows +stuck_inst=bank[1].u_cache.u_data:255:127:12000:17000,bank[0].u_cache.u_tags:31:45:17000:22000,u_rf_a3:40:9:25000 +stuck_val=1"
     ]
   },
   "spec": "doc/specification.rst",
