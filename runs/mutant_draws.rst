@@ -271,3 +271,133 @@ those of release 1.3, at the same lines:
 
 The bench is locked, so no check is added for them, and the nine survivors
 stay listed.
+
+Survivors of release 1.4 at the ports
+-------------------------------------
+
+With the testbench open again for the 16 KB part, we took each of the nine survivors against
+*McCall-IFU interface*. Two change what the interface defines for MBIST, and each now has a
+check. The other seven change nothing that the interface defines at the ports or in the
+registers, and they stay.
+
+Both new checks need a fault that is not there for the whole simulation. The memory model
+takes a start and an end time with each stuck bit (``+stuck_inst=TEXT:WORD:BIT:FROM:UNTIL``
+in ns, an end of 0 for none), and the review run goes on with ``+then=mbist_windows``, three
+MBIST runs without a core reset between them:
+
+* Runs 1 and 2 each meet one stuck bit that holds over that run alone, in the cache data macro
+  of bank 1 and then in the tag macro of bank 0. Each run must report exactly its own macro.
+  A fail bit of run 1 that is still set after run 2 has started breaks the rule that the fail
+  bits are sticky until the next run or core reset (section "TAP").
+* Run 3 meets a bit of register file copy A3, word 40, that goes bad about 130 cycles after
+  the last March element has read that word and about 120 cycles before done. March C- reads
+  no word after its last element, so the run must read clean (section "TAP", the March
+  elements and the done rule).
+
+The times are absolute, so the bench fails rather than passes when a run does not lie inside
+its fault's window, or when the late fault does not fall between the last read of its word and
+done. ``tests/cases/mbist_bench_faults.tsv`` holds both mutants as edits of the RTL, and
+``make check-ctrl-bench-case BENCH_FAULTS=tests/cases/mbist_bench_faults.tsv`` runs the
+bench on a copy with each one. It caught both, each in the review run alone:
+
+.. code-block:: text
+
+   CAUGHT read_after_march in 1 run(s): BENCH FAIL: cycle 23076 (25637700): MBIST run 3 gave
+     fail bits 00001000000000, although its only fault came after the last March read of its word
+   CAUGHT fail_bits_kept in 1 run(s): BENCH FAIL: cycle 18396 (20437700): MBIST run 2 with one
+     bit stuck in bank[0].u_cache.u_tags gave fail bits 00000000000110, expected 00000000000100,
+     with a fail bit of the previous run left over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and number
+     - Mutant
+     - *McCall-IFU interface*
+     - Outcome
+   * - Seed 2, 13
+     - ``mbist_ce`` stays set after the last element
+     - "TAP": March C- and its elements, done after the last fail bit update
+     - Caught by run 3 of ``+then=mbist_windows``
+   * - Seed 4, 32
+     - ``clear_result`` stuck at 0
+     - "TAP": the fail bits are sticky until the next run or core reset
+     - Caught by run 2 of ``+then=mbist_windows``
+   * - Seed 1, 11
+     - ``ring_out_write`` changed while ``ring_out_valid`` is low
+     - "Register ring": a message is a ``ring_clk`` cycle with valid high, and the fields of
+       other cycles are not given
+     - Left free
+   * - Seed 2, 3
+     - ``req_addr[7]`` set while the node is idle
+     - "Register ring": a response carries its request's address, which the node loads at the
+       request and holds until the response has left
+     - No port or register changes
+   * - Seed 2, 107 (control)
+     - Thread 2's window head not cleared at the first reset edge
+     - "Clocks and resets": each reset is held low for at least four cycles
+     - Left free
+   * - Seed 3, 25
+     - Next PC written on a fetch from an error line
+     - "Register ring": ``THREAD_PC`` is the thread's next fetch, which for a thread halted on
+       an error line is the redirect PC that its handler's redirect brings
+     - Left free
+   * - Seed 3, 103 (control)
+     - Port 0's fields reloaded while idle
+     - "Issue ports": the fields describe the op presented with ``iss0_valid``
+     - Left free
+   * - Seed 3, 104 (control)
+     - A register file MBIST read beyond the macro's depth not suppressed
+     - "TAP": the reads are not compared, write nothing and reach no port or status bit
+     - No port or register changes
+   * - Seed 3, 107 (control)
+     - The ring node's wait after an abort shortened
+     - "Register ring": no latency is given for an answer with the error bit
+     - Left free
+
+The four draws with the new checks, on this branch's RTL (unchanged from release 1.4) and
+testbench (``signoff run signoff/mccall_ifu.toml -j 4 --only mutants --seed N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - Default (``make bench``)
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - Seed 1
+     - 29 of 30
+     - 20 of 20
+     - 11
+   * - Seed 2
+     - 29 of 30
+     - 19 of 20
+     - 3, 107
+   * - Seed 3
+     - 29 of 30
+     - 17 of 20
+     - 25, 103, 104, 107
+   * - Seed 4
+     - 30 of 30
+     - 20 of 20
+     - none
+
+``make bench THREADS=4`` passed lock, design, bench (12 runs), coverage and mutants. Lines stay
+at 100% (655 of 655) and branches at 98.3% (402 of 409). The miss run grew from 24 to 41 us of
+simulated time with the two cache walks at its end, and the review run from 8 to 26 us with
+the three MBIST runs, each under its watchdog.
+
+Weak points of these checks:
+
+* The fault windows are absolute times, chosen for the length of the review run. A change that
+  makes that run much longer fails the check until the times are moved.
+* Run 3 places its fault about 130 cycles after the last read of its word, with about 100
+  cycles of margin either way. Reads after the March that stop short of word 40 of the register
+  file copies would not be seen.
+* The MBIST description's expected status words (``dft/mbist.json``) do not list the three
+  runs of ``+then=mbist_windows``, since its description check takes only runs named
+  ``+test=mbist``.
