@@ -83,7 +83,7 @@
       "+test=redirect +then=no_predict",
       "+test=random +seed=1 +then=ctrl_toggle",
       "+test=random +seed=2 +then=ctrl_toggle",
-      "+test=miss",
+      "+test=miss +then=cache_ways,cross_thread",
       "+test=reset_core +then=reset_busy",
       "+test=reset_ring +then=ctrl_ring",
       "+test=reset_tap +then=single_issue",
