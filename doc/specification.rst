@@ -2324,17 +2324,22 @@ of the main tree, whose spread about its mean is larger in the grade.
 
 The power check reads the typical corner, where the whole block leaks
 about 0.03 mW, so a share of 6% SLVT adds well under 0.1 mW. At SS, where
-leakage is about seven times higher, it would still be small. The
-memories' figures are taken as given at 1 GHz. Scaled with the clock they
-would be 40.0 mW, and the workload about 53.3 mW, still under the 54.0 mW
-goal.
+leakage is about seven times higher, it would still be small. The power
+check takes the memories at the requirements' figures. The goal
+``power_scaled_memories_mw`` scales the check's macro power (36.14 mW, of
+which 0.14 mW is the switching of the nets that the memories drive) by
+1,111 ps over ``clk``'s period, at most 54.0 mW. Release 1.5's layout read
+53.44 mW (run ``build/signoff_grade_goals`` on commit ``489766f``).
 
 MBIST also runs at 1,000 ps, so both loads grow with the cells: about
 49.4 mW for the workload and 50.8 mW for MBIST at 1.0 times, 63.6 mW at
 1.25 times. MBIST stays the larger load and the memories are 71% of it.
 Since the drop is linear in current, release 1.4's 1.33% (VSS, MBIST)
 becomes at most about 1.5% against 3%. ``make check-ir-mbist`` reads the
-grade's constraints, so it takes the MBIST load at 1,000 ps.
+grade's constraints, so it takes the MBIST load at 1,000 ps, and it scales
+the memories' figures by 1,111 ps over ``clk``'s period in those
+constraints. Release 1.5's layout read 69.10 mW at 1.25 times, with 1.31%
+(VDD) and 1.48% (VSS).
 
 16 KB part
 ----------
