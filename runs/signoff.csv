@@ -43,6 +43,7 @@ mccall_ifu_1000,wire_length_um,484298
 mccall_ifu_16k,bench_cycles,4013
 mccall_ifu_16k,bench_issue_ipc,2
 mccall_ifu_16k,bench_redirect_cycles,8
+mccall_ifu_16k,bench_single_issue_ipc,1
 mccall_ifu_16k,bench_single_thread_ipc,0.837
 mccall_ifu_16k,bench_workload_end_ns,4459
 mccall_ifu_16k,bench_workload_start_ns,1681

@@ -25,6 +25,8 @@ step() {
 
 step "sign-off: lock, design, bench, mutants" make bench
 step "MBIST description against the interface and testbench" make check-mbist-description
+step "16 KB part sign-off: lock, design, bench, coverage, mutants" make bench PART=16k
+step "16 KB part MBIST description" make check-mbist-description PART=16k
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "CTRL at 0 equal to release 1.2" make equivalence-ctrl-off
