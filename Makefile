@@ -418,7 +418,10 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v
 # netlist equal to the RTL of record.
 RELEASE_13_COMMIT = 8934602
 RELEASE_13_DIR = $(BUILD_DIR)/release_13
-RELEASE_13_RTL = $(addprefix $(RELEASE_13_DIR)/src/,$(RTL_FILES))
+# An older release's RTL is the list of its own commit: the 16 KB part's files came later.
+# release_rtl COMMIT,FOLDER
+release_rtl = $(addprefix $(2)/,$(filter %.v %.sv,$(shell git ls-tree -r --name-only $(1) rtl)))
+RELEASE_13_RTL = $(call release_rtl,$(RELEASE_13_COMMIT),$(RELEASE_13_DIR)/src)
 
 .PHONY: equivalence-release-13 equivalence-release-13-case
 $(RELEASE_13_DIR)/src/patched:
@@ -438,7 +441,7 @@ equivalence-release-13-case: $(FLOW_DIR)/1_synth.v
 	mkdir -p $(RELEASE_13_DIR)/case
 	git archive $(CTRL_OFF_BASE) rtl | tar -x -C $(RELEASE_13_DIR)/case
 	! $(MAKE) --no-print-directory -o $(FLOW_DIR)/1_synth.v equivalence-synth \
-		RTL_FILES="$(addprefix $(RELEASE_13_DIR)/case/,$(RTL_FILES))" \
+		RTL_FILES="$(call release_rtl,$(CTRL_OFF_BASE),$(RELEASE_13_DIR)/case)" \
 		EQUIVALENCE_DIR=$(RELEASE_13_DIR)/case/equivalence > $(RELEASE_13_DIR)/case/make.log 2>&1
 	$(call equivalence_case_command,$(RELEASE_13_DIR)/case/equivalence)
 
@@ -450,7 +453,7 @@ equivalence-release-13-case: $(FLOW_DIR)/1_synth.v
 CTRL_OFF_BASE = a100146
 CTRL_OFF_DIR = $(BUILD_DIR)/eco/ctrl_off
 CTRL_OFF_RTL = $(addprefix $(CTRL_OFF_DIR)/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
-CTRL_OFF_REF = $(addprefix $(CTRL_OFF_DIR)/ref/,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+CTRL_OFF_REF = $(call release_rtl,$(CTRL_OFF_BASE),$(CTRL_OFF_DIR)/ref)
 
 .PHONY: equivalence-ctrl-off
 $(CTRL_OFF_DIR)/patched: $(RTL_FILES) eco/ctrl/ctrl_off.patch eco/ctrl/ref_0x05.patch
