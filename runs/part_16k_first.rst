@@ -115,6 +115,21 @@ shares, so ``+test=miss``, the reset runs and the MBIST runs failed, and with
 them the same runs on the netlists, and coverage and mutants, which need every
 run to pass. Every other check passed.
 
+With the 16 KB part's testbench merged (commit ``7680290``), those four
+checks ran again on the same layout (``signoff run signoff/mccall_ifu_16k.toml
+-j 8 --only bench,gatesim,coverage,mutants --record``) and passed::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PARTIAL mccall_ifu_16k (not signed off): 4 passed
+
+Coverage reached 100% of lines (655) and 98.5% of branches (401 of 407),
+and the default mutant draw caught 30 of 30 and 19 of 20 in control logic.
+The workload gave an issue rate of 2.000 and the redirect test 8 cycles, as
+in the 8 KB part.
+
 .. list-table:: Figures of the sign-off run
    :header-rows: 1
 
@@ -236,9 +251,11 @@ points), ``check-slvt`` (842 of 52,934 cells, 1.59%), ``check-ir-mbist``
 the spare list with its cases (979 spares in 61 clusters, farthest cell
 18.10 um), the pin access check (863 of 863 pins), the abstract and timing
 view checks, and ``input-hold-cells`` with its case (356 cells, the worst
-setup through one +100.8 ps). ``check-mbist-description`` failed: the 16 KB
-part's testbench codes were not yet what ``dft/mbist_16k.json`` gives, so
-its view was not written either.
+setup through one +100.8 ps). ``check-mbist-description`` failed at first:
+the 16 KB part's testbench codes were not yet what ``dft/mbist_16k.json``
+gives. With the testbench merged and the description naming its all-macro
+stuck run, the check, its case at 1,250 ps and the MBIST view passed (18 fail
+bits, done in 2,695 cycles, status read 7.5% later).
 
 RTL freeze
 ----------
@@ -272,10 +289,8 @@ above, which the floorplan stage now holds, and
 What the closure must fix
 -------------------------
 
-* Function: the testbench's cases of the 16 KB part (section "Verification"
-  of the specification) must pass on the RTL and both netlists, with coverage
-  and mutants, in a whole sign-off run.
-* MBIST description: ``check-mbist-description PART=16k`` and the MBIST view.
+* Function: a whole sign-off run with the 16 KB part's testbench, whose
+  function checks passed only in a run of their own on this layout.
 * Hold: +8.3 ps at FF, on a par with the 8 KB part's 2.1 ps; 356 hold cells on
   the input paths, the worst setup through one +100.8 ps.
 * Clock: the macro clock feeds of the north macros, and the main tree's
