@@ -5,7 +5,9 @@
 "16 KB part"): 18 macros, of which four 256x128 data macros and four 64x22 tag
 macros, one of each a way and bank. This record covers its first pass from
 synthesis to GDS at 900 MHz, the sign-off run on that layout, and the outline
-that its RTL freeze fixes. The 16 KB part is not signed off.
+that its RTL freeze fixes. A second whole run on the same layout, with the
+part's testbench, gave SIGNOFF PASS with every own check passing; the part's
+release run (``--release``, with goals of its own) is the closure's.
 
 Runs
 ----
@@ -129,6 +131,20 @@ Coverage reached 100% of lines (655) and 98.5% of branches (401 of 407),
 and the default mutant draw caught 30 of 30 and 19 of 20 in control logic.
 The workload gave an issue rate of 2.000 and the redirect test 8 cycles, as
 in the 8 KB part.
+
+The whole run was then made again on commit ``b4ff70d``, the same layout
+with the part's testbench (``make signoff PART=16k SIGNOFF_FLAGS=--record
+SIGNOFF_THREADS=8``). Every check passed, with the same figures as the first
+run, and the views and every own check passed after it::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS mccall_ifu_16k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table:: Figures of the sign-off run
    :header-rows: 1
@@ -289,8 +305,8 @@ above, which the floorplan stage now holds, and
 What the closure must fix
 -------------------------
 
-* Function: a whole sign-off run with the 16 KB part's testbench, whose
-  function checks passed only in a run of their own on this layout.
+* Release: a run with ``--release`` and goals of the part's own (power,
+  setup margin, port skew), none of which the part carries yet.
 * Hold: +8.3 ps at FF, on a par with the 8 KB part's 2.1 ps; 356 hold cells on
   the input paths, the worst setup through one +100.8 ps.
 * Clock: the macro clock feeds of the north macros, and the main tree's
