@@ -399,3 +399,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (89 of 441 windows)
      - 52.9% of the L placed, 54.0% routed, 60.52 mW, 52,934 cells
      - `part_16k_first.rst <part_16k_first.rst>`_
+   * - 16 KB part, whole run with its testbench
+     - ``b4ff70d``
+     - SIGNOFF PASS (``--record``), views, every own check
+     - +80.0
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (89 of 441 windows)
+     - 54.0% of the L routed, 60.52 mW, port skew 18.5 ps
+     - `part_16k_first.rst <part_16k_first.rst>`_
