@@ -298,7 +298,8 @@ The times are absolute, so the bench fails rather than passes when a run does no
 its fault's window, or when the late fault does not fall between the last read of its word and
 done. ``tests/cases/mbist_bench_faults.tsv`` holds both mutants as edits of the RTL, and
 ``make check-ctrl-bench-case BENCH_FAULTS=tests/cases/mbist_bench_faults.tsv`` runs the
-bench on a copy with each one. It caught both, each in the review run alone:
+bench on a copy with each one. It caught both, each in the review run alone, on commit
+``0221302``:
 
 .. code-block:: text
 
@@ -355,8 +356,10 @@ bench on a copy with each one. It caught both, each in the review run alone:
      - "Register ring": no latency is given for an answer with the error bit
      - Left free
 
-The four draws with the new checks, on this branch's RTL (unchanged from release 1.4) and
-testbench (``signoff run signoff/mccall_ifu.toml -j 4 --only mutants --seed N``):
+The four draws with all the checks of this branch, on its merge of the 16 KB RTL, whose 8 KB
+part is release 1.4's (``signoff run signoff/mccall_ifu.toml -j 4 --only mutants --seed N``
+on commit ``0221302``), drew the same mutants with the same survivors as before the 16 KB
+checks were added:
 
 .. list-table::
    :header-rows: 1
@@ -386,18 +389,196 @@ testbench (``signoff run signoff/mccall_ifu.toml -j 4 --only mutants --seed N``)
      - 20 of 20
      - none
 
-``make bench THREADS=4`` passed lock, design, bench (12 runs), coverage and mutants. Lines stay
-at 100% (655 of 655) and branches at 98.3% (402 of 409). The miss run grew from 24 to 41 us of
-simulated time with the two cache walks at its end, and the review run from 8 to 26 us with
-the three MBIST runs, each under its watchdog.
+``make bench THREADS=4`` on that commit passed lock, design, bench (12 runs), coverage and
+mutants, with lines at 100% (657 of 657) and branches at 98.5% (403 of 409), and 2.8 s of
+simulation for the twelve runs. The miss run grew from 24 to 75 us of simulated time with the
+cache and thread tests chained after it (below), and the review run from 8 to 26 us with the
+three MBIST runs, each under its watchdog of 120 us.
+
+Mutant draws of the 16 KB part
+------------------------------
+
+The same draws on ``mccall_ifu_16k`` (``signoff run signoff/mccall_ifu_16k.toml -j 4 --only
+mutants [--seed N] --out build/s16_mut_N``). The first runs had the cache walks, the fault
+windows and the ring request overtaken by a core reset; the survivors then got the checks in
+the table below, and the last runs are on commit ``0221302``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, first
+     - Control, first
+     - All, last
+     - Control, last
+     - Survivors, last
+   * - Default
+     - 29 of 30
+     - 19 of 20
+     - 30 of 30
+     - 19 of 20
+     - 92
+   * - Seed 1
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 20 of 20
+     - 5
+   * - Seed 2
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30
+     - 20 of 20
+     - 10
+   * - Seed 3
+     - 26 of 30
+     - 20 of 20
+     - 27 of 30
+     - 20 of 20
+     - 4, 22, 28
+   * - Seed 4
+     - 27 of 30
+     - 18 of 20
+     - 27 of 30
+     - 19 of 20
+     - 2, 5, 30, 105
+
+The 16 KB part's bench run (``--only lock,design,bench,coverage,mutants --out
+build/s16_bench``) passed all five checks on that commit: 12 runs in 2.7 s of simulation,
+lines at 100% (655 of 655), branches at 98.5% (401 of 407).
+
+New checks, each in both parts:
+
+* Counters after a core reset (end of ``ctrl_ring``): ``ISSUED``, ``FLUSHES`` and ``MISSES``
+  read right after a core reset in mid-traffic must hold only the events since its release.
+* Ring request overtaken by a core reset (end of ``reset_busy``): a core reset of four or five
+  cycles, aimed at the first core edges after the node raises a request to the core, must
+  give an answer with the error bit. The aim follows the node's own timing, which the
+  interface does not give; a reset that came before the request or after the access would
+  let a correct block answer without the error bit, so a wrong aim fails the check.
+* Beats before the request is taken (``+test=miss``): L2 sends a beat for the line of a
+  request that it holds with ready low, which no outstanding miss matches, so it must be
+  dropped (section "Refill and request").
+* Cache tests chained after ``+test=miss`` (``+then=cache_ways``): the alias walk, both ways
+  filled, an error line in each way, an error line at every set of both banks in each way,
+  a hit that makes its line the most recently used, and three threads in one set.
+* Threads apart (``+then=cross_thread``): four threads at PCs whose upper bits differ, and
+  four threads that divide into the same registers at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and number
+     - Mutant
+     - *McCall-IFU interface*
+     - Outcome
+   * - Default, 9
+     - ``req_seen`` stuck at 0 in the core's release of ``down`` after a reset
+     - "Register ring": a request that an ``rst_n`` assertion overtakes is answered with the
+       error bit
+     - Caught by the overtaken ring requests
+   * - Seed 1, 90 (control)
+     - Bank 0's LRU bits clocked only at an install
+     - "The 16 KB part": a hit makes its way the most recently used
+     - Caught by the hit test (line A asked twice)
+   * - Seed 2, 106 (control)
+     - ``ack_q`` toggles while the core side is down after a reset
+     - "Register ring", as for default 9
+     - Caught by the overtaken ring requests, once the reset length alternates
+   * - Seed 2, 110 (control)
+     - ``MISSES`` not cleared by a core reset behind its clock gate
+     - "Register ring": the registers are reset by ``rst_n``
+     - Caught by the counters after a core reset
+   * - Seed 3, 0
+     - Queue entry 10 takes PC bit 20 of source 0 whatever its source
+     - "Issue ports": ``issN_pc``
+     - Caught by the threads at far-apart PCs (thread 0 at 0xaaea8860 for 0xaaaa8860)
+   * - Seed 4, 1
+     - The valid bit of set 34, way 0, bank 1 never cleared
+     - "Refill and request": a fetch after the fault asks L2 again
+     - Caught by the error line sweep (a third fault of line 0x0003045 with two requests, also
+       seen in a scratch copy with the fault)
+   * - Seed 4, 110 (control)
+     - Bank 0's miss taken as outstanding while its request waits for ready
+     - "Refill and request": a beat that matches no outstanding miss is dropped
+     - Caught by the early beats (an early beat with the error bit made a line fault)
+   * - Default, 92 (control)
+     - Port 1's fields reloaded while idle
+     - "Issue ports": the fields describe the op presented with ``iss1_valid``
+     - Left free
+   * - Seed 1, 5
+     - A thread never halts on an error line
+     - "Refill and request": after the ``FETCH_FAULT`` op the thread's ops of that epoch are
+       discarded by the cluster, and the requests for the line before the handler's fetch are
+       not bounded
+     - Left free
+   * - Seed 2, 10
+     - Way 1 tag macro of bank 1 read in every cycle
+     - None: the extra reads' data is never used
+     - No port or register changes
+   * - Seed 3, 4
+     - Window entry 4 of thread 3 clocked on the falling edge
+     - None: in zero-delay simulation the entry takes the same value half a cycle early, and
+       no reader uses it in the cycle in which it is written
+     - No port or register changes in simulation
+   * - Seed 3, 22
+     - A data wrapper compares its read data while MBIST is off
+     - "TAP": outside a run the fail bits do not change, and the extra compares in a run see
+       the word that the last read returned
+     - No port or status changes
+   * - Seed 3, 28
+     - Thread 1 not set waiting on a bank 0 miss, so it fetches again every other cycle
+     - None: it takes fetch slots of bank 0 until the refill ends, and the interface gives no
+       order of fetch between threads nor a refill latency
+     - Left free
+   * - Seed 4, 2
+     - Thread 1's head masks take rs1 bit 11 inverted when the head is written from the
+       second decode slot alone
+     - "Issue ports": operand values after older writes of the thread
+     - Not reached: needs a reader of x12 written alone into an empty head while x12 is busy
+   * - Seed 4, 5
+     - Any thread's port 0 return of x23 clears thread 3's x23 in a cycle in which thread 3's
+       busy group is clocked
+     - "Issue ports", as for seed 4, 2
+     - Not reached: the scoreboard kernel divides into groups of eight registers, but a
+       return of x23 of another thread never met an open group of thread 3 with x23 busy
+   * - Seed 4, 30
+     - The fetch queue rule counts one entry less of room
+     - None: only whether a second thread fetches in a cycle changes, and the workload's issue
+       rate stays at 2.0
+     - Left free
+   * - Seed 4, 105 (control)
+     - The ring node leaves its wait after an abort at once
+     - "Register ring": no latency is given for an answer with the error bit; the acknowledge
+       of a dropped request that the wait guards against needs a core access and a core reset
+       in the same few cycles, which the bench does not aim at
+     - Not reached
+
+Three threads in one set (``install race``) give the figures of the two install rules: the
+8 KB part asked L2 again for 17 of 76 refills of X and Z before their thread had fetched from
+the line, the 16 KB part for none of 71. The bench fails the 16 KB part above one in ten,
+which a scratch copy of the 16 KB RTL with the 8 KB part's rule (the hit's LRU write over the
+install) met with 15 of 78. That bound is a figure of this stimulus, not a rule of the
+interface: an earlier version of the kernel, in which all three lines' jumps shared a BTB
+entry, showed one such refill in the 16 KB part (cycle 36657 of the miss run, line 0x0002418):
+thread 1 hit Y in the cycle after X's install, so the next miss of thread 2 took X before
+thread 0 had fetched it. The install rule keeps the new line only against a hit in its own
+cycle.
 
 Weak points of these checks:
 
-* The fault windows are absolute times, chosen for the length of the review run. A change that
-  makes that run much longer fails the check until the times are moved.
-* Run 3 places its fault about 130 cycles after the last read of its word, with about 100
-  cycles of margin either way. Reads after the March that stop short of word 40 of the register
-  file copies would not be seen.
-* The MBIST description's expected status words (``dft/mbist.json``) do not list the three
-  runs of ``+then=mbist_windows``, since its description check takes only runs named
+* The fault windows of ``+then=mbist_windows`` are absolute times, chosen for the length of
+  the review run. A change that makes that run much longer fails the check until the times
+  are moved.
+* Run 3 of the fault windows places its fault about 130 cycles after the last read of its
+  word, with about 100 cycles of margin either way. Reads after the March that stop short of
+  word 40 of the register file copies would not be seen.
+* The MBIST description's expected status words (``dft/mbist.json``) do not list the runs of
+  ``+then=mbist_windows``, since its description check takes only runs named
   ``+test=mbist``.
+* The ring request overtaken by a core reset is aimed by the node's own timing. The install
+  race bound of one in ten is a figure of this stimulus.
+* The miss run now takes 75 us (8 KB) and 89 us (16 KB) of simulated time, against a watchdog
+  of 120 us for runs with ``+then=cache_ways``.
+* Three 16 KB survivors of seed 4 (2, 5 and 105) change an outcome that the interface defines,
+  and no run reaches it. Only four extra draws were run on each part.
