@@ -619,17 +619,21 @@ rules are in *McCall-IFU interface*, section "Clocks and resets", and
 ports they come to these:
 
 * No port takes a transfer while the logic behind it is in reset. From the
-  first edge at which ``rst_n`` is sampled low to the first at which it is
-  sampled high, ``l2_req_valid``, ``l2_rsp_ready`` and both ``issN_valid``
-  are low, and writeback and redirect inputs are not taken.
+  first edge at which ``rst_n`` is sampled low, ``l2_req_valid``,
+  ``l2_rsp_ready`` and both ``issN_valid`` are low, and writeback and
+  redirect inputs are not taken. Writeback and redirect inputs are taken
+  again from the first edge at which ``rst_n`` is sampled high.
+  ``l2_rsp_ready`` is still low at that edge, so the first beat is taken at
+  the next one.
 * The L2 side of the refill port is reset by ``rst_n``. It drops every
   request of this port that it holds when the reset is asserted and sends no
   beat of such a request after ``rst_n`` rises.
 * The execution cluster is reset with the block by ``rst_n``, so no op issued
   before a core reset returns after it, and its epoch copies restart at 0.
 * ``ring_rst_n`` clears the ring node alone. Messages that arrive while it is
-  low are dropped and ``ring_out_valid`` is low. A request for this node
-  while ``rst_n`` is low is answered with the error bit set.
+  low are dropped and ``ring_out_valid`` is low. A request that reaches the
+  node while ``rst_n`` is low is answered with the error bit set, unless
+  ``rst_n`` rises before the core takes it, in which case it is done.
 * ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears
   the MBIST start bit. A running MBIST is not stopped.
 * After each reset the first cycle is an ordinary one. ``l2_rsp_ready``

@@ -167,7 +167,9 @@ Issue ports (``iss0_``, ``iss1_``)
    * - ``issN_imm``
      - 32
      - Sign-extended immediate of the instruction's format; the raw
-       instruction for ``ILLEGAL``; 0 for ``FETCH_FAULT``
+       instruction for ``ILLEGAL``; 0 for ``FETCH_FAULT``. OP-IMM shifts
+       (0x400 | shamt for SRAI), FENCE, ECALL (0) and EBREAK (1) carry their
+       whole sign-extended I-type field, and OP and MULDIV ops carry 0
    * - ``issN_rs1_data``
      - 32
      - Value of rs1, or 0 when the op reads no rs1
@@ -176,7 +178,8 @@ Issue ports (``iss0_``, ``iss1_``)
      - Value of rs2, or 0 when the op reads no rs2
    * - ``issN_btb_hit``
      - 1
-     - The fetch of this instruction hit a BTB entry for it
+     - The fetch of this instruction hit a BTB entry for it; 0 for
+       ``FETCH_FAULT``
    * - ``issN_btb_counter``
      - 2
      - That entry's counter (0 without a hit)
@@ -405,8 +408,8 @@ Training. When ``redir_train`` is set, the BTB entry of
   nothing, so not-taken branches take no entry.
 
 Two trainings of one index simply overwrite each other, the later one
-winning. A training takes the BTB's read port of its bank for one cycle, and
-the fetch of that bank in that cycle goes unpredicted.
+winning. A training that writes takes the BTB's read port of its bank for
+one cycle, and the fetch of that bank in that cycle goes unpredicted.
 
 BTB organisation, as it can be observed. Each bank's BTB has 256 entries,
 each for one aligned pair of instructions (an eight-byte pair, word address
@@ -455,17 +458,25 @@ the hop count lowered by one, and responses are passed on as they are.
 
 The node handles one request at a time. A request for this node is answered
 by a response in its place on ``ring_out``, with hop 0, the same write bit,
-address and data for a write, and the read data for a read. The response
-leaves the node after the core has done the access, a few ``ring_clk``
-cycles later. A request for this node that arrives while the node is busy
-is answered at once with ``ring_out_error`` set and not done. Other
-messages that arrive while a response is due are passed on first, and the
-response leaves in the first free cycle.
+address and data for a write, and the read data for a read. The core does
+the access first, and the response is due 9 ``ring_clk`` cycles after the
+request arrives when ``clk`` runs at 2.5 ns or faster (11 with ``clk`` at
+5 ns). Other messages that arrive while a response is due are passed on
+first, and the response leaves in the first free cycle from then.
 
-A request for this node while ``rst_n`` is low, or that an ``rst_n``
-assertion overtakes, is answered with ``ring_out_error`` set; whether a
-write that ``rst_n`` overtook took effect is not defined, since the reset
-clears the register anyway. Unmapped addresses answer with the error bit
+The node is busy from the request it takes until its response leaves. A
+request for this node that arrives while the node is busy is answered in its
+own slot, two ``ring_clk`` cycles later like a passed message, with
+``ring_out_error`` set, the same write bit, address and data, and it is not
+done. A request that arrives in the cycle in which the pending response
+leaves, or later, is taken.
+
+A request that reaches the node while ``rst_n`` is low is answered with
+``ring_out_error`` set, unless ``rst_n`` rises before the core takes it, in
+which case it is done. A request that reaches the node after ``rst_n`` has
+risen is done. A request that an ``rst_n`` assertion overtakes is answered
+with ``ring_out_error`` set; whether a write that ``rst_n`` overtook took
+effect is not defined, since the reset clears the register anyway. Unmapped addresses answer with the error bit
 set and read data 0.
 
 .. list-table:: Ring registers (core domain, reset by ``rst_n``)
@@ -518,7 +529,9 @@ wins, and that cycle's events are not counted. Writes to read-only
 registers are ignored and answered without error.
 
 A disabled thread fetches nothing more. Ops that it has already fetched go
-on to issue. Enabling it again resumes fetch at its ``THREAD_PC``.
+on to issue. Enabling it again resumes fetch at its ``THREAD_PC``. A write to
+``THREAD_EN`` acts from the cycle after its access, as one to ``CTRL`` does,
+so every F0 after the write's response follows it.
 
 ``CTRL`` changes how the block fetches and issues, never what it issues.
 With both bits 0 the block behaves exactly as without the register.

@@ -485,8 +485,9 @@ A window head is ready when:
 * its thread is not the one being flushed in this cycle,
 * MBIST is not active.
 
-Of the ready heads, the two whose threads have the lowest op counts are
-picked, with ties broken by a pointer that moves to the thread after the port 0
+The select compares and ranks the registered op count, which a return in
+the writeback port register lowers from the next cycle (*w* + 2). Of the
+ready heads, the two whose threads have the lowest op counts are picked, with ties broken by a pointer that moves to the thread after the port 0
 pick. At most one op per thread is
 picked, and the first pick goes to port 0. The picked rds become busy and the
 windows pop at the same edge, so the next op of a thread can be selected in
@@ -535,6 +536,7 @@ read of a consumer selected in the first cycle that its producer allows.
      - ..
    * - *w* + 1
      - In the writeback port register: rd no longer busy, op count lowered
+       at the end of the cycle
      - Selected in I, since rd counts as free
    * - *w* + 2
      - Registered again, drives the write pins. Macros and live-value table
@@ -1169,10 +1171,12 @@ cache and BTB contents, and since the live-value table is cleared too, every
 register reads its bank A copy until it is written again (see "Register file
 and operands").
 
-* From the first edge at which ``rst_n`` is sampled low to the first at which
-  it is sampled high, ``l2_req_valid``, ``l2_rsp_ready`` and both
-  ``issN_valid`` are low, and writeback and redirect inputs are not taken. A
-  beat offered at the edge that starts the reset is dropped with the rest of
+* From the first edge at which ``rst_n`` is sampled low, ``l2_req_valid``,
+  ``l2_rsp_ready`` and both ``issN_valid`` are low, and writeback and
+  redirect inputs are not taken. Writeback and redirect inputs are taken
+  again from the first edge at which ``rst_n`` is sampled high.
+  ``l2_rsp_ready`` is still low at that edge, so the first beat is taken at
+  the next one. A beat offered at the edge that starts the reset is dropped with the rest of
   the state, and the L2 side, which is reset by the same signal, abandons it
   too.
 * The execution cluster and the L2 side of the refill port are reset with
@@ -1180,9 +1184,12 @@ and operands").
   after it.
 * A running MBIST stops, and done and the fail bits clear. The start bit in
   the TAP is untouched, and a new run needs it to be seen low first.
-* The ring node, which runs on ``ring_clk``, answers a request for this node
-  with the error bit while the core is in reset or when the reset overtakes the
-  access. The core side of the handshake is idle when the reset ends.
+* The ring node, which runs on ``ring_clk``, answers a request that reaches
+  it while ``rst_n`` is low with the error bit, unless ``rst_n`` rises before
+  the core takes it, in which case it is done. A request that reaches the
+  node after ``rst_n`` has risen is done, and one that the reset overtakes is
+  answered with the error bit. The core side of the handshake is idle when
+  the reset ends.
 * After the reset each thread starts at its reset PC, enabled, and its first
   fetch misses. ``l2_rsp_ready`` rises at the first edge at which ``rst_n``
   is sampled high. A redirect in the first cycle after the reset is taken
