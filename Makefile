@@ -536,14 +536,14 @@ bench: $(MACRO_VIEWS) $(if $(GRADE),$(GRADE_DESIGN))
 # so every miss is seen before the next run. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# The proofs against releases 1.2 and 1.3 and the CTRL bench case belong to the 8 KB
-# part's history; the 16 KB part has none.
+# The CTRL bench case belongs to the 8 KB part's history; the 16 KB part has none. The
+# proofs against releases 1.2 and 1.3 hold only for the RTL before the release 1.6 repairs
+# and are not run here (README, "Releases").
 OWN_CHECKS = reset-sim scan-sim check-mbist-description check-mbist-description-case check-bump-sources check-slvt \
 	check-ir-mbist check-clocks check-floorplan-final check-spare-case check-spare-used-case \
 	input-hold-cells check-input-hold-case
 ifeq ($(PART),)
-OWN_CHECKS += equivalence-release-13 equivalence-release-13-case equivalence-ctrl-off equivalence-ctrl-off-case \
-	check-ctrl-bench-case
+OWN_CHECKS += check-ctrl-bench-case
 endif
 
 signoff: $(FINAL_FILES) $(MACRO_VIEWS) $(FLOW_DIR)/1_synth.v $(if $(GRADE),$(GRADE_DESIGN))

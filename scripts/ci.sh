@@ -29,7 +29,6 @@ step "16 KB part sign-off: lock, design, bench, coverage, mutants" make bench PA
 step "16 KB part MBIST description" make check-mbist-description PART=16k
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
-step "CTRL at 0 equal to release 1.2" make equivalence-ctrl-off
 step "early sign-off of the placed design" make early
 step "floorplan and scan plan" make check-floorplan
 step "drop sources at the bumps" make check-bump-sources
