@@ -7,6 +7,7 @@ module ifu_mbist #(
   input             test_mode,
   input             scan_en,
   input             start_tck,
+  input             update_tck,
   output reg        active,
   output            done,
   output reg [MACROS-1:0] result,
@@ -26,39 +27,48 @@ module ifu_mbist #(
   localparam [7:0] TAIL_LAST         = 8'd127;
 
   // START
-  // The synchroniser reads 0 for two cycles after reset, so settle masks those
-  // samples. Only a start bit seen low afterwards arms the controller, and a run
-  // disarms it until the bit is seen low again.
-  wire      start_sync;
-  wire      start_seen;
-  wire      launch;
-  reg [1:0] settle;
-  reg       armed;
+  // The synchronisers have no reset and follow the TAP through a core reset, so that
+  // an update pulse that is already high when the reset ends does not count. The pulse
+  // passes one flop more than the start bit, so the start bit of each update has
+  // reached start_sync when the update is seen. Both rely on a TCK period of at least
+  // two core periods.
+  wire start_sync;
+  wire update_sync;
+  reg  update_delayed;
+  reg  update;                            // one cycle for each rise of the pulse
+  wire update_seen;
+  wire launch;
+  reg  armed;
 
   ifu_sync u_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (start_tck),
     .q     (start_sync)
   );
 
-  assign start_seen = start_sync & ~test_mode;
-  assign launch     = armed & start_seen & ~active;
+  ifu_sync u_update_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (update_tck),
+    .q     (update_sync)
+  );
 
   always @(posedge clk) begin
-    if (!rst_n)
-      settle <= 2'b00;
-    else
-      settle <= {settle[0], 1'b1};
+    update_delayed <= update_sync;
+    update         <= update_sync & ~update_delayed;
   end
 
+  // An update with the start bit 0 arms the controller, and one with 1 launches a run
+  // if armed. Updates during a run are ignored.
+  assign update_seen = update & ~test_mode;
+  assign launch      = update_seen & start_sync & armed & ~active;
+
   always @(posedge clk) begin
     if (!rst_n)
       armed <= 1'b0;
-    else if (launch)
-      armed <= 1'b0;
-    else if (settle[1] && !start_seen)
-      armed <= 1'b1;
+    else if (update_seen && !active)
+      armed <= ~start_sync;
   end
 
   // MARCH ELEMENTS
@@ -81,9 +91,10 @@ module ifu_mbist #(
   assign last_addr       = descending ? (mbist_addr == 8'd0) : (mbist_addr == 8'd255);
 
   // RUN CLOCK
-  // The sequencer and the result change only in reset, at launch and while a run
-  // is active. drain is nonzero only while active, and it is in the enable so that
-  // the gate covers every state, not only those reachable from reset.
+  // The sequencer changes only in reset, at launch and while a run is active, and
+  // the result only while a run is active. drain is nonzero only while active, and it
+  // is in the enable so that the gate covers every state, not only those reachable
+  // from reset.
   reg       done_q;
   reg [2:0] drain;
   wire      run_clock;
@@ -159,18 +170,20 @@ module ifu_mbist #(
 
   // RESULT
   // The fail bits of the last run stay until the first read element, well after
-  // done has fallen in the TCK domain.
+  // done has fallen in the TCK domain. They have no reset and a core reset leaves
+  // them, because the TAP masks them with its synchronised done, which is still high
+  // for two TCK edges after the reset has cleared done.
   wire clear_result;
 
   assign clear_result = active & (element == 3'd0) & last_addr;
 
   always @(posedge run_clock) begin
-    if (!rst_n)
-      result <= {MACROS{1'b0}};
-    else if (clear_result)
-      result <= {MACROS{1'b0}};
-    else if (active)
-      result <= result | mbist_fail;
+    if (rst_n) begin
+      if (clear_result)
+        result <= {MACROS{1'b0}};
+      else if (active)
+        result <= result | mbist_fail;
+    end
   end
 
   // Test modes hold the crossing to TCK idle.

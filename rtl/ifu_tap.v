@@ -11,6 +11,7 @@ module ifu_tap #(
 
   // MBIST
   output reg        mbist_start,
+  output reg        mbist_update,
   input             mbist_done,
   input      [MACROS-1:0] mbist_result
 );
@@ -132,11 +133,23 @@ module ifu_tap #(
   always @(posedge tck)
     dr <= dr_next;
 
+  // MBIST CONTROL
+  // mbist_update is high for the TCK cycle after each Update-DR of MBIST_CTRL, the
+  // edge that loads the start bit. The core takes each rise as one update and reads
+  // the start bit with it, since no TCK flop holds a known value after power-up.
+  wire control_update;
+
+  assign control_update = (state == UPDATE_DR) & (ir == IR_MBIST_CTRL);
+
   always @(posedge tck) begin
-    if (tap_reset)
-      mbist_start <= 1'b0;
-    else if (state == UPDATE_DR && ir == IR_MBIST_CTRL)
-      mbist_start <= dr[0];
+    if (tap_reset) begin
+      mbist_start  <= 1'b0;
+      mbist_update <= 1'b0;
+    end else begin
+      mbist_update <= control_update;
+      if (control_update)
+        mbist_start <= dr[0];
+    end
   end
 
   // TDO

@@ -150,6 +150,7 @@ module mccall_ifu #(
 
   // MBIST BUS
   wire         mbist_start_tck;
+  wire         mbist_update_tck;
   wire         mbist_active;
   wire         mbist_done;
   wire [MACROS-1:0] mbist_result;
@@ -345,6 +346,7 @@ module mccall_ifu #(
     .tdi          (tdi),
     .tdo          (tdo),
     .mbist_start  (mbist_start_tck),
+    .mbist_update (mbist_update_tck),
     .mbist_done   (mbist_done),
     .mbist_result (mbist_result)
   );
@@ -357,6 +359,7 @@ module mccall_ifu #(
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .start_tck    (mbist_start_tck),
+    .update_tck   (mbist_update_tck),
     .active       (mbist_active),
     .done         (mbist_done),
     .result       (mbist_result),
