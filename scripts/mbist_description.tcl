@@ -421,13 +421,23 @@ if {$state ne "Run-Test/Idle" || $start != 1} {
   fail "the start sequence ends in $state with the start bit $start, not in Run-Test/Idle with it set"
 }
 set last_update {}
+set control_updates {}
 foreach {kind edge detail} $events {
   if {$kind eq "update_dr"} {
     set last_update [list $edge [lindex $detail 0]]
+    if {[lindex $detail 0] eq "MBIST_CTRL"} {
+      lappend control_updates [string index [lindex $detail 1] $start_lsb]
+    }
   }
 }
 if {$last_update ne [list [expr {[string length $start_tms] - 1}] MBIST_CTRL]} {
   fail "the start bit must be set by an Update-DR of MBIST_CTRL at the last TCK of the start sequence"
+}
+
+# MBIST starts only on an Update-DR of MBIST_CTRL with 1 that follows one with 0 after
+# the core reset, so the start sequence must hold both.
+if {[lrange $control_updates end-1 end] ne {0 1}} {
+  fail "the start sequence updates MBIST_CTRL with the start bits {$control_updates}, and must end with an update of 0 and then one of 1"
 }
 
 lassign [run_tap Run-Test/Idle $ir $start $wait_tms $wait_tdi $wait_tdo] state ir start events
