@@ -618,14 +618,14 @@ reason = "a chain may end in the TCK domain; the scan outputs carry data only in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ifu.u_mbist.done_q", "u_ifu.u_ring.u_node.req", "u_ifu.u_ring.u_regs.ack_q", "u_ifu.u_ring.u_regs.down", "u_ifu.u_tap.mbist_start"]
-reason = "MBIST done into TCK, the ring request into the core, the core's acknowledge and reset state into the ring, and the MBIST start into the core, each through ifu_sync"
+from = ["u_ifu.u_mbist.done_q", "u_ifu.u_ring.u_node.req", "u_ifu.u_ring.u_regs.ack_q", "u_ifu.u_ring.u_regs.down", "u_ifu.u_tap.mbist_start", "u_ifu.u_tap.mbist_update"]
+reason = "MBIST done into TCK, the ring request into the core, the core's acknowledge and reset state into the ring, and the MBIST start bit and its update pulse into the core, each through ifu_sync; the pulse passes one flop more than the start bit, so with a TCK period of at least two core periods the start bit of each update is synchronised before the update is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ifu.u_mbist.result"]
 to = ["u_ifu.u_tap.dr", "u_ifu.u_tap.tdo"]
-reason = "the fail bits are captured in TCK only while the synchronised done is high, and done rises at least 64 core cycles after their last update"
+reason = "the fail bits change only inside a run, from its first March element on, long after done fell at the launch; done rises at least 64 core cycles after their last update, and a core reset clears done and leaves them, so TCK captures them only while the synchronised done is high and they are stable"
 
 [[crossing]]
 scheme = "qualified"
