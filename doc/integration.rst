@@ -587,8 +587,8 @@ ports at 40% of their clock: in func, capture and mbist ``rst_n``,
 must deliver ``rst_n`` within 400 ps of the mean arrival. Its layout is
 built again from synthesis, so its netlist, Liberty models, SPEF, SDC,
 scan description and spare list are its own, and a top reads the grade's
-set as a whole. Its MBIST description gives the run at 1,000 ps (2,695
-cycles, 2,695 ns from start to done).
+set as a whole. Its MBIST description gives the run at 1,000 ps (2,696
+cycles, 2,696 ns from start to done).
 
 In the release run of release 1.5 (commit ``ff25c84``) the sign-off
 command's clock check read the mean arrival of ``clk`` at 321.7 ps (SS),
@@ -641,10 +641,12 @@ Known differences
 
 * ``trst_n`` is synchronous, against the asynchronous TRST of IEEE 1149.1,
   because every reset of the block is synchronous. With TCK stopped it does
-  nothing, so the tester must run TCK while it holds ``trst_n`` low. The
-  MBIST start rule keeps a TAP that powered up in any state from starting a
-  run. ``tdo`` is also launched on the rising edge of ``tck``, and there is no
-  boundary-scan register, since the block has no pads.
+  nothing, so the tester must run TCK while it holds ``trst_n`` low. A TAP
+  that powered up in any state and is then walked to Test-Logic-Reset with
+  TMS high can at most arm MBIST, and starts no run until a DR scan shifts a
+  1 into ``MBIST_CTRL``. ``tdo`` is also launched on the rising edge of
+  ``tck``, and there is no boundary-scan register, since the block has no
+  pads.
 * The memories are empty cells in the GDS. The kit has no layout for its
   memories, and their LEF pins drawn into the GDS stood within spacing of the
   wires that reach them. The chip's merge must fill these cells when a
@@ -1204,8 +1206,11 @@ with the whole pattern into ``build/views/mccall_ifu_mbist.json``. The
 testbench takes its TAP codes and lengths from the same source, so a
 description that disagrees with the RTL fails the MBIST runs.
 
-Run the start sequence with ``rst_n`` released and ``clk`` running. It
-begins with five TCK with TMS high, so it works from any TAP state.
+Run the start sequence with ``rst_n`` released, ``clk`` running and no run
+in progress. It begins with five TCK with TMS high, so it works from any TAP
+state. Its first DR scan arms MBIST and the second starts the run
+(*McCall-IFU interface*, section "TAP"), so a new run needs the whole sequence
+again after ``done`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -1214,9 +1219,9 @@ begins with five TCK with TMS high, so it works from any TAP state.
      - TCK
      - What it does
    * - Start
-     - 22
+     - 28
      - Test-Logic-Reset, then IR ``MBIST_CTRL`` (0010), then a 1-bit DR
-       scan of 1
+       scan of 0 and one of 1
    * - Wait
      - 150
      - Run-Test/Idle
@@ -1224,7 +1229,7 @@ begins with five TCK with TMS high, so it works from any TAP state.
      - 30
      - IR ``MBIST_STATUS`` (0011), then a 15-bit DR scan, bit 0 first
 
-A run takes 2,695 core cycles from the Update-DR of the start to done
+A run takes 2,696 core cycles from the last Update-DR of the start to done
 (2.99 us at 900 MHz), counted from the controller's steps. The testbench's
 ``+test=mbist`` run bounds it to 2,684 to 2,700 cycles, within one TCK
 period. With a 50 MHz TCK the status scan samples done 161 TCK (3.22 us)

@@ -37,7 +37,8 @@ Each domain can be reset alone while the others run:
 
 * ``rst_n`` clears every thread's state, the cache and BTB valid bits, the
   fetch queue, the windows, the scoreboards, the op counts, the epochs, the
-  ring registers and the MBIST controller. The refill response is not
+  ring registers, and the MBIST controller's run, done bit and arming. The
+  MBIST fail bits keep their values (see "TAP"). The refill response is not
   accepted while ``rst_n`` is low (``l2_rsp_ready`` is low), and the issue
   ports are idle. Writeback and redirect inputs are ignored. After reset
   every thread starts at its reset PC (table below), enabled.
@@ -570,8 +571,8 @@ edge has a full period of margin. Capture-IR loads 0001.
      - 32 bits, 0x1C0A_1001, selected by Test-Logic-Reset
    * - 0010
      - ``MBIST_CTRL``
-     - 1 bit: the MBIST start bit; Capture-DR loads its value, Update-DR
-       sets it
+     - 1 bit: the MBIST start bit. Capture-DR loads its value, Update-DR
+       sets it, Test-Logic-Reset clears it
    * - 0011
      - ``MBIST_STATUS``
      - 15 bits, read only: bit 14 done, bits 13:0 fail per macro
@@ -580,16 +581,38 @@ edge has a full period of margin. Capture-IR loads 0001.
      - 1 bit, captures 0
 
 MBIST. The core runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1
-w0; r0) on all 14 macros in parallel, each over its own depth, when the
-start bit rises after having been seen low since the last core reset. A
-start bit that powered up high with ``tck`` stopped therefore starts nothing
-until the TAP has been reset or the bit written to 0. While MBIST runs,
-fetch and issue are idle and the issue ports carry no op. ``done`` clears
-when a run starts and is set at least 64 core cycles after the last update
-of the fail bits, so the fail bits read in the same ``MBIST_STATUS`` capture
-as a set ``done`` are final. The fail bits are sticky until the next run or
-core reset. MBIST overwrites the caches, the BTB and the register file, so
-the core must be reset before functional use.
+w0; r0) on all 14 macros in parallel, each over its own depth. A run is
+started by two DR scans of ``MBIST_CTRL`` after the last core reset, the
+first of 0 and the second of 1. The core takes every Update-DR with
+``MBIST_CTRL`` selected as one update, together with the start bit that it
+loads:
+
+* An update with the start bit 0 arms MBIST.
+* An update with the start bit 1 starts a run if MBIST is armed, and
+  disarms it.
+* An update while a run is in progress, from its start until ``done`` is
+  set, is ignored. It neither arms MBIST nor starts a second run. An update
+  after a status read that showed ``done`` set is taken.
+* A core reset disarms MBIST. Neither Test-Logic-Reset nor ``trst_n`` is
+  an update.
+
+An update counts if its Update-DR edge of ``tck`` follows the first ``clk``
+edge at which ``rst_n`` is sampled high. One that comes six or more core
+cycles before that edge never counts, and one in between may count or not.
+The rule needs a ``tck`` period of at least two core periods. A walk with
+``tms`` high passes at most one Update-DR before Test-Logic-Reset, so a TAP
+that powered up in any state with ``tck`` stopped can at most arm MBIST,
+and no run starts until a DR scan shifts a 1 into ``MBIST_CTRL``.
+
+While MBIST runs, fetch and issue are idle and the issue ports carry no op.
+``done`` clears when a run starts and at a core reset, and is set at least
+64 core cycles after the last update of the fail bits, so the fail bits
+read in the same ``MBIST_STATUS`` capture as a set ``done`` are final. The
+fail bits read as 0 while ``done`` is clear. They are sticky until the next
+run clears them at the end of its first March element, and a core reset
+leaves them. A status read during which the core is reset therefore shows
+either 0 or the status of the finished run. MBIST overwrites the caches, the
+BTB and the register file, so the core must be reset before functional use.
 
 .. list-table:: Fail bits
    :header-rows: 1

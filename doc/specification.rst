@@ -131,6 +131,10 @@ Signals between units
    * - ``mbist_start_tck``
      - tap, mbist
      - The MBIST start bit, in the TCK domain
+   * - ``mbist_update_tck``
+     - tap, mbist
+     - High for the TCK period after each Update-DR of ``MBIST_CTRL``, in
+       the TCK domain
    * - ``mbist_done``, ``mbist_result[13:0]`` (``[17:0]`` in the 16 KB
        part)
      - mbist, tap
@@ -1130,13 +1134,18 @@ word has settled well before it is used.
        domain is reset
    * - MBIST start
      - ``tck`` to ``clk``
-     - A run starts on a rising edge of the synchronised start bit, and only
-       after that bit has been seen low since the last core reset
+     - The start bit and the update pulse are synchronised without a reset,
+       the pulse through one flop more, so the start bit of an update has
+       arrived when the core sees the pulse rise. This holds for a TCK period
+       of at least two core periods (20 ns against 1.111 ns). The start rule
+       is in *McCall-IFU interface*, section "TAP"
    * - MBIST status
      - ``clk`` to ``tck``
-     - Done and the 14 fail bits are synchronised separately. Done rises at
-       least 64 core cycles, more than three TCK periods, after the last fail
-       bit update, so the fail bits captured with a set done are final
+     - Done is synchronised, and the 14 fail bits are captured only while the
+       synchronised done is high. The fail bits change only during a run,
+       done rises at least 64 core cycles, more than three TCK periods, after
+       their last update, and a core reset clears done but keeps them, so the
+       fail bits captured with a set done are final
 
 In the capture and shift modes ``test_mode`` holds the crossings idle in both
 directions, so that capture depends on one clock only.
@@ -1159,12 +1168,12 @@ from bank A.
 low, every core control flip-flop takes its reset value: thread state, cache
 and BTB valid bits, LRU bits, the fetch queue and window valid bits and
 pointers, scoreboards, op counts, epochs, the live-value table, the port
-valid bits, the ring registers and the MBIST controller. Most data flip-flops
-(window and queue entries, pipeline operands) keep their values, because every
-use of them is qualified by a valid bit that the reset clears. A few data
-fields of the fetch side (the request address, the flush thread, the F1
-thread and the miss beat mask) are reset as well, which changes nothing at the
-ports. The macros keep their contents. The cleared valid bits hide the
+valid bits, the ring registers, and the MBIST controller's run, done bit and
+arming. Most data flip-flops (window and queue entries, pipeline operands) keep
+their values, because every use of them is qualified by a valid bit that the
+reset clears. A few data fields of the fetch side (the request address, the
+flush thread, the F1 thread and the miss beat mask) are reset as well, which
+changes nothing at the ports. The macros keep their contents. The cleared valid bits hide the
 cache and BTB contents, and since the live-value table is cleared too, every
 register reads its bank A copy until it is written again (see "Register file
 and operands").
@@ -1178,8 +1187,10 @@ and operands").
 * The execution cluster and the L2 side of the refill port are reset with
   ``rst_n``, so no op issued and no line requested before the reset returns
   after it.
-* A running MBIST stops, and done and the fail bits clear. The start bit in
-  the TAP is untouched, and a new run needs it to be seen low first.
+* A running MBIST stops, done clears and MBIST is disarmed. The fail bits
+  keep their values behind the cleared done. The start bit in the TAP is
+  untouched, and a new run needs an update of ``MBIST_CTRL`` with 0 and
+  then one with 1 after the reset.
 * The ring node, which runs on ``ring_clk``, answers a request for this node
   with the error bit while the core is in reset or when the reset overtakes the
   access. The core side of the handshake is idle when the reset ends.
@@ -1196,10 +1207,12 @@ keep their values, and fetch, issue and the TAP carry on. A message in the
 first ring cycle after the reset is handled normally.
 
 **TAP reset** (``trst_n``). The TAP enters Test-Logic-Reset with IDCODE
-selected and clears the MBIST start bit. A running MBIST is not stopped, and
-the status synchronisers on the TCK side restart from zero, so done reads 0
-until it has been synchronised again. The core and the ring carry on.
-``trst_n`` is synchronous, so it acts only while TCK runs (see "TAP").
+selected and clears the MBIST start bit. It is no update of ``MBIST_CTRL``
+for the core, so it neither arms MBIST nor starts a run. A running MBIST is
+not stopped, and the status synchronisers on the TCK side restart from zero,
+so done reads 0 until it has been synchronised again. The core and the ring
+carry on. ``trst_n`` is synchronous, so it acts only while TCK runs (see
+"TAP").
 
 Modes
 -----
@@ -1260,16 +1273,17 @@ wrapper suppresses addresses at or beyond its depth, so each macro is marched
 over its depth in the right order. All bits of the data word equal
 ``mbist_data``. Each wrapper compares its read data with ``mbist_expect`` and
 returns a registered fail pulse one cycle after the data. The controller keeps
-a sticky fail bit per macro.
+a sticky fail bit per macro, which the next run clears at the end of its first
+March element and which a core reset leaves.
 
-A run starts as described under "Crossings". It raises ``mbist_active``,
-which stops fetch select and issue select, and drives ``mbist_en`` so that the
-wrappers take the march in place of the functional inputs. Ops selected before
-``mbist_active`` rose still leave R2 and reach the issue ports within two
-cycles, and their operands are undefined if the march has already taken the
-macros. A rising edge of the start bit while a run is in progress is ignored.
-At one operation per cycle a run takes about 10 x 256 cycles plus the done
-delay, near 3 us (plan estimate).
+A run starts by the rule in *McCall-IFU interface*, section "TAP", which
+also says that a second start during a run is ignored. It raises
+``mbist_active``, which stops fetch select and issue select, and drives
+``mbist_en`` so that the wrappers take the march in place of the functional
+inputs. Ops selected before ``mbist_active`` rose still leave R2 and reach the
+issue ports within two cycles, and their operands are undefined if the march
+has already taken the macros. At one operation per cycle a run takes about
+10 x 256 cycles plus the done delay, near 3 us (plan estimate).
 
 MBIST overwrites the caches, the BTB and the register file, and refill beats
 that arrive during a run are lost. The core is therefore reset before
@@ -1291,7 +1305,10 @@ section "TAP". It differs from IEEE 1149.1 in three ways:
 
 * ``trst_n`` is synchronous, like the other resets of the block. With TCK
   stopped it does nothing, and the TAP flip-flops may power up in any state.
-  The MBIST start rule keeps such a state from starting a run.
+  The core counts Update-DRs of ``MBIST_CTRL`` from its own reset on, and a
+  walk with TMS high from any state passes at most one before
+  Test-Logic-Reset, so such a state can at most arm MBIST and never starts a
+  run.
 * ``tdo`` is launched on the rising edge of ``tck``. A device that samples it
   on the next rising edge still sees the bits in standard order.
 * There is no boundary-scan register, since the block has no pads, and so no
