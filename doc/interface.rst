@@ -593,8 +593,7 @@ loads:
 * An update while a run is in progress, from its start until ``done`` is
   set, is ignored. It neither arms MBIST nor starts a second run. An update
   after a status read that showed ``done`` set is taken.
-* A core reset disarms MBIST. Neither Test-Logic-Reset nor ``trst_n`` is
-  an update.
+* Neither Test-Logic-Reset nor ``trst_n`` is an update.
 
 An update counts if its Update-DR edge of ``tck`` follows the first ``clk``
 edge at which ``rst_n`` is sampled high. One that comes six or more core
