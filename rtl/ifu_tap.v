@@ -134,9 +134,10 @@ module ifu_tap #(
     dr <= dr_next;
 
   // MBIST CONTROL
-  // mbist_update is high for the TCK cycle after each Update-DR of MBIST_CTRL, the
-  // edge that loads the start bit. The core takes each rise as one update and reads
-  // the start bit with it, since no TCK flop holds a known value after power-up.
+  // mbist_update is high for one TCK period from the edge that leaves Update-DR with
+  // MBIST_CTRL selected, which also loads the start bit. The core takes each rise as
+  // one update and reads the start bit with it, since no TCK flop holds a known value
+  // after power-up.
   wire control_update;
 
   assign control_update = (state == UPDATE_DR) & (ir == IR_MBIST_CTRL);
