@@ -320,7 +320,7 @@ $(VIEW_DIR)/$(DESIGN_TOP)_mbist.json: $(MBIST_SOURCE) scripts/mbist_description.
 check-mbist-description:
 	tclsh scripts/mbist_description.tcl $(MBIST_FLAGS) -period-ps $(CORE_PERIOD_PS)
 
-# At 1,250 ps a run of 2,695 cycles outlasts the wait before the status read
+# At 1,250 ps a run of 2,696 cycles outlasts the wait before the status read
 # (161 TCK, 3,220 ns), so the check must fail on its timing and on nothing else.
 MBIST_CASE_PERIOD_PS = 1250
 check-mbist-description-case:

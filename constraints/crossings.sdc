@@ -8,8 +8,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # CORE AND TAP CLOCKS
-# The MBIST start bit and the status word cross through the synchroniser wrapper, bounded
-# to one core period for the same reason.
+# The MBIST start bit, its update pulse and the status word cross through the
+# synchroniser wrapper, bounded to one core period for the same reason.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $core_period
