@@ -9,10 +9,9 @@ connect_supplies
 set_voltage_domain -power $power_net -ground $ground_net
 
 # BUMP SITES
-# One bump per rail in every 50 um cell, each on a 16 um pad that must lie
-# wholly over the L. Power and ground alternate every 25 um along rows 50 um
-# apart, and swap places from one row to the next, so that every column of
-# sites brings both rails within 50 um of each other.
+# The bumps stand on a square array at a 50 um pitch, each on a 16 um pad
+# that must lie wholly over the L. The rails alternate in both directions,
+# so that every site's four neighbours belong to the other rail.
 set bump_pitch 50.0
 set pad_size 16.0
 set half_pad [expr {$pad_size / 2}]
@@ -25,20 +24,20 @@ proc over_l {x y half} {
   return [expr {$x + $half <= $notch_x || $y + $half <= $notch_y}]
 }
 
-proc bump_array {first_x first_y} {
+# bump_array FIRST_X FIRST_Y PHASE: the sites of each rail, with the power
+# rail at the origin for phase 0 and the ground rail for phase 1
+proc bump_array {first_x first_y phase} {
   global power_net ground_net bump_pitch half_pad die_width die_height
   set sites [dict create $power_net {} $ground_net {}]
   set row 0
   for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-    foreach {net shift} [list $power_net 0.0 $ground_net [expr {$bump_pitch / 2}]] {
-      if {$row % 2} {
-        set shift [expr {$bump_pitch / 2 - $shift}]
+    set column 0
+    for {set x $first_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+      set net [expr {($row + $column + $phase) % 2 ? $ground_net : $power_net}]
+      if {[over_l $x $y $half_pad]} {
+        dict lappend sites $net [list $x $y]
       }
-      for {set x [expr {$first_x + $shift}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-        if {[over_l $x $y $half_pad]} {
-          dict lappend sites $net [list $x $y]
-        }
-      }
+      incr column
     }
     incr row
   }
@@ -65,11 +64,12 @@ proc reach {sites} {
 }
 
 # The macros draw a third of the power at a few points, and the register
-# file's 20 mW sit in the south arm, so the array's origin is chosen to
-# bring bumps of both rails nearest to every macro, then for the most pads
-# of the rail that gets fewer, then the most in all. It is searched in
-# 0.5 um steps across and 2 um steps up. The M8 and M9 straps take their
-# phase from it, so that every bump lands on a strap of its own net.
+# file's 20 mW sit in the south arm, so the array's origin and the rail at
+# it are chosen to bring bumps of both rails nearest to every macro, then
+# for the most pads of the rail that gets fewer, then the most in all. The
+# origin is searched in 0.5 um steps across and 2 um steps up. The M8 and
+# M9 straps take their phase from it, so that every bump lands on a strap
+# of its own net.
 set macro_centres {}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -92,25 +92,29 @@ proc score_less {a b} {
 set best_score {}
 for {set first_x $half_pad} {$first_x < $half_pad + $bump_pitch} {set first_x [expr {$first_x + 0.5}]} {
   for {set first_y $half_pad} {$first_y < $half_pad + $bump_pitch} {set first_y [expr {$first_y + 2.0}]} {
-    set sites [bump_array $first_x $first_y]
-    set power_count [llength [dict get $sites $power_net]]
-    set ground_count [llength [dict get $sites $ground_net]]
-    set score [list [expr {round([reach $sites])}] [expr {-min($power_count, $ground_count)}] \
-      [expr {-($power_count + $ground_count)}]]
-    if {$best_score eq "" || [score_less $score $best_score]} {
-      set best_score $score
-      set bump_sites $sites
-      set bump_origin_x $first_x
+    foreach phase {0 1} {
+      set sites [bump_array $first_x $first_y $phase]
+      set power_count [llength [dict get $sites $power_net]]
+      set ground_count [llength [dict get $sites $ground_net]]
+      set score [list [expr {round([reach $sites])}] [expr {-min($power_count, $ground_count)}] \
+        [expr {-($power_count + $ground_count)}]]
+      if {$best_score eq "" || [score_less $score $best_score]} {
+        set best_score $score
+        set bump_sites $sites
+        set bump_origin [list $first_x $first_y [lindex [list $power_net $ground_net] $phase]]
+      }
     }
   }
 }
-puts "BUMPS origin x $bump_origin_x, reach [lindex $best_score 0] um"
+lassign $bump_origin bump_origin_x bump_origin_y origin_net
+puts "BUMPS origin ($bump_origin_x, $bump_origin_y) on $origin_net, reach [lindex $best_score 0] um"
 
 # CORE GRID
 # M8 and M9 carry seven straps of each net in every 50 um, ground halfway
-# between power, with a power strap under the array's origin. Every pad then
-# covers two or three straps of its own net, whichever row it stands in. A
-# 10 um pitch left clearly more drop.
+# between power, with a power strap under the array's origin. Every column
+# of sites then stands on a power strap, so a power pad covers three straps
+# of its net and a ground pad the two beside the centre. A 10 um pitch left
+# clearly more drop.
 # The M9 straps are the block's supply pins, where the bumps land.
 set top_pitch [expr {50.0 / 7}]
 set top_width 1.6
@@ -252,19 +256,20 @@ dict for {net centres} $bump_sites {
   set points {}
   foreach centre $centres {
     lassign $centre x y
-    set landed 0
+    set landed {}
     foreach strap [straps_under $net $x $y] {
       lassign $strap strap_x strap_bottom strap_top
       for {set point 0} {$point < $pad_points} {incr point} {
         set along [expr {$y - $half_pad + $point * $pad_size / ($pad_points - 1)}]
         if {$along >= $strap_bottom && $along <= $strap_top} {
           lappend points [format {["M9", %.3f, %.3f]} $strap_x $along]
-          incr landed
+          lappend landed $strap_x
         }
       }
     }
-    if {$landed == 0} {
-      error "pdn: the $net bump at $centre meets no M9 strap of its net"
+    set strap_count [llength [lsort -unique $landed]]
+    if {$strap_count < 2} {
+      error "pdn: the $net bump at $centre lands on $strap_count M9 straps of its net, fewer than two"
     }
   }
   set points [lsort -unique $points]

@@ -40,503 +40,278 @@ to_ns = "workload_end_ns"
 # below are the power-grid stage's build/flow/bumps.toml, copied, and make
 # check-bump-sources holds them equal.
 sources.VDD = [
-  ["M9", 104.859, 14.000],
-  ["M9", 104.859, 16.000],
-  ["M9", 104.859, 18.000],
-  ["M9", 104.859, 20.000],
-  ["M9", 104.859, 22.000],
-  ["M9", 104.859, 24.000],
-  ["M9", 104.859, 26.000],
-  ["M9", 104.859, 28.000],
-  ["M9", 104.859, 30.000],
-  ["M9", 112.002, 14.000],
-  ["M9", 112.002, 16.000],
-  ["M9", 112.002, 18.000],
-  ["M9", 112.002, 20.000],
-  ["M9", 112.002, 22.000],
-  ["M9", 112.002, 24.000],
-  ["M9", 112.002, 26.000],
-  ["M9", 112.002, 28.000],
-  ["M9", 112.002, 30.000],
-  ["M9", 119.145, 14.000],
-  ["M9", 119.145, 16.000],
-  ["M9", 119.145, 18.000],
-  ["M9", 119.145, 20.000],
-  ["M9", 119.145, 22.000],
-  ["M9", 119.145, 24.000],
-  ["M9", 119.145, 26.000],
-  ["M9", 119.145, 28.000],
-  ["M9", 119.145, 30.000],
-  ["M9", 12.000, 114.000],
-  ["M9", 12.000, 116.000],
-  ["M9", 12.000, 118.000],
-  ["M9", 12.000, 120.000],
-  ["M9", 12.000, 122.000],
-  ["M9", 12.000, 124.000],
-  ["M9", 12.000, 126.000],
-  ["M9", 12.000, 128.000],
-  ["M9", 12.000, 130.000],
-  ["M9", 12.000, 14.000],
-  ["M9", 12.000, 16.000],
-  ["M9", 12.000, 18.000],
-  ["M9", 12.000, 20.000],
-  ["M9", 12.000, 22.000],
-  ["M9", 12.000, 24.000],
-  ["M9", 12.000, 26.000],
-  ["M9", 12.000, 28.000],
-  ["M9", 12.000, 30.000],
-  ["M9", 133.431, 64.000],
-  ["M9", 133.431, 66.000],
-  ["M9", 133.431, 68.000],
-  ["M9", 133.431, 70.000],
-  ["M9", 133.431, 72.000],
-  ["M9", 133.431, 74.000],
-  ["M9", 133.431, 76.000],
-  ["M9", 133.431, 78.000],
-  ["M9", 133.431, 80.000],
-  ["M9", 140.574, 64.000],
-  ["M9", 140.574, 66.000],
-  ["M9", 140.574, 68.000],
-  ["M9", 140.574, 70.000],
-  ["M9", 140.574, 72.000],
-  ["M9", 140.574, 74.000],
-  ["M9", 140.574, 76.000],
-  ["M9", 140.574, 78.000],
-  ["M9", 140.574, 80.000],
-  ["M9", 154.860, 14.000],
-  ["M9", 154.860, 16.000],
-  ["M9", 154.860, 18.000],
-  ["M9", 154.860, 20.000],
-  ["M9", 154.860, 22.000],
-  ["M9", 154.860, 24.000],
-  ["M9", 154.860, 26.000],
-  ["M9", 154.860, 28.000],
-  ["M9", 154.860, 30.000],
-  ["M9", 162.003, 14.000],
-  ["M9", 162.003, 16.000],
-  ["M9", 162.003, 18.000],
-  ["M9", 162.003, 20.000],
-  ["M9", 162.003, 22.000],
-  ["M9", 162.003, 24.000],
-  ["M9", 162.003, 26.000],
-  ["M9", 162.003, 28.000],
-  ["M9", 162.003, 30.000],
-  ["M9", 169.146, 14.000],
-  ["M9", 169.146, 16.000],
-  ["M9", 169.146, 18.000],
-  ["M9", 169.146, 20.000],
-  ["M9", 169.146, 22.000],
-  ["M9", 169.146, 24.000],
-  ["M9", 169.146, 26.000],
-  ["M9", 169.146, 28.000],
-  ["M9", 169.146, 30.000],
-  ["M9", 19.143, 114.000],
-  ["M9", 19.143, 116.000],
-  ["M9", 19.143, 118.000],
-  ["M9", 19.143, 120.000],
-  ["M9", 19.143, 122.000],
-  ["M9", 19.143, 124.000],
-  ["M9", 19.143, 126.000],
-  ["M9", 19.143, 128.000],
-  ["M9", 19.143, 130.000],
-  ["M9", 19.143, 14.000],
-  ["M9", 19.143, 16.000],
-  ["M9", 19.143, 18.000],
-  ["M9", 19.143, 20.000],
-  ["M9", 19.143, 22.000],
-  ["M9", 19.143, 24.000],
-  ["M9", 19.143, 26.000],
-  ["M9", 19.143, 28.000],
-  ["M9", 19.143, 30.000],
-  ["M9", 33.429, 164.000],
-  ["M9", 33.429, 166.000],
-  ["M9", 33.429, 168.000],
-  ["M9", 33.429, 170.000],
-  ["M9", 33.429, 172.000],
-  ["M9", 33.429, 174.000],
-  ["M9", 33.429, 176.000],
-  ["M9", 33.429, 178.000],
-  ["M9", 33.429, 180.000],
-  ["M9", 33.429, 64.000],
-  ["M9", 33.429, 66.000],
-  ["M9", 33.429, 68.000],
-  ["M9", 33.429, 70.000],
-  ["M9", 33.429, 72.000],
-  ["M9", 33.429, 74.000],
-  ["M9", 33.429, 76.000],
-  ["M9", 33.429, 78.000],
-  ["M9", 33.429, 80.000],
-  ["M9", 4.857, 114.000],
-  ["M9", 4.857, 116.000],
-  ["M9", 4.857, 118.000],
-  ["M9", 4.857, 120.000],
-  ["M9", 4.857, 122.000],
-  ["M9", 4.857, 124.000],
-  ["M9", 4.857, 126.000],
-  ["M9", 4.857, 128.000],
-  ["M9", 4.857, 130.000],
-  ["M9", 4.857, 14.000],
-  ["M9", 4.857, 16.000],
-  ["M9", 4.857, 18.000],
-  ["M9", 4.857, 20.000],
-  ["M9", 4.857, 22.000],
-  ["M9", 4.857, 24.000],
-  ["M9", 4.857, 26.000],
-  ["M9", 4.857, 28.000],
-  ["M9", 4.857, 30.000],
-  ["M9", 40.572, 164.000],
-  ["M9", 40.572, 166.000],
-  ["M9", 40.572, 168.000],
-  ["M9", 40.572, 170.000],
-  ["M9", 40.572, 172.000],
-  ["M9", 40.572, 174.000],
-  ["M9", 40.572, 176.000],
-  ["M9", 40.572, 178.000],
-  ["M9", 40.572, 180.000],
-  ["M9", 40.572, 64.000],
-  ["M9", 40.572, 66.000],
-  ["M9", 40.572, 68.000],
-  ["M9", 40.572, 70.000],
-  ["M9", 40.572, 72.000],
-  ["M9", 40.572, 74.000],
-  ["M9", 40.572, 76.000],
-  ["M9", 40.572, 78.000],
-  ["M9", 40.572, 80.000],
-  ["M9", 54.858, 114.000],
-  ["M9", 54.858, 116.000],
-  ["M9", 54.858, 118.000],
-  ["M9", 54.858, 120.000],
-  ["M9", 54.858, 122.000],
-  ["M9", 54.858, 124.000],
-  ["M9", 54.858, 126.000],
-  ["M9", 54.858, 128.000],
-  ["M9", 54.858, 130.000],
-  ["M9", 54.858, 14.000],
-  ["M9", 54.858, 16.000],
-  ["M9", 54.858, 18.000],
-  ["M9", 54.858, 20.000],
-  ["M9", 54.858, 22.000],
-  ["M9", 54.858, 24.000],
-  ["M9", 54.858, 26.000],
-  ["M9", 54.858, 28.000],
-  ["M9", 54.858, 30.000],
-  ["M9", 62.001, 114.000],
-  ["M9", 62.001, 116.000],
-  ["M9", 62.001, 118.000],
-  ["M9", 62.001, 120.000],
-  ["M9", 62.001, 122.000],
-  ["M9", 62.001, 124.000],
-  ["M9", 62.001, 126.000],
-  ["M9", 62.001, 128.000],
-  ["M9", 62.001, 130.000],
-  ["M9", 62.001, 14.000],
-  ["M9", 62.001, 16.000],
-  ["M9", 62.001, 18.000],
-  ["M9", 62.001, 20.000],
-  ["M9", 62.001, 22.000],
-  ["M9", 62.001, 24.000],
-  ["M9", 62.001, 26.000],
-  ["M9", 62.001, 28.000],
-  ["M9", 62.001, 30.000],
-  ["M9", 69.144, 114.000],
-  ["M9", 69.144, 116.000],
-  ["M9", 69.144, 118.000],
-  ["M9", 69.144, 120.000],
-  ["M9", 69.144, 122.000],
-  ["M9", 69.144, 124.000],
-  ["M9", 69.144, 126.000],
-  ["M9", 69.144, 128.000],
-  ["M9", 69.144, 130.000],
-  ["M9", 69.144, 14.000],
-  ["M9", 69.144, 16.000],
-  ["M9", 69.144, 18.000],
-  ["M9", 69.144, 20.000],
-  ["M9", 69.144, 22.000],
-  ["M9", 69.144, 24.000],
-  ["M9", 69.144, 26.000],
-  ["M9", 69.144, 28.000],
-  ["M9", 69.144, 30.000],
-  ["M9", 83.430, 164.000],
-  ["M9", 83.430, 166.000],
-  ["M9", 83.430, 168.000],
-  ["M9", 83.430, 170.000],
-  ["M9", 83.430, 172.000],
-  ["M9", 83.430, 174.000],
-  ["M9", 83.430, 176.000],
-  ["M9", 83.430, 178.000],
-  ["M9", 83.430, 180.000],
-  ["M9", 83.430, 64.000],
-  ["M9", 83.430, 66.000],
-  ["M9", 83.430, 68.000],
-  ["M9", 83.430, 70.000],
-  ["M9", 83.430, 72.000],
-  ["M9", 83.430, 74.000],
-  ["M9", 83.430, 76.000],
-  ["M9", 83.430, 78.000],
-  ["M9", 83.430, 80.000],
-  ["M9", 90.573, 164.000],
-  ["M9", 90.573, 166.000],
-  ["M9", 90.573, 168.000],
-  ["M9", 90.573, 170.000],
-  ["M9", 90.573, 172.000],
-  ["M9", 90.573, 174.000],
-  ["M9", 90.573, 176.000],
-  ["M9", 90.573, 178.000],
-  ["M9", 90.573, 180.000],
-  ["M9", 90.573, 64.000],
-  ["M9", 90.573, 66.000],
-  ["M9", 90.573, 68.000],
-  ["M9", 90.573, 70.000],
-  ["M9", 90.573, 72.000],
-  ["M9", 90.573, 74.000],
-  ["M9", 90.573, 76.000],
-  ["M9", 90.573, 78.000],
-  ["M9", 90.573, 80.000]
+  ["M9", 112.359, 12.000],
+  ["M9", 112.359, 14.000],
+  ["M9", 112.359, 16.000],
+  ["M9", 112.359, 18.000],
+  ["M9", 112.359, 20.000],
+  ["M9", 112.359, 22.000],
+  ["M9", 112.359, 24.000],
+  ["M9", 112.359, 26.000],
+  ["M9", 112.359, 28.000],
+  ["M9", 119.502, 12.000],
+  ["M9", 119.502, 14.000],
+  ["M9", 119.502, 16.000],
+  ["M9", 119.502, 18.000],
+  ["M9", 119.502, 20.000],
+  ["M9", 119.502, 22.000],
+  ["M9", 119.502, 24.000],
+  ["M9", 119.502, 26.000],
+  ["M9", 119.502, 28.000],
+  ["M9", 12.357, 112.000],
+  ["M9", 12.357, 114.000],
+  ["M9", 12.357, 116.000],
+  ["M9", 12.357, 118.000],
+  ["M9", 12.357, 12.000],
+  ["M9", 12.357, 120.000],
+  ["M9", 12.357, 122.000],
+  ["M9", 12.357, 124.000],
+  ["M9", 12.357, 126.000],
+  ["M9", 12.357, 128.000],
+  ["M9", 12.357, 14.000],
+  ["M9", 12.357, 16.000],
+  ["M9", 12.357, 18.000],
+  ["M9", 12.357, 20.000],
+  ["M9", 12.357, 22.000],
+  ["M9", 12.357, 24.000],
+  ["M9", 12.357, 26.000],
+  ["M9", 12.357, 28.000],
+  ["M9", 126.645, 12.000],
+  ["M9", 126.645, 14.000],
+  ["M9", 126.645, 16.000],
+  ["M9", 126.645, 18.000],
+  ["M9", 126.645, 20.000],
+  ["M9", 126.645, 22.000],
+  ["M9", 126.645, 24.000],
+  ["M9", 126.645, 26.000],
+  ["M9", 126.645, 28.000],
+  ["M9", 162.360, 62.000],
+  ["M9", 162.360, 64.000],
+  ["M9", 162.360, 66.000],
+  ["M9", 162.360, 68.000],
+  ["M9", 162.360, 70.000],
+  ["M9", 162.360, 72.000],
+  ["M9", 162.360, 74.000],
+  ["M9", 162.360, 76.000],
+  ["M9", 162.360, 78.000],
+  ["M9", 169.503, 62.000],
+  ["M9", 169.503, 64.000],
+  ["M9", 169.503, 66.000],
+  ["M9", 169.503, 68.000],
+  ["M9", 169.503, 70.000],
+  ["M9", 169.503, 72.000],
+  ["M9", 169.503, 74.000],
+  ["M9", 169.503, 76.000],
+  ["M9", 169.503, 78.000],
+  ["M9", 176.646, 62.000],
+  ["M9", 176.646, 64.000],
+  ["M9", 176.646, 66.000],
+  ["M9", 176.646, 68.000],
+  ["M9", 176.646, 70.000],
+  ["M9", 176.646, 72.000],
+  ["M9", 176.646, 74.000],
+  ["M9", 176.646, 76.000],
+  ["M9", 176.646, 78.000],
+  ["M9", 19.500, 112.000],
+  ["M9", 19.500, 114.000],
+  ["M9", 19.500, 116.000],
+  ["M9", 19.500, 118.000],
+  ["M9", 19.500, 12.000],
+  ["M9", 19.500, 120.000],
+  ["M9", 19.500, 122.000],
+  ["M9", 19.500, 124.000],
+  ["M9", 19.500, 126.000],
+  ["M9", 19.500, 128.000],
+  ["M9", 19.500, 14.000],
+  ["M9", 19.500, 16.000],
+  ["M9", 19.500, 18.000],
+  ["M9", 19.500, 20.000],
+  ["M9", 19.500, 22.000],
+  ["M9", 19.500, 24.000],
+  ["M9", 19.500, 26.000],
+  ["M9", 19.500, 28.000],
+  ["M9", 26.643, 112.000],
+  ["M9", 26.643, 114.000],
+  ["M9", 26.643, 116.000],
+  ["M9", 26.643, 118.000],
+  ["M9", 26.643, 12.000],
+  ["M9", 26.643, 120.000],
+  ["M9", 26.643, 122.000],
+  ["M9", 26.643, 124.000],
+  ["M9", 26.643, 126.000],
+  ["M9", 26.643, 128.000],
+  ["M9", 26.643, 14.000],
+  ["M9", 26.643, 16.000],
+  ["M9", 26.643, 18.000],
+  ["M9", 26.643, 20.000],
+  ["M9", 26.643, 22.000],
+  ["M9", 26.643, 24.000],
+  ["M9", 26.643, 26.000],
+  ["M9", 26.643, 28.000],
+  ["M9", 62.358, 162.000],
+  ["M9", 62.358, 164.000],
+  ["M9", 62.358, 166.000],
+  ["M9", 62.358, 168.000],
+  ["M9", 62.358, 170.000],
+  ["M9", 62.358, 172.000],
+  ["M9", 62.358, 174.000],
+  ["M9", 62.358, 176.000],
+  ["M9", 62.358, 178.000],
+  ["M9", 62.358, 62.000],
+  ["M9", 62.358, 64.000],
+  ["M9", 62.358, 66.000],
+  ["M9", 62.358, 68.000],
+  ["M9", 62.358, 70.000],
+  ["M9", 62.358, 72.000],
+  ["M9", 62.358, 74.000],
+  ["M9", 62.358, 76.000],
+  ["M9", 62.358, 78.000],
+  ["M9", 69.501, 162.000],
+  ["M9", 69.501, 164.000],
+  ["M9", 69.501, 166.000],
+  ["M9", 69.501, 168.000],
+  ["M9", 69.501, 170.000],
+  ["M9", 69.501, 172.000],
+  ["M9", 69.501, 174.000],
+  ["M9", 69.501, 176.000],
+  ["M9", 69.501, 178.000],
+  ["M9", 69.501, 62.000],
+  ["M9", 69.501, 64.000],
+  ["M9", 69.501, 66.000],
+  ["M9", 69.501, 68.000],
+  ["M9", 69.501, 70.000],
+  ["M9", 69.501, 72.000],
+  ["M9", 69.501, 74.000],
+  ["M9", 69.501, 76.000],
+  ["M9", 69.501, 78.000],
+  ["M9", 76.644, 162.000],
+  ["M9", 76.644, 164.000],
+  ["M9", 76.644, 166.000],
+  ["M9", 76.644, 168.000],
+  ["M9", 76.644, 170.000],
+  ["M9", 76.644, 172.000],
+  ["M9", 76.644, 174.000],
+  ["M9", 76.644, 176.000],
+  ["M9", 76.644, 178.000],
+  ["M9", 76.644, 62.000],
+  ["M9", 76.644, 64.000],
+  ["M9", 76.644, 66.000],
+  ["M9", 76.644, 68.000],
+  ["M9", 76.644, 70.000],
+  ["M9", 76.644, 72.000],
+  ["M9", 76.644, 74.000],
+  ["M9", 76.644, 76.000],
+  ["M9", 76.644, 78.000]
 ]
 sources.VSS = [
-  ["M9", 108.430, 64.000],
-  ["M9", 108.430, 66.000],
-  ["M9", 108.430, 68.000],
-  ["M9", 108.430, 70.000],
-  ["M9", 108.430, 72.000],
-  ["M9", 108.430, 74.000],
-  ["M9", 108.430, 76.000],
-  ["M9", 108.430, 78.000],
-  ["M9", 108.430, 80.000],
-  ["M9", 115.573, 64.000],
-  ["M9", 115.573, 66.000],
-  ["M9", 115.573, 68.000],
-  ["M9", 115.573, 70.000],
-  ["M9", 115.573, 72.000],
-  ["M9", 115.573, 74.000],
-  ["M9", 115.573, 76.000],
-  ["M9", 115.573, 78.000],
-  ["M9", 115.573, 80.000],
-  ["M9", 129.859, 14.000],
-  ["M9", 129.859, 16.000],
-  ["M9", 129.859, 18.000],
-  ["M9", 129.859, 20.000],
-  ["M9", 129.859, 22.000],
-  ["M9", 129.859, 24.000],
-  ["M9", 129.859, 26.000],
-  ["M9", 129.859, 28.000],
-  ["M9", 129.859, 30.000],
-  ["M9", 137.002, 14.000],
-  ["M9", 137.002, 16.000],
-  ["M9", 137.002, 18.000],
-  ["M9", 137.002, 20.000],
-  ["M9", 137.002, 22.000],
-  ["M9", 137.002, 24.000],
-  ["M9", 137.002, 26.000],
-  ["M9", 137.002, 28.000],
-  ["M9", 137.002, 30.000],
-  ["M9", 144.145, 14.000],
-  ["M9", 144.145, 16.000],
-  ["M9", 144.145, 18.000],
-  ["M9", 144.145, 20.000],
-  ["M9", 144.145, 22.000],
-  ["M9", 144.145, 24.000],
-  ["M9", 144.145, 26.000],
-  ["M9", 144.145, 28.000],
-  ["M9", 144.145, 30.000],
-  ["M9", 15.571, 164.000],
-  ["M9", 15.571, 166.000],
-  ["M9", 15.571, 168.000],
-  ["M9", 15.571, 170.000],
-  ["M9", 15.571, 172.000],
-  ["M9", 15.571, 174.000],
-  ["M9", 15.571, 176.000],
-  ["M9", 15.571, 178.000],
-  ["M9", 15.571, 180.000],
-  ["M9", 15.571, 64.000],
-  ["M9", 15.571, 66.000],
-  ["M9", 15.571, 68.000],
-  ["M9", 15.571, 70.000],
-  ["M9", 15.571, 72.000],
-  ["M9", 15.571, 74.000],
-  ["M9", 15.571, 76.000],
-  ["M9", 15.571, 78.000],
-  ["M9", 15.571, 80.000],
-  ["M9", 158.431, 64.000],
-  ["M9", 158.431, 66.000],
-  ["M9", 158.431, 68.000],
-  ["M9", 158.431, 70.000],
-  ["M9", 158.431, 72.000],
-  ["M9", 158.431, 74.000],
-  ["M9", 158.431, 76.000],
-  ["M9", 158.431, 78.000],
-  ["M9", 158.431, 80.000],
-  ["M9", 165.574, 64.000],
-  ["M9", 165.574, 66.000],
-  ["M9", 165.574, 68.000],
-  ["M9", 165.574, 70.000],
-  ["M9", 165.574, 72.000],
-  ["M9", 165.574, 74.000],
-  ["M9", 165.574, 76.000],
-  ["M9", 165.574, 78.000],
-  ["M9", 165.574, 80.000],
-  ["M9", 29.857, 114.000],
-  ["M9", 29.857, 116.000],
-  ["M9", 29.857, 118.000],
-  ["M9", 29.857, 120.000],
-  ["M9", 29.857, 122.000],
-  ["M9", 29.857, 124.000],
-  ["M9", 29.857, 126.000],
-  ["M9", 29.857, 128.000],
-  ["M9", 29.857, 130.000],
-  ["M9", 29.857, 14.000],
-  ["M9", 29.857, 16.000],
-  ["M9", 29.857, 18.000],
-  ["M9", 29.857, 20.000],
-  ["M9", 29.857, 22.000],
-  ["M9", 29.857, 24.000],
-  ["M9", 29.857, 26.000],
-  ["M9", 29.857, 28.000],
-  ["M9", 29.857, 30.000],
-  ["M9", 37.000, 114.000],
-  ["M9", 37.000, 116.000],
-  ["M9", 37.000, 118.000],
-  ["M9", 37.000, 120.000],
-  ["M9", 37.000, 122.000],
-  ["M9", 37.000, 124.000],
-  ["M9", 37.000, 126.000],
-  ["M9", 37.000, 128.000],
-  ["M9", 37.000, 130.000],
-  ["M9", 37.000, 14.000],
-  ["M9", 37.000, 16.000],
-  ["M9", 37.000, 18.000],
-  ["M9", 37.000, 20.000],
-  ["M9", 37.000, 22.000],
-  ["M9", 37.000, 24.000],
-  ["M9", 37.000, 26.000],
-  ["M9", 37.000, 28.000],
-  ["M9", 37.000, 30.000],
-  ["M9", 44.143, 114.000],
-  ["M9", 44.143, 116.000],
-  ["M9", 44.143, 118.000],
-  ["M9", 44.143, 120.000],
-  ["M9", 44.143, 122.000],
-  ["M9", 44.143, 124.000],
-  ["M9", 44.143, 126.000],
-  ["M9", 44.143, 128.000],
-  ["M9", 44.143, 130.000],
-  ["M9", 44.143, 14.000],
-  ["M9", 44.143, 16.000],
-  ["M9", 44.143, 18.000],
-  ["M9", 44.143, 20.000],
-  ["M9", 44.143, 22.000],
-  ["M9", 44.143, 24.000],
-  ["M9", 44.143, 26.000],
-  ["M9", 44.143, 28.000],
-  ["M9", 44.143, 30.000],
-  ["M9", 58.429, 164.000],
-  ["M9", 58.429, 166.000],
-  ["M9", 58.429, 168.000],
-  ["M9", 58.429, 170.000],
-  ["M9", 58.429, 172.000],
-  ["M9", 58.429, 174.000],
-  ["M9", 58.429, 176.000],
-  ["M9", 58.429, 178.000],
-  ["M9", 58.429, 180.000],
-  ["M9", 58.429, 64.000],
-  ["M9", 58.429, 66.000],
-  ["M9", 58.429, 68.000],
-  ["M9", 58.429, 70.000],
-  ["M9", 58.429, 72.000],
-  ["M9", 58.429, 74.000],
-  ["M9", 58.429, 76.000],
-  ["M9", 58.429, 78.000],
-  ["M9", 58.429, 80.000],
-  ["M9", 65.572, 164.000],
-  ["M9", 65.572, 166.000],
-  ["M9", 65.572, 168.000],
-  ["M9", 65.572, 170.000],
-  ["M9", 65.572, 172.000],
-  ["M9", 65.572, 174.000],
-  ["M9", 65.572, 176.000],
-  ["M9", 65.572, 178.000],
-  ["M9", 65.572, 180.000],
-  ["M9", 65.572, 64.000],
-  ["M9", 65.572, 66.000],
-  ["M9", 65.572, 68.000],
-  ["M9", 65.572, 70.000],
-  ["M9", 65.572, 72.000],
-  ["M9", 65.572, 74.000],
-  ["M9", 65.572, 76.000],
-  ["M9", 65.572, 78.000],
-  ["M9", 65.572, 80.000],
-  ["M9", 79.858, 114.000],
-  ["M9", 79.858, 116.000],
-  ["M9", 79.858, 118.000],
-  ["M9", 79.858, 120.000],
-  ["M9", 79.858, 122.000],
-  ["M9", 79.858, 124.000],
-  ["M9", 79.858, 126.000],
-  ["M9", 79.858, 128.000],
-  ["M9", 79.858, 130.000],
-  ["M9", 79.858, 14.000],
-  ["M9", 79.858, 16.000],
-  ["M9", 79.858, 18.000],
-  ["M9", 79.858, 20.000],
-  ["M9", 79.858, 22.000],
-  ["M9", 79.858, 24.000],
-  ["M9", 79.858, 26.000],
-  ["M9", 79.858, 28.000],
-  ["M9", 79.858, 30.000],
-  ["M9", 8.428, 164.000],
-  ["M9", 8.428, 166.000],
-  ["M9", 8.428, 168.000],
-  ["M9", 8.428, 170.000],
-  ["M9", 8.428, 172.000],
-  ["M9", 8.428, 174.000],
-  ["M9", 8.428, 176.000],
-  ["M9", 8.428, 178.000],
-  ["M9", 8.428, 180.000],
-  ["M9", 8.428, 64.000],
-  ["M9", 8.428, 66.000],
-  ["M9", 8.428, 68.000],
-  ["M9", 8.428, 70.000],
-  ["M9", 8.428, 72.000],
-  ["M9", 8.428, 74.000],
-  ["M9", 8.428, 76.000],
-  ["M9", 8.428, 78.000],
-  ["M9", 8.428, 80.000],
-  ["M9", 87.001, 114.000],
-  ["M9", 87.001, 116.000],
-  ["M9", 87.001, 118.000],
-  ["M9", 87.001, 120.000],
-  ["M9", 87.001, 122.000],
-  ["M9", 87.001, 124.000],
-  ["M9", 87.001, 126.000],
-  ["M9", 87.001, 128.000],
-  ["M9", 87.001, 130.000],
-  ["M9", 87.001, 14.000],
-  ["M9", 87.001, 16.000],
-  ["M9", 87.001, 18.000],
-  ["M9", 87.001, 20.000],
-  ["M9", 87.001, 22.000],
-  ["M9", 87.001, 24.000],
-  ["M9", 87.001, 26.000],
-  ["M9", 87.001, 28.000],
-  ["M9", 87.001, 30.000],
-  ["M9", 94.144, 114.000],
-  ["M9", 94.144, 116.000],
-  ["M9", 94.144, 118.000],
-  ["M9", 94.144, 120.000],
-  ["M9", 94.144, 122.000],
-  ["M9", 94.144, 124.000],
-  ["M9", 94.144, 126.000],
-  ["M9", 94.144, 128.000],
-  ["M9", 94.144, 130.000],
-  ["M9", 94.144, 14.000],
-  ["M9", 94.144, 16.000],
-  ["M9", 94.144, 18.000],
-  ["M9", 94.144, 20.000],
-  ["M9", 94.144, 22.000],
-  ["M9", 94.144, 24.000],
-  ["M9", 94.144, 26.000],
-  ["M9", 94.144, 28.000],
-  ["M9", 94.144, 30.000]
+  ["M9", 115.930, 62.000],
+  ["M9", 115.930, 64.000],
+  ["M9", 115.930, 66.000],
+  ["M9", 115.930, 68.000],
+  ["M9", 115.930, 70.000],
+  ["M9", 115.930, 72.000],
+  ["M9", 115.930, 74.000],
+  ["M9", 115.930, 76.000],
+  ["M9", 115.930, 78.000],
+  ["M9", 123.073, 62.000],
+  ["M9", 123.073, 64.000],
+  ["M9", 123.073, 66.000],
+  ["M9", 123.073, 68.000],
+  ["M9", 123.073, 70.000],
+  ["M9", 123.073, 72.000],
+  ["M9", 123.073, 74.000],
+  ["M9", 123.073, 76.000],
+  ["M9", 123.073, 78.000],
+  ["M9", 15.928, 162.000],
+  ["M9", 15.928, 164.000],
+  ["M9", 15.928, 166.000],
+  ["M9", 15.928, 168.000],
+  ["M9", 15.928, 170.000],
+  ["M9", 15.928, 172.000],
+  ["M9", 15.928, 174.000],
+  ["M9", 15.928, 176.000],
+  ["M9", 15.928, 178.000],
+  ["M9", 15.928, 62.000],
+  ["M9", 15.928, 64.000],
+  ["M9", 15.928, 66.000],
+  ["M9", 15.928, 68.000],
+  ["M9", 15.928, 70.000],
+  ["M9", 15.928, 72.000],
+  ["M9", 15.928, 74.000],
+  ["M9", 15.928, 76.000],
+  ["M9", 15.928, 78.000],
+  ["M9", 165.931, 12.000],
+  ["M9", 165.931, 14.000],
+  ["M9", 165.931, 16.000],
+  ["M9", 165.931, 18.000],
+  ["M9", 165.931, 20.000],
+  ["M9", 165.931, 22.000],
+  ["M9", 165.931, 24.000],
+  ["M9", 165.931, 26.000],
+  ["M9", 165.931, 28.000],
+  ["M9", 173.074, 12.000],
+  ["M9", 173.074, 14.000],
+  ["M9", 173.074, 16.000],
+  ["M9", 173.074, 18.000],
+  ["M9", 173.074, 20.000],
+  ["M9", 173.074, 22.000],
+  ["M9", 173.074, 24.000],
+  ["M9", 173.074, 26.000],
+  ["M9", 173.074, 28.000],
+  ["M9", 23.071, 162.000],
+  ["M9", 23.071, 164.000],
+  ["M9", 23.071, 166.000],
+  ["M9", 23.071, 168.000],
+  ["M9", 23.071, 170.000],
+  ["M9", 23.071, 172.000],
+  ["M9", 23.071, 174.000],
+  ["M9", 23.071, 176.000],
+  ["M9", 23.071, 178.000],
+  ["M9", 23.071, 62.000],
+  ["M9", 23.071, 64.000],
+  ["M9", 23.071, 66.000],
+  ["M9", 23.071, 68.000],
+  ["M9", 23.071, 70.000],
+  ["M9", 23.071, 72.000],
+  ["M9", 23.071, 74.000],
+  ["M9", 23.071, 76.000],
+  ["M9", 23.071, 78.000],
+  ["M9", 65.929, 112.000],
+  ["M9", 65.929, 114.000],
+  ["M9", 65.929, 116.000],
+  ["M9", 65.929, 118.000],
+  ["M9", 65.929, 12.000],
+  ["M9", 65.929, 120.000],
+  ["M9", 65.929, 122.000],
+  ["M9", 65.929, 124.000],
+  ["M9", 65.929, 126.000],
+  ["M9", 65.929, 128.000],
+  ["M9", 65.929, 14.000],
+  ["M9", 65.929, 16.000],
+  ["M9", 65.929, 18.000],
+  ["M9", 65.929, 20.000],
+  ["M9", 65.929, 22.000],
+  ["M9", 65.929, 24.000],
+  ["M9", 65.929, 26.000],
+  ["M9", 65.929, 28.000],
+  ["M9", 73.072, 112.000],
+  ["M9", 73.072, 114.000],
+  ["M9", 73.072, 116.000],
+  ["M9", 73.072, 118.000],
+  ["M9", 73.072, 12.000],
+  ["M9", 73.072, 120.000],
+  ["M9", 73.072, 122.000],
+  ["M9", 73.072, 124.000],
+  ["M9", 73.072, 126.000],
+  ["M9", 73.072, 128.000],
+  ["M9", 73.072, 14.000],
+  ["M9", 73.072, 16.000],
+  ["M9", 73.072, 18.000],
+  ["M9", 73.072, 20.000],
+  ["M9", 73.072, 22.000],
+  ["M9", 73.072, 24.000],
+  ["M9", 73.072, 26.000],
+  ["M9", 73.072, 28.000]
 ]
 
 [[allow]]

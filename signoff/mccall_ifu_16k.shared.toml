@@ -40,548 +40,269 @@ to_ns = "workload_end_ns"
 # stage's build/part_16k/flow/bumps.toml, copied, and make check-bump-sources
 # PART=16k holds them equal.
 sources.VDD = [
-  ["M9", 100.573, 178.000],
-  ["M9", 100.573, 180.000],
-  ["M9", 100.573, 182.000],
-  ["M9", 100.573, 184.000],
-  ["M9", 100.573, 186.000],
-  ["M9", 100.573, 188.000],
-  ["M9", 100.573, 190.000],
-  ["M9", 100.573, 192.000],
-  ["M9", 100.573, 194.000],
-  ["M9", 100.573, 78.000],
-  ["M9", 100.573, 80.000],
-  ["M9", 100.573, 82.000],
-  ["M9", 100.573, 84.000],
-  ["M9", 100.573, 86.000],
-  ["M9", 100.573, 88.000],
-  ["M9", 100.573, 90.000],
-  ["M9", 100.573, 92.000],
-  ["M9", 100.573, 94.000],
-  ["M9", 114.859, 28.000],
-  ["M9", 114.859, 30.000],
-  ["M9", 114.859, 32.000],
-  ["M9", 114.859, 34.000],
-  ["M9", 114.859, 36.000],
-  ["M9", 114.859, 38.000],
-  ["M9", 114.859, 40.000],
-  ["M9", 114.859, 42.000],
-  ["M9", 114.859, 44.000],
-  ["M9", 122.002, 28.000],
-  ["M9", 122.002, 30.000],
-  ["M9", 122.002, 32.000],
-  ["M9", 122.002, 34.000],
-  ["M9", 122.002, 36.000],
-  ["M9", 122.002, 38.000],
-  ["M9", 122.002, 40.000],
-  ["M9", 122.002, 42.000],
-  ["M9", 122.002, 44.000],
-  ["M9", 129.145, 28.000],
-  ["M9", 129.145, 30.000],
-  ["M9", 129.145, 32.000],
-  ["M9", 129.145, 34.000],
-  ["M9", 129.145, 36.000],
-  ["M9", 129.145, 38.000],
-  ["M9", 129.145, 40.000],
-  ["M9", 129.145, 42.000],
-  ["M9", 129.145, 44.000],
-  ["M9", 14.857, 128.000],
-  ["M9", 14.857, 130.000],
-  ["M9", 14.857, 132.000],
-  ["M9", 14.857, 134.000],
-  ["M9", 14.857, 136.000],
-  ["M9", 14.857, 138.000],
-  ["M9", 14.857, 140.000],
-  ["M9", 14.857, 142.000],
-  ["M9", 14.857, 144.000],
-  ["M9", 14.857, 28.000],
-  ["M9", 14.857, 30.000],
-  ["M9", 14.857, 32.000],
-  ["M9", 14.857, 34.000],
-  ["M9", 14.857, 36.000],
-  ["M9", 14.857, 38.000],
-  ["M9", 14.857, 40.000],
-  ["M9", 14.857, 42.000],
-  ["M9", 14.857, 44.000],
-  ["M9", 143.431, 78.000],
-  ["M9", 143.431, 80.000],
-  ["M9", 143.431, 82.000],
-  ["M9", 143.431, 84.000],
-  ["M9", 143.431, 86.000],
-  ["M9", 143.431, 88.000],
-  ["M9", 143.431, 90.000],
-  ["M9", 143.431, 92.000],
-  ["M9", 143.431, 94.000],
-  ["M9", 150.574, 78.000],
-  ["M9", 150.574, 80.000],
-  ["M9", 150.574, 82.000],
-  ["M9", 150.574, 84.000],
-  ["M9", 150.574, 86.000],
-  ["M9", 150.574, 88.000],
-  ["M9", 150.574, 90.000],
-  ["M9", 150.574, 92.000],
-  ["M9", 150.574, 94.000],
-  ["M9", 164.860, 28.000],
-  ["M9", 164.860, 30.000],
-  ["M9", 164.860, 32.000],
-  ["M9", 164.860, 34.000],
-  ["M9", 164.860, 36.000],
-  ["M9", 164.860, 38.000],
-  ["M9", 164.860, 40.000],
-  ["M9", 164.860, 42.000],
-  ["M9", 164.860, 44.000],
-  ["M9", 172.003, 28.000],
-  ["M9", 172.003, 30.000],
-  ["M9", 172.003, 32.000],
-  ["M9", 172.003, 34.000],
-  ["M9", 172.003, 36.000],
-  ["M9", 172.003, 38.000],
-  ["M9", 172.003, 40.000],
-  ["M9", 172.003, 42.000],
-  ["M9", 172.003, 44.000],
-  ["M9", 179.146, 28.000],
-  ["M9", 179.146, 30.000],
-  ["M9", 179.146, 32.000],
-  ["M9", 179.146, 34.000],
-  ["M9", 179.146, 36.000],
-  ["M9", 179.146, 38.000],
-  ["M9", 179.146, 40.000],
-  ["M9", 179.146, 42.000],
-  ["M9", 179.146, 44.000],
-  ["M9", 193.432, 78.000],
-  ["M9", 193.432, 80.000],
-  ["M9", 193.432, 82.000],
-  ["M9", 193.432, 84.000],
-  ["M9", 193.432, 86.000],
-  ["M9", 193.432, 88.000],
-  ["M9", 193.432, 90.000],
-  ["M9", 193.432, 92.000],
-  ["M9", 193.432, 94.000],
-  ["M9", 200.575, 78.000],
-  ["M9", 200.575, 80.000],
-  ["M9", 200.575, 82.000],
-  ["M9", 200.575, 84.000],
-  ["M9", 200.575, 86.000],
-  ["M9", 200.575, 88.000],
-  ["M9", 200.575, 90.000],
-  ["M9", 200.575, 92.000],
-  ["M9", 200.575, 94.000],
-  ["M9", 22.000, 128.000],
-  ["M9", 22.000, 130.000],
-  ["M9", 22.000, 132.000],
-  ["M9", 22.000, 134.000],
-  ["M9", 22.000, 136.000],
-  ["M9", 22.000, 138.000],
-  ["M9", 22.000, 140.000],
-  ["M9", 22.000, 142.000],
-  ["M9", 22.000, 144.000],
-  ["M9", 22.000, 28.000],
-  ["M9", 22.000, 30.000],
-  ["M9", 22.000, 32.000],
-  ["M9", 22.000, 34.000],
-  ["M9", 22.000, 36.000],
-  ["M9", 22.000, 38.000],
-  ["M9", 22.000, 40.000],
-  ["M9", 22.000, 42.000],
-  ["M9", 22.000, 44.000],
-  ["M9", 29.143, 128.000],
-  ["M9", 29.143, 130.000],
-  ["M9", 29.143, 132.000],
-  ["M9", 29.143, 134.000],
-  ["M9", 29.143, 136.000],
-  ["M9", 29.143, 138.000],
-  ["M9", 29.143, 140.000],
-  ["M9", 29.143, 142.000],
-  ["M9", 29.143, 144.000],
-  ["M9", 29.143, 28.000],
-  ["M9", 29.143, 30.000],
-  ["M9", 29.143, 32.000],
-  ["M9", 29.143, 34.000],
-  ["M9", 29.143, 36.000],
-  ["M9", 29.143, 38.000],
-  ["M9", 29.143, 40.000],
-  ["M9", 29.143, 42.000],
-  ["M9", 29.143, 44.000],
-  ["M9", 43.429, 178.000],
-  ["M9", 43.429, 180.000],
-  ["M9", 43.429, 182.000],
-  ["M9", 43.429, 184.000],
-  ["M9", 43.429, 186.000],
-  ["M9", 43.429, 188.000],
-  ["M9", 43.429, 190.000],
-  ["M9", 43.429, 192.000],
-  ["M9", 43.429, 194.000],
-  ["M9", 43.429, 78.000],
-  ["M9", 43.429, 80.000],
-  ["M9", 43.429, 82.000],
-  ["M9", 43.429, 84.000],
-  ["M9", 43.429, 86.000],
-  ["M9", 43.429, 88.000],
-  ["M9", 43.429, 90.000],
-  ["M9", 43.429, 92.000],
-  ["M9", 43.429, 94.000],
-  ["M9", 50.572, 178.000],
-  ["M9", 50.572, 180.000],
-  ["M9", 50.572, 182.000],
-  ["M9", 50.572, 184.000],
-  ["M9", 50.572, 186.000],
-  ["M9", 50.572, 188.000],
-  ["M9", 50.572, 190.000],
-  ["M9", 50.572, 192.000],
-  ["M9", 50.572, 194.000],
-  ["M9", 50.572, 78.000],
-  ["M9", 50.572, 80.000],
-  ["M9", 50.572, 82.000],
-  ["M9", 50.572, 84.000],
-  ["M9", 50.572, 86.000],
-  ["M9", 50.572, 88.000],
-  ["M9", 50.572, 90.000],
-  ["M9", 50.572, 92.000],
-  ["M9", 50.572, 94.000],
-  ["M9", 64.858, 128.000],
-  ["M9", 64.858, 130.000],
-  ["M9", 64.858, 132.000],
-  ["M9", 64.858, 134.000],
-  ["M9", 64.858, 136.000],
-  ["M9", 64.858, 138.000],
-  ["M9", 64.858, 140.000],
-  ["M9", 64.858, 142.000],
-  ["M9", 64.858, 144.000],
-  ["M9", 64.858, 28.000],
-  ["M9", 64.858, 30.000],
-  ["M9", 64.858, 32.000],
-  ["M9", 64.858, 34.000],
-  ["M9", 64.858, 36.000],
-  ["M9", 64.858, 38.000],
-  ["M9", 64.858, 40.000],
-  ["M9", 64.858, 42.000],
-  ["M9", 64.858, 44.000],
-  ["M9", 72.001, 128.000],
-  ["M9", 72.001, 130.000],
-  ["M9", 72.001, 132.000],
-  ["M9", 72.001, 134.000],
-  ["M9", 72.001, 136.000],
-  ["M9", 72.001, 138.000],
-  ["M9", 72.001, 140.000],
-  ["M9", 72.001, 142.000],
-  ["M9", 72.001, 144.000],
-  ["M9", 72.001, 28.000],
-  ["M9", 72.001, 30.000],
-  ["M9", 72.001, 32.000],
-  ["M9", 72.001, 34.000],
-  ["M9", 72.001, 36.000],
-  ["M9", 72.001, 38.000],
-  ["M9", 72.001, 40.000],
-  ["M9", 72.001, 42.000],
-  ["M9", 72.001, 44.000],
-  ["M9", 79.144, 128.000],
-  ["M9", 79.144, 130.000],
-  ["M9", 79.144, 132.000],
-  ["M9", 79.144, 134.000],
-  ["M9", 79.144, 136.000],
-  ["M9", 79.144, 138.000],
-  ["M9", 79.144, 140.000],
-  ["M9", 79.144, 142.000],
-  ["M9", 79.144, 144.000],
-  ["M9", 79.144, 28.000],
-  ["M9", 79.144, 30.000],
-  ["M9", 79.144, 32.000],
-  ["M9", 79.144, 34.000],
-  ["M9", 79.144, 36.000],
-  ["M9", 79.144, 38.000],
-  ["M9", 79.144, 40.000],
-  ["M9", 79.144, 42.000],
-  ["M9", 79.144, 44.000],
-  ["M9", 93.430, 178.000],
-  ["M9", 93.430, 180.000],
-  ["M9", 93.430, 182.000],
-  ["M9", 93.430, 184.000],
-  ["M9", 93.430, 186.000],
-  ["M9", 93.430, 188.000],
-  ["M9", 93.430, 190.000],
-  ["M9", 93.430, 192.000],
-  ["M9", 93.430, 194.000],
-  ["M9", 93.430, 78.000],
-  ["M9", 93.430, 80.000],
-  ["M9", 93.430, 82.000],
-  ["M9", 93.430, 84.000],
-  ["M9", 93.430, 86.000],
-  ["M9", 93.430, 88.000],
-  ["M9", 93.430, 90.000],
-  ["M9", 93.430, 92.000],
-  ["M9", 93.430, 94.000]
+  ["M9", 105.145, 170.000],
+  ["M9", 105.145, 172.000],
+  ["M9", 105.145, 174.000],
+  ["M9", 105.145, 176.000],
+  ["M9", 105.145, 178.000],
+  ["M9", 105.145, 180.000],
+  ["M9", 105.145, 182.000],
+  ["M9", 105.145, 184.000],
+  ["M9", 105.145, 186.000],
+  ["M9", 105.145, 70.000],
+  ["M9", 105.145, 72.000],
+  ["M9", 105.145, 74.000],
+  ["M9", 105.145, 76.000],
+  ["M9", 105.145, 78.000],
+  ["M9", 105.145, 80.000],
+  ["M9", 105.145, 82.000],
+  ["M9", 105.145, 84.000],
+  ["M9", 105.145, 86.000],
+  ["M9", 140.860, 20.000],
+  ["M9", 140.860, 22.000],
+  ["M9", 140.860, 24.000],
+  ["M9", 140.860, 26.000],
+  ["M9", 140.860, 28.000],
+  ["M9", 140.860, 30.000],
+  ["M9", 140.860, 32.000],
+  ["M9", 140.860, 34.000],
+  ["M9", 140.860, 36.000],
+  ["M9", 148.003, 20.000],
+  ["M9", 148.003, 22.000],
+  ["M9", 148.003, 24.000],
+  ["M9", 148.003, 26.000],
+  ["M9", 148.003, 28.000],
+  ["M9", 148.003, 30.000],
+  ["M9", 148.003, 32.000],
+  ["M9", 148.003, 34.000],
+  ["M9", 148.003, 36.000],
+  ["M9", 155.146, 20.000],
+  ["M9", 155.146, 22.000],
+  ["M9", 155.146, 24.000],
+  ["M9", 155.146, 26.000],
+  ["M9", 155.146, 28.000],
+  ["M9", 155.146, 30.000],
+  ["M9", 155.146, 32.000],
+  ["M9", 155.146, 34.000],
+  ["M9", 155.146, 36.000],
+  ["M9", 190.861, 70.000],
+  ["M9", 190.861, 72.000],
+  ["M9", 190.861, 74.000],
+  ["M9", 190.861, 76.000],
+  ["M9", 190.861, 78.000],
+  ["M9", 190.861, 80.000],
+  ["M9", 190.861, 82.000],
+  ["M9", 190.861, 84.000],
+  ["M9", 190.861, 86.000],
+  ["M9", 198.004, 70.000],
+  ["M9", 198.004, 72.000],
+  ["M9", 198.004, 74.000],
+  ["M9", 198.004, 76.000],
+  ["M9", 198.004, 78.000],
+  ["M9", 198.004, 80.000],
+  ["M9", 198.004, 82.000],
+  ["M9", 198.004, 84.000],
+  ["M9", 198.004, 86.000],
+  ["M9", 40.858, 120.000],
+  ["M9", 40.858, 122.000],
+  ["M9", 40.858, 124.000],
+  ["M9", 40.858, 126.000],
+  ["M9", 40.858, 128.000],
+  ["M9", 40.858, 130.000],
+  ["M9", 40.858, 132.000],
+  ["M9", 40.858, 134.000],
+  ["M9", 40.858, 136.000],
+  ["M9", 40.858, 20.000],
+  ["M9", 40.858, 22.000],
+  ["M9", 40.858, 24.000],
+  ["M9", 40.858, 26.000],
+  ["M9", 40.858, 28.000],
+  ["M9", 40.858, 30.000],
+  ["M9", 40.858, 32.000],
+  ["M9", 40.858, 34.000],
+  ["M9", 40.858, 36.000],
+  ["M9", 48.001, 120.000],
+  ["M9", 48.001, 122.000],
+  ["M9", 48.001, 124.000],
+  ["M9", 48.001, 126.000],
+  ["M9", 48.001, 128.000],
+  ["M9", 48.001, 130.000],
+  ["M9", 48.001, 132.000],
+  ["M9", 48.001, 134.000],
+  ["M9", 48.001, 136.000],
+  ["M9", 48.001, 20.000],
+  ["M9", 48.001, 22.000],
+  ["M9", 48.001, 24.000],
+  ["M9", 48.001, 26.000],
+  ["M9", 48.001, 28.000],
+  ["M9", 48.001, 30.000],
+  ["M9", 48.001, 32.000],
+  ["M9", 48.001, 34.000],
+  ["M9", 48.001, 36.000],
+  ["M9", 55.144, 120.000],
+  ["M9", 55.144, 122.000],
+  ["M9", 55.144, 124.000],
+  ["M9", 55.144, 126.000],
+  ["M9", 55.144, 128.000],
+  ["M9", 55.144, 130.000],
+  ["M9", 55.144, 132.000],
+  ["M9", 55.144, 134.000],
+  ["M9", 55.144, 136.000],
+  ["M9", 55.144, 20.000],
+  ["M9", 55.144, 22.000],
+  ["M9", 55.144, 24.000],
+  ["M9", 55.144, 26.000],
+  ["M9", 55.144, 28.000],
+  ["M9", 55.144, 30.000],
+  ["M9", 55.144, 32.000],
+  ["M9", 55.144, 34.000],
+  ["M9", 55.144, 36.000],
+  ["M9", 90.859, 170.000],
+  ["M9", 90.859, 172.000],
+  ["M9", 90.859, 174.000],
+  ["M9", 90.859, 176.000],
+  ["M9", 90.859, 178.000],
+  ["M9", 90.859, 180.000],
+  ["M9", 90.859, 182.000],
+  ["M9", 90.859, 184.000],
+  ["M9", 90.859, 186.000],
+  ["M9", 90.859, 70.000],
+  ["M9", 90.859, 72.000],
+  ["M9", 90.859, 74.000],
+  ["M9", 90.859, 76.000],
+  ["M9", 90.859, 78.000],
+  ["M9", 90.859, 80.000],
+  ["M9", 90.859, 82.000],
+  ["M9", 90.859, 84.000],
+  ["M9", 90.859, 86.000],
+  ["M9", 98.002, 170.000],
+  ["M9", 98.002, 172.000],
+  ["M9", 98.002, 174.000],
+  ["M9", 98.002, 176.000],
+  ["M9", 98.002, 178.000],
+  ["M9", 98.002, 180.000],
+  ["M9", 98.002, 182.000],
+  ["M9", 98.002, 184.000],
+  ["M9", 98.002, 186.000],
+  ["M9", 98.002, 70.000],
+  ["M9", 98.002, 72.000],
+  ["M9", 98.002, 74.000],
+  ["M9", 98.002, 76.000],
+  ["M9", 98.002, 78.000],
+  ["M9", 98.002, 80.000],
+  ["M9", 98.002, 82.000],
+  ["M9", 98.002, 84.000],
+  ["M9", 98.002, 86.000]
 ]
 sources.VSS = [
-  ["M9", 104.144, 128.000],
-  ["M9", 104.144, 130.000],
-  ["M9", 104.144, 132.000],
-  ["M9", 104.144, 134.000],
-  ["M9", 104.144, 136.000],
-  ["M9", 104.144, 138.000],
-  ["M9", 104.144, 140.000],
-  ["M9", 104.144, 142.000],
-  ["M9", 104.144, 144.000],
-  ["M9", 104.144, 28.000],
-  ["M9", 104.144, 30.000],
-  ["M9", 104.144, 32.000],
-  ["M9", 104.144, 34.000],
-  ["M9", 104.144, 36.000],
-  ["M9", 104.144, 38.000],
-  ["M9", 104.144, 40.000],
-  ["M9", 104.144, 42.000],
-  ["M9", 104.144, 44.000],
-  ["M9", 118.430, 78.000],
-  ["M9", 118.430, 80.000],
-  ["M9", 118.430, 82.000],
-  ["M9", 118.430, 84.000],
-  ["M9", 118.430, 86.000],
-  ["M9", 118.430, 88.000],
-  ["M9", 118.430, 90.000],
-  ["M9", 118.430, 92.000],
-  ["M9", 118.430, 94.000],
-  ["M9", 125.573, 78.000],
-  ["M9", 125.573, 80.000],
-  ["M9", 125.573, 82.000],
-  ["M9", 125.573, 84.000],
-  ["M9", 125.573, 86.000],
-  ["M9", 125.573, 88.000],
-  ["M9", 125.573, 90.000],
-  ["M9", 125.573, 92.000],
-  ["M9", 125.573, 94.000],
-  ["M9", 139.859, 28.000],
-  ["M9", 139.859, 30.000],
-  ["M9", 139.859, 32.000],
-  ["M9", 139.859, 34.000],
-  ["M9", 139.859, 36.000],
-  ["M9", 139.859, 38.000],
-  ["M9", 139.859, 40.000],
-  ["M9", 139.859, 42.000],
-  ["M9", 139.859, 44.000],
-  ["M9", 147.002, 28.000],
-  ["M9", 147.002, 30.000],
-  ["M9", 147.002, 32.000],
-  ["M9", 147.002, 34.000],
-  ["M9", 147.002, 36.000],
-  ["M9", 147.002, 38.000],
-  ["M9", 147.002, 40.000],
-  ["M9", 147.002, 42.000],
-  ["M9", 147.002, 44.000],
-  ["M9", 154.145, 28.000],
-  ["M9", 154.145, 30.000],
-  ["M9", 154.145, 32.000],
-  ["M9", 154.145, 34.000],
-  ["M9", 154.145, 36.000],
-  ["M9", 154.145, 38.000],
-  ["M9", 154.145, 40.000],
-  ["M9", 154.145, 42.000],
-  ["M9", 154.145, 44.000],
-  ["M9", 168.431, 78.000],
-  ["M9", 168.431, 80.000],
-  ["M9", 168.431, 82.000],
-  ["M9", 168.431, 84.000],
-  ["M9", 168.431, 86.000],
-  ["M9", 168.431, 88.000],
-  ["M9", 168.431, 90.000],
-  ["M9", 168.431, 92.000],
-  ["M9", 168.431, 94.000],
-  ["M9", 175.574, 78.000],
-  ["M9", 175.574, 80.000],
-  ["M9", 175.574, 82.000],
-  ["M9", 175.574, 84.000],
-  ["M9", 175.574, 86.000],
-  ["M9", 175.574, 88.000],
-  ["M9", 175.574, 90.000],
-  ["M9", 175.574, 92.000],
-  ["M9", 175.574, 94.000],
-  ["M9", 18.428, 178.000],
-  ["M9", 18.428, 180.000],
-  ["M9", 18.428, 182.000],
-  ["M9", 18.428, 184.000],
-  ["M9", 18.428, 186.000],
-  ["M9", 18.428, 188.000],
-  ["M9", 18.428, 190.000],
-  ["M9", 18.428, 192.000],
-  ["M9", 18.428, 194.000],
-  ["M9", 18.428, 78.000],
-  ["M9", 18.428, 80.000],
-  ["M9", 18.428, 82.000],
-  ["M9", 18.428, 84.000],
-  ["M9", 18.428, 86.000],
-  ["M9", 18.428, 88.000],
-  ["M9", 18.428, 90.000],
-  ["M9", 18.428, 92.000],
-  ["M9", 18.428, 94.000],
-  ["M9", 189.860, 28.000],
-  ["M9", 189.860, 30.000],
-  ["M9", 189.860, 32.000],
-  ["M9", 189.860, 34.000],
-  ["M9", 189.860, 36.000],
-  ["M9", 189.860, 38.000],
-  ["M9", 189.860, 40.000],
-  ["M9", 189.860, 42.000],
-  ["M9", 189.860, 44.000],
-  ["M9", 197.003, 28.000],
-  ["M9", 197.003, 30.000],
-  ["M9", 197.003, 32.000],
-  ["M9", 197.003, 34.000],
-  ["M9", 197.003, 36.000],
-  ["M9", 197.003, 38.000],
-  ["M9", 197.003, 40.000],
-  ["M9", 197.003, 42.000],
-  ["M9", 197.003, 44.000],
-  ["M9", 204.146, 28.000],
-  ["M9", 204.146, 30.000],
-  ["M9", 204.146, 32.000],
-  ["M9", 204.146, 34.000],
-  ["M9", 204.146, 36.000],
-  ["M9", 204.146, 38.000],
-  ["M9", 204.146, 40.000],
-  ["M9", 204.146, 42.000],
-  ["M9", 204.146, 44.000],
-  ["M9", 25.571, 178.000],
-  ["M9", 25.571, 180.000],
-  ["M9", 25.571, 182.000],
-  ["M9", 25.571, 184.000],
-  ["M9", 25.571, 186.000],
-  ["M9", 25.571, 188.000],
-  ["M9", 25.571, 190.000],
-  ["M9", 25.571, 192.000],
-  ["M9", 25.571, 194.000],
-  ["M9", 25.571, 78.000],
-  ["M9", 25.571, 80.000],
-  ["M9", 25.571, 82.000],
-  ["M9", 25.571, 84.000],
-  ["M9", 25.571, 86.000],
-  ["M9", 25.571, 88.000],
-  ["M9", 25.571, 90.000],
-  ["M9", 25.571, 92.000],
-  ["M9", 25.571, 94.000],
-  ["M9", 39.857, 128.000],
-  ["M9", 39.857, 130.000],
-  ["M9", 39.857, 132.000],
-  ["M9", 39.857, 134.000],
-  ["M9", 39.857, 136.000],
-  ["M9", 39.857, 138.000],
-  ["M9", 39.857, 140.000],
-  ["M9", 39.857, 142.000],
-  ["M9", 39.857, 144.000],
-  ["M9", 39.857, 28.000],
-  ["M9", 39.857, 30.000],
-  ["M9", 39.857, 32.000],
-  ["M9", 39.857, 34.000],
-  ["M9", 39.857, 36.000],
-  ["M9", 39.857, 38.000],
-  ["M9", 39.857, 40.000],
-  ["M9", 39.857, 42.000],
-  ["M9", 39.857, 44.000],
-  ["M9", 47.000, 128.000],
-  ["M9", 47.000, 130.000],
-  ["M9", 47.000, 132.000],
-  ["M9", 47.000, 134.000],
-  ["M9", 47.000, 136.000],
-  ["M9", 47.000, 138.000],
-  ["M9", 47.000, 140.000],
-  ["M9", 47.000, 142.000],
-  ["M9", 47.000, 144.000],
-  ["M9", 47.000, 28.000],
-  ["M9", 47.000, 30.000],
-  ["M9", 47.000, 32.000],
-  ["M9", 47.000, 34.000],
-  ["M9", 47.000, 36.000],
-  ["M9", 47.000, 38.000],
-  ["M9", 47.000, 40.000],
-  ["M9", 47.000, 42.000],
-  ["M9", 47.000, 44.000],
-  ["M9", 54.143, 128.000],
-  ["M9", 54.143, 130.000],
-  ["M9", 54.143, 132.000],
-  ["M9", 54.143, 134.000],
-  ["M9", 54.143, 136.000],
-  ["M9", 54.143, 138.000],
-  ["M9", 54.143, 140.000],
-  ["M9", 54.143, 142.000],
-  ["M9", 54.143, 144.000],
-  ["M9", 54.143, 28.000],
-  ["M9", 54.143, 30.000],
-  ["M9", 54.143, 32.000],
-  ["M9", 54.143, 34.000],
-  ["M9", 54.143, 36.000],
-  ["M9", 54.143, 38.000],
-  ["M9", 54.143, 40.000],
-  ["M9", 54.143, 42.000],
-  ["M9", 54.143, 44.000],
-  ["M9", 68.429, 178.000],
-  ["M9", 68.429, 180.000],
-  ["M9", 68.429, 182.000],
-  ["M9", 68.429, 184.000],
-  ["M9", 68.429, 186.000],
-  ["M9", 68.429, 188.000],
-  ["M9", 68.429, 190.000],
-  ["M9", 68.429, 192.000],
-  ["M9", 68.429, 194.000],
-  ["M9", 68.429, 78.000],
-  ["M9", 68.429, 80.000],
-  ["M9", 68.429, 82.000],
-  ["M9", 68.429, 84.000],
-  ["M9", 68.429, 86.000],
-  ["M9", 68.429, 88.000],
-  ["M9", 68.429, 90.000],
-  ["M9", 68.429, 92.000],
-  ["M9", 68.429, 94.000],
-  ["M9", 75.572, 178.000],
-  ["M9", 75.572, 180.000],
-  ["M9", 75.572, 182.000],
-  ["M9", 75.572, 184.000],
-  ["M9", 75.572, 186.000],
-  ["M9", 75.572, 188.000],
-  ["M9", 75.572, 190.000],
-  ["M9", 75.572, 192.000],
-  ["M9", 75.572, 194.000],
-  ["M9", 75.572, 78.000],
-  ["M9", 75.572, 80.000],
-  ["M9", 75.572, 82.000],
-  ["M9", 75.572, 84.000],
-  ["M9", 75.572, 86.000],
-  ["M9", 75.572, 88.000],
-  ["M9", 75.572, 90.000],
-  ["M9", 75.572, 92.000],
-  ["M9", 75.572, 94.000],
-  ["M9", 89.858, 128.000],
-  ["M9", 89.858, 130.000],
-  ["M9", 89.858, 132.000],
-  ["M9", 89.858, 134.000],
-  ["M9", 89.858, 136.000],
-  ["M9", 89.858, 138.000],
-  ["M9", 89.858, 140.000],
-  ["M9", 89.858, 142.000],
-  ["M9", 89.858, 144.000],
-  ["M9", 89.858, 28.000],
-  ["M9", 89.858, 30.000],
-  ["M9", 89.858, 32.000],
-  ["M9", 89.858, 34.000],
-  ["M9", 89.858, 36.000],
-  ["M9", 89.858, 38.000],
-  ["M9", 89.858, 40.000],
-  ["M9", 89.858, 42.000],
-  ["M9", 89.858, 44.000],
-  ["M9", 97.001, 128.000],
-  ["M9", 97.001, 130.000],
-  ["M9", 97.001, 132.000],
-  ["M9", 97.001, 134.000],
-  ["M9", 97.001, 136.000],
-  ["M9", 97.001, 138.000],
-  ["M9", 97.001, 140.000],
-  ["M9", 97.001, 142.000],
-  ["M9", 97.001, 144.000],
-  ["M9", 97.001, 28.000],
-  ["M9", 97.001, 30.000],
-  ["M9", 97.001, 32.000],
-  ["M9", 97.001, 34.000],
-  ["M9", 97.001, 36.000],
-  ["M9", 97.001, 38.000],
-  ["M9", 97.001, 40.000],
-  ["M9", 97.001, 42.000],
-  ["M9", 97.001, 44.000]
+  ["M9", 101.573, 120.000],
+  ["M9", 101.573, 122.000],
+  ["M9", 101.573, 124.000],
+  ["M9", 101.573, 126.000],
+  ["M9", 101.573, 128.000],
+  ["M9", 101.573, 130.000],
+  ["M9", 101.573, 132.000],
+  ["M9", 101.573, 134.000],
+  ["M9", 101.573, 136.000],
+  ["M9", 101.573, 20.000],
+  ["M9", 101.573, 22.000],
+  ["M9", 101.573, 24.000],
+  ["M9", 101.573, 26.000],
+  ["M9", 101.573, 28.000],
+  ["M9", 101.573, 30.000],
+  ["M9", 101.573, 32.000],
+  ["M9", 101.573, 34.000],
+  ["M9", 101.573, 36.000],
+  ["M9", 144.431, 70.000],
+  ["M9", 144.431, 72.000],
+  ["M9", 144.431, 74.000],
+  ["M9", 144.431, 76.000],
+  ["M9", 144.431, 78.000],
+  ["M9", 144.431, 80.000],
+  ["M9", 144.431, 82.000],
+  ["M9", 144.431, 84.000],
+  ["M9", 144.431, 86.000],
+  ["M9", 151.574, 70.000],
+  ["M9", 151.574, 72.000],
+  ["M9", 151.574, 74.000],
+  ["M9", 151.574, 76.000],
+  ["M9", 151.574, 78.000],
+  ["M9", 151.574, 80.000],
+  ["M9", 151.574, 82.000],
+  ["M9", 151.574, 84.000],
+  ["M9", 151.574, 86.000],
+  ["M9", 194.432, 20.000],
+  ["M9", 194.432, 22.000],
+  ["M9", 194.432, 24.000],
+  ["M9", 194.432, 26.000],
+  ["M9", 194.432, 28.000],
+  ["M9", 194.432, 30.000],
+  ["M9", 194.432, 32.000],
+  ["M9", 194.432, 34.000],
+  ["M9", 194.432, 36.000],
+  ["M9", 201.575, 20.000],
+  ["M9", 201.575, 22.000],
+  ["M9", 201.575, 24.000],
+  ["M9", 201.575, 26.000],
+  ["M9", 201.575, 28.000],
+  ["M9", 201.575, 30.000],
+  ["M9", 201.575, 32.000],
+  ["M9", 201.575, 34.000],
+  ["M9", 201.575, 36.000],
+  ["M9", 44.429, 170.000],
+  ["M9", 44.429, 172.000],
+  ["M9", 44.429, 174.000],
+  ["M9", 44.429, 176.000],
+  ["M9", 44.429, 178.000],
+  ["M9", 44.429, 180.000],
+  ["M9", 44.429, 182.000],
+  ["M9", 44.429, 184.000],
+  ["M9", 44.429, 186.000],
+  ["M9", 44.429, 70.000],
+  ["M9", 44.429, 72.000],
+  ["M9", 44.429, 74.000],
+  ["M9", 44.429, 76.000],
+  ["M9", 44.429, 78.000],
+  ["M9", 44.429, 80.000],
+  ["M9", 44.429, 82.000],
+  ["M9", 44.429, 84.000],
+  ["M9", 44.429, 86.000],
+  ["M9", 51.572, 170.000],
+  ["M9", 51.572, 172.000],
+  ["M9", 51.572, 174.000],
+  ["M9", 51.572, 176.000],
+  ["M9", 51.572, 178.000],
+  ["M9", 51.572, 180.000],
+  ["M9", 51.572, 182.000],
+  ["M9", 51.572, 184.000],
+  ["M9", 51.572, 186.000],
+  ["M9", 51.572, 70.000],
+  ["M9", 51.572, 72.000],
+  ["M9", 51.572, 74.000],
+  ["M9", 51.572, 76.000],
+  ["M9", 51.572, 78.000],
+  ["M9", 51.572, 80.000],
+  ["M9", 51.572, 82.000],
+  ["M9", 51.572, 84.000],
+  ["M9", 51.572, 86.000],
+  ["M9", 94.430, 120.000],
+  ["M9", 94.430, 122.000],
+  ["M9", 94.430, 124.000],
+  ["M9", 94.430, 126.000],
+  ["M9", 94.430, 128.000],
+  ["M9", 94.430, 130.000],
+  ["M9", 94.430, 132.000],
+  ["M9", 94.430, 134.000],
+  ["M9", 94.430, 136.000],
+  ["M9", 94.430, 20.000],
+  ["M9", 94.430, 22.000],
+  ["M9", 94.430, 24.000],
+  ["M9", 94.430, 26.000],
+  ["M9", 94.430, 28.000],
+  ["M9", 94.430, 30.000],
+  ["M9", 94.430, 32.000],
+  ["M9", 94.430, 34.000],
+  ["M9", 94.430, 36.000]
 ]
 
 [[allow]]
