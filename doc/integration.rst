@@ -240,13 +240,13 @@ same output of ``scripts/pin_table.tcl`` lists the supply pins.
      - 26
      - 1.600
      - 89.729, 183.618
-     - 4.857 to 183.432
+     - 5.214 to 183.789
    * - VSS
      - M9
      - 25
      - 1.600
      - 89.729, 183.618
-     - 8.428 to 179.860
+     - 8.785 to 180.217
 
 The abstract written from the same database has the same M9 rectangles. The straps west of the notch run the full height (183.618 um) and those
 east of it cover the south arm only (89.729 um). Straps of one net repeat
@@ -264,31 +264,35 @@ pins at the sites below.
 Bump sites
 ~~~~~~~~~~
 
-The bumps have a 16 um pad at a 50 um pitch per rail, in rows 50 um apart.
-VDD and VSS alternate every 25 um along a row and swap places from one row
-to the next, so every column of sites holds both rails. Every pad lies
-wholly over the L and covers two or three M9 straps of its own net, which
-its via array lands on. The sites below are written by the power grid stage
-(``flow/pdn.tcl``) into ``build/flow/bumps.tcl``, and
-``build/flow/bumps.toml`` gives the 495 points on those straps that the drop
-analysis feeds. The array's origin is chosen for the shortest distance from
-each memory to a bump of either rail, so a top must put its bumps on these
-sites, or repeat the drop analysis with its own.
+The bumps stand on a square array at a 50 um pitch. Neighbouring sites are
+50 um apart in x and in y, and the rails alternate in both directions, so
+every site's four neighbours belong to the other rail and the nearest bumps
+of one rail are 70.7 um apart on the diagonal. Every bump has a 16 um pad
+that lies wholly over the L, which leaves 12 sites, 6 for each rail. The
+columns of sites stand on VDD straps, so a VDD pad covers three M9 straps of
+its net and a VSS pad two, and the pad's via array lands on all of them.
 
-.. list-table:: Bump pad centres, from ``build/flow/bumps.tcl`` of the whole run
+The power grid stage (``flow/pdn.tcl``) writes the sites into
+``build/flow/bumps.tcl``, and the 270 points on those straps that the drop
+analysis feeds into ``build/flow/bumps.toml``. The array's origin and the
+rail at it are chosen for the shortest distance from each memory to a bump
+of each rail (45 um), so a top must put its bumps on these sites, or repeat
+the drop analysis with its own.
+
+.. list-table:: Bump pad centres, from ``build/flow/bumps.tcl`` of the flow on commit ``d58f26c``
    :header-rows: 1
 
    * - Rail
      - Sites
      - Centres (um)
    * - VDD
-     - 11
-     - (12, 22), (62, 22), (112, 22), (162, 22), (37, 72), (87, 72),
-       (137, 72), (12, 122), (62, 122), (37, 172), (87, 172)
+     - 6
+     - (19.5, 20), (119.5, 20), (69.5, 70), (169.5, 70), (19.5, 120),
+       (69.5, 170)
    * - VSS
-     - 11
-     - (37, 22), (87, 22), (137, 22), (12, 72), (62, 72), (112, 72),
-       (162, 72), (37, 122), (87, 122), (12, 172), (62, 172)
+     - 6
+     - (69.5, 20), (169.5, 20), (19.5, 70), (119.5, 70), (69.5, 120),
+       (19.5, 170)
 
 IR share
 ~~~~~~~~
@@ -308,30 +312,32 @@ of its own between a bump and these pins changes the block's limit.
      - VDD
      - VSS
      - Run
-   * - Workload, 1.0 times (47.95 mW)
-     - 0.80%
-     - 0.91%
-     - Sign-off ``ir``, typical corner, fed at the bump points, whole run
-       of release 1.1 on commit ``2046a41``
+   * - Workload, 1.0 times (48.0 mW)
+     - 1.24%
+     - 1.44%
+     - Sign-off ``ir`` alone, typical corner, fed at the bump points, on
+       the flow of commit ``d58f26c``
    * - Workload, scaled to 1.25 times
-     - 1.00%
-     - 1.14%
+     - 1.55%
+     - 1.80%
      - The row above times 1.25, since static drop is linear in current
-   * - MBIST, all 14 macros, 1.25 times (61.7 mW)
-     - 1.18%
-     - 1.33%
+   * - MBIST, all 14 macros, 1.25 times (62.0 mW)
+     - 1.78%
+     - 2.06%
      - ``make check-ir-mbist`` on the same final database, slow corner
        (0.63 V)
    * - Left to the top, of 3% at 1.25 times
-     - 1.82%
-     - 1.67%
+     - 1.22%
+     - 0.94%
      - 3% less the larger block figure
 
-All of these rest on the requirements' power per memory, so they are
-estimates. The kit's memory views give each memory clock pin a placeholder
-energy per edge, which the sign-off checks leave out by reading copies of
-those views without power groups (``make macro-views``), so that each memory
-counts once, at the requirements' figure.
+These are preview figures of the layout that the flow builds on that
+commit, and the release runs give the figures of record. All of them rest on
+the requirements' power per memory, so they are estimates. The kit's memory
+views give each memory clock pin a placeholder energy per edge, which the
+sign-off checks leave out by reading copies of those views without power
+groups (``make macro-views``), so that each memory counts once, at the
+requirements' figure.
 
 Clocks
 ------
@@ -605,8 +611,10 @@ registers from 328.0 to 415.0 ps (mean 348.5) at SS and 166.8 to 219.0 ps
 the requirements' figures and 53.44 mW with them scaled to 1,000 ps (record
 *Release 1.5: the 1.0 GHz grade*, addendum). The abstract is release 1.4's
 (865 pins, the same size and notch), the grade holds 855 spares as release
-1.4 does, and the static drop stays under 1% at the workload and at 1.48%
-under MBIST at 1.25 times the load with the memories scaled (69.10 mW).
+1.4 does. On the bump array of section "Bump sites", the grade's flow on
+commit ``d58f26c`` read a static drop of 1.23% (VDD) and 1.47% (VSS) at the
+workload and 1.98% and 2.30% under MBIST at 1.25 times the load with the
+memories scaled (69.0 mW), as preview figures.
 
 Resets at the ports
 -------------------
@@ -1268,10 +1276,30 @@ edges and layers, clocks, budgets, resets and modes, with 18 memories. It
 is not signed off, and its views are those of its first full pass, for
 early floorplanning of the chip only. Its outline is fixed: a bounding box of
 206.928 x 207.360 um with the cluster's notch of 93.312 x 103.680 um in the
-north-east corner, and the same 50 um bump pitch over the whole L (12 sites
-a rail, listed in ``signoff/mccall_ifu_16k.shared.toml``). West edge pins in
-front of the two way 0 data macros are on M6; the other west pins alternate
-M4 and M6, as in the 8 KB part.
+north-east corner. West edge pins in front of the two way 0 data macros are
+on M6; the other west pins alternate M4 and M6, as in the 8 KB part.
+
+Its bumps follow the rule of the 8 KB part (section "Bump sites"), on the
+larger L. The L still holds 12 sites, 6 for each rail, because a fifth
+column or row of pads would overhang the die, and a third column in the west
+arm or a third row in the south arm would overhang the notch. The power grid
+stage writes them into ``build/part_16k/flow/bumps.tcl`` with 261 feed
+points, and the origin gives every memory a bump of each rail within 44 um.
+The first column stands at x = 48 um, over the way 1 data macros, so no bump
+stands over the west strip or the way 0 data macros.
+
+.. list-table:: Bump pad centres of the 16 KB part, from the flow on commit ``d58f26c``
+   :header-rows: 1
+
+   * - Rail
+     - Sites
+     - Centres (um)
+   * - VDD
+     - 6
+     - (48, 28), (148, 28), (98, 78), (198, 78), (48, 128), (98, 178)
+   * - VSS
+     - 6
+     - (98, 28), (198, 28), (48, 78), (148, 78), (98, 128), (48, 178)
 
 A tester tells the parts apart by ``IDCODE`` (0x1C0A_2001 in this part)
 before it reads ``MBIST_STATUS``, which is 19 bits here: bit 18 is done and
@@ -1281,7 +1309,10 @@ part's, since the march walks the same 256 addresses. The ring's ``ID``
 reads 0x4946_5532. Its MBIST description is ``dft/mbist_16k.json``.
 
 On its first full pass (commit ``458bd4b``) the workload took 60.52 mW, of
-which 48.13 mW is the memories' figures (estimate), the static drop was
-1.01% at the workload and 1.53% under MBIST at 1.25 times (77.10 mW), and
-the mean arrival of ``clk`` read 324.8 ps at SS and 169.6 ps at FF, with
-the registers on port paths within 18.5 ps of it.
+which 48.13 mW is the memories' figures (estimate), and the mean arrival of
+``clk`` read 324.8 ps at SS and 169.6 ps at FF, with the registers on port
+paths within 18.5 ps of it. On the bump array above, the flow of commit
+``d58f26c`` read a static drop at the workload (60.9 mW) of 0.99% (VDD) and
+1.60% (VSS) in the sign-off ``ir`` check alone, against 2.4%, and 1.95%
+(VDD) and 2.38% (VSS) under MBIST at 1.25 times (77.5 mW) in ``make
+check-ir-mbist PART=16k``, against 3% (preview figures and estimates).

@@ -1544,16 +1544,17 @@ chains that the port registers behind the new gates had drawn (record
 Power grid
 ~~~~~~~~~~
 
-Power comes from bumps at a 50 um pitch for each rail over the whole L, each
-on a 16 um pad that lies wholly over the L. Along a row VDD and VSS
-alternate every 25 um, rows are 50 um apart, and the two rails swap places
-from one row to the next, so that every column of sites brings both rails.
-The origin of the array is chosen for the shortest distance from any
-memory's centre to a bump of either rail (28 um), then for the most pads.
-This gives 11 sites per rail. M9 and M8 straps of each rail repeat every
-7.14 um in phase with the array, so each pad covers two or three straps of
-its own net and lands on all of them with a via array the size of the pad.
-From M8 and M9 the current goes down through M7 to M5 straps and into the
+Power comes from bumps on a square array at a 50 um pitch over the whole L,
+each on a 16 um pad that lies wholly over the L. Neighbouring sites are
+50 um apart in x and in y, and the rails alternate in both directions, so
+that each site's four neighbours belong to the other rail. The origin of the
+array and the rail at it are chosen for the shortest distance from any
+memory's centre to a bump of each rail (45 um), then for the most pads of
+the rail that gets fewer. This gives 12 sites, 6 per rail. M9 and M8 straps
+of each rail repeat every 7.14 um in phase with the array, with an M9 VDD
+strap under every column of sites, so each VDD pad covers three M9 straps of
+its net and each VSS pad two, and a pad lands on all of them with a via
+array the size of the pad. From M8 and M9 the current goes down through M7 to M5 straps and into the
 M1 and M2 rails that follow the rows. Straps on M5 cross each macro and join
 its M4 power pins. Signals route no higher than M7.
 
@@ -1590,23 +1591,25 @@ slow corner, fed at the same pads.
      - VDD
      - VSS
      - Run
-   * - Workload, 1.0 times (47.95 mW)
-     - 0.80%
-     - 0.91%
-     - Sign-off IR check, typical corner, whole run on commit ``2046a41``
-   * - MBIST, all 14 macros, 1.25 times (61.7 mW)
-     - 1.18%
-     - 1.33%
-     - ``make check-ir-mbist``, slow corner, same run
+   * - Workload, 1.0 times (48.0 mW)
+     - 1.24%
+     - 1.44%
+     - Sign-off IR check alone, typical corner, on the flow of commit
+       ``d58f26c``
+   * - MBIST, all 14 macros, 1.25 times (62.0 mW)
+     - 1.78%
+     - 2.06%
+     - ``make check-ir-mbist``, slow corner, same layout
 
-Release 1.0 read the same figures within 0.01 point (0.81% and 0.91% at
-50.06 mW), since the memories, whose power the requirements fix, set the
-drop.
-
-Both rails are within the limit under both loads. The figures rest on the
-requirements' memory power and on memory views that are typical only, so
-they are estimates. Record *Static drop fed at the bumps* gives the runs that
-led to this grid and feed.
+These are preview figures, and the release runs give the figures of record.
+Both rails are within the limit under both loads. MBIST at 1.25 times is the
+binding load and VSS the worse rail, with 0.94 points to spare. The worst
+nodes lie at the register file in the south arm, which four sites feed, two
+of each rail. The figures rest on the requirements' memory power and on
+memory views that are typical only, so they are estimates. Record *Bump
+array at a 50 um pitch* compares them with the earlier array of 22 sites,
+and record *Static drop fed at the bumps* gives the runs that led to this
+grid and feed.
 
 Spare cells and decaps
 ----------------------
@@ -2334,12 +2337,13 @@ which 0.14 mW is the switching of the nets that the memories drive) by
 MBIST also runs at 1,000 ps, so both loads grow with the cells: about
 49.4 mW for the workload and 50.8 mW for MBIST at 1.0 times, 63.6 mW at
 1.25 times. MBIST stays the larger load and the memories are 71% of it.
-Since the drop is linear in current, release 1.4's 1.33% (VSS, MBIST)
-becomes at most about 1.5% against 3%. ``make check-ir-mbist`` reads the
-grade's constraints, so it takes the MBIST load at 1,000 ps, and it scales
-the memories' figures by 1,111 ps over ``clk``'s period in those
-constraints. Release 1.5's layout read 69.10 mW at 1.25 times, with 1.31%
-(VDD) and 1.48% (VSS).
+``make check-ir-mbist`` reads the grade's constraints, so it takes the MBIST
+load at 1,000 ps, and it scales the memories' figures by 1,111 ps over
+``clk``'s period in those constraints. On the bump array of "Power grid",
+the grade's flow on commit ``d58f26c`` read 69.0 mW at 1.25 times, with
+1.98% (VDD) and 2.30% (VSS) against 3%, and 1.23% and 1.47% at the workload
+(49.3 mW) in the sign-off IR check alone, against 2.4% (preview figures and
+estimates).
 
 16 KB part
 ----------
@@ -2566,20 +2570,39 @@ straight to the issue pins.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The bumps keep their 50 um pitch over the whole L, so the larger die has
-more of them (about 13.7 bump cells of 2,500 um2 against 10.9), and the
-drop is budgeted per bump cell. The worst node stays under the register
-file, whose load per bump cell does not change (25 mW at 1.25 times in
-about 47 x 62 um). Each data pair in the west arm carries 12.5 mW at 1.25
-times in about 43 x 84 um, the same density as the 8 KB part's data macro
-with its neighbours, and less than half the register file's. The grid
-straps over the macros and the via arrays at the bumps are those of the
-8 KB part. Per bump cell the MBIST load at 1.25 times (about 76 mW over
-13.7 cells) equals release 1.4's (61.7 mW over 10.9), so the drop is
-expected near release 1.4's 1.33% on the worst rail, with 1.64% as the upper
-bound that scales the whole load at release 1.4's bump count, against the
-3% limit. The workload is expected near 0.9%, at most 1.15%, against
-2.4%.
+The bumps follow the 8 KB part's array rule (see "Power grid"). The larger L
+still holds only 12 sites, 6 per rail, since a fifth column or row of pads
+would overhang the die and a third column in the west arm or a third row in
+the south arm would overhang the notch. Each site therefore carries about a
+quarter more current than in the 8 KB part (77.5 mW against 62.0 mW under
+MBIST at 1.25 times). The register file in the south arm is fed by four
+sites, two of each rail, as in the 8 KB part. The four data macros put
+another 20 mW into the west arm, where the M8 straps over them and the M9
+straps over the cache pairs are widened to 2 um, as over the south arm.
+The grid straps over the macros and the via arrays at the bumps are those of
+the 8 KB part.
+
+.. list-table:: Static drop of the 16 KB part, worst node per rail
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VSS
+     - Run
+   * - Workload, 1.0 times (60.9 mW)
+     - 0.99%
+     - 1.60%
+     - Sign-off IR check alone, typical corner, on the flow of commit
+       ``d58f26c``
+   * - MBIST, all 18 macros, 1.25 times (77.5 mW)
+     - 1.95%
+     - 2.38%
+     - ``make check-ir-mbist PART=16k``, slow corner, same layout
+
+MBIST on VSS is the binding figure, 0.62 points under the 3% limit, with its
+worst node at the register file. The worst VDD node under MBIST is a tag
+macro of bank 0 at the north end of the west arm. These are preview figures
+and, like the 8 KB part's, estimates.
 
 Timing
 ~~~~~~
