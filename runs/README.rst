@@ -409,3 +409,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (89 of 441 windows)
      - 54.0% of the L routed, 60.52 mW, port skew 18.5 ps
      - `part_16k_first.rst <part_16k_first.rst>`_
+   * - Bump array at a 50 um pitch, 8 KB part, 16 KB part and 1.0 GHz grade
+     - ``d58f26c``
+     - Routed, final files, SIGNOFF PARTIAL (``--only ir``, passed), ``check-ir-mbist``
+     - +92.4, +112.1 and +72.9 (flow)
+     - 0
+     - +10.2, +10.1 and +10.3 (FF, flow)
+     - ..
+     - 0 router violations
+     - 12 bump sites in place of 22 and 24; worst drop 2.06%, 2.38% and 2.30% under MBIST at 1.25 times
+     - `bump_pitch.rst <bump_pitch.rst>`_
