@@ -312,8 +312,17 @@ module ifu_backend #(
   );
 
   // ISSUE SLOTS
-  wire selected0;
-  wire selected1;
+  // Slot 0's R2 bundle goes nowhere, since only slot 1's op ever moves.
+  wire         passed0;
+  wire         passed1;
+  wire         move;
+  wire [1:0]   r2_thread1;
+  wire         r2_epoch1;
+  wire [108:0] r2_payload1;
+  wire [31:0]  r2_rs1_1;
+  wire [31:0]  r2_rs2_1;
+
+  assign move = passed1 & !passed0;
 
   ifu_be_operand_stage u_slot0 (
     .clk               (clk),
@@ -322,7 +331,20 @@ module ifu_backend #(
     .enable            (1'b1),
     .heads             (heads),
     .epochs            (epoch),
-    .selected          (selected0),
+    .flush             (flush),
+    .passed            (passed0),
+    .move_in           (move),
+    .move_out          (1'b0),
+    .r2_thread         (),
+    .r2_epoch          (),
+    .r2_payload        (),
+    .r2_rs1            (),
+    .r2_rs2            (),
+    .other_thread      (r2_thread1),
+    .other_epoch       (r2_epoch1),
+    .other_payload     (r2_payload1),
+    .other_rs1         (r2_rs1_1),
+    .other_rs2         (r2_rs2_1),
     .read1_enable      (read_enable[0]),
     .read2_enable      (read_enable[1]),
     .read_thread       (read_thread[1:0]),
@@ -365,7 +387,20 @@ module ifu_backend #(
     .enable            (~single_issue),
     .heads             (heads),
     .epochs            (epoch),
-    .selected          (selected1),
+    .flush             (flush),
+    .passed            (passed1),
+    .move_in           (1'b0),
+    .move_out          (move),
+    .r2_thread         (r2_thread1),
+    .r2_epoch          (r2_epoch1),
+    .r2_payload        (r2_payload1),
+    .r2_rs1            (r2_rs1_1),
+    .r2_rs2            (r2_rs2_1),
+    .other_thread      (2'd0),
+    .other_epoch       (1'b0),
+    .other_payload     (109'd0),
+    .other_rs1         (32'd0),
+    .other_rs2         (32'd0),
     .read1_enable      (read_enable[2]),
     .read2_enable      (read_enable[3]),
     .read_thread       (read_thread[5:4]),
@@ -405,8 +440,8 @@ module ifu_backend #(
   assign read_thread[3:2] = read_thread[1:0];
   assign read_thread[7:6] = read_thread[5:4];
 
-  // Ops are counted one cycle after select, in R1, to keep the ring counter
-  // off the select path. Port 1 carries an op only with port 0.
-  assign ev_issue = {selected1, selected0 & ~selected1};
+  // Ops are counted as they leave R2 for the issue registers, two cycles after
+  // select, so that an op dropped by a flush is never counted.
+  assign ev_issue = {passed0 & passed1, passed0 ^ passed1};
 
 endmodule

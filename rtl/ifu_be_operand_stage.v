@@ -8,7 +8,22 @@ module ifu_be_operand_stage (
   input                      enable,          // the pick is issued
   input  [475:0]             heads,           // thread t at [119t+118:119t]
   input  [3:0]               epochs,
-  output                     selected,        // an op is in R1
+
+  // FLUSH AND PORT 0 MOVE
+  input  [3:0]               flush,           // one bit per thread
+  output                     passed,          // the R2 op goes on to the issue register
+  input                      move_in,         // take the other slot's R2 op
+  input                      move_out,        // the R2 op goes to the other slot
+  output [1:0]               r2_thread,
+  output                     r2_epoch,
+  output [108:0]             r2_payload,
+  output [31:0]              r2_rs1,
+  output [31:0]              r2_rs2,
+  input  [1:0]               other_thread,
+  input                      other_epoch,
+  input  [108:0]             other_payload,
+  input  [31:0]              other_rs1,
+  input  [31:0]              other_rs2,
 
   // REGISTER FILE READ
   output                     read1_enable,
@@ -97,7 +112,6 @@ module ifu_be_operand_stage (
     r1_entry_q  <= picked_entry;
   end
 
-  assign selected       = r1_valid_q;
   assign read1_enable   = r1_reads_q[0];
   assign read2_enable   = r1_reads_q[1];
   assign read_thread    = r1_thread_q;
@@ -133,6 +147,8 @@ module ifu_be_operand_stage (
                         macro2 & ~read2_bank & ~high2};
 
   // R2 REGISTERS
+  // An op of a thread that is flushed in this cycle stops here, so that it cannot reach the
+  // port after a second flush of its thread has flipped the cluster's epoch back.
   reg                     r2_valid_q;
   reg [1:0]               r2_thread_q;
   reg                     r2_epoch_q;
@@ -144,7 +160,7 @@ module ifu_be_operand_stage (
     if (!rst_n)
       r2_valid_q <= 1'b0;
     else
-      r2_valid_q <= r1_valid_q;
+      r2_valid_q <= r1_valid_q & !flush[r1_thread_q];
   end
 
   always @(posedge clk) begin
@@ -169,15 +185,26 @@ module ifu_be_operand_stage (
                           (landed0_data        & {32{r2_source2_q[4]}}) |
                           (landed1_data        & {32{r2_source2_q[5]}});
 
+  // R2 OP FOR THE OTHER SLOT
+  assign passed     = r2_valid_q & !flush[r2_thread_q];
+  assign r2_thread  = r2_thread_q;
+  assign r2_epoch   = r2_epoch_q;
+  assign r2_payload = r2_payload_q;
+  assign r2_rs1     = rs1_value;
+  assign r2_rs2     = rs2_value;
+
   // ISSUE OUTPUT REGISTERS
   // The fields load only with an op and hold otherwise, so the port does not
-  // toggle while idle.
+  // toggle while idle. When a flush drops the port 0 op of a pair, the port 1
+  // op moves to port 0, because a single op must be on port 0.
   reg                     issue_valid_q;
   reg [1:0]               issue_thread_q;
   reg                     issue_epoch_q;
   reg [PAYLOAD_WIDTH-1:0] issue_payload_q;
   reg [31:0]              issue_rs1_q;
   reg [31:0]              issue_rs2_q;
+
+  wire load_own = passed & !move_out;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -188,13 +215,19 @@ module ifu_be_operand_stage (
       issue_rs1_q     <= 32'd0;
       issue_rs2_q     <= 32'd0;
     end else begin
-      issue_valid_q <= r2_valid_q;
-      if (r2_valid_q) begin
+      issue_valid_q <= load_own | move_in;
+      if (load_own) begin
         issue_thread_q  <= r2_thread_q;
         issue_epoch_q   <= r2_epoch_q;
         issue_payload_q <= r2_payload_q;
         issue_rs1_q     <= rs1_value;
         issue_rs2_q     <= rs2_value;
+      end else if (move_in) begin
+        issue_thread_q  <= other_thread;
+        issue_epoch_q   <= other_epoch;
+        issue_payload_q <= other_payload;
+        issue_rs1_q     <= other_rs1;
+        issue_rs2_q     <= other_rs2;
       end
     end
   end
