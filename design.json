@@ -10,6 +10,7 @@
     "rtl/ifu_be_window.v",
     "rtl/ifu_clock_gate.v",
     "rtl/ifu_fe_align.v",
+    "rtl/ifu_fe_allocation.v",
     "rtl/ifu_fe_btb.v",
     "rtl/ifu_fe_cache_bank.v",
     "rtl/ifu_fe_fetch_queue.v",

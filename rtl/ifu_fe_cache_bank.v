@@ -12,6 +12,7 @@ module ifu_fe_cache_bank #(
 
   // F1 LOOKUP
   input              f1_live,
+  input      [1:0]   f1_thread,
   input      [24:0]  f1_line,             // PC bits 29:5
   input      [1:0]   f1_beat,             // PC bits 3:2
   output             hit,
@@ -33,6 +34,11 @@ module ifu_fe_cache_bank #(
   output reg         request_pending,
   output     [25:0]  miss_line,
   output reg         tag_write,
+  output             wake,
+
+  // THREADS
+  input      [3:0]   thread_en,
+  input      [3:0]   flush,               // one bit per thread
 
   // MBIST
   input              mbist_en,
@@ -98,12 +104,35 @@ module ifu_fe_cache_bank #(
   wire       lookup;
   wire       allocate;
   wire       invalidate;
+  wire       victim;
   wire [3:0] beats_next;
 
   assign lookup     = f1_live & !beat_write;
-  assign allocate   = lookup & !hit & !miss_busy;
   assign invalidate = lookup & hit & error;
   assign beats_next = miss_beats | (4'b0001 << beat_number);
+
+  // VICTIM, ALLOCATION AND PROTECTED LINES
+  ifu_fe_allocation #(
+    .SET_BITS (5)
+  ) u_allocation (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .thread_en     (thread_en),
+    .flush         (flush),
+    .lookup        (lookup),
+    .lookup_thread (f1_thread),
+    .lookup_set    (set),
+    .hit           (hit),
+    .miss_busy     (miss_busy),
+    .lru_way       (lru[set]),
+    .allocate      (allocate),
+    .victim        (victim),
+    .install       (tag_write),
+    .install_set   (miss_line[5:1]),
+    .install_way   (miss_victim),
+    .wake          (wake)
+  );
 
   // MISS REGISTER
   always @(posedge clk) begin
@@ -145,8 +174,8 @@ module ifu_fe_cache_bank #(
 
   always @(posedge miss_clock) begin
     miss_line_bits <= f1_line;
-    miss_victim    <= lru[set];
-    miss_keep      <= lru[set] ? way0_entry : way1_entry;
+    miss_victim    <= victim;
+    miss_keep      <= victim ? way0_entry : way1_entry;
   end
 
   // VALID AND LRU BITS
@@ -163,8 +192,8 @@ module ifu_fe_cache_bank #(
 
   assign set_bit      = 32'd1 << set;
   assign miss_set_bit = 32'd1 << miss_line[5:1];
-  assign clear_way0   = (allocate & !lru[set]) | (invalidate & !hit_way1);
-  assign clear_way1   = (allocate & lru[set]) | (invalidate & hit_way1);
+  assign clear_way0   = (allocate & !victim) | (invalidate & !hit_way1);
+  assign clear_way1   = (allocate & victim) | (invalidate & hit_way1);
   assign fill_way0    = tag_write & !miss_victim;
   assign fill_way1    = tag_write & miss_victim;
   assign lru_filled   = tag_write ? ((lru & ~miss_set_bit) | ({32{!miss_victim}} & miss_set_bit)) : lru;

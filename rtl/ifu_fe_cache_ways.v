@@ -12,6 +12,7 @@ module ifu_fe_cache_ways #(
 
   // F1 LOOKUP
   input              f1_live,
+  input      [1:0]   f1_thread,
   input      [24:0]  f1_line,             // PC bits 29:5
   input      [1:0]   f1_beat,             // PC bits 3:2
   output             hit,
@@ -33,6 +34,11 @@ module ifu_fe_cache_ways #(
   output reg         request_pending,
   output     [25:0]  miss_line,
   output reg         tag_write,
+  output             wake,
+
+  // THREADS
+  input      [3:0]   thread_en,
+  input      [3:0]   flush,               // one bit per thread
 
   // MBIST
   input              mbist_en,
@@ -86,12 +92,35 @@ module ifu_fe_cache_ways #(
   wire       lookup;
   wire       allocate;
   wire       invalidate;
+  wire       victim;
   wire [3:0] beats_next;
 
   assign lookup     = f1_live & !beat_write;
-  assign allocate   = lookup & !hit & !miss_busy;
   assign invalidate = lookup & hit & error;
   assign beats_next = miss_beats | (4'b0001 << beat_number);
+
+  // VICTIM, ALLOCATION AND PROTECTED LINES
+  ifu_fe_allocation #(
+    .SET_BITS (6)
+  ) u_allocation (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .thread_en     (thread_en),
+    .flush         (flush),
+    .lookup        (lookup),
+    .lookup_thread (f1_thread),
+    .lookup_set    (set),
+    .hit           (hit),
+    .miss_busy     (miss_busy),
+    .lru_way       (lru[set]),
+    .allocate      (allocate),
+    .victim        (victim),
+    .install       (tag_write),
+    .install_set   (miss_line[6:1]),
+    .install_way   (miss_victim),
+    .wake          (wake)
+  );
 
   // MISS REGISTER
   always @(posedge clk) begin
@@ -133,7 +162,7 @@ module ifu_fe_cache_ways #(
 
   always @(posedge miss_clock) begin
     miss_line_bits <= f1_line;
-    miss_victim    <= lru[set];
+    miss_victim    <= victim;
   end
 
   // VALID AND LRU BITS
@@ -149,8 +178,7 @@ module ifu_fe_cache_ways #(
   assign miss_set_bit = 64'd1 << miss_line[6:1];
   assign lru_filled   = tag_write ? ((lru & ~miss_set_bit) | ({64{!miss_victim}} & miss_set_bit)) : lru;
 
-  // The install's write wins over a hit on the same set in the same cycle, so that the new
-  // line is not the victim again before the thread that missed on it has fetched it.
+  // The install's write wins over a hit on the same set in the same cycle.
   assign hit_set_bit = set_bit & ~({64{tag_write}} & miss_set_bit);
 
   // A line invalidated for an error becomes the next victim.
@@ -203,7 +231,7 @@ module ifu_fe_cache_ways #(
     for (w = 0; w < 2; w = w + 1) begin : way
       localparam [0:0] WAY = w;
       reg  [63:0] valid;
-      wire        victim;
+      wire        miss_way;
       wire        clear;
       wire        fill;
       wire        tag_ce;
@@ -221,9 +249,9 @@ module ifu_fe_cache_ways #(
       assign error_way[w] = tag_row[19];
 
       // VALID BITS
-      assign victim = (miss_victim == WAY);
-      assign clear  = (allocate & (lru[set] == WAY)) | (invalidate & hit_way[w]);
-      assign fill   = tag_write & victim;
+      assign miss_way = (miss_victim == WAY);
+      assign clear    = (allocate & (victim == WAY)) | (invalidate & hit_way[w]);
+      assign fill     = tag_write & miss_way;
 
       always @(posedge valid_clock) begin
         if (!rst_n) begin
@@ -234,7 +262,7 @@ module ifu_fe_cache_ways #(
       end
 
       // TAG MACRO
-      assign tag_we = tag_write & victim;
+      assign tag_we = tag_write & miss_way;
       assign tag_ce = tag_we | f0_read;
 
       ifu_sram_64x22 u_tags (
@@ -254,7 +282,7 @@ module ifu_fe_cache_ways #(
       );
 
       // DATA MACRO
-      assign data_we = beat_write & victim;
+      assign data_we = beat_write & miss_way;
       assign data_ce = data_we | (f1_live & hit_way[w]);
 
       ifu_sram_256x128 u_data (

@@ -20,6 +20,7 @@ module ifu_fe_fetch_select #(
 
   // BANK STATE
   input      [1:0]   tag_write,
+  input      [1:0]   wake,                // the bank's waiting threads fetch again
 
   // F0
   output     [1:0]   f0_read,
@@ -90,7 +91,7 @@ module ifu_fe_fetch_select #(
       wire        credit;
       wire        from_bank0;
       wire        from_bank1;
-      wire        refilled;
+      wire        woken;
       wire        wait_new;
       wire        halt_new;
       wire [1:0]  size0;
@@ -108,14 +109,14 @@ module ifu_fe_fetch_select #(
       // PC, WAIT AND HALT
       assign from_bank0 = pc_write[0] & (f1_thread[1:0] == THREAD);
       assign from_bank1 = pc_write[1] & (f1_thread[3:2] == THREAD);
-      assign refilled   = tag_write[thread_pc[30*t + 4]];
+      assign woken      = wake[thread_pc[30*t + 4]];
       assign wait_new   = (wait_set[0] & (f1_thread[1:0] == THREAD)) | (wait_set[1] & (f1_thread[3:2] == THREAD));
       assign halt_new   = (halt_set[0] & (f1_thread[1:0] == THREAD)) | (halt_set[1] & (f1_thread[3:2] == THREAD));
 
       assign thread_pc_next[30*t +: 30] = flush_hit[t] ? flush_pc : (from_bank0 ? next_pc[29:0] : (from_bank1 ? next_pc[59:30] : thread_pc[30*t +: 30]));
 
-      // A miss in the cycle of the bank's tag write is released at once and fetches again.
-      assign waiting_next[t] = !flush_hit[t] & !refilled & (waiting[t] | wait_new);
+      // A miss in a cycle in which its bank wakes its waiting threads fetches again at once.
+      assign waiting_next[t] = !flush_hit[t] & !woken & (waiting[t] | wait_new);
       assign halted_next[t]  = !flush_hit[t] & (halted[t] | halt_new);
 
       // CREDIT FOR THE NEXT CYCLE

@@ -155,6 +155,7 @@ module ifu_frontend #(
   wire [19:0]  live_count_next;
   wire [4:0]   occupancy_next;
   wire [1:0]   tag_write;
+  wire [1:0]   wake;
   wire [1:0]   f0_read;
   wire [1:0]   f0_valid;
   wire [15:0]  f0_index;
@@ -185,6 +186,7 @@ module ifu_frontend #(
     .live_count_next (live_count_next),
     .occupancy_next  (occupancy_next),
     .tag_write       (tag_write),
+    .wake            (wake),
     .f0_read         (f0_read),
     .f0_valid        (f0_valid),
     .f0_index        (f0_index),
@@ -240,6 +242,7 @@ module ifu_frontend #(
         .f0_read         (f0_read[b]),
         .f0_set          (f0_index[8*b + 3 +: 5]),
         .f1_live         (f1_live[b]),
+        .f1_thread       (f1_thread[2*b +: 2]),
         .f1_line         (pc[29:5]),
         .f1_beat         (pc[3:2]),
         .hit             (hit),
@@ -257,6 +260,9 @@ module ifu_frontend #(
         .request_pending (request_pending[b]),
         .miss_line       (miss_line[26*b +: 26]),
         .tag_write       (tag_write[b]),
+        .wake            (wake[b]),
+        .thread_en       (thread_en),
+        .flush           (flush_hit),
         .mbist_en        (mbist_en),
         .mbist_ce        (mbist_ce),
         .mbist_we        (mbist_we),
@@ -350,6 +356,7 @@ module ifu_frontend #(
         .f0_read         (f0_read[b]),
         .f0_set          ({f0_set_top[b], f0_index[8*b + 3 +: 5]}),
         .f1_live         (f1_live[b]),
+        .f1_thread       (f1_thread[2*b +: 2]),
         .f1_line         (pc[29:5]),
         .f1_beat         (pc[3:2]),
         .hit             (hit),
@@ -367,6 +374,9 @@ module ifu_frontend #(
         .request_pending (request_pending[b]),
         .miss_line       (miss_line[26*b +: 26]),
         .tag_write       (tag_write[b]),
+        .wake            (wake[b]),
+        .thread_en       (thread_en),
+        .flush           (flush_hit),
         .mbist_en        (mbist_en),
         .mbist_ce        (mbist_ce),
         .mbist_we        (mbist_we),
