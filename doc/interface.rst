@@ -380,19 +380,22 @@ in the same cycle as that op's return or later, and it obeys these rules:
 * With the redirect it discards every op of that thread that it still holds
   and returns none of them. It keeps a copy of each thread's epoch, flips it
   when it sends a flush, and discards every later arrival of the thread whose
-  epoch differs from that copy. A redirect without flush changes no epoch.
-  Both copies are 0 after core reset.
+  epoch differs from that copy. An arrival in the cycle in which the cluster
+  sends a flush of the thread is judged against the copy before that flush.
+  A redirect without flush changes no epoch. Both copies are 0 after core
+  reset.
 * It redirects every op that was predicted taken and is not a taken branch or
   jump to its own target: a non-branch op with ``issN_pred_taken`` set is
   redirected to ``pc + 1`` (the next word) and trained not taken.
 
 The flush empties the thread in the IFU: its fetch stages, its fetch queue
-entries, its window, its busy bits, its count and its wait on a miss. Ops of
-the thread that were selected before the flush still appear on the issue
-ports, at most three cycles after the redirect cycle, with the old epoch.
-The first op fetched from ``redir_pc`` appears on an issue port eight cycles
-after the redirect cycle, when nothing contends with it. A refill of the
-thread that is in progress completes into the cache.
+entries, its window, its busy bits, its count and its wait on a miss. Of the
+ops of the thread that were selected before the flush, at most one still
+appears on an issue port, in the cycle after the redirect cycle, with the
+old epoch. The others never appear. The first op fetched from ``redir_pc``
+appears on an issue port eight cycles after the redirect cycle, when nothing
+contends with it. A refill of the thread that is in progress completes into
+the cache.
 
 Training. When ``redir_train`` is set, the BTB entry of
 ``redir_branch_pc`` is written whole in the next cycle, from the message:
@@ -490,7 +493,8 @@ set and read data 0.
      - ``ISSUED``
      - RW
      - 0
-     - Ops issued on both ports, counted one cycle after select, wrapping
+     - Ops issued on both ports, counted two cycles after select (one
+       cycle before the port), wrapping
    * - 0x03
      - ``FLUSHES``
      - RW
@@ -729,16 +733,22 @@ PC bits 29:4, and a program sees the larger cache only as fewer misses.
      - 15 bits: bit 14 done, bits 13:0 fail
      - 19 bits: bit 18 done, bits 17:0 fail
 
-Both parts' caches have two ways with 64-byte lines split between two
-banks on PC bit 4. A miss takes the least recently used way of its set as
-the victim, a hit makes its way the most recently used, and a hit on a line
-with the error mark makes its way the next victim. An installed line
-becomes the most recently used way of its set. In the 16 KB part that
-install wins over a hit on the same set in the same cycle; in the 8 KB part
-the hit wins. So, after a core reset, with no error line and no other code
-fetched, a loop over any contiguous 16 KB range requests each of its 256
-lines once in the 16 KB part, and a loop over 8 KB requests each of its 128
-lines once in either part.
+Both parts' caches have two ways with 64-byte lines split between two banks
+on PC bit 4. A miss takes the least recently used way of its set as the
+victim, a hit makes its way the most recently used, and a hit on a line with
+the error mark makes its way the next victim. An installed line becomes the
+most recently used way of its set. In the 16 KB part that install wins over
+a hit on the same set in the same cycle, and in the 8 KB part the hit wins.
+A line installed for a thread's miss is kept until that thread's next fetch
+from the bank, its flush or its ``THREAD_EN`` bit low: a miss of another
+thread in the set meanwhile takes the other way, or waits when both ways are
+kept so. When misses of several threads in one bank have had to wait, those
+threads take its miss register in turn, counting upwards from the thread
+after the last one that took it, so their line requests follow that order.
+So, after a core reset, with no error line and no other code fetched, a loop
+over any contiguous 16 KB range requests each of its 256 lines once in the
+16 KB part, and a loop over 8 KB requests each of its 128 lines once in
+either part.
 
 In the 16 KB part fail bits 0 and 1 are the way 0 data macros and bits 2 and
 3 the way 0 tag macros (64x22, depth 64) of banks 0 and 1. Bits 4 to 13 are

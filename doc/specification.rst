@@ -126,8 +126,8 @@ Signals between units
      - Next fetch PC of each thread, thread *t* in bits 30t+29:30t
    * - ``ev_issue[1:0]``, ``ev_redirect``, ``ev_miss``
      - backend and frontend, ring
-     - Ops selected in the cycle (0 to 2), a flush taken, a line request
-       taken by L2
+     - Ops leaving R2 for the issue registers in the cycle (0 to 2), a
+       flush taken, a line request taken by L2
    * - ``mbist_start_tck``
      - tap, mbist
      - The MBIST start bit, in the TCK domain
@@ -199,7 +199,7 @@ value by ``rst_n``.
      - ..
    * - Waiting on a miss, with its bank
      - A miss in F1
-     - The end of that bank's refill, a flush
+     - A wake of that bank (see "Misses"), a flush
    * - Halted
      - A fetch that hits a line with the error mark
      - The thread's next flush
@@ -302,18 +302,65 @@ Misses
 ~~~~~~
 
 A miss in F1 sets the thread waiting on its bank. Each bank has one miss
-register. If it is free, the miss takes it with:
+register. A miss takes it when it is free, when the set has a way that no
+protected line of another thread holds, and when it is the thread's turn
+(both below). It then records:
 
 * the line address (PC bits 29:4),
-* the LRU way as the victim,
+* the thread of the lookup,
+* the victim: the LRU way, or the other way when the LRU way holds a
+  protected line of another thread,
 * the other way's tag and error mark from the tag row just read, since the
   tag macro returns its row only in the cycle after the read,
 * a mask of the beats written so far, cleared.
 
 At the same edge the victim's valid bit is cleared. Its rows are overwritten
 beat by beat, and a fetch that still hit the old line would read a mix of old
-and new rows. A thread that misses while its bank's miss register is busy
-waits for that refill to end and then fetches again. It may miss again.
+and new rows.
+
+Each bank keeps one protected line per thread, as a valid bit, a set and a
+way in flip-flops. The install of a miss (see "Refill") loads the entry of
+the thread that took the miss register with the set and the way just
+filled, unless that thread was flushed since its miss or its ``THREAD_EN``
+bit is low. The entry is cleared by:
+
+* the thread's next lookup in the bank, hit or miss, unless a beat write
+  cancels it,
+* a flush of the thread,
+* the thread's ``THREAD_EN`` bit low,
+* core reset.
+
+An entry never holds a line against its own thread. A miss whose set has
+both ways held by entries of other threads does not take the register.
+
+A thread whose miss does not take the register, because it is busy, because
+both ways are held or because it is not the thread's turn, is marked refused
+in the bank. Its mark is cleared by its next lookup in the bank that hits or
+takes the register, by its flush and by its ``THREAD_EN`` bit low. While any
+thread is refused, only the first refused thread counting upwards from the
+turn pointer, and wrapping from 3 to 0, may take the register. The pointer
+moves to the thread after each thread that takes it. The marks and the
+pointer are cleared by core reset.
+
+A waiting thread is not eligible in F0 until its bank wakes it. A bank wakes
+all its waiting threads in the cycle of its install, of an entry cleared, of a
+refused mark cleared by a flush or by ``THREAD_EN``, and of every lookup in
+the bank while the register is free and a thread is refused. The last case
+wakes the thread whose turn it is, which may have gone to wait on an earlier
+lookup. A miss in a cycle in which its bank wakes is not set waiting and
+fetches the group again. A woken thread may miss again.
+
+Every thread that loops on lines of one set keeps issuing:
+
+* An installed line stays until the thread that missed on it has looked
+  it up once, so each of its refills gives it at least one fetch group.
+* A refused thread takes the register within four allocations of the bank,
+  since the pointer passes it at most once before its turn.
+* A woken thread's next lookup is in the same bank, at the PC that missed.
+  Only fetch select, a beat write of the bank (four per refill) and the tag
+  write delay it.
+* A set with both ways held waits only on threads that were woken at their
+  install and have not looked up in the bank since.
 
 A single request register serves both banks. It holds ``l2_req_valid``,
 ``l2_req_addr`` and ``l2_req_id`` until the edge at which ``l2_req_ready`` is
@@ -344,19 +391,23 @@ In the cycle after the beat mask becomes full, the line is installed:
   from the miss register.
 * The victim's valid bit is set, and the victim becomes the most recently
   used way of its set.
-* All threads waiting on the bank are released, and the miss register is
+* The entry of the thread that took the miss register is loaded (see
+  "Misses").
+* All threads waiting on the bank are woken, and the miss register is
   freed.
 
 The tag write takes the tag macro for the cycle, so an F0 of that bank in the
 same cycle is cancelled and its thread fetches again. An F1 of that bank in
 the install cycle compares tags read before the install. If it misses, its
-thread is not set waiting and fetches the group again, because the release in
-that cycle would not see it and nothing would release it later.
+thread is not set waiting and fetches the group again, because the wake in
+that cycle would not see it and nothing would wake it later.
 
-Marking the new line most recently used matters when two threads miss in one
-set. Without it, the next miss in the set could take the new line as its victim
-before the thread that missed on it had fetched it, and two threads could evict
-each other's line indefinitely.
+Two threads that miss in one set cannot evict each other's line
+indefinitely, because the protected line, not the LRU bit, keeps the new
+line until the thread that missed on it has looked it up. An F1 hit on the
+set's other way in the install cycle still wins the LRU write, and a hit in
+a later cycle can make the new line the LRU way, but the next miss of
+another thread in the set then takes the other way.
 
 A refill completes into the cache whatever happens to the threads that wait
 on it, a flush included.
@@ -492,7 +543,8 @@ picked, and the first pick goes to port 0. The picked rds become busy and the
 windows pop at the same edge, so the next op of a thread can be selected in
 the following cycle. Because one thread issues at most one op per cycle, two
 ops per cycle need two threads with ready heads. ``ev_issue`` counts the ops
-as they enter R1, one cycle after select.
+as they leave R2 for the issue registers, two cycles after select, so that an
+op dropped by a flush (see "Flush and redirect") is not counted.
 
 Blocking on rd keeps at most one write outstanding per register, so the two
 writeback ports cannot write one register of one thread in one cycle.
@@ -587,10 +639,15 @@ cycle when the message has ``redir_flush`` set. In that cycle:
 * its miss wait and halt are cleared,
 * a training in the message writes the BTB.
 
-Some work of the thread goes on through the flush. Ops of the thread
-selected before the flush cycle go on to the issue ports with the old epoch, at
-most three cycles after the redirect cycle, and the cluster discards them. A
-return registered in the flush cycle still writes the register file, since by
+Some work of the thread goes on through the flush. An op of the thread that
+is in an issue output register in the flush cycle is on its port in that
+cycle, one cycle after the redirect cycle, with the old epoch, and the
+cluster discards it. Ops of the thread in R1 and R2 in the flush cycle go no
+further: the R2 and issue register valid bits load 0 for them. The flush has
+cleared their busy bits and op count, and no return comes for them. When the
+op dropped from R2 is the port 0 op of a pair, the port 1 op moves into the
+port 0 issue registers, so that a single op is still on port 0. A return
+registered in the flush cycle still writes the register file, since by
 the contract it belongs to the redirecting op or an older one. A refill for the
 thread completes into the cache.
 
@@ -627,8 +684,14 @@ Contention here means older live queue entries of other threads that fill both
 decode slots, a refill write that cancels the thread's F0 or F1, a fetch queue
 too full for the queue rule, or other threads picked ahead at issue. The two
 spare cycles are kept for closure, for a register that timing may need in front
-of a macro. The old epoch's ops reach the port by cycle 3 and the new epoch's
-not before cycle 8, so one epoch bit cannot alias.
+of a macro.
+
+An old-epoch op reaches a port only in cycle 1, and the new epoch's not
+before cycle 8. The cluster judges an arrival in a cycle in which it sends a
+flush of the thread against its epoch before that flush, so the op in
+cycle 1 differs from that copy by the one flip of its own flush, whatever
+flushes of the thread follow. One epoch bit therefore cannot alias, even
+when a thread is flushed in consecutive cycles.
 
 Fetch and issue control
 -----------------------
@@ -1109,6 +1172,13 @@ so it is open in about no cycle of the workload, and 1.48 x 2 x (1 - 0) -
 the counter gates', so that no field held in the ring domain reaches the
 gate's latch, and ``ctrl_q`` keeps its hold mux behind it.
 
+The allocation logic of each cache bank (``u_allocation``) adds three gates,
+six in all, by the same formula. The owner of the miss (three flops) loads
+at an allocation and at a flush of the owner. The protected lines (28 flops,
+32 in the 16 KB part) load at an install and at an entry cleared, and the
+refused marks and turn pointer (six flops) at a lookup of the bank, which
+takes the hit into their data only. Each enable includes the reset.
+
 Crossings
 ~~~~~~~~~
 
@@ -1157,7 +1227,8 @@ from bank A.
 
 **Core reset** (``rst_n``). At the first edge at which ``rst_n`` is sampled
 low, every core control flip-flop takes its reset value: thread state, cache
-and BTB valid bits, LRU bits, the fetch queue and window valid bits and
+and BTB valid bits, LRU bits, the cache banks' protected lines, refused marks
+and turn pointers, the fetch queue and window valid bits and
 pointers, scoreboards, op counts, epochs, the live-value table, the port
 valid bits, the ring registers and the MBIST controller. Most data flip-flops
 (window and queue entries, pipeline operands) keep their values, because every
@@ -2465,24 +2536,24 @@ the 8 KB part.
 Miss, refill and install
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A miss takes the bank's miss register with the line address and the LRU way
-as the victim, and clears the victim's valid bit at the same edge. The miss
-register no longer holds the other way's tag, because the install writes the
-victim's tag macro alone. Each beat that matches the outstanding miss is
-written into the victim way's data macro at ``{set, l2_rsp_beat}``, and the
-other way's data macro is left alone. In the cycle after the beat mask
-becomes full, the victim's tag macro is written with the tag and the error
-mark, the victim's valid bit is set, the victim becomes the most recently
-used way of the set, the waiting threads are released and the miss register
+A miss takes the bank's miss register with the line address, its thread and
+the victim, and clears the victim's valid bit at the same edge. The victim,
+the protected lines, the refused marks and the wakes follow the 8 KB part's
+rules (see "Misses"), with six set bits. The miss register no longer holds the
+other way's tag, because the install writes the victim's tag macro alone. Each
+beat that matches the outstanding miss is written into the victim way's data
+macro at ``{set, l2_rsp_beat}``, and the other way's data macro is left alone.
+In the cycle after the beat mask becomes full, the victim's tag macro is
+written with the tag and the error mark, the victim's valid bit is set, the
+victim becomes the most recently used way of the set, the missing thread's
+protected line is loaded, the waiting threads are woken and the miss register
 is freed.
 
 When an F1 hit and the install fall on the same set in one cycle, the
 install's LRU write wins, so the new line is the most recently used way
-until a later hit. Without this, a third thread that hits the set's other
-way in each install cycle would make the new line the victim again, and two
-threads missing in the set could evict each other's line without end. The
-8 KB part's bank lets the hit win in that cycle, and its netlist is kept as
-released, so the hazard stays listed there.
+until a later hit. The 8 KB part lets the hit win in that cycle. In both
+parts the protected line keeps the new line until its thread has looked it
+up, whatever the LRU bit says.
 
 The rules for a fetch that meets a refill do not change. A beat write
 cancels an F1 of its bank whichever way hits, so the hit way's enable never
