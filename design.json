@@ -83,14 +83,14 @@
       "+test=redirect +then=no_predict",
       "+test=random +seed=1 +then=ctrl_toggle",
       "+test=random +seed=2 +then=ctrl_toggle",
-      "+test=miss +then=cache_ways,cross_thread",
+      "+test=miss +then=cache_ways,cross_thread,one_set",
       "+test=reset_core +then=reset_busy",
       "+test=reset_ring +then=ctrl_ring",
-      "+test=reset_tap +then=single_issue",
+      "+test=reset_tap +then=tap_power_up,single_issue",
       "+test=mbist",
       "+test=mbist_stuck +stuck_inst=u_rf_b3 +stuck_addr=63 +stuck_bit=5 +stuck_val=1 +stuck_fail_bit=13",
       "+test=mbist_stuck +stuck_inst=u_data:129:64,u_tags:31:45,u_btb:0:31,u_rf_:40:0 +stuck_val=0",
-      "+test=review +then=mbist_windows +stuck_inst=bank[1].u_cache.u_data:255:127:12000:17000,bank[0].u_cache.u_tags:31:45:17000:22000,u_rf_a3:40:9:25000 +stuck_val=1"
+      "+test=review +then=mbist_windows,mbist_restart,mbist_reset_read +stuck_inst=bank[1].u_cache.u_data:255:127:12000:17000,bank[0].u_cache.u_tags:31:45:17000:22000,u_rf_a3:40:9:25000:28000,u_btb:255:3:40000 +stuck_val=1"
     ]
   },
   "spec": "doc/specification.rst",
