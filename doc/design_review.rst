@@ -170,15 +170,20 @@ Second review of the plan
      - With TCK stopped and ``trst_n`` low at power-up, the TAP flip-flops
        start at random. A start bit that comes up high starts MBIST, and
        after a core reset the synchroniser sees it rise again and restarts
-       the run.
+       the run. A TAP that comes up in Exit1-DR, Pause-DR, Exit2-DR or
+       Update-DR with ``MBIST_CTRL`` selected and data bit 1 sets the start
+       bit on the Update-DR of the first TMS-high walk after a core reset,
+       and starts a run in functional use.
      - High
-     - ``trst_n`` stays synchronous, as the requirements ask. MBIST starts
-       only on a rising edge of the synchronised start bit after that bit has
-       been seen low since the last core reset, so a bit that powers up high
-       starts nothing. This is a stated difference from IEEE 1149.1, whose
-       TRST is asynchronous.
-     - ``+test=review`` with TCK stopped at power-up, and random start
-       states on the netlist
+     - ``trst_n`` stays synchronous, as the requirements ask, a stated
+       difference from IEEE 1149.1. The core counts updates of
+       ``MBIST_CTRL`` from its own reset on: an update with the start bit 0
+       arms the controller, one with 1 starts a run if armed, and updates
+       during a run are ignored. A TMS-high walk from any state passes at
+       most one Update-DR before Test-Logic-Reset, so no power-up state
+       starts a run.
+     - ``+test=reset_tap +then=tap_power_up``, and random start states on
+       the netlists
    * - 15
      - A miss is outstanding at a core reset and the same line misses again
        after it. The old and new beats both match the new miss, and taken in
@@ -889,13 +894,14 @@ fault.
        victim. A thread that waited on the set misses, evicts the new line
        before the first thread fetched it, and with a third thread hitting in
        each install cycle two threads could evict each other's line without
-       end.
-     - Medium
-     - In the 16 KB part the install's LRU write wins over a hit in the same set and
-       cycle. The 8 KB part lets the hit win, and its netlist is kept as
-       released, so the hazard is listed there.
-     - 16 KB bench: miss and install runs with three threads in one set; README known
-       limits for the 8 KB part
+       end. A hit on the other way in any later cycle before the thread's
+       fetch does the same.
+     - High
+     - In both parts a line installed for a thread is kept from being the
+       victim until that thread's next lookup in the bank, its flush or its
+       disable, and misses that find both ways kept take the miss register
+       in turn (specification, "Misses").
+     - ``+test=miss +then=one_set`` in both parts
    * - 70
      - Both parts answered the same ``IDCODE`` while ``MBIST_STATUS`` is 15 bits in
        one and 19 in the other. A tester that knows the core by ``IDCODE``
@@ -938,9 +944,11 @@ fault.
        (1.64%), which contradicts the larger die's added bumps; per bump cell
        the load is unchanged and the worst node stays at the register file.
      - Low
-     - The estimate is made per bump cell (near 1.33%, at most 1.64%), with the
-       register file as the worst node and the data pairs at the 8 KB part's
-       density.
+     - The estimate was made per bump cell, with the register file as the
+       worst node. With the array of row 85 the larger L holds the same 12
+       sites as the 8 KB part, so each site carries more current, and the
+       drop is taken from the layout's own analysis (specification, "16 KB
+       part").
      - ``make check-ir-mbist PART=16k`` and sign-off ``ir`` on the first routed
        database
    * - 75
@@ -974,11 +982,12 @@ fault.
        bounds alone, while widths, the ring ID and the ``MBIST_STATUS`` length
        also take the parameter.
      - Low
-     - Release 1.4's and 1.5's final files are rebuilt at the head and compared with
-       their checksums.
+     - Release 1.4's and 1.5's final files were rebuilt from the parameterised
+       RTL and compared with their checksums, up to the repairs of rows 81 to
+       85, which change the 8 KB part's netlist.
      - ``make final THREADS=8`` against ``eco/release_1_4.sha256`` and ``make final
        GRADE=1000 THREADS=8`` against ``eco/release_1_5.sha256``
-       (``scripts/check_base.tcl``)
+       (``scripts/check_base.tcl``) on commit ``716d043``
    * - 79
      - The plan had no verification or CI plan for the part: MBIST stuck bits only at
        the deepest macro's last address never reach a 64x22 wrapper's depth
@@ -997,3 +1006,72 @@ fault.
        power goal is set before closure (about 60.5 mW expected); the 1.0 mW
        is marked as taken from the 32x46 tag macro.
      - Sign-off ``power`` on ``mccall_ifu_16k``
+
+Faults found after the 16 KB part's first pass
+----------------------------------------------
+
+These faults were found in the RTL and the power grid of releases 1.4 and
+1.5 and of the 16 KB part, with legal input, after their sign-off. Each is
+mended in the RTL or the flow of both parts and both grades, and each has a
+bench case that fails on the RTL before the mend. Rows 14 and 69 above carry
+two more of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 81
+     - A thread is flushed, and flushed again one to three cycles later for
+       the same op. Its ops selected before the first flush cycle reach a
+       port with the epoch that the cluster holds after both flips, and the
+       cluster executes a wrong-path op.
+     - High
+     - In the flush cycle the thread's ops in R1 and R2 are dropped, and a
+       port 1 op whose port 0 partner was dropped moves to port 0. Only the
+       op already in the issue register reaches a port with the old epoch,
+       one cycle after the redirect cycle, where the cluster judges it
+       against its copy before any later flush.
+     - ``+test=redirect``, ``+test=random`` with second flushes 1 to 3
+       cycles apart
+   * - 82
+     - Two threads miss in turn after each refill and the same thread wins
+       the miss register every time, so a third thread looping in the bank
+       never gets its line.
+     - High
+     - A miss that finds the register free but cannot take it is recorded,
+       and while any miss is recorded they take the register in turn from a
+       pointer.
+     - ``+test=miss +then=one_set`` in both parts
+   * - 83
+     - A DR scan of 0 and then 1 into ``MBIST_CTRL`` while a run is active
+       launches a second run as soon as the first ends, and a status read
+       at the first run's end finds done clear.
+     - Medium
+     - Updates of ``MBIST_CTRL`` during a run neither arm nor start the
+       controller.
+     - ``+test=review +then=mbist_restart``
+   * - 84
+     - A core reset lands between the Select-DR and capture edges of an
+       ``MBIST_STATUS`` read after a failing run. The reset clears the fail
+       bits while the synchronised done is still high, and the read shows
+       done with every macro passing.
+     - High
+     - The fail bits are kept over a core reset and cleared inside the next
+       run. Done, cleared by the reset, masks them.
+     - ``+test=review +then=mbist_reset_read``
+   * - 85
+     - The power grid put a VDD and a VSS bump 25 um apart in every 50 um
+       cell, twice the density of an array at a 50 um pitch, and the drop
+       analysis and the bump map rested on it.
+     - Medium
+     - The bumps form one array at a 50 um pitch with the rails alternating
+       in both directions, 12 sites on each part's L, and the drop is
+       analysed on it.
+     - Sign-off ``ir``, ``make check-ir-mbist`` and ``make
+       check-bump-sources``
+
