@@ -2176,8 +2176,7 @@ spare list. ``make GRADE=1000`` builds it under ``build/grade_1000``, and
 ``signoff/mccall_ifu_1000.toml`` signs it off, reading a copy of
 ``design.json`` with the grade's period so that the testbench, the
 gate-level runs and the workload run at 1,000 ps. The 900 MHz part stays the
-default build and keeps release 1.4's flow settings, so that its layout is
-rebuilt byte for byte.
+default build, without the grade's flow settings.
 
 .. list-table:: Clocks and budgets of the grade
    :header-rows: 1
@@ -2450,11 +2449,11 @@ those of the 8 KB part, and so are the corners, uncertainty and derates. It is
 built from the same RTL. The top module ``mccall_ifu`` takes one parameter,
 ``CACHE_KB``, whose default of 8 builds the 8 KB part, and the 16 KB part's
 top ``mccall_ifu_16k`` holds one instance of it (``u_ifu``) with
-``CACHE_KB`` set to 16. The 8 KB part's netlists of releases 1.4 and 1.5 do
-not change, so the choice is made by loop bounds: the 8 KB part's cache bank
-loop runs twice in the 8 KB part and not at all in the 16 KB part, and the
-16 KB part's loop the other way round. A loop that does not run adds no
-name, so the 8 KB part keeps every instance and net name of release 1.4.
+``CACHE_KB`` set to 16. The choice is made by loop bounds: the 8 KB part's
+cache bank loop runs twice in the 8 KB part and not at all in the 16 KB part,
+and the 16 KB part's loop the other way round. A loop that does not run adds
+no name, so the 8 KB part keeps the instance and net names of release 1.4,
+which the sign-off configurations, constraints and bench name.
 
 ``make PART=16k`` builds it under ``build/part_16k`` at 900 MHz, and
 ``signoff/mccall_ifu_16k.toml`` signs it off with its own design
