@@ -960,9 +960,9 @@ this step, so its layout is unchanged.
    * - Data paths
      - not used (``-no_timing``)
      - see above
-   * - Leaf clusters of both trees
-     - at most 24 sinks within 50 um
-     - without a bound the builder chose leaves of about 11 sinks once the port registers left the main tree, 1,077 buffers against 824, and 42 buffers on the port tree against 35
+   * - Leaf clusters
+     - at most 20 sinks within 50 um on the main tree, 24 on the port tree
+     - without a bound the builder chose leaves of about 11 sinks once the port registers left the main tree, 1,077 buffers against 824; with the release 1.6 netlist a bound of 24 gave leaves of up to 24 sinks on BUFx12f cells, and 20 took the clock network from 2.67 to 2.41 mW on the workload
    * - Clock wire estimate
      - M5 resistance
      - the tree is routed on M4 to M7, and the platform's default estimate of 51 ohm/um is nearly three times M5's
