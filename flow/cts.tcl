@@ -60,7 +60,7 @@ foreach gate [dict keys $port_gates] {
 }
 puts "CTS [llength $port_pins] port registers and gates taken off clk ([dict size $port_gates] gates)"
 
-build_clock_trees -no_timing -sink_clustering_size 24 -sink_clustering_max_diameter 50
+build_clock_trees -no_timing -sink_clustering_size 20 -sink_clustering_max_diameter 50
 
 # GATES ALONE ON A LEAF
 # The builder takes a clock gate for a flop, so a gate that is the only load

@@ -50,6 +50,22 @@ for {set round 1} {$round <= $rounds && [eco_state]} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules
 read_flow_constraints_on_wires
 }
+
+# POWER
+# Setup repair sizes up more cells than the margin needs, so one more round
+# sizes down where the slack exceeds it, then repairs hold again.
+remove_fillers
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $setup_margin
+repair_hold $hold_margin
+detailed_placement
+filler_placement $fill_cells
+connect_supplies
+global_route -end_incremental
+detailed_route -output_drc $drc_report -verbose 1
+extract_parasitics -for_timing -ext_model_file $rules
+read_flow_constraints_on_wires
+eco_state
 check_placement
 
 # A hold miss at the fast corner stops the flow here, since no later stage repairs.
