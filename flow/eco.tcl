@@ -52,11 +52,14 @@ read_flow_constraints_on_wires
 }
 
 # POWER
-# Setup repair sizes up more cells than the margin needs, so one more round
-# sizes down where the slack exceeds it, then repairs hold again.
+# Setup repair sizes up more cells than the goal needs, so one more round
+# sizes down where the slack exceeds 60 ps, then repairs hold again. Sign-off
+# has read setup about 12 ps better than this stage (release 1.4: +81.0
+# against +93.1 ps), so 60 ps keeps the 55 ps goal.
+set power_margin 60
 remove_fillers
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $power_margin
 repair_hold $hold_margin
 detailed_placement
 filler_placement $fill_cells
