@@ -922,11 +922,14 @@ fails without writing when one of them is missing. The thread count in the
 header is the one given to ``make base-sums``, so it must be the count of
 the build.
 
-Starting from release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Starting from a release built on every layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 (commit ``ff90026``) is built by the main flow on every layer.
-The next metal-only change starts from it as follows:
+Release 1.6's 1.0 GHz grade (commit ``19a975c``) is built by the main flow on
+every layer, and its checksums are ``eco/release_1_6_1000.sha256``. Releases
+1.4 and 1.5 carry the faults that release 1.6 mends. The steps below are
+written for release 1.4 (commit ``ff90026``); for release 1.6 take its
+commit, its checksums and ``GRADE=1000`` in their place:
 
 #. Copy release 1.4's checksums, ``eco/release_1_4.sha256`` (written by
    ``make base-sums THREADS=8`` after the release run of commit

@@ -419,3 +419,23 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 router violations
      - 12 bump sites in place of 22 and 24; worst drop 2.06%, 2.38% and 2.30% under MBIST at 1.25 times
      - `bump_pitch.rst <bump_pitch.rst>`_
+   * - Release 1.6, 900 MHz part, layout of the repaired RTL with the flow of record
+     - ``19a975c``
+     - Final files, SIGNOFF PARTIAL (``--only power,slack,clocks``, passed), own checks
+     - +67.2
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router violations
+     - 48.08 mW against the 48.0 mW goal, port skew 27.7 ps against 25 ps: not signed off
+     - `release_1_6.rst <release_1_6.rst>`_
+   * - Release 1.6, 1.0 GHz grade, whole run
+     - ``19a975c``
+     - SIGNOFF PASS (``--record``), views and own checks
+     - +61.3
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 49.70 mW (53.71 scaled), port skew 16.1 ps, 51,879 cells
+     - `release_1_6.rst <release_1_6.rst>`_

@@ -26,20 +26,20 @@ mccall_ifu_1000,bench_single_issue_ipc,1
 mccall_ifu_1000,bench_single_thread_ipc,0.853
 mccall_ifu_1000,bench_workload_end_ns,4014
 mccall_ifu_1000,bench_workload_start_ns,1514
-mccall_ifu_1000,cell_area_um2,8079.58
+mccall_ifu_1000,cell_area_um2,8121.73
 mccall_ifu_1000,core_area_um2,33550.3
 mccall_ifu_1000,die_area_um2,35151.6
-mccall_ifu_1000,excepted_endpoints,996
+mccall_ifu_1000,excepted_endpoints,1002
 mccall_ifu_1000,exceptions,16
-mccall_ifu_1000,hold_slack_ns,0.009137
+mccall_ifu_1000,hold_slack_ns,0.007757
 mccall_ifu_1000,max_delays_ns,1
 mccall_ifu_1000,period_ns,1
-mccall_ifu_1000,power_mw,49.3523
-mccall_ifu_1000,power_scaled_memories_mw,53.439
-mccall_ifu_1000,setup_slack_ns,0.07445
-mccall_ifu_1000,synth_cells,42439
-mccall_ifu_1000,timed_endpoints,95754
-mccall_ifu_1000,wire_length_um,484298
+mccall_ifu_1000,power_mw,49.7011
+mccall_ifu_1000,power_scaled_memories_mw,53.7133
+mccall_ifu_1000,setup_slack_ns,0.061317
+mccall_ifu_1000,synth_cells,43649
+mccall_ifu_1000,timed_endpoints,96394
+mccall_ifu_1000,wire_length_um,485384
 mccall_ifu_16k,bench_cycles,4013
 mccall_ifu_16k,bench_issue_ipc,2
 mccall_ifu_16k,bench_redirect_cycles,8

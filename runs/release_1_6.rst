@@ -1,0 +1,145 @@
+Release 1.6: repairs of the flush, cache, MBIST and bump faults
+===============================================================
+
+Release 1.6 mends five functional faults of releases 1.4 and 1.5 and of the
+16 KB part's first pass, and puts the bumps on a true 50 um array
+(*McCall-IFU design review*, rows 14, 69 and 81 to 85). Both parts and both
+grades share the RTL and the flow. Each repair has a bench case that fails
+on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Mend
+     - Bench case
+   * - A second flush of a thread one to three cycles after the first
+       gives an op of the discarded path the cluster's epoch
+     - The flushed thread's ops in R1 and R2 are dropped in the flush
+       cycle; a port 1 op whose port 0 partner was dropped moves to port 0
+     - ``+test=redirect``, ``+test=random`` with second flushes
+   * - Threads that loop on lines of one set starve each other
+     - A line installed for a waiting thread is kept until that thread's
+       next lookup in the bank, its flush or its disable; misses that cannot
+       take the miss register take it in turn (``rtl/ifu_fe_allocation.v``)
+     - ``+test=miss +then=one_set``
+   * - A TAP that powered up in a DR state starts MBIST when TCK first runs
+       with TMS high
+     - The core counts updates of ``MBIST_CTRL`` from its reset: 0 arms, 1
+       starts if armed
+     - ``+test=reset_tap +then=tap_power_up``
+   * - A start bit rise during a run starts a second run
+     - Updates during a run are ignored
+     - ``+test=review +then=mbist_restart``
+   * - A core reset during a status read shows a failing run as passing
+     - The fail bits are kept over a core reset, behind the cleared done
+     - ``+test=review +then=mbist_reset_read``
+   * - The bump array is twice as dense as a 50 um pitch
+     - One array at a 50 um pitch, 12 sites on each L
+     - record `bump pitch <bump_pitch.rst>`_
+
+Synthesis gave 43,844 cells at 900 MHz against release 1.4's 42,474 and
+43,649 at 1,000 ps against release 1.5's 42,439. The new logic is 74 flops
+and six clock gates in the cache banks, three flops in the MBIST start, the
+port 0 move in the issue slots, and the R1 and R2 drops, but the windows,
+whose RTL did not change, grew by about 670 cells: the drops load the flush
+nets, and synthesis saw the flush-to-window paths at +1.5 ps of its estimate
+where release 1.4 had +14 ps.
+
+Power
+-----
+
+The first layout of the repaired RTL at 900 MHz (commit ``591e1e2``) took
+48.56 mW on the workload against release 1.4's 47.96 mW and the goal of
+48.0 mW: the clock network 2.67 mW against 2.43, sequential 3.77 against
+3.69, combinational 5.99 against 5.72. The main tree had 804 leaf buffers,
+304 of them BUFx12f, where the old RTL on the same flow had 876 leaves and
+199 BUFx12f. Two changes went into the flow, each measured by the sign-off
+power check on a layout of its own (``signoff run ... --only power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, 900 MHz
+     - Workload power
+     - Clock network
+     - Flow setup at SS
+   * - Repaired RTL, leaves of at most 24 sinks
+     - 48.56 mW
+     - 2.67 mW
+     - +81.0 ps
+   * - Leaves of at most 20 sinks
+     - 48.18 mW
+     - 2.41 mW
+     - +96.9 ps
+   * - The same and 16 sinks
+     - 48.09 mW
+     - ..
+     - +72.5 ps
+   * - 20 sinks and a power round at the end of the ECO stage, 70 ps aim
+     - 48.12 mW
+     - 2.41 mW
+     - +74.9 ps
+   * - 20 sinks and the power round at a 60 ps aim (commit ``19a975c``)
+     - 48.08 mW
+     - 2.41 mW
+     - +62.1 ps
+
+The last row is the flow of record. Sixteen sinks gave 0.03 mW more for 50
+more buffers and was not kept. The 900 MHz part stays 0.08 mW over its goal.
+
+Runs
+----
+
+1.0 GHz grade. ``make signoff GRADE=1000 SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=7`` on a clean checkout of commit ``19a975c`` with an empty
+build folder gave SIGNOFF PASS on ``mccall_ifu_1000`` (28 passed; record
+not applicable in a recording run, whose figures are now those of
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  goals        8 of 8 items passed
+   figures: synth_cells=43649 power_mw=49.701 period_ns=1 setup_slack_ns=0.061317
+      hold_slack_ns=0.007757 power_scaled_memories_mw=53.713
+   drop/VDD 1.2287 % (at most 2.4), drop/VSS 1.5469 % (at most 2.4)
+   port_skew/func/SS/clk 0.016092 ns, u_frontend.bank[0].u_cache.request_pending at 0.3494, mean 0.3333
+   SIGNOFF PASS mccall_ifu_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+900 MHz part. No whole run was made. On the layout of commit ``19a975c``
+(``make final THREADS=8`` on a clean checkout; its final.def and final.v
+are byte for byte those of the layout that the partial run read),
+``signoff run signoff/mccall_ifu.toml --only power,slack,clocks`` passed
+its three checks but misses two goals of the configuration:
+
+.. code-block:: text
+
+   figures: power_mw=48.078 period_ns=1.111 setup_slack_ns=0.067238 hold_slack_ns=0.007852
+   port_skew/func/SS/clk 0.027722 ns (at most 0.05555), u_frontend.bank[0].u_cache.u_allocation.refused[1] at 0.2947, mean 0.3224
+   port_skew/func/FF/clk 0.017151 ns
+
+The power goal is 48.0 mW and the port skew goal 25 ps, so the 900 MHz part
+is not signed off in release 1.6. The worst port register is a refused
+mark of the new cache allocation logic, 27.7 ps before the mean of the
+port registers at SS. The project's own
+checks on the same files: ``make check-slvt`` 522 of 52,359 cells SLVT
+(1.00%), ``make check-floorplan-final`` 53.9% of the L with the spares,
+``make check-ir-mbist`` VDD 1.79% and VSS 2.02% at 62.40 mW from 6 bump
+sites a rail.
+
+Not run or not met
+------------------
+
+* The 900 MHz part: no whole run; power 48.08 mW against 48.0 and port
+  skew 27.7 ps against 25 ps.
+* The 16 KB part: not rebuilt. Its floorplan stage stops on the repaired
+  netlist (45,823 cells), which plans 31,560 um2 of L at 53% against the
+  frozen 31,463 um2.
+* No run with ``--release``: the recording run renews ``runs/signoff.csv``,
+  and a release run on top of it was not made.
