@@ -38,6 +38,26 @@ on the RTL before it.
      - One array at a 50 um pitch, 12 sites on each L
      - record `bump pitch <bump_pitch.rst>`_
 
+The bench of commit ``62a398e`` was run (``signoff run ... --only bench``)
+on two copies of the RTL before the repairs. With the RTL of commit
+``4951819`` 11 of 12 runs fail, all first on the flush checks; the redirect
+run fails on the second flush (an op with the current epoch one cycle after
+a redirect, before any op from the restart PC could arrive). With only the
+flush repair added, three runs fail on the other faults:
+
+.. code-block:: text
+
+   miss,then=cache_ways,cross_thread,one_set: install race: 17 of 76 requests of X and Z came
+      before their thread had fetched the line since its last request
+   reset_tap,then=tap_power_up,single_issue: port 0: rs1 (x6) should be 0x0000054b ... rs1 0x00000000
+   review,then=mbist_windows,mbist_restart,mbist_reset_read: MBIST_STATUS read done 0 ... 2719 cycles
+      after the start, with the start bit written 0 and then 1 again 1009 cycles into the run
+
+The review run stops at ``mbist_restart``, so the status read over a core
+reset (``mbist_reset_read``) was not seen failing in the bench on the old
+RTL; a directed simulation of the old RTL read 0x4000 there, and the bench
+case was written to the same sequence.
+
 Synthesis gave 43,844 cells at 900 MHz against release 1.4's 42,474 and
 43,649 at 1,000 ps against release 1.5's 42,439. The new logic is 74 flops
 and six clock gates in the cache banks, three flops in the MBIST start, the
