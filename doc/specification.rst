@@ -735,7 +735,7 @@ reference, is unchanged.
        error bit, no alias at the eight addresses one bit away from 0x05.
        The value survives a ring reset, and a core reset clears it, after
        which the block issues two ops a cycle and predicts again
-   * - ``+test=reset_tap +then=single_issue``
+   * - ``+test=reset_tap +then=tap_power_up,single_issue``
      - The four-thread workload with ``SINGLE_ISSUE`` set from the first
        fetch: one op a cycle, all on port 0 (``single_issue_ipc``, 1.000
        over 2,000 cycles, at least 0.95 required), ``ISSUED`` exact, and two
