@@ -1034,8 +1034,8 @@ two more of them.
      - In the flush cycle the thread's ops in R1 and R2 are dropped, and a
        port 1 op whose port 0 partner was dropped moves to port 0. Only the
        op already in the issue register reaches a port with the old epoch,
-       one cycle after the redirect cycle, where the cluster judges it
-       against its copy before any later flush.
+       one cycle after the redirect cycle, where the cluster discards it by
+       its epoch, or with a second flush of the thread sent in that cycle.
      - ``+test=redirect``, ``+test=random`` with second flushes 1 to 3
        cycles apart
    * - 82

@@ -639,9 +639,9 @@ ports they come to these:
 * The execution cluster is reset with the block by ``rst_n``, so no op issued
   before a core reset returns after it, and its epoch copies restart at 0.
 * ``ring_rst_n`` clears the ring node alone. Messages that arrive while it is
-  low are dropped and ``ring_out_valid`` is low. A request that reaches the
-  node while ``rst_n`` is low is answered with the error bit set, unless
-  ``rst_n`` rises before the core takes it, in which case it is done.
+  low are dropped and ``ring_out_valid`` is low. How the node answers a
+  request that comes during or just after a core reset is stated in
+  *McCall-IFU interface*, section "Register ring".
 * ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears
   the MBIST start bit. A running MBIST is not stopped.
 * After each reset the first cycle is an ordinary one. ``l2_rsp_ready``

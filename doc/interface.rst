@@ -384,8 +384,8 @@ in the same cycle as that op's return or later, and it obeys these rules:
 * With the redirect it discards every op of that thread that it still holds
   and returns none of them. It keeps a copy of each thread's epoch, flips it
   when it sends a flush, and discards every later arrival of the thread whose
-  epoch differs from that copy. An arrival in the cycle in which the cluster
-  sends a flush of the thread is judged against the copy before that flush.
+  epoch differs from that copy. An arrival of the thread in the cycle in
+  which the cluster sends a flush of it is discarded with the flush.
   A redirect without flush changes no epoch. Both copies are 0 after core
   reset.
 * It redirects every op that was predicted taken and is not a taken branch or
@@ -396,7 +396,7 @@ The flush empties the thread in the IFU: its fetch stages, its fetch queue
 entries, its window, its busy bits, its count and its wait on a miss. Of the
 ops of the thread that were selected before the flush, at most one still
 appears on an issue port, in the cycle after the redirect cycle, with the
-old epoch. The others never appear. The first op fetched from ``redir_pc``
+old epoch. The others never appear after the redirect cycle. The first op fetched from ``redir_pc``
 appears on an issue port eight cycles after the redirect cycle, when nothing
 contends with it. A refill of the thread that is in progress completes into
 the cache.
@@ -477,8 +477,11 @@ leaves, or later, is taken.
 
 A request that reaches the node while ``rst_n`` is low is answered with
 ``ring_out_error`` set, unless ``rst_n`` rises before the core takes it, in
-which case it is done. A request that reaches the node after ``rst_n`` has
-risen is done. A request that an ``rst_n`` assertion overtakes is answered
+which case it is done; a write answered with the error bit in this way may
+still take effect. A request that reaches the node after ``rst_n`` has
+risen is done, except that with ``clk`` slower than 2.5 ns one that reaches
+it before the second ``clk`` edge after the first edge that samples
+``rst_n`` high is treated as one that came while ``rst_n`` was low. A request that an ``rst_n`` assertion overtakes is answered
 with ``ring_out_error`` set; whether a write that ``rst_n`` overtook took
 effect is not defined, since the reset clears the register anyway. Unmapped addresses answer with the error bit
 set and read data 0.

@@ -1266,12 +1266,10 @@ and operands").
   keep their values behind the cleared done. The start bit in the TAP is
   untouched, and a new run needs an update of ``MBIST_CTRL`` with 0 and
   then one with 1 after the reset.
-* The ring node, which runs on ``ring_clk``, answers a request that reaches
-  it while ``rst_n`` is low with the error bit, unless ``rst_n`` rises before
-  the core takes it, in which case it is done. A request that reaches the
-  node after ``rst_n`` has risen is done, and one that the reset overtakes is
-  answered with the error bit. The core side of the handshake is idle when
-  the reset ends.
+* The ring node, which runs on ``ring_clk``, answers a request that comes
+  during or just after the reset, or that the reset overtakes, as *McCall-IFU
+  interface*, section "Register ring", states. The core side of the
+  handshake is idle when the reset ends.
 * After the reset each thread starts at its reset PC, enabled, and its first
   fetch misses. ``l2_rsp_ready`` rises at the first edge at which ``rst_n``
   is sampled high. A redirect in the first cycle after the reset is taken
