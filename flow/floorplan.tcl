@@ -57,7 +57,10 @@ proc core_l_area {die_width die_height notch_width notch_height} {
 # above gave 53% of the L, and later netlists keep it, so that the outline,
 # pins and bump array stay as integration has them. The 16 KB part's was the
 # smallest square box on the grids whose L held the budget of its first
-# full pass.
+# full pass. A netlist after the freeze plans its budget on that L, and the
+# stage stops only where the plan passes 55%, one point under the top of
+# the band that the final floorplan check holds, since the placed cells come
+# to about a point more than the plan with the spares.
 if {$cache_kb == 8} {
   set die_width 187.056
   set die_height 187.920
@@ -73,14 +76,17 @@ set sizing frozen
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 set core_l_area [core_l_area $die_width $die_height $notch_width $notch_height]
-if {$l_area > $core_l_area} {
-  error [format "floorplan: the netlist plans %.1f um2 of L for 53%%, more than the frozen %.1f um2" $l_area $core_l_area]
+set planned_utilization [expr {($planned_cells + $macro_area) / $core_l_area + $tap_share}]
+set utilization_ceiling 0.55
+if {$planned_utilization > $utilization_ceiling} {
+  error [format "floorplan: the netlist plans %.1f%% of the frozen L (%.1f um2), more than %.0f%%" \
+    [expr {100 * $planned_utilization}] $core_l_area [expr {100 * $utilization_ceiling}]]
 }
 
 puts [format "AREA cells %.1f um2, scan growth %.1f, repair allowance %.1f, macros %.1f" \
   $cell_area $scan_growth [expr {$cell_area * $repair_share}] $macro_area]
-puts [format "OUTLINE L area %.1f um2 planned, %.1f um2 %s, die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
-  $l_area $core_l_area $sizing $die_width $die_height $notch_width $notch_height $notch_x $notch_y]
+puts [format "OUTLINE L area %.1f um2 at 53%%, %.1f um2 %s (%.1f%% planned), die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
+  $l_area $core_l_area $sizing [expr {100 * $planned_utilization}] $die_width $die_height $notch_width $notch_height $notch_x $notch_y]
 
 # The die is the L polygon itself, so the notch holds no rows and no
 # resources for the placer or the router.
