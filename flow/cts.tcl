@@ -105,6 +105,49 @@ if {[info exists ::env(FLOW_GATE_LEAF_BYPASS)] && $::env(FLOW_GATE_LEAF_BYPASS) 
   }
 }
 
+# SMALL GATED BRANCHES
+# The builder gives every tree the root buffer that build_clock_trees names,
+# BUFx12f, also the branch of a clock gate that clocks a single leaf's worth
+# of flops, where the root drives flops and no buffer (41 of the 150 gated
+# branches at 900 MHz). A BUFx4 there reaches the flops at about the same
+# time, since it loads the gate less and drives the flops more slowly (the
+# allocation marks' branch: 295.7 against 298.1 ps at slow, tree stage), and
+# the clock network took 0.03 mW less on the workload. With
+# FLOW_SMALL_BRANCH_ROOT naming a cell, such roots take it.
+if {[info exists ::env(FLOW_SMALL_BRANCH_ROOT)] && $::env(FLOW_SMALL_BRANCH_ROOT) ne ""} {
+  set small_root_master [[ord::get_db] findMaster $::env(FLOW_SMALL_BRANCH_ROOT)]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL" || [llength [$gate_net getITerms]] != 2} {
+      continue
+    }
+    set root ""
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+    if {$root eq "" || ![string match clkbuf_0_* [$root getName]]} {
+      continue
+    }
+    set flops_only 1
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set flops_only 0
+      }
+    }
+    if {$flops_only} {
+      $root swapMaster $small_root_master
+      incr resized
+    }
+  }
+  puts "CTS $resized roots of gated branches that drive flops alone now $::env(FLOW_SMALL_BRANCH_ROOT)"
+}
+
 # Each macro gets a buffer of its own by its clock pins, fed from the input
 # of the nearest leaf buffer of the ungated clk tree, so that it reaches the
 # macro at about the flops' arrival. A clock pin loads 25 fF, too much to
@@ -258,6 +301,109 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew 30
 estimate_parasitics -placement
+
+# LEAF BALANCE
+# The builder hangs each clock gate high enough to balance a deep branch, so
+# the small gated branches (a gate, its root buffer and 6 to 12 flops) reach
+# their flops early, and a few plain leaves come late. Registers of every
+# kind sit on port paths (rst_n's among them), so the clocks check counts
+# these too: at 900 MHz the allocation marks' branch read 27.7 ps before the
+# mean at sign-off, against the 25 ps goal. With FLOW_LEAF_BALANCE set to a
+# bound in ps, a gated branch whose flops' mean comes earlier than the bound
+# before all registers' mean gets a BUFx2 in front of its gate, one at a
+# time up to three, and a plain leaf later than the bound is sized up.
+proc sinks_of_net {net} {
+  set names {}
+  set next [list $net]
+  while {[llength $next] > 0} {
+    set net [lindex $next 0]
+    set next [lrange $next 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        lappend next [[$inst findITerm Y] getNet]
+      } elseif {[string match SDFH* $master_name]} {
+        lappend names [string map {\\ ""} [$inst getName]]
+      }
+    }
+  }
+  return $names
+}
+
+proc leaf_offsets {groups} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set mean [::clock_arrival::mean $pins]
+  set arrival {}
+  dict for {pin latency} $pins {
+    dict set arrival [get_full_name [$pin instance]] $latency
+  }
+  set offsets {}
+  dict for {name members} $groups {
+    set sum 0.0
+    set count 0
+    foreach member $members {
+      if {[dict exists $arrival $member]} {
+        set sum [expr {$sum + [dict get $arrival $member]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set offsets $name [expr {$sum / $count - $mean}]
+    }
+  }
+  return $offsets
+}
+
+if {[info exists ::env(FLOW_LEAF_BALANCE)] && $::env(FLOW_LEAF_BALANCE) ne ""} {
+  set bound $::env(FLOW_LEAF_BALANCE)
+  set gates [dict create]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name] && ![dict exists $port_gates $inst]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL"} {
+        dict set gates [$inst getName] [sinks_of_net $net]
+      }
+    } elseif {[string match clkbuf_leaf_*_clk [$inst getName]]} {
+      dict set leaves [$inst getName] [sinks_of_net [[$inst findITerm Y] getNet]]
+    }
+  }
+  set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  for {set step 1} {$step <= 3} {incr step} {
+    set changed 0
+    set offsets [leaf_offsets [dict merge $gates $leaves]]
+    dict for {name offset} $offsets {
+      if {[dict exists $gates $name] && $offset < -$bound} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]/CLK] \
+          -buffer_name gate_delay -net_name gate_delay
+        puts [format "CTS leaf balance %d: %s %.1f ps before the mean, a BUFx2 in front" $step $name [expr {-$offset}]]
+        incr changed
+      } elseif {[dict exists $leaves $name] && $offset > $bound} {
+        set inst [$block findInst $name]
+        set at [lsearch $sizes [[$inst getMaster] getName]]
+        if {$at >= 0 && $at < [llength $sizes] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+          puts [format "CTS leaf balance %d: %s %.1f ps after the mean, now %s" $step $name $offset [lindex $sizes [expr {$at + 1}]]]
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set offsets [dict values [leaf_offsets [dict merge $gates $leaves]]]
+  puts [format "CTS leaf balance: gated branches and plain leaves from %+.1f to %+.1f ps about the mean at slow" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # PORT TREE BALANCE
 # The port registers' mean arrival must meet all registers' mean, which the
