@@ -56,10 +56,21 @@ read_flow_constraints_on_wires
 # sizes down where the slack exceeds 60 ps, then repairs hold again. Sign-off
 # has read setup about 12 ps better than this stage (release 1.4: +81.0
 # against +93.1 ps), so 60 ps keeps the 55 ps goal.
+#
+# The repair takes the whole round back when it leaves any endpoint under the
+# aim (RSZ-9930), which left one 900 MHz layout with none of its 5,229 size
+# changes and 0.09 mW more in the logic. A round that changed no area is
+# tried again 10 ps higher, twice at most.
 set power_margin 60
 remove_fillers
 global_route -start_incremental
+set area_before [rsz::design_area]
 repair_timing -recover_power 100 -setup_margin $power_margin
+for {set try 2} {$try <= 3 && abs([rsz::design_area] - $area_before) <= 1e-6 * $area_before} {incr try} {
+  incr power_margin 10
+  puts "ECO power round changed no area, again at $power_margin ps"
+  repair_timing -recover_power 100 -setup_margin $power_margin
+}
 repair_hold $hold_margin
 detailed_placement
 filler_placement $fill_cells
