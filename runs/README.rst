@@ -439,3 +439,13 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (73 of 361 windows)
      - 49.70 mW (53.71 scaled), port skew 16.1 ps, 51,879 cells
      - `release_1_6.rst <release_1_6.rst>`_
+   * - Release 1.6, 16 KB part, whole run
+     - ``b0f88d4``
+     - SIGNOFF PASS (``--record``), views and own checks
+     - +70.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (89 of 441 windows)
+     - 60.72 mW, port skew 23.1 ps, 54.1% of the L, 45,805 cells from synthesis
+     - `release_1_6.rst <release_1_6.rst>`_

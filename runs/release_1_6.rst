@@ -105,8 +105,105 @@ power check on a layout of its own (``signoff run ... --only power``):
      - 2.41 mW
      - +62.1 ps
 
-The last row is the flow of record. Sixteen sinks gave 0.03 mW more for 50
-more buffers and was not kept. The 900 MHz part stays 0.08 mW over its goal.
+The last row was the flow of commit ``19a975c``. Sixteen sinks gave
+0.03 mW more for 50 more buffers and was not kept. The 900 MHz part stayed
+0.08 mW over its goal.
+
+900 MHz part
+------------
+
+Port skew. On the layout of commit ``19a975c`` the sign-off clocks check put
+``u_frontend.bank[0].u_cache.u_allocation.refused[1]`` 27.7 ps before the
+mean of the port registers at SS. The register has a synchronous reset, so
+it lies on ``rst_n``'s port path, and it sits on the main tree, not the port
+tree. The arrivals of all 10,754 ``clk`` registers on that layout ran from
+-28.7 to +25.1 ps about the mean (flow's extraction of the final database).
+Grouped by the buffer or gate that drives their clock pins, the early ones
+were whole gated branches of 3 to 12 flops: the allocation marks' and owner
+gates, four scoreboard quarters, one thread's PC gate and the ring's
+acknowledge gate, each 18 to 26 ps early already at the tree stage. The
+builder hangs a gate high enough to balance a deep branch, and a small
+branch (gate, BUFx12f root, flops) is shorter. The late end was two plain
+leaves of 13 and 18 flops, +23 to +25 ps.
+
+The tree stage of the 900 MHz part now balances them with the trees
+estimated on placement: a gated branch more than 15 ps before the mean gets
+a BUFx2 in front of its gate (ten gates), a plain leaf more than 15 ps after
+it is sized up (seven leaves). On the routed layouts that followed, the
+registers lay within -17.8 and +20.1 ps of the mean.
+
+Power. Three further changes were each laid out from the same placement and
+measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
+--only power``); the breakdowns come from ``make power-breakdown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, 900 MHz
+     - Workload power
+     - Clock network
+     - Combinational
+     - Flow setup at SS
+   * - Leaf balance (flow of ``386c666`` without the two rows below)
+     - 48.12 mW
+     - 2.44 mW
+     - 5.80 mW
+     - +61.3 ps
+   * - And BUFx4 roots on the 41 gated branches that drive flops alone
+     - 48.19 mW
+     - 2.41 mW
+     - 5.90 mW
+     - +72.5 ps
+   * - And the power round tried again when taken back (commit ``386c666``)
+     - 48.06 mW
+     - 2.41 mW
+     - 5.77 mW
+     - +72.5 ps
+   * - Not kept: the same with a placement density of 0.7 in place of 0.6
+     - 48.08 mW
+     - ..
+     - ..
+     - +61.8 ps
+   * - Not kept: the same with slack given to area and power in placement and repair (``set_opt_config -spend_slack 1``)
+     - 48.29 mW
+     - ..
+     - ..
+     - +58.7 ps
+
+In the second layout the repair took the ECO stage's power round back whole
+(RSZ-9930: its 5,229 size changes left three endpoints under the 60 ps
+aim), so the logic kept every upsize of the repair rounds and took 0.09 mW
+more; the smaller roots had still cut the clock network by 0.03 mW. The ECO
+stage now tries such a round again 10 ps higher, which on the same routed
+design kept 5,841 size and threshold changes at a 70 ps aim. The denser
+placement shortened the routed wire by about 5% without a gain in power.
+Synthesis was also tried with a power weight and the workload's port
+activity: it came out 96 to 111 ps short of the clock at synthesis, and was
+not laid out; higher synthesis effort gave the same netlist. The flow of
+commit ``386c666`` is the flow of record for the 900 MHz part; its 1.0 GHz
+grade rebuilds byte for byte as release 1.6's (the grade's base checksums,
+``tclsh scripts/check_base.tcl eco/release_1_6_1000.sha256
+build/grade_1000/flow``: BASE PASS), since the new tree steps are the
+900 MHz part's settings alone and its power round was not taken back.
+
+The workload power goal stays missed by 0.06 mW, after the three attempts
+that ``signoff/pending`` names. Against release 1.4 (47.96 mW) the repairs
+cost about 0.08 mW in the flops (77 new flops and six gates, among them the
+allocation order gate that opens in half the cycles) and about 0.05 mW in
+the logic, mostly the windows' flush paths.
+
+16 KB part
+----------
+
+The floorplan stage stopped on the repaired netlist because it planned the
+budget of the netlist (cells, 8% for repair, the scan flops' growth, taps)
+at 53% of the L and found 31,560 um2 against the 31,463 um2 that the part's
+RTL freeze fixed. The requirements fix the outline at RTL freeze, not the
+utilization of later netlists, and the final floorplan check holds 50 to
+56%. The stage now plans the budget on the frozen L (53.2% for this
+netlist) and stops only past 55%. The part's layout is on its frozen
+outline, pins and the 50 um bump array: 54.1% of the L with the spares,
+53.7% without, at the final floorplan check.
 
 Runs
 ----
@@ -153,13 +250,37 @@ checks on the same files: ``make check-slvt`` 522 of 52,359 cells SLVT
 ``make check-ir-mbist`` VDD 1.79% and VSS 2.02% at 62.40 mW from 6 bump
 sites a rail.
 
+16 KB part. ``make signoff PART=16k SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=6`` on a clean checkout of commit ``b0f88d4`` with an empty
+build folder gave SIGNOFF PASS on ``mccall_ifu_16k`` (28 passed), and the
+views and every own check passed; its figures are now those of
+``runs/signoff.csv``. Commit ``4a4633f`` rebuilds its final netlist, DEF and
+GDS byte for byte (``eco/release_1_6_16k.sha256``, BASE PASS).
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  mutants      2 of 2 items passed
+         survivor 2 (all), 27 (all), 97 (control): rtl/ifu_fe_allocation.v, bank_16k[1]
+   PASS  clocks       44 of 44 items passed
+   PASS  goals        3 of 3 items passed
+   figures: synth_cells=45805 die_area_um2=42909 power_mw=60.715 period_ns=1.111
+      setup_slack_ns=0.070078 hold_slack_ns=0.008268
+   drop/VDD 0.98829 % (at most 2.4), drop/VSS 1.5946 % (at most 2.4)
+   port_skew/func/SS/clk 0.023147 ns, u_ifu.u_frontend.bank_16k[1].u_cache.request_pending at 0.3583, mean 0.3351
+   SIGNOFF PASS mccall_ifu_16k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   IR MBIST PASS: VSS worst drop 14.90 mV, 2.37% of 0.63 V at the slow corner (limit 3.0%), 77.50 mW from 6 bump sites
+   PASS utilization: 54.1% of the L core (31462.9 um2): cells and taps 8559.2 um2 with 121.3 um2 of spares,
+      macros 8456.7 um2, plan 53%; 53.7% without the spares
+   INPUT HOLD CELLS PASS: 427 cells listed, bar +50.0 ps of setup, 0 named under it
+
+The final floorplan check prints the 53% of its own plan; the stage planned
+this netlist at 53.2% of the frozen L.
+
 Not run or not met
 ------------------
 
 * The 900 MHz part: no whole run; power 48.08 mW against 48.0 and port
   skew 27.7 ps against 25 ps.
-* The 16 KB part: not rebuilt. Its floorplan stage stops on the repaired
-  netlist (45,823 cells), which plans 31,560 um2 of L at 53% against the
-  frozen 31,463 um2.
 * No run with ``--release``: the recording run renews ``runs/signoff.csv``,
   and a release run on top of it was not made.

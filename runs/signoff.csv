@@ -47,16 +47,16 @@ mccall_ifu_16k,bench_single_issue_ipc,1
 mccall_ifu_16k,bench_single_thread_ipc,0.837
 mccall_ifu_16k,bench_workload_end_ns,4459
 mccall_ifu_16k,bench_workload_start_ns,1681
-mccall_ifu_16k,cell_area_um2,8322.09
+mccall_ifu_16k,cell_area_um2,8363.37
 mccall_ifu_16k,core_area_um2,41137.5
 mccall_ifu_16k,die_area_um2,42908.6
-mccall_ifu_16k,excepted_endpoints,894
+mccall_ifu_16k,excepted_endpoints,962
 mccall_ifu_16k,exceptions,16
-mccall_ifu_16k,hold_slack_ns,0.00829
+mccall_ifu_16k,hold_slack_ns,0.008268
 mccall_ifu_16k,max_delays_ns,1.111
 mccall_ifu_16k,period_ns,1.111
-mccall_ifu_16k,power_mw,60.5166
-mccall_ifu_16k,setup_slack_ns,0.08001
-mccall_ifu_16k,synth_cells,44962
-mccall_ifu_16k,timed_endpoints,98242
-mccall_ifu_16k,wire_length_um,521855
+mccall_ifu_16k,power_mw,60.715
+mccall_ifu_16k,setup_slack_ns,0.070078
+mccall_ifu_16k,synth_cells,45805
+mccall_ifu_16k,timed_endpoints,98946
+mccall_ifu_16k,wire_length_um,546847
