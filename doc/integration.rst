@@ -929,7 +929,10 @@ Release 1.6's 1.0 GHz grade (commit ``19a975c``) is built by the main flow on
 every layer, and its checksums are ``eco/release_1_6_1000.sha256``. Releases
 1.4 and 1.5 carry the faults that release 1.6 mends. The steps below are
 written for release 1.4 (commit ``ff90026``); for release 1.6 take its
-commit, its checksums and ``GRADE=1000`` in their place:
+commit, its checksums and ``GRADE=1000`` in their place. The 16 KB part of
+release 1.6 (commit ``b0f88d4``) is built on every layer too, and its final
+files' checksums are ``eco/release_1_6_16k.sha256``; the metal-only method
+has been run on the 8 KB part only.
 
 #. Copy release 1.4's checksums, ``eco/release_1_4.sha256`` (written by
    ``make base-sums THREADS=8`` after the release run of commit
