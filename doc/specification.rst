@@ -979,13 +979,11 @@ every gated branch whose flops' mean arrival at the slow corner comes more
 than 15 ps before all registers' mean gets a BUFx2 in front of its gate, one
 at a time up to three, and every plain leaf more than 15 ps after the mean
 is sized up. The builder hangs each gate high enough to balance a deep
-branch, so the small branches (a gate, its root and 3 to 12 flops) came
-early; registers of every kind lie on port paths, ``rst_n``'s among them,
-and with the RTL of release 1.6 the allocation marks' branch read 27.7 ps
-before the mean at sign-off against the 25 ps goal. The routed registers
-now lie within about 18 ps before and 20 ps after the mean. The 1.0 GHz
-grade and the 16 KB part do not take these steps, so their layouts are
-those of release 1.6's flow.
+branch, so a small branch (a gate, its root and 3 to 12 flops) comes early,
+and registers of every kind lie on port paths, ``rst_n``'s among them, so
+the port skew goal of 25 ps holds them too. The routed registers lie within
+about 18 ps before and 20 ps after the mean. The 1.0 GHz grade and the
+16 KB part do not take these steps.
 
 In shift the three clocks come from one tester clock, so after the trees
 are built the ring clock and TCK roots are delayed with BUFx4 cells to the

@@ -304,11 +304,10 @@ estimate_parasitics -placement
 
 # LEAF BALANCE
 # The builder hangs each clock gate high enough to balance a deep branch, so
-# the small gated branches (a gate, its root buffer and 6 to 12 flops) reach
+# the small gated branches (a gate, its root buffer and 3 to 12 flops) reach
 # their flops early, and a few plain leaves come late. Registers of every
-# kind sit on port paths (rst_n's among them), so the clocks check counts
-# these too: at 900 MHz the allocation marks' branch read 27.7 ps before the
-# mean at sign-off, against the 25 ps goal. With FLOW_LEAF_BALANCE set to a
+# kind sit on port paths (rst_n's among them), so the port skew goal of
+# 25 ps holds these too. With FLOW_LEAF_BALANCE set to a
 # bound in ps, a gated branch whose flops' mean comes earlier than the bound
 # before all registers' mean gets a BUFx2 in front of its gate, one at a
 # time up to three, and a plain leaf later than the bound is sized up.

@@ -58,9 +58,8 @@ read_flow_constraints_on_wires
 # against +93.1 ps), so 60 ps keeps the 55 ps goal.
 #
 # The repair takes the whole round back when it leaves any endpoint under the
-# aim (RSZ-9930), which left one 900 MHz layout with none of its 5,229 size
-# changes and 0.09 mW more in the logic. A round that changed no area is
-# tried again 10 ps higher, twice at most.
+# aim, so a round that changed no area is tried again 10 ps higher, twice at
+# most.
 set power_margin 60
 remove_fillers
 global_route -start_incremental

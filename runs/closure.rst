@@ -252,11 +252,9 @@ Congestion
 
 Global routing ended with no overflow on any layer (M2 11.5%, M3 28.2%, M4
 23.5%, M5 15.2%, M6 17.3%, M7 21.2% of resources), and detailed routing
-with no violation.
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (18.2, 77.5) (20.5, 79.8) um: 116% of what detailed routing can fill; 0.7% of the die is above 100%.
+with no violation. The global router reported its tightest area at (18.2,
+77.5) to (20.5, 79.8) um, at 116% of what detailed routing can fill, with
+0.7% of the die above 100%.
 
 The router's tightest gcell lies beside the bank 1 data macro, where the
 refill bus turns east. Over the register file we measured routed track use

@@ -171,8 +171,7 @@ measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
      - +58.7 ps
 
 In the second layout the repair took the ECO stage's power round back whole
-(RSZ-9930: its 5,229 size changes left three endpoints under the 60 ps
-aim), so the logic kept every upsize of the repair rounds and took 0.09 mW
+(its 5,229 size changes left three endpoints under the 60 ps aim), so the logic kept every upsize of the repair rounds and took 0.09 mW
 more; the smaller roots had still cut the clock network by 0.03 mW. The ECO
 stage now tries such a round again 10 ps higher, which on the same routed
 design kept 5,841 size and threshold changes at a 70 ps aim. The denser
