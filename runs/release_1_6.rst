@@ -164,7 +164,7 @@ measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
      - ..
      - ..
      - +61.8 ps
-   * - Not kept: the same with slack given to area and power in placement and repair (``set_opt_config -spend_slack 1``)
+   * - Not kept: the same with the slack beyond the aim given to area and power in timing-driven placement and setup repair
      - 48.29 mW
      - ..
      - ..
