@@ -449,3 +449,23 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (89 of 441 windows)
      - 60.72 mW, port skew 23.1 ps, 54.1% of the L, 45,805 cells from synthesis
      - `release_1_6.rst <release_1_6.rst>`_
+   * - Release 1.6, 900 MHz part, trial layouts of the tree steps and power round (five, from one netlist)
+     - ``386c666`` and trials on it
+     - Final files, sign-off ``--only power`` each
+     - +58.7 to +72.5 (flow)
+     - 0
+     - +9.7 to +10.2 (FF, flow)
+     - 0
+     - 0 router violations
+     - 48.06 to 48.29 mW; registers within -17.8 and +20.1 ps of the mean
+     - `release_1_6.rst <release_1_6.rst>`_
+   * - Release 1.6, 900 MHz part, whole run
+     - ``4a4633f``
+     - SIGNOFF OPEN (``--record``; power goal pending), views and own checks
+     - +65.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (73 of 361 windows)
+     - 48.06 mW against the 48.0 mW goal, port skew 19.8 ps, 52,351 cells
+     - `release_1_6.rst <release_1_6.rst>`_

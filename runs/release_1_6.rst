@@ -132,7 +132,8 @@ a BUFx2 in front of its gate (ten gates), a plain leaf more than 15 ps after
 it is sized up (seven leaves). On the routed layouts that followed, the
 registers lay within -17.8 and +20.1 ps of the mean.
 
-Power. Three further changes were each laid out from the same placement and
+Power. Three further changes, and two that were not kept, were each laid
+out from the same netlist (the first three from the same placement) and
 measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
 --only power``); the breakdowns come from ``make power-breakdown``.
 
@@ -180,7 +181,7 @@ Synthesis was also tried with a power weight and the workload's port
 activity: it came out 96 to 111 ps short of the clock at synthesis, and was
 not laid out; higher synthesis effort gave the same netlist. The flow of
 commit ``386c666`` is the flow of record for the 900 MHz part; its 1.0 GHz
-grade rebuilds byte for byte as release 1.6's (the grade's base checksums,
+grade (and that of commit ``ed96c01``) rebuilds byte for byte as release 1.6's (the grade's base checksums,
 ``tclsh scripts/check_base.tcl eco/release_1_6_1000.sha256
 build/grade_1000/flow``: BASE PASS), since the new tree steps are the
 900 MHz part's settings alone and its power round was not taken back.
@@ -228,33 +229,54 @@ not applicable in a recording run, whose figures are now those of
    port_skew/func/SS/clk 0.016092 ns, u_frontend.bank[0].u_cache.request_pending at 0.3494, mean 0.3333
    SIGNOFF PASS mccall_ifu_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-900 MHz part. No whole run was made. On the layout of commit ``19a975c``
-(``make final THREADS=8`` on a clean checkout; its final.def and final.v
-are byte for byte those of the layout that the partial run read),
-``signoff run signoff/mccall_ifu.toml --only power,slack,clocks`` passed
-its three checks but misses two goals of the configuration:
+900 MHz part, first layout. On the layout of commit ``19a975c`` (``make
+final THREADS=8`` on a clean checkout), ``signoff run
+signoff/mccall_ifu.toml --only power,slack,clocks`` passed its three checks
+but missed two goals of the configuration:
 
 .. code-block:: text
 
    figures: power_mw=48.078 period_ns=1.111 setup_slack_ns=0.067238 hold_slack_ns=0.007852
    port_skew/func/SS/clk 0.027722 ns (at most 0.05555), u_frontend.bank[0].u_cache.u_allocation.refused[1] at 0.2947, mean 0.3224
-   port_skew/func/FF/clk 0.017151 ns
 
-The power goal is 48.0 mW and the port skew goal 25 ps, so the 900 MHz part
-is not signed off in release 1.6. The worst port register is a refused
-mark of the new cache allocation logic, 27.7 ps before the mean of the
-port registers at SS. The project's own
-checks on the same files: ``make check-slvt`` 522 of 52,359 cells SLVT
-(1.00%), ``make check-floorplan-final`` 53.9% of the L with the spares,
-``make check-ir-mbist`` VDD 1.79% and VSS 2.02% at 62.40 mW from 6 bump
-sites a rail.
+900 MHz part, whole run. ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=7`` on a clean checkout of commit ``4a4633f`` (flow of
+``386c666``) gave SIGNOFF OPEN on ``mccall_ifu``: 27 checks passed and the
+goals check is open on the workload power alone, which ``signoff/pending``
+lists. The views and every own check passed on the same files; the figures
+are now those of ``runs/signoff.csv``. Commit ``ed96c01`` rebuilds its final
+netlist, DEF and GDS byte for byte (``eco/release_1_6_900.sha256``, BASE
+PASS).
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  goals        5 of 6 items passed
+   goals power_mw fail | 48.06 (at most 48)
+   goals setup_slack_ns pass | 0.065723 (at least 0.055)
+   goals port_skew_ns pass | 0.019845 (at most 0.025)
+   port_skew/func/SS/clk 0.019845 ns, u_ring.u_regs.thread_en_q[0] at 0.3422, mean 0.3224; 0 of 2299 port registers over
+   port_skew/func/FF/clk 0.017759 ns, u_frontend.u_refill.beat_data[66] at 0.1843, mean 0.1666
+   drop/VDD 1.2549 % (at most 2.4), drop/VSS 1.4374 % (at most 2.4)
+   figures: synth_cells=43830 power_mw=48.06 period_ns=1.111 setup_slack_ns=0.065723 hold_slack_ns=0.008577
+   SIGNOFF OPEN mccall_ifu (not signed off): 27 passed; open: goals; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+   SLVT PASS: 530 of 52351 standard cells are SLVT (1.01%, limit 28%)
+   IR MBIST PASS: VSS worst drop 12.60 mV, 2.00% of 0.63 V at the slow corner (limit 3.0%), 62.30 mW from 6 bump sites
+   PASS utilization: 53.8% of the L core (25544.2 um2) ... 53.4% without the spares
+   INPUT HOLD CELLS PASS: 708 cells listed, bar +50.0 ps of setup, 0 named under it
+
+The power figure is that of the trial layout with the same flow (48.06 mW),
+so the layout of record is the best of the attempts above.
 
 16 KB part. ``make signoff PART=16k SIGNOFF_FLAGS=--record THREADS=8
 SIGNOFF_THREADS=6`` on a clean checkout of commit ``b0f88d4`` with an empty
 build folder gave SIGNOFF PASS on ``mccall_ifu_16k`` (28 passed), and the
 views and every own check passed; its figures are now those of
-``runs/signoff.csv``. Commit ``4a4633f`` rebuilds its final netlist, DEF and
-GDS byte for byte (``eco/release_1_6_16k.sha256``, BASE PASS).
+``runs/signoff.csv``. Commits ``4a4633f`` and ``ed96c01`` rebuild its final
+netlist, DEF and GDS byte for byte (``eco/release_1_6_16k.sha256``, BASE PASS).
 
 .. code-block:: text
 
@@ -279,7 +301,7 @@ this netlist at 53.2% of the frozen L.
 Not run or not met
 ------------------
 
-* The 900 MHz part: no whole run; power 48.08 mW against 48.0 and port
-  skew 27.7 ps against 25 ps.
-* No run with ``--release``: the recording run renews ``runs/signoff.csv``,
-  and a release run on top of it was not made.
+* The 900 MHz part is not signed off: its workload power is 48.06 mW
+  against the 48.0 mW goal after three attempts (``signoff/pending``).
+* No run with ``--release`` on any level: each recording run renews
+  ``runs/signoff.csv``, and no release run was made on top of it.

@@ -6,19 +6,19 @@ mccall_ifu,bench_single_issue_ipc,1
 mccall_ifu,bench_single_thread_ipc,0.837
 mccall_ifu,bench_workload_end_ns,4459
 mccall_ifu,bench_workload_start_ns,1681
-mccall_ifu,cell_area_um2,8068.15
+mccall_ifu,cell_area_um2,8110.39
 mccall_ifu,core_area_um2,33550.3
 mccall_ifu,die_area_um2,35151.6
-mccall_ifu,excepted_endpoints,996
+mccall_ifu,excepted_endpoints,938
 mccall_ifu,exceptions,16
-mccall_ifu,hold_slack_ns,0.009053
+mccall_ifu,hold_slack_ns,0.008577
 mccall_ifu,max_delays_ns,1.111
 mccall_ifu,period_ns,1.111
-mccall_ifu,power_mw,47.9558
-mccall_ifu,setup_slack_ns,0.08563
-mccall_ifu,synth_cells,42474
-mccall_ifu,timed_endpoints,95754
-mccall_ifu,wire_length_um,494336
+mccall_ifu,power_mw,48.0595
+mccall_ifu,setup_slack_ns,0.065723
+mccall_ifu,synth_cells,43830
+mccall_ifu,timed_endpoints,96394
+mccall_ifu,wire_length_um,477430
 mccall_ifu_1000,bench_cycles,4013
 mccall_ifu_1000,bench_issue_ipc,2
 mccall_ifu_1000,bench_redirect_cycles,8
