@@ -239,9 +239,12 @@ but missed two goals of the configuration:
    figures: power_mw=48.078 period_ns=1.111 setup_slack_ns=0.067238 hold_slack_ns=0.007852
    port_skew/func/SS/clk 0.027722 ns (at most 0.05555), u_frontend.bank[0].u_cache.u_allocation.refused[1] at 0.2947, mean 0.3224
 
-900 MHz part, whole run. ``make signoff SIGNOFF_FLAGS=--record THREADS=8
-SIGNOFF_THREADS=7`` on a clean checkout of commit ``4a4633f`` (flow of
-``386c666``) gave SIGNOFF OPEN on ``mccall_ifu``: 27 checks passed and the
+900 MHz part, whole run. On a clean checkout of commit ``5d3115b`` with
+an empty build folder, ``make final THREADS=8`` built the layout; the
+checkout then took commit ``4a4633f``, which adds ``signoff/pending`` and
+changes no input of the flow, and ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_THREADS=7`` (flow of ``386c666``) reused the layout and
+gave SIGNOFF OPEN on ``mccall_ifu``: 27 checks passed and the
 goals check is open on the workload power alone, which ``signoff/pending``
 lists. The views and every own check passed on the same files; the figures
 are now those of ``runs/signoff.csv``. Commit ``ed96c01`` rebuilds its final
