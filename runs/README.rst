@@ -459,6 +459,16 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 router violations
      - 48.06 to 48.29 mW; registers within -17.8 and +20.1 ps of the mean
      - `release_1_6.rst <release_1_6.rst>`_
+   * - Release 1.6, 900 MHz part, trial with clock gates from synthesis on the register enables
+     - ``78ba10f`` with the trial's changes uncommitted
+     - Final files, SIGNOFF PARTIAL (``--only power,slack,clocks``, passed)
+     - +68.1
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router violations
+     - 49.11 mW against the 48.0 mW goal, port skew 23.8 ps, 168 inferred gates, 50,540 cells: not kept
+     - `release_1_6.rst <release_1_6.rst>`_
    * - Release 1.6, 900 MHz part, whole run
      - ``4a4633f``
      - SIGNOFF OPEN (``--record``; power goal pending), views and own checks

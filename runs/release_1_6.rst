@@ -132,10 +132,10 @@ a BUFx2 in front of its gate (ten gates), a plain leaf more than 15 ps after
 it is sized up (seven leaves). On the routed layouts that followed, the
 registers lay within -17.8 and +20.1 ps of the mean.
 
-Power. Three further changes, and two that were not kept, were each laid
-out from the same netlist (the first three from the same placement) and
-measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
---only power``); the breakdowns come from ``make power-breakdown``.
+Power. Three further changes, and three that were not kept, were laid out
+and measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
+--only power``); the breakdowns come from ``make power-breakdown``. All but
+the last share one netlist, and the first three one placement.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +170,11 @@ measured by the sign-off power check (``signoff run signoff/mccall_ifu.toml
      - ..
      - ..
      - +58.7 ps
+   * - Not kept: the flow of record on a netlist whose register enables synthesis built as clock gates
+     - 49.11 mW
+     - 3.40 mW
+     - 5.89 mW
+     - +62.2 ps
 
 In the second layout the repair took the ECO stage's power round back whole
 (its 5,229 size changes left three endpoints under the 60 ps aim), so the logic kept every upsize of the repair rounds and took 0.09 mW
@@ -179,15 +184,44 @@ design kept 5,841 size and threshold changes at a 70 ps aim. The denser
 placement shortened the routed wire by about 5% without a gain in power.
 Synthesis was also tried with a power weight and the workload's port
 activity: it came out 96 to 111 ps short of the clock at synthesis, and was
-not laid out; higher synthesis effort gave the same netlist. The flow of
-commit ``386c666`` is the flow of record for the 900 MHz part; its 1.0 GHz
+not laid out; higher synthesis effort gave the same netlist.
+
+The last row took on the largest ungated load, about 600 flops on ``clk``
+whose enable is a data mux in front of the scan flop (0.94 mW of clock pin
+and leaf power on the workload). Synthesis turned every register enable
+into an ICGx1 gate (168 gates over 938 flops, about 1,940 fewer cells), and
+the scan swap joined each new gate's test enable to ``scan_en``. The layout
+met the flow's aims, and the scan shift and four-state reset simulations
+passed on it, but the workload took 1.05 mW more. Of the 168 gates, 128
+pass more than 90% of the clock edges that reach them: the issue payload
+and operands, the thread PCs, the register file's write and landed data,
+the return data and the fetch queue head load in nearly every cycle. The
+clock pin power of the ungated flops fell by 0.64 mW and that of the gated
+flops rose by 0.62 mW, while the gates and about 160 more tree buffers
+added 0.99 mW to the clock network. Only 22 gates stay closed: the refill
+request address and the miss beat counters on ``clk`` (36 flops, at most
+about 0.05 mW) and ring and TAP registers on their slow clocks; 18 more
+sit behind RTL gates that the workload does not open. Groups that load in
+nearly every cycle are what the specification leaves ungated ("Clock
+gates"), so the setting was not kept. This layout was built by ``make
+final THREADS=8`` from commit ``78ba10f`` with those two changes
+uncommitted, and measured by ``signoff run signoff/mccall_ifu.toml --only
+power,slack,clocks``, which passed its three checks:
+
+.. code-block:: text
+
+   PASS  clocks       44 of 44 items passed
+   figures: power_mw=49.108 period_ns=1.111 setup_slack_ns=0.068069 hold_slack_ns=0.008226
+   port_skew/func/SS/clk 0.023816 ns (at most 0.05555), u_backend.u_slot0.r1_reads_q[0]$_SDFF_PP0_/CLK at 0.3203, mean 0.3441
+
+The flow of commit ``386c666`` is the flow of record for the 900 MHz part; its 1.0 GHz
 grade (and that of commit ``ed96c01``) rebuilds byte for byte as release 1.6's (the grade's base checksums,
 ``tclsh scripts/check_base.tcl eco/release_1_6_1000.sha256
 build/grade_1000/flow``: BASE PASS), since the new tree steps are the
 900 MHz part's settings alone and its power round was not taken back.
 
 The workload power goal stays missed by 0.06 mW, after the three attempts
-that ``signoff/pending`` names. Against release 1.4 (47.96 mW) the repairs
+that ``signoff/pending`` names and the trials that were not kept. Against release 1.4 (47.96 mW) the repairs
 cost about 0.08 mW in the flops (77 new flops and six gates, among them the
 allocation order gate that opens in half the cycles) and about 0.05 mW in
 the logic, mostly the windows' flush paths.
@@ -308,3 +342,8 @@ Not run or not met
   against the 48.0 mW goal after three attempts (``signoff/pending``).
 * No run with ``--release`` on any level: each recording run renews
   ``runs/signoff.csv``, and no release run was made on top of it.
+* The trials that were not kept ran on settings that are not committed;
+  the section "900 MHz part" describes each. The trial with clock gates
+  from synthesis ran the power, slack and clocks checks of the sign-off
+  command, the scan shift and reset simulations and the equivalence proof
+  of its synthesized netlist, and no other check.
