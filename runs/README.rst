@@ -449,6 +449,16 @@ before the clock tree, with ideal clocks and estimated wire parasitics.
      - 0 (89 of 441 windows)
      - 60.72 mW, port skew 23.1 ps, 54.1% of the L, 45,805 cells from synthesis
      - `release_1_6.rst <release_1_6.rst>`_
+   * - Release 1.6, 16 KB part, release run
+     - ``4e7a47c``
+     - SIGNOFF PASS (``--release``), views and own checks
+     - +70.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (89 of 441 windows)
+     - record check 22 of 22, final files as ``eco/release_1_6_16k.sha256``
+     - `release_1_6.rst <release_1_6.rst>`_
    * - Release 1.6, 900 MHz part, trial layouts of the tree steps and power round (five, from one netlist)
      - ``386c666`` and trials on it
      - Final files, sign-off ``--only power`` each

@@ -335,13 +335,29 @@ netlist, DEF and GDS byte for byte (``eco/release_1_6_16k.sha256``, BASE PASS).
 The final floorplan check prints the 53% of its own plan; the stage planned
 this netlist at 53.2% of the frozen L.
 
+16 KB part, release run. ``make signoff PART=16k SIGNOFF_FLAGS=--release
+THREADS=8 SIGNOFF_THREADS=6`` on a clean checkout of commit ``4e7a47c`` with
+an empty build folder rebuilt the same final files (BASE PASS against
+``eco/release_1_6_16k.sha256``) and gave SIGNOFF PASS, with the record
+check against ``runs/signoff.csv`` passing (22 of 22); the views and every
+own check passed. It took 124 minutes.
+
+.. code-block:: text
+
+   PASS  clocks       44 of 44 items passed, 6839 s
+   PASS  sdc          40 of 40 items passed, 6841 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mccall_ifu_16k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not met
 ------------------
 
 * The 900 MHz part is not signed off: its workload power is 48.06 mW
   against the 48.0 mW goal after three attempts (``signoff/pending``).
-* No run with ``--release`` on any level: each recording run renews
-  ``runs/signoff.csv``, and no release run was made on top of it.
+* No run with ``--release`` on the 1.0 GHz grade or the 900 MHz part: each
+  recording run renews ``runs/signoff.csv``, and only the 16 KB part had a
+  release run on top of it.
 * The trials that were not kept ran on settings that are not committed;
   the section "900 MHz part" describes each. The trial with clock gates
   from synthesis ran the power, slack and clocks checks of the sign-off
